@@ -1,0 +1,484 @@
+Didim-PBR interface
+===================
+
+This page specifies what you see at the ports and registers of ``didim_pbr``.
+It is written so that you can verify the block from it alone. Cycle numbers count
+rising edges of ``clk_core``. Edge 0 is the edge at which a header is accepted.
+
+Ports
+-----
+
+All port-controller and crossbar ports are timed against ``vclk_xbar``, a virtual
+clock with the period and source of ``clk_core``. The register port is timed against
+``clk_mgmt``. Every input is registered at the pin, and every output comes straight
+from a register.
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.125 GHz (0.888 ns). Root on the north edge.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - ``clk_core``
+     - Core reset, active low. Synchronized inside, in both directions.
+   * - ``clk_mgmt``
+     - in
+     - 1
+     -
+     - Register-port clock, 250 MHz, asynchronous to ``clk_core``.
+   * - ``rst_mgmt_n``
+     - in
+     - 1
+     - ``clk_mgmt``
+     - Register-port reset, active low. Synchronized inside, in both directions.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - Scan shift enable. Held low in functional mode.
+   * - ``scan_in[8:0]``
+     - in
+     - 9
+     - ``clk_scan``
+     - Chain inputs. Chains 0 to 7 are in ``clk_core``, chain 8 in ``clk_mgmt``.
+   * - ``scan_out[8:0]``
+     - out
+     - 9
+     - ``clk_scan``
+     - Chain outputs. Low in the RTL; the chains are stitched in the layout.
+
+.. list-table:: Port-controller link N (N = 0 to 3), south edge, 400 ps in and out
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pcN_valid``
+     - in
+     - 1
+     - A header is offered in this cycle.
+   * - ``pcN_vc``
+     - in
+     - 1
+     - Arrival virtual channel of the header (0 up, 1 down).
+   * - ``pcN_hdr``
+     - in
+     - 128
+     - The header. Bit map below.
+   * - ``pcN_link_up``
+     - in
+     - 1
+     - The link is trained and the controller may send.
+   * - ``pcN_crd_rtn``
+     - out
+     - 8
+     - One credit of sub-queue *s* is returned in each cycle that bit *s* is high.
+   * - ``pcN_ready``
+     - out
+     - 1
+     - The block is out of reset and its tables are cleared.
+
+.. list-table:: Crossbar, north edge, lane 0 at the west, 580 ps in and out
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``xb_req_valid[3:0]``
+     - out
+     - 4
+     - Lane *L* presents a header in this cycle. One cycle per header.
+   * - ``xb_req_dest[19:0]``
+     - out
+     - 20
+     - Egress switch port of lane *L* in bits ``5L+4:5L``.
+   * - ``xb_req_vc[3:0]``
+     - out
+     - 4
+     - Output virtual channel of lane *L* (0 up, 1 down).
+   * - ``xb_req_hdr[511:0]``
+     - out
+     - 512
+     - Header of lane *L* in bits ``128L+127:128L``, after HBR translation.
+   * - ``xb_gnt[3:0]``
+     - in
+     - 4
+     - Each pulse on bit *L* gives lane *L* one crossbar request slot.
+   * - ``xb_crd_valid[3:0]``
+     - in
+     - 4
+     - Up to four egress credit returns in one cycle.
+   * - ``xb_crd_id[31:0]``
+     - in
+     - 32
+     - Counter of return *i* in bits ``8i+7:8i``: egress port (7:3), class (2:1), VC (0).
+   * - ``xb_cong[95:0]``
+     - in
+     - 96
+     - Congestion level of switch port *p* in bits ``3p+2:3p``. 0 is the least congested.
+   * - ``xb_ready``
+     - out
+     - 1
+     - The same condition as ``pcN_ready``.
+
+.. list-table:: Register port, east edge, 1.6 ns in and out against ``clk_mgmt``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mgmt_req``
+     - in
+     - 1
+     - Four-phase request.
+   * - ``mgmt_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read.
+   * - ``mgmt_addr``
+     - in
+     - 16
+     - Word address. Register map below.
+   * - ``mgmt_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``mgmt_ack``
+     - out
+     - 1
+     - Four-phase acknowledge.
+   * - ``mgmt_rdata``
+     - out
+     - 32
+     - Read data, valid while ``mgmt_ack`` is high. Zero after a write.
+   * - ``mgmt_err``
+     - out
+     - 1
+     - Valid while ``mgmt_ack`` is high. The address is not mapped, or the register is read-only.
+
+Header
+------
+
+A header is one 128-bit slot of a 256-byte flit. The block reads only the routing
+fields in the upper half. Everything else is carried unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:116
+     - ``DPID``
+     - Destination PBR ID
+   * - 115:104
+     - ``SPID``
+     - Source PBR ID
+   * - 103:102
+     - ``CLASS``
+     - Message class: 0 Req, 1 RwD, 2 NDR, 3 DRS
+   * - 101
+     - ``UIO``
+     - 1 for unordered I/O traffic
+   * - 100
+     - ``PBR``
+     - 1 for PBR form, 0 for HBR form
+   * - 99:96
+     - ``HBR_KEY``
+     - Index into the port's HBR map (HBR form only)
+   * - 95:0
+     - payload
+     - Not interpreted
+
+A header in HBR form is translated when it is accepted. If the port's HBR map entry
+``HBR_KEY`` is valid, ``DPID`` takes the entry's ID, ``SPID`` takes the port's
+``PORT_PID``, and ``PBR`` is set. All other bits stay as they came. If the entry is
+invalid, the header is queued unchanged and dropped later with reason
+``HBR_UNMAPPED``. A header in PBR form is never changed.
+
+Upstream credits and the link
+-----------------------------
+
+Each port has eight sub-queues of 16 entries. The sub-queue of a header is
+``s = 2 * CLASS + pcN_vc``. The controller holds one credit per free entry of each
+sub-queue and spends one for each header that it sends on that sub-queue.
+
+A header is accepted at an edge where ``pcN_valid``, ``pcN_link_up`` and
+``pcN_ready`` are all high. The block ignores ``pcN_valid`` at any other edge.
+
+After ``pcN_ready`` rises, the block returns 16 credits for every sub-queue of each
+port whose link is up, one per cycle on each bit of ``pcN_crd_rtn``. After that it
+returns one credit when an entry is freed. An entry is freed when its header is sent
+to the crossbar or dropped, never when it is withdrawn.
+
+The link follows these rules, so that the controller never holds more credits than
+there are free entries:
+
+* The controller sets its credits to zero when it lowers ``pcN_link_up``, and ignores
+  ``pcN_crd_rtn`` while ``pcN_link_up`` is low.
+* ``pcN_link_up`` stays low for at least 4 cycles.
+* The block returns no credit while the link is down. Queued headers still drain.
+* When the link rises, the block returns one credit for each free entry of each
+  sub-queue (16 minus the headers it holds), and then one per freed entry.
+
+The first credit of a re-advertisement appears at ``pcN_crd_rtn`` no earlier than
+2 cycles after the edge at which ``pcN_link_up`` is first seen high.
+
+Crossbar requests, slots and egress credits
+-------------------------------------------
+
+A lane presents a header by raising ``xb_req_valid[L]`` for one cycle with its
+destination, VC and header. The crossbar captures it at the next edge. Lane *L*
+carries the headers of port *L* only.
+
+A lane needs a crossbar slot and an egress credit to send. The crossbar gives lane
+*L* one slot for each cycle in which ``xb_gnt[L]`` is high. A lane holds at most
+15 slots. The crossbar returns one egress credit for each ``xb_crd_valid[i]`` that
+is high, to the counter named by ``xb_crd_id[8i+7:8i]``. There are 256 counters
+(32 egress ports x 4 classes x 2 VCs), and each holds at most 63 credits. Several
+returns to one counter in one cycle all count. Both kinds of credit are counted only
+at edges where ``xb_ready`` is high, and all counters are zero after reset. The
+crossbar advertises its slots and credits after ``xb_ready`` rises.
+
+A header that has no egress credit or no slot when it reaches the credit stage is
+withdrawn and tried again later. Its sub-queue is then left out of the dequeue for
+16 cycles, and other sub-queues of the port keep flowing, so that no class blocks
+another. A header is never sent on a credit that was not returned.
+
+When four lanes compete for one counter in one cycle, they are served in rotating
+priority. The first lane to miss on a counter that no lane has reserved reserves it,
+with one reservation per lane for each class. A lane that misses on a counter that
+another lane has reserved waits for it, again one per lane and class. While a counter
+is reserved, other lanes may spend only the credits above one. When the holder
+spends, or after 256 cycles without a spend, the reservation passes to a waiting
+lane, in rotation after the holder, or is released.
+
+Routing
+-------
+
+The destination routing table (DRT) has 4,096 entries, one per ``DPID``.
+
+.. list-table:: DRT entry (26 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 25
+     - ``VALID``
+     - The entry routes. An invalid entry drops the header.
+   * - 24
+     - ``GROUP``
+     - ``TARGET`` names a route group, not a port.
+   * - 23
+     - ``DOWN``
+     - The next hop is on the down channel.
+   * - 22:18
+     - ``TARGET``
+     - Egress switch port (0 to 31), or route-group number.
+   * - 17:0
+     - ``TAG``
+     - Stored and read back for software. Not used for routing.
+
+Each entry is stored as a 32-bit codeword: data in bits 25:0 and six check bits in
+bits 31:26. The check bits form an extended Hamming code. Number the codeword
+positions 1 to 31, put check bit *k* (k = 0 to 4) at position 2\ :sup:`k`, and put
+data bits 0 to 25 at the remaining positions in ascending order (data bit 0 at
+position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9 and so on). Check bit *k*
+is the XOR of the data bits whose position has bit *k* set, and is stored in
+codeword bit 26 + *k*. Bit 31 is the XOR of the other 31 codeword bits. A lookup
+corrects a single flipped bit (counted in ``ECC_CORRECTED``) and drops the header on
+two flipped bits (reason ``ECC_UNCORRECTABLE``).
+
+The route-group table (RGT) holds ``ROUTE_GROUPS`` groups (16 in this design). Each
+group has a member count ``COUNT`` (0 to 8) and members ``MEMBER[0..7]`` (egress
+ports). Members at index ``COUNT`` and above are not used. A group number of
+``ROUTE_GROUPS`` or more, or a ``COUNT`` of 0, is an empty group.
+
+A header routes as follows:
+
+#. If ``GROUP`` is 0, the egress port is ``TARGET``.
+#. If ``GROUP`` is 1 and ``UIO`` is 1, the egress port is a member at the lowest
+   congestion level among the group's members, as seen on ``xb_cong`` a few cycles
+   earlier. Lanes pick different members where several share the lowest level:
+   lane *L* takes the (``(L + F) mod n``)-th of the *n* such members in index order,
+   where *F* is a free-running 3-bit count.
+#. If ``GROUP`` is 1 and ``UIO`` is 0, the egress port is member
+   ``(H * COUNT) >> 6``, where ``H = SPID[5:0] ^ SPID[11:6]``. Ordered traffic from one
+   source therefore always takes the same member.
+#. The output VC is 1 (down) if the arrival VC is 1 or ``DOWN`` is 1.
+
+A header is dropped, counted and its entry freed for the first of these reasons that
+applies: ``HBR_UNMAPPED`` (``PBR`` still 0), ``ECC_UNCORRECTABLE``, ``INVALID``
+(``VALID`` is 0), ``VC_VIOLATION`` (arrived on the down VC, and ``DOWN`` is 0),
+``EMPTY_GROUP``. Reason codes are 1 to 5 in this order.
+
+Order and throughput
+--------------------
+
+Headers of one sub-queue reach the crossbar in the order in which they were
+accepted. Headers of different sub-queues, or of different ports, are in no defined
+order. Ordered headers from one source to one destination stay in order, because
+they share a sub-queue and a member.
+
+Four headers per cycle, one per port, reach the crossbar when their ``DPID`` values
+lie in different DRT banks (``DPID[2:0]``) and slots and credits are available. A
+lane that loses the bank to another lane waits and tries again in the next cycle,
+in rotating priority. With no contention, a header accepted at edge 0 is captured by
+the crossbar at edge 11, within the specification's bound of 12 cycles.
+
+Register map
+------------
+
+Addresses are word addresses on ``mgmt_addr``. Fields not listed read as 0. An
+address that is not listed, and a write to a read-only register, end with
+``mgmt_err`` high and change nothing. Every value below is the reset value of
+``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5042_5201
+     - Block identifier and version
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - see fields
+     - [0] ready, [7:4] ``pcN_link_up`` as seen by the block, [20:16] ``ROUTE_GROUPS``
+   * - 0x0002
+     - ``ECC_DIAG``
+     - RW
+     - 0
+     - [31:0] XOR mask applied to the codeword of the next DRT write. Cleared when that write completes.
+   * - 0x0004 + N
+     - ``PORT_PID[N]``
+     - RW
+     - 0
+     - [11:0] PBR ID of port N, used as ``SPID`` in translated headers
+   * - 0x0010
+     - ``DROP_HBR``
+     - RW
+     - 0
+     - [15:0] headers dropped with reason 1, saturating. A write clears it.
+   * - 0x0011
+     - ``DROP_ECC``
+     - RW
+     - 0
+     - [15:0] reason 2, as above
+   * - 0x0012
+     - ``DROP_INVALID``
+     - RW
+     - 0
+     - [15:0] reason 3, as above
+   * - 0x0013
+     - ``DROP_VC``
+     - RW
+     - 0
+     - [15:0] reason 4, as above
+   * - 0x0014
+     - ``DROP_GROUP``
+     - RW
+     - 0
+     - [15:0] reason 5, as above
+   * - 0x0015
+     - ``DROP_FIRST``
+     - RW
+     - 0
+     - First drop since cleared: [31] valid, [18:16] reason, [13:12] port, [11:0] ``DPID``. A write clears it.
+   * - 0x0016
+     - ``ECC_CORRECTED``
+     - RW
+     - 0
+     - [15:0] single-bit errors corrected in lookups, saturating. A write clears it.
+   * - 0x0100 + 16N + K
+     - ``HBR_MAP[N][K]``
+     - RW
+     - 0
+     - [12] valid, [11:0] ``DPID`` for key K of port N
+   * - 0x0200 + G
+     - ``RGT_COUNT[G]``
+     - RW
+     - 0
+     - [3:0] member count of group G. Writes above 8 store 8.
+   * - 0x0400 + 8G + M
+     - ``RGT_MEMBER[G][M]``
+     - RW
+     - 0
+     - [4:0] egress port of member M of group G
+   * - 0x1000 + D
+     - ``DRT[D]``
+     - RW
+     - 0
+     - Write: [25:0] entry for ``DPID`` D. Read: [31:0] the stored codeword, uncorrected.
+
+RGT addresses exist for G below ``ROUTE_GROUPS`` only. When several lanes drop in
+one cycle, every counter counts all of them, and ``DROP_FIRST`` logs the lowest lane.
+
+Register-port protocol
+----------------------
+
+The port is a four-phase handshake in ``clk_mgmt``:
+
+#. You drive ``mgmt_addr``, ``mgmt_we`` and ``mgmt_wdata`` and then raise ``mgmt_req``.
+   Hold them stable until ``mgmt_ack`` rises.
+#. The block performs the access and raises ``mgmt_ack`` with ``mgmt_rdata`` and
+   ``mgmt_err``. They stay valid while ``mgmt_ack`` is high.
+#. You lower ``mgmt_req``. The block then lowers ``mgmt_ack``.
+#. You may raise ``mgmt_req`` again once ``mgmt_ack`` is low.
+
+A write has taken effect when ``mgmt_ack`` rises. HBR map, port ID and RGT writes
+take effect at one edge of ``clk_core``. A header resolved through a group uses the
+group's count, members and congestion mask from before that edge or from after it,
+never a mix. A DRT write reads the 64-bit row that holds the entry, replaces the
+32-bit codeword of the entry and writes the row back. The other entry of the row is
+rewritten exactly as read. A lookup of the same entry gets the old or the new
+entry, never a mix, and every header accepted after ``mgmt_ack`` rises gets the new
+one. A DRT read returns the codeword without correction.
+
+Lookups have priority at a DRT bank. A register-port read, and each bank cycle of
+a read-modify-write, takes the next cycle of its bank once it has waited 8 cycles,
+so a register access completes in bounded time under any traffic.
+
+Reset
+-----
+
+**Core reset.** ``rst_core_n`` is synchronized inside, so the internal reset asserts
+and releases on ``clk_core`` edges, at most 3 cycles after the pin. While it is
+asserted and during the table clear, ``pcN_ready`` and ``xb_ready`` are low. All
+queued headers, credits, slots, reservations, counters and registers of the core
+return to their reset values, and ``xb_req_valid`` and ``pcN_crd_rtn`` are low. After
+the reset releases, the block writes all 2,048 DRT rows to zero (256 cycles), then
+raises ``pcN_ready`` and ``xb_ready`` together and advertises upstream credits to each
+port whose link is up. Both neighbours drop their credit state for this block when
+``ready`` falls and start again only after it rises. A register access that arrives
+during the reset or the clear is acknowledged after the clear. An access already
+under way when ``rst_core_n`` falls is performed again from the start after the clear.
+A header offered in the first cycle after ``ready`` rises is accepted normally.
+
+**Register-port reset.** ``rst_mgmt_n`` is synchronized in the same way. While it is
+asserted, ``mgmt_ack``, ``mgmt_rdata`` and ``mgmt_err`` are low and ``mgmt_req`` is
+ignored. An access already started in the core completes (a write takes effect) but
+is not acknowledged. The first request after the reset, even one raised in the first
+cycle after ``rst_mgmt_n`` rises, is answered with its own result. Lookups and the
+crossbar are not affected.
