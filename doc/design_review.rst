@@ -1,0 +1,119 @@
+Didim-PBR design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan later added cases S1 to S6. Every finding below was checked
+against the plan and the kit's views, and the plan was changed as the Fix column
+says. No requirement was eased. The last column names the bench run, model or flow
+run that covers the case, and says where it does not pass yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A header waits in V0 for a credit while the bank read behind it has no register to land in, and the kit's bank model drives X while idle, so the next header is misrouted. Stopping the reads from the credit decision would put a re-arbitration into the one-cycle credit loop.
+     - high
+     - Every macro read lands in a register that always captures. Reads issue against a registered count of free skid places, and nothing stalls after the bank read. The lower half is read as the header enters V0.
+     - Lane model; bench run ``test=bank_conflict``; project macro models
+   * - R2
+     - A Req header without credit waits in V0 with two NDR headers behind it in the lane. The fabric deadlocks if the Req credits depend on the NDR completions.
+     - high
+     - A header that misses its credit or slot is withdrawn at once. Nothing waits in V0.
+     - Lane model (deadlock); bench run ``test=starve``
+   * - R3
+     - After a withdrawal the starved sub-queue returns to V0 every few cycles and squashes the lane again, so the other class gets about 0.14 headers per cycle.
+     - medium
+     - A withdrawn sub-queue is left out of the pick for 16 cycles.
+     - Bench run ``test=starve`` (rate of the other class)
+   * - R4
+     - A lane that misses on a counter backs off, while another lane streams to it and takes every credit as it returns.
+     - medium
+     - The first lane to miss reserves the counter; other lanes spend only credits above one until the holder spends or 256 cycles pass.
+     - Lane model (starvation); bench run ``test=starve``
+   * - R5
+     - Two wire stages after X0 would make the latency 13 cycles, and extra stages would push the upstream credit loop past 16 entries.
+     - medium
+     - Latency counts to the crossbar's capture at edge 11; one spare stage at most; the upstream loop stays at 16 cycles or less (13 as built).
+     - ``FIGURE latency_cycles`` in ``test=workload``; bench run ``test=single_subqueue``
+   * - R6
+     - Four UIO headers that resolve to one group with equal congestion all take the same registered best member, so one egress port takes all four.
+     - medium
+     - Each group registers the mask of its least congested members, and each lane picks from it by rotation on its lane number and a free-running count.
+     - Bench run ``test=route_group``
+   * - R7
+     - At power-up nothing is pending, so every regional gate stays closed during reset and synchronous reset never reaches the counters and valid bits.
+     - high
+     - The synchronized core reset and the table clear hold every regional enable high.
+     - Four-state reset check; bench run ``test=core_reset``
+   * - R8
+     - After reset the link is up but the queue is empty, so the port region stays stopped and never advertises its credits. Map writes to a port whose link is down are lost, and a DRT read of an idle table is never answered.
+     - high
+     - Port enables include credits owed and pending register accesses; the table enable includes register accesses.
+     - Bench run ``test=link``
+   * - R9
+     - A register-port reset lands during a DRT write that waits on a busy bank. The next request is answered with the old write's completion.
+     - medium
+     - The core raises done only if the request is still high and has not fallen during the access.
+     - Message model; bench run ``test=mgmt_reset``
+   * - R10
+     - A core reset in mid-traffic leaves the port controller with old credits plus new ones, and the crossbar never returns credits for cleared counters.
+     - high
+     - Registered ``ready`` outputs, low during reset and the clear. Neighbours drop their credit state when ``ready`` falls. Inputs are ignored while ``ready`` is low.
+     - Bench run ``test=core_reset``
+   * - R11
+     - The port registers are about 15% of the flops. Kept on always-enabled gates they cap the gated share below 85%, and counting tied-on gates would meet the target without gating anything.
+     - high
+     - Wide port data registers load through gates enabled by their own valid. Only gates whose enable can fall count.
+     - Gated-share script on the placed and final netlists
+   * - R12
+     - An ASAP7 gate whose enable or test enable is held at 1 passes no edge in the timer, so always-on registers, and every register in shift mode, would be untimed.
+     - medium
+     - The always-on gate's enable comes from a register set by reset. The flow leaves ``scan_en`` free; the sign-off modes hold it by case analysis.
+     - Flow check for unconstrained endpoints; early sign-off in both modes
+   * - R13
+     - The north band would hold most of the cells around the credit loop while the south band stood mostly empty, and the east bank pair blocked the planned register-port pins.
+     - medium
+     - The RGT's congestion logic moves to the south band with its own copy of the member lists; the register port and its pins move to the north-east.
+     - Per-band density at the first placement
+   * - R14
+     - The kit's 128x64 model is single-port and its 256x64 model ORs write data, so the clear and the read-modify-write cannot pass in simulation.
+     - medium
+     - The project writes its own models of both macros from their Liberty and LEF views.
+     - Every bench run; gate-level runs
+   * - S1
+     - A link that drops and returns gets one credit per free entry again while the controller still holds its old credits, so the controller holds 32 and overwrites a header.
+     - high
+     - The controller zeroes its credits when the link falls and ignores returns while it is low; the link stays low 4 cycles or more; the block returns credits only to ports whose link is up.
+     - Message model; bench run ``test=link``
+   * - S2
+     - The reset synchronizer clears asynchronously, so its output can fall just before a clock edge. Some synchronous-reset flops see it and others don't, and outputs to neighbours can go metastable.
+     - high
+     - Both reset synchronizers are plain two-flop synchronizers with no asynchronous clear, so the internal reset changes only on clock edges.
+     - Structure of ``pbr_reset_sync``; crossings check
+   * - S3
+     - With one reservation per lane, a lane whose Req header holds a reservation on a starved egress cannot reserve another counter for its DRS header, and a streaming lane re-reserves that counter every time, so the DRS header never launches.
+     - high
+     - One reservation slot per lane and class, and a lane that misses a reserved counter waits for it and inherits the reservation in rotation.
+     - Lane model (the case as given); bench run ``test=starve``
+   * - S4
+     - A group shrinks by a register write. For one cycle the mask from the old list is applied to the new list, and a UIO header goes to a port in neither.
+     - medium
+     - The select's copy of the list changes one edge after the copy that feeds the masks, so list, count and mask change together.
+     - Bench run ``test=route_group``
+   * - S5
+     - A two-place skid counted from issue to grant gives each lane two headers in three cycles, 2.67 per cycle for four lanes.
+     - high
+     - Four places, counted from issue until one cycle after the grant, which sustains one header per cycle.
+     - Lane model; ``FIGURE headers_per_cycle`` in ``test=workload``
+   * - S6
+     - Lanes keep one bank busy every cycle, so a register read of that bank is never granted and the register port hangs.
+     - medium
+     - The 8-cycle waiting limit applies to every register-port bank access, reads and both cycles of a read-modify-write.
+     - Bench run ``test=mgmt_reset`` (bounded read under traffic)
