@@ -1,0 +1,19 @@
+// ASAP7 integrated clock gate model
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latch;
+
+  // Open the latch while CLK is low
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
