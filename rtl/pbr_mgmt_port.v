@@ -1,0 +1,88 @@
+// Register port, management side
+module pbr_mgmt_port (
+  input  wire        clk_mgmt,
+  input  wire        mgmt_reset,
+  input  wire        clk_always,
+
+  input  wire        mgmt_req,
+  input  wire        mgmt_we,
+  input  wire [15:0] mgmt_addr,
+  input  wire [31:0] mgmt_wdata,
+  output reg         mgmt_ack,
+  output reg  [31:0] mgmt_rdata,
+  output reg         mgmt_err,
+
+  output wire        request_sync,
+  output reg         request_we_q,
+  output reg  [15:0] request_addr_q,
+  output reg  [31:0] request_wdata_q,
+  input  wire        done_q,
+  input  wire [31:0] result_rdata_q,
+  input  wire        result_err_q
+);
+
+  reg  request_q;
+  reg  done_armed_q;
+  wire done_sync;
+
+  // Request pin register
+  always @(posedge clk_mgmt) begin
+    if (mgmt_reset)
+      request_q <= 1'b0;
+    else
+      request_q <= mgmt_req;
+  end
+
+  // Address, direction and data load only while the request is low, so they
+  // stay fixed from the edge at which the request rises until it falls.
+  always @(posedge clk_mgmt) begin
+    if (!request_q) begin
+      request_we_q    <= mgmt_we;
+      request_addr_q  <= mgmt_addr;
+      request_wdata_q <= mgmt_wdata;
+    end
+  end
+
+  // Request into the core
+  pbr_sync u_request_sync (
+    .clk      (clk_always),
+    .data_in  (request_q),
+    .data_out (request_sync)
+  );
+
+  // Done back from the core
+  pbr_sync u_done_sync (
+    .clk      (clk_mgmt),
+    .data_in  (done_q),
+    .data_out (done_sync)
+  );
+
+  // A done still high from before a reset belongs to an abandoned access, so
+  // the acknowledge waits until done has been seen low once after the reset.
+  always @(posedge clk_mgmt) begin
+    if (mgmt_reset)
+      done_armed_q <= 1'b0;
+    else if (!done_sync)
+      done_armed_q <= 1'b1;
+  end
+
+  // Acknowledge and result
+  always @(posedge clk_mgmt) begin
+    if (mgmt_reset) begin
+      mgmt_ack   <= 1'b0;
+      mgmt_rdata <= 32'd0;
+      mgmt_err   <= 1'b0;
+    end else if (done_sync && done_armed_q) begin
+      mgmt_ack <= 1'b1;
+      if (!mgmt_ack) begin
+        mgmt_rdata <= result_rdata_q;
+        mgmt_err   <= result_err_q;
+      end
+    end else begin
+      mgmt_ack   <= 1'b0;
+      mgmt_rdata <= 32'd0;
+      mgmt_err   <= 1'b0;
+    end
+  end
+
+endmodule
