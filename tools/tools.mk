@@ -1,0 +1,87 @@
+# Didim-PBR tool set
+# Synthesis, place and route, simulation and equivalence, and the targets that run their own commands.
+# tools/README.rst says which tool runs each step.
+
+BUILD ?= build
+THREADS ?= 8
+DESIGN_NAME ?= didim_pbr
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= /usr/local/bin/laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Run a layout script: $(PNR) script.tcl
+PNR = $(PNR_TOOL) -no_init -threads $(THREADS) -exit
+# What the flow's own Makefile needs to run the place-and-route tool
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
+SS_LIBS = $(foreach vt,RVT LVT,\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+
+# RTL sources: those that design.json lists, else every file in rtl/
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
+    $(sort $(wildcard rtl/*.v rtl/*.sv)))
+
+# Synthesis
+# DFFHQx4 has no scan twin, so it is barred beside the cells that the layout flow bars.
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_SETTINGS = $(THREADS) $(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@flow/stamp.sh $@ "$(SYNTH_SETTINGS)" $(RTL_FILES) constraints/func.sdc constraints/flow.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/inputs.sha
+	@echo "synth: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_DIR)/synth.log"
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R SYNTH_KEEP_MODULES="pbr_*" \
+	SYNTH_SYNC_MODULES="pbr_sync pbr_reset_sync pbr_clock_gate" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/flow.sdc $(SYNTH_DIR)/$(DESIGN_NAME).sdc
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# Equivalence of the last netlist of the flow with the RTL
+# The checker refuses links and inputs in its working folder, so it runs in the real folder with the inputs below it.
+# Scan is held off and the scan outputs, which only the netlist drives, are left out of both sides.
+EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_NETLIST = $(BUILD)/place/$(DESIGN_NAME).v
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha: FORCE $(EQUIV_NETLIST)
+	@flow/stamp.sh $@ "$(SS_LIBS) $(MACRO_LIBS)" $(RTL_FILES) $(EQUIV_NETLIST) tools/eqcheck.yaml tools/tools.mk
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/pass
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 tools/drop_port.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SS_LIBS) $(MACRO_LIBS))))|" tools/eqcheck.yaml > $(EQUIV_DIR)/in/job.yaml
+	cd $(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config in/job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $@
+
+.PHONY: FORCE
+FORCE:
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
