@@ -1,0 +1,96 @@
+# Didim-PBR layout flow
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
+    BUILD_DIR=$(abspath $(BUILD)) OUTLINE_FILE=$(abspath $(OUTLINE)) NUM_CORES=$(THREADS) \
+    DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(FLOW_TOOL_VARS)
+FLOW_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/base
+FLOW_LOGS = $(BUILD)/orfs/logs/asap7/$(DESIGN_NAME)/base
+FLOW_REPORTS = $(BUILD)/orfs/reports/asap7/$(DESIGN_NAME)/base
+FLOW_LEFS = $(SYNTH_LEFS)
+
+# Starting utilization and outline shape; set OUTLINE to a committed file once the outline is frozen
+CORE_UTILIZATION_TARGET = 0.54
+CORE_ASPECT = 1.6
+OUTLINE ?= $(BUILD)/floorplan/outline.mk
+
+export FLOW_DIR = $(CURDIR)/flow
+export SYNTH_INSTANCES = $(abspath $(BUILD))/synth/instances.tsv
+
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+FLOORPLAN_SCRIPTS = flow/config.mk flow/flow.mk flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/macros.tcl \
+    flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supplies.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_placed.tcl flow/export.tcl flow/timing.tcl \
+    constraints/func.sdc constraints/shift.sdc
+
+# Floorplan: outline, pins, macros, taps, power grid and scan flops
+.PHONY: floorplan
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+
+$(FLOORPLAN_DIR)/inputs.sha: FORCE $(SYNTH_DIR)/$(DESIGN_NAME).v
+	@flow/stamp.sh $@ "$(CORE_UTILIZATION_TARGET) $(CORE_ASPECT) $(OUTLINE) $(SYNTH_DONT_USE) $(FLOW_TOOL_VARS)" \
+	    $(SYNTH_DIR)/$(DESIGN_NAME).v $(SYNTH_DIR)/$(DESIGN_NAME).sdc $(SYNTH_INSTANCES) $(FLOORPLAN_SCRIPTS) \
+	    $(filter-out $(BUILD)/%,$(OUTLINE))
+
+$(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/inputs.sha
+	@echo "floorplan: outline from $(SYNTH_DIR)/$(DESIGN_NAME).v"
+	$(if $(filter $(BUILD)/%,$(OUTLINE)),FLOW_LEFS="$(FLOW_LEFS)" DESIGN_NAME=$(DESIGN_NAME) \
+	    CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) CORE_ASPECT=$(CORE_ASPECT) \
+	    OUTLINE_NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v OUTLINE_FILE=$(OUTLINE) \
+	    $(PNR) flow/outline.tcl > $(FLOORPLAN_DIR)/outline.log 2>&1 || { cat $(FLOORPLAN_DIR)/outline.log; exit 1; })
+	@grep "^outline:" $(FLOORPLAN_DIR)/outline.log || true
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/$(DESIGN_NAME).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	    do-2_floorplan do-2_floorplan.sdc
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# Placement: rough placement, scan stitching, then timing-driven global placement
+.PHONY: place
+place: $(PLACE_DIR)/$(DESIGN_NAME).def
+
+$(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS)" $(FLOORPLAN_DIR)/inputs.sha $(PLACE_SCRIPTS)
+
+$(PLACE_DIR)/$(DESIGN_NAME).def: $(PLACE_DIR)/inputs.sha
+	rm -f $(FLOW_RESULTS)/3_*
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(PLACE_DIR)
+	@echo "place: writing the DEF, the netlist and the timing of both modes"
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" DESIGN_NAME=$(DESIGN_NAME) \
+	    PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb PLACE_DIR=$(PLACE_DIR) \
+	    $(PNR) flow/export.tcl > $(PLACE_DIR)/export.log 2>&1 || { tail -20 $(PLACE_DIR)/export.log; exit 1; }
+	for mode in func shift flow; do \
+	    FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" TIMING_MODE=$$mode \
+	        PLACED_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def PLACE_DIR=$(PLACE_DIR) \
+	        $(PNR) flow/timing.tcl > $(PLACE_DIR)/timing_$$mode.log 2>&1 || { tail -20 $(PLACE_DIR)/timing_$$mode.log; exit 1; }; \
+	    grep "^timing:" $(PLACE_DIR)/timing_$$mode.log; \
+	done
+
+# Early sign-off of the placed design
+.PHONY: early
+early: $(PLACE_DIR)/$(DESIGN_NAME).def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+# Floorplan and scan targets of the placed design, and the check's own failing case
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
+	FLOW_LEFS="$(FLOW_LEFS)" PLACED_DEF=$< SYNTH_INSTANCES=$(SYNTH_INSTANCES) \
+	    $(PNR) scripts/check_floorplan.tcl
+
+check-floorplan-fault: $(PLACE_DIR)/$(DESIGN_NAME).def
+	@echo "check-floorplan-fault: the check must fail on tests/cases/floorplan/misplaced.tcl"
+	! FLOW_LEFS="$(FLOW_LEFS)" PLACED_DEF=$< SYNTH_INSTANCES=$(SYNTH_INSTANCES) \
+	    FLOORPLAN_FAULT=tests/cases/floorplan/misplaced.tcl $(PNR) scripts/check_floorplan.tcl
+	@echo "check-floorplan-fault: failed as it must"
+
+# Picture of the placed layout
+.PHONY: picture
+picture: doc/layout.png
+
+doc/layout.png: $(PLACE_DIR)/$(DESIGN_NAME).def flow/picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" PLACED_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl
