@@ -1,5 +1,4 @@
 # didim_pbr synthesis
-# Run as: gatesyn tools/synth.tcl, with the variables that tools/tools.mk exports.
 
 set top $::env(DESIGN_NAME)
 set out $::env(SYNTH_DIR)

@@ -1,6 +1,4 @@
 # Didim-PBR tool set
-# Synthesis, place and route, simulation and equivalence, and the targets that run their own commands.
-# tools/README.rst says which tool runs each step.
 
 BUILD ?= build
 THREADS ?= 8
