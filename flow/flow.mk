@@ -48,7 +48,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/inputs.sha
 	    do-2_floorplan do-2_floorplan.sdc
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
-# Placement: rough placement, scan stitching, then timing-driven global placement
+# Placement: rough placement and scan stitching, timing-driven global placement, repair and legalization
 .PHONY: place
 place: $(PLACE_DIR)/$(DESIGN_NAME).def
 
@@ -57,11 +57,12 @@ $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 
 $(PLACE_DIR)/$(DESIGN_NAME).def: $(PLACE_DIR)/inputs.sha
 	rm -f $(FLOW_RESULTS)/3_*
-	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	    do-3_place do-3_place.sdc
 	mkdir -p $(PLACE_DIR)
 	@echo "place: writing the DEF, the netlist and the timing of both modes"
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" DESIGN_NAME=$(DESIGN_NAME) \
-	    PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb PLACE_DIR=$(PLACE_DIR) \
+	    PLACED_DB=$(FLOW_RESULTS)/3_place.odb PLACE_DIR=$(PLACE_DIR) \
 	    $(PNR) flow/export.tcl > $(PLACE_DIR)/export.log 2>&1 || { tail -20 $(PLACE_DIR)/export.log; exit 1; }
 	for mode in func shift flow; do \
 	    FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" TIMING_MODE=$$mode \
@@ -83,9 +84,14 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
 
 check-floorplan-fault: $(PLACE_DIR)/$(DESIGN_NAME).def
 	@echo "check-floorplan-fault: the check must fail on tests/cases/floorplan/misplaced.tcl"
-	! FLOW_LEFS="$(FLOW_LEFS)" PLACED_DEF=$< SYNTH_INSTANCES=$(SYNTH_INSTANCES) \
-	    FLOORPLAN_FAULT=tests/cases/floorplan/misplaced.tcl $(PNR) scripts/check_floorplan.tcl
-	@echo "check-floorplan-fault: failed as it must"
+	FLOW_LEFS="$(FLOW_LEFS)" PLACED_DEF=$< SYNTH_INSTANCES=$(SYNTH_INSTANCES) \
+	    FLOORPLAN_FAULT=tests/cases/floorplan/misplaced.tcl $(PNR) scripts/check_floorplan.tcl \
+	    > $(PLACE_DIR)/check_fault.log 2>&1; test $$? -eq 1
+	grep "^check: FAIL" $(PLACE_DIR)/check_fault.log
+	grep -q "is R0, not MY" $(PLACE_DIR)/check_fault.log
+	grep -q "pc0_valid is on the west edge" $(PLACE_DIR)/check_fault.log
+	grep -q "chain 3 breaks" $(PLACE_DIR)/check_fault.log
+	@echo "check-floorplan-fault: the check failed on all three faults, as it must"
 
 # Picture of the placed layout
 .PHONY: picture
@@ -94,3 +100,6 @@ picture: doc/layout.png
 doc/layout.png: $(PLACE_DIR)/$(DESIGN_NAME).def flow/picture.tcl
 	FLOW_LEFS="$(FLOW_LEFS)" PLACED_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl
+
+# The placed netlist comes with the DEF
+$(PLACE_DIR)/$(DESIGN_NAME).v: $(PLACE_DIR)/$(DESIGN_NAME).def ;

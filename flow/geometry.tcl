@@ -14,6 +14,9 @@ namespace eval floorplan {
     # Bank row from the south core edge: the queues' 33.6 um and a 14.4 um lane for their outputs
     variable bank_row 48.0
 
+    # Least distance of a macro from a core edge that it is not flush with
+    variable edge_clearance 14.0
+
     # Narrowest gap between two bank pairs that still takes a tapped row piece and a route corridor
     variable least_bank_gap 8.0
 
@@ -35,16 +38,21 @@ proc floorplan::snap {value grid} {
 
 # Queue pair of one port, centred in its column of a quarter core width, flush with the south edge.
 # Gives the lower-left corners {left_x right_x y}: the left macro is MY, the right one R0.
+# The outer pairs keep 14 um from the west and east edges, so that the rows beside them keep their taps.
 proc floorplan::queue_pair {port} {
     variable queue_width
     variable queue_channel
+    variable edge_clearance
     variable site_width
     variable pin_track
     lassign [core] x0 y0 x1 y1
-    set centre [expr {$x0 + ($x1 - $x0) * (2 * $port + 1) / 8.0}]
-    set left [snap [expr {$centre - $queue_channel / 2 - $queue_width - $x0}] $site_width]
-    set right [expr {$left + $queue_width + $queue_channel}]
-    return [list [expr {$x0 + $left}] [expr {$x0 + $right}] [snap $y0 $pin_track]]
+    set pair_width [expr {2 * $queue_width + $queue_channel}]
+    set centre [expr {($x1 - $x0) * (2 * $port + 1) / 8.0}]
+    set left [expr {$centre - $pair_width / 2}]
+    set left [expr {max($left, $edge_clearance)}]
+    set left [expr {min($left, $x1 - $x0 - $edge_clearance - $pair_width)}]
+    set left [expr {$x0 + [snap $left $site_width]}]
+    return [list $left [expr {$left + $queue_width + $queue_channel}] [snap $y0 $pin_track]]
 }
 
 # Bank pair 0 to 3: the outer two flush with the west and east core edges, the inner two spaced evenly between.

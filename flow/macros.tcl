@@ -9,7 +9,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     switch [[$inst getMaster] getName] {
         fakeregfile_128x64 {
-            if {![regexp {port(\d+)\D.*(upper|lower)} $name -> port half]} {
+            if {![regexp {(\d+)\D*(upper|lower)} $name -> port half]} {
                 error "macros: no port and half in queue macro $name"
             }
             dict set queues $port $half $inst
