@@ -41,9 +41,9 @@ wire [63:0] spend_lower;
 
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : decode
-        assign return_upper[16*lane +: 16] = {15'd0, return_valid[lane]} << return_counter[8*lane + 4 +: 4];
+        assign return_upper[16*lane +: 16] = {16{return_valid[lane]}} & (16'd1 << return_counter[8*lane + 4 +: 4]);
         assign return_lower[16*lane +: 16] = 16'd1 << return_counter[8*lane +: 4];
-        assign spend_upper[16*lane +: 16] = {15'd0, spent[lane]} << spent_counter[8*lane + 4 +: 4];
+        assign spend_upper[16*lane +: 16] = {16{spent[lane]}} & (16'd1 << spent_counter[8*lane + 4 +: 4]);
         assign spend_lower[16*lane +: 16] = 16'd1 << spent_counter[8*lane +: 4];
     end
 

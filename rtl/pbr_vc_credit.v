@@ -40,7 +40,6 @@ wire [15:0] pending;
 wire [15:0] holder;
 wire reservations_busy;
 reg [15:0] share;
-reg [3:0] spent_q;
 reg [31:0] checked_counter_q;
 reg [1:0] first_lane;
 reg [3:0] grant;
@@ -104,14 +103,8 @@ always @(posedge clk_vc) begin
         first_lane <= first_lane + 2'd1;
 end
 
-// last check, for the counter update and the reservations
-always @(posedge clk_vc) begin
-    if (reset)
-        spent_q <= 4'd0;
-    else
-        spent_q <= grant;
-end
-
+// counters of the last check
+// Its launches, v1_valid, are taken from the counters at the next edge.
 always @(posedge clk_vc) begin
     checked_counter_q <= counter_q;
 end
@@ -125,7 +118,7 @@ pbr_credit_counters u_counters (
     .lane_port      (port_select),
     .lane_channel   (channel_select),
     .lane_counter   (counter_q),
-    .spent          (spent_q),
+    .spent          (v1_valid),
     .spent_counter  (checked_counter_q),
     .lane_count     (count),
     .lane_pending   (pending)

@@ -82,10 +82,13 @@ wire output_vc = arrival_vc | entry_down;
 wire [2:0] channel = {l3_sq[2:1], output_vc};
 
 // order check, worked out a cycle ahead
-// The expected index of a sub-queue may advance at the same edge that V0
-// loads, so both the table value and the advance by the header now in V0
-// are compared here and chosen between in the next cycle.
-wire [3:0] expected_idx = expected_q[4*l3_sq +: 4];
+// A launch or drop advances the expected index of its sub-queue one edge
+// after its outcome is registered. The table is therefore corrected here by
+// the outcome now in the result registers, and in the next cycle by the
+// outcome of the header now in V0.
+wire [3:0] table_idx = expected_q[4*l3_sq +: 4];
+wire [3:0] result_next_idx = res_idx + 4'd1;
+wire [3:0] expected_idx = (advanced_q && res_sq == l3_sq) ? result_next_idx : table_idx;
 wire [3:0] follow_idx = v0_idx + 4'd1;
 
 // stage V0
@@ -114,10 +117,12 @@ always @(posedge clk_vc) begin
 end
 
 // squash, drop or request a credit
+// A launch takes its slot at the edge after its outcome, so a slot is
+// ready only if one is left beside the launch now in V1.
 wire in_order = (advanced_q & same_sq_q) ? follow_match_q : table_match_q;
 wire live = v0_valid & in_order;
 wire drop = live & v0_drop;
-wire slot_ready = slots_q != 4'd0;
+wire slot_ready = v1_valid ? (slots_q > 4'd1) : (slots_q != 4'd0);
 
 assign request = live & ~v0_drop & slot_ready;
 
@@ -164,17 +169,17 @@ end
 always @(posedge clk_vc) begin
     if (reset)
         expected_q <= 32'd0;
-    else if (drop || grant)
-        expected_q[4*v0_sq +: 4] <= v0_idx + 4'd1;
+    else if (advanced_q)
+        expected_q[4*res_sq +: 4] <= result_next_idx;
 end
 
-// crossbar slots
+// crossbar slots, less the launch in V1
 always @(posedge clk_vc) begin
     if (reset)
         slots_q <= 4'd0;
-    else if (gnt_ok && !grant && slots_q != 4'd15)
+    else if (gnt_ok && !v1_valid && slots_q != 4'd15)
         slots_q <= slots_q + 4'd1;
-    else if (!gnt_ok && grant)
+    else if (!gnt_ok && v1_valid)
         slots_q <= slots_q - 4'd1;
 end
 
