@@ -30,7 +30,7 @@ module pbr_vc_credit (
     output reg          busy
 );
 
-wire [31:0] counter_q;
+wire [31:0] counter;
 wire [127:0] port_select;
 wire [31:0] channel_select;
 wire [3:0] request;
@@ -63,7 +63,7 @@ generate
             .grp_empty    (grp_empty[lane]),
             .lower_rdata  (lower_rdata[64*lane +: 64]),
             .gnt_ok       (gnt_ok[lane]),
-            .counter_q        (counter_q[8*lane +: 8]),
+            .counter          (counter[8*lane +: 8]),
             .port_select_q    (port_select[32*lane +: 32]),
             .channel_select_q (channel_select[8*lane +: 8]),
             .request      (request[lane]),
@@ -92,7 +92,7 @@ integer column;
 always @* begin
     for (row = 0; row < 4; row = row + 1)
         for (column = 0; column < 4; column = column + 1)
-            share[4*row + column] = counter_q[8*row +: 8] == counter_q[8*column +: 8];
+            share[4*row + column] = counter[8*row +: 8] == counter[8*column +: 8];
 end
 
 // rotating priority
@@ -106,7 +106,7 @@ end
 // counters of the last check
 // Its launches, v1_valid, are taken from the counters at the next edge.
 always @(posedge clk_vc) begin
-    checked_counter_q <= counter_q;
+    checked_counter_q <= counter;
 end
 
 // counters and reservations
@@ -117,7 +117,7 @@ pbr_credit_counters u_counters (
     .return_counter (crd_id_q),
     .lane_port      (port_select),
     .lane_channel   (channel_select),
-    .lane_counter   (counter_q),
+    .lane_counter   (counter),
     .spent          (v1_valid),
     .spent_counter  (checked_counter_q),
     .lane_count     (count),
@@ -127,7 +127,7 @@ pbr_credit_counters u_counters (
 pbr_reservations u_reservations (
     .clk_vc       (clk_vc),
     .reset        (reset),
-    .lane_counter (counter_q),
+    .lane_counter (counter),
     .lane_share   (share),
     .first_lane   (first_lane),
     .lane_request (request),

@@ -13,7 +13,7 @@ module pbr_vc_lane (
     input  wire         grp_empty,
     input  wire [63:0]  lower_rdata,
     input  wire         gnt_ok,
-    output reg  [7:0]   counter_q,
+    output wire [7:0]   counter,
     output reg  [31:0]  port_select_q,
     output reg  [7:0]   channel_select_q,
     output wire         request,
@@ -39,6 +39,8 @@ localparam [1:0] KIND_WITHDRAW = 2'd2;
 
 reg [63:0] v0_upper;
 reg [2:0] v0_sq;
+reg [4:0] v0_port;
+reg v0_vc;
 reg [3:0] v0_idx;
 reg [2:0] v0_reason;
 reg v0_drop;
@@ -104,7 +106,8 @@ always @(posedge clk_vc) begin
         v0_upper <= l3_upper;
         v0_sq <= l3_sq;
         v0_idx <= l3_idx;
-        counter_q <= {egress, channel};
+        v0_port <= egress;
+        v0_vc <= output_vc;
         port_select_q <= 32'd1 << egress;
         channel_select_q <= 8'd1 << channel;
         v0_reason <= reason;
@@ -115,6 +118,9 @@ always @(posedge clk_vc) begin
         follow_match_q <= l3_idx == follow_idx;
     end
 end
+
+// counter index {port, class, VC}
+assign counter = {v0_port, v0_sq[2:1], v0_vc};
 
 // squash, drop or request a credit
 // A launch takes its slot at the edge after its outcome, so a slot is
@@ -159,8 +165,8 @@ end
 // launch register V1
 always @(posedge clk_vc) begin
     if (v0_valid) begin
-        v1_dest <= counter_q[7:3];
-        v1_vc <= counter_q[0];
+        v1_dest <= v0_port;
+        v1_vc <= v0_vc;
         v1_hdr <= {v0_upper, lower_rdata};
     end
 end
