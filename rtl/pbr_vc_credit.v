@@ -50,37 +50,37 @@ genvar lane;
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
         pbr_vc_lane u_lane (
-            .clk_vc       (clk_vc),
-            .reset        (reset),
-            .l3_valid     (l3_valid[lane]),
-            .l3_upper     (l3_upper[64*lane +: 64]),
-            .l3_sq        (l3_sq[3*lane +: 3]),
-            .l3_idx       (l3_idx[4*lane +: 4]),
-            .l3_entry     (l3_entry[26*lane +: 26]),
-            .l3_ecc_fix   (l3_ecc_fix[lane]),
-            .l3_ecc_bad   (l3_ecc_bad[lane]),
-            .grp_port     (grp_port[5*lane +: 5]),
-            .grp_empty    (grp_empty[lane]),
-            .lower_rdata  (lower_rdata[64*lane +: 64]),
-            .gnt_ok       (gnt_ok[lane]),
+            .clk_vc           (clk_vc),
+            .reset            (reset),
+            .l3_valid         (l3_valid[lane]),
+            .l3_upper         (l3_upper[64*lane +: 64]),
+            .l3_sq            (l3_sq[3*lane +: 3]),
+            .l3_idx           (l3_idx[4*lane +: 4]),
+            .l3_entry         (l3_entry[26*lane +: 26]),
+            .l3_ecc_fix       (l3_ecc_fix[lane]),
+            .l3_ecc_bad       (l3_ecc_bad[lane]),
+            .grp_port         (grp_port[5*lane +: 5]),
+            .grp_empty        (grp_empty[lane]),
+            .lower_rdata      (lower_rdata[64*lane +: 64]),
+            .gnt_ok           (gnt_ok[lane]),
             .counter          (counter[8*lane +: 8]),
             .port_select_q    (port_select[32*lane +: 32]),
             .channel_select_q (channel_select[8*lane +: 8]),
-            .request      (request[lane]),
-            .grant        (grant[lane]),
-            .v0_valid     (v0_valid[lane]),
-            .res_valid    (res_valid[lane]),
-            .res_kind     (res_kind[2*lane +: 2]),
-            .res_sq       (res_sq[3*lane +: 3]),
-            .res_idx      (res_idx[4*lane +: 4]),
-            .v1_valid     (v1_valid[lane]),
-            .v1_dest      (v1_dest[5*lane +: 5]),
-            .v1_vc        (v1_vc[lane]),
-            .v1_hdr       (v1_hdr[128*lane +: 128]),
-            .drop_valid   (drop_valid[lane]),
-            .drop_reason  (drop_reason[3*lane +: 3]),
-            .drop_dpid    (drop_dpid[12*lane +: 12]),
-            .fix_valid    (fix_valid[lane])
+            .request          (request[lane]),
+            .grant            (grant[lane]),
+            .v0_valid         (v0_valid[lane]),
+            .res_valid        (res_valid[lane]),
+            .res_kind         (res_kind[2*lane +: 2]),
+            .res_sq           (res_sq[3*lane +: 3]),
+            .res_idx          (res_idx[4*lane +: 4]),
+            .v1_valid         (v1_valid[lane]),
+            .v1_dest          (v1_dest[5*lane +: 5]),
+            .v1_vc            (v1_vc[lane]),
+            .v1_hdr           (v1_hdr[128*lane +: 128]),
+            .drop_valid       (drop_valid[lane]),
+            .drop_reason      (drop_reason[3*lane +: 3]),
+            .drop_dpid        (drop_dpid[12*lane +: 12]),
+            .fix_valid        (fix_valid[lane])
         );
     end
 endgenerate
@@ -125,26 +125,25 @@ pbr_credit_counters u_counters (
 );
 
 pbr_reservations u_reservations (
-    .clk_vc       (clk_vc),
-    .reset        (reset),
-    .lane_counter (counter),
-    .lane_share   (share),
-    .first_lane   (first_lane),
-    .lane_request (request),
-    .lane_grant   (grant),
+    .clk_vc        (clk_vc),
+    .reset         (reset),
+    .lane_counter  (counter),
+    .lane_share    (share),
+    .first_lane    (first_lane),
+    .lane_request  (request),
+    .lane_grant    (grant),
     .event_counter (checked_counter_q),
-    .lane_holder  (holder),
-    .busy         (reservations_busy)
+    .lane_holder   (holder),
+    .busy          (reservations_busy)
 );
 
 // credit check
 // A lane is granted when its counter holds more credits than are taken
-// before it. The spends of the last cycle, not yet counted, are always
-// taken. A lane that does not hold the counter also counts the lanes before
-// it in rotation that request the same counter, and one credit kept for
-// another lane that holds the counter, which then replaces that lane's own
-// request. The three totals are compared with the counter first and the
-// reservation chooses between them, because it settles last.
+// before it. Last cycle's launches, not yet counted, are always taken. A lane
+// that does not hold the counter also takes the requests of the lanes before
+// it in rotation and one credit for a holder elsewhere, whose own request is
+// then left out. The three sums are compared with the counter before the
+// reservation picks one, because the reservation settles last.
 reg [3:0] pending_taken;
 reg [3:0] ahead_taken;
 reg ahead_request;
