@@ -25,5 +25,6 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
 
 -include tools/tools.mk
+-include tools/checks.mk
 -include flow/flow.mk
 -include protocol/model.mk
