@@ -48,7 +48,7 @@ close $listing
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 puts "synth: building the netlist"
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
