@@ -74,7 +74,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).def: $(PLACE_DIR)/inputs.sha
 # Early sign-off of the placed design
 .PHONY: early
 early: $(PLACE_DIR)/$(DESIGN_NAME).def
-	signoff run signoff/$(DESIGN_NAME).toml --early $<
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $<
 
 # Floorplan and scan targets of the placed design, and the check's own failing case
 .PHONY: check-floorplan check-floorplan-fault

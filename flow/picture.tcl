@@ -6,7 +6,7 @@ foreach lef $::env(FLOW_LEFS) {
 read_def $::env(PLACED_DEF)
 
 # Draw the cells, macros and pins without the supply grid
-save_image -width 800 \
+save_image -width 1000 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/names false} \

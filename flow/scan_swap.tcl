@@ -25,11 +25,19 @@ proc in_synchronizer {name prefixes} {
     return 0
 }
 
-# Connect a pin to a net, through the odb API
+# Move a pin to another net, and drop a tie cell that it leaves without loads
 proc join_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
         $iterm disconnect
+        if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+            set driver [[lindex [$old getITerms] 0] getInst]
+            if {[string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old
+            }
+        }
     }
     $iterm connect $net
 }

@@ -148,6 +148,7 @@ foreach tap $taps {
     dict lappend rows [expr {round($by0 / 0.27)}] [expr {($bx0 + $bx1) / 2}]
 }
 set far 0
+set farthest 0.0
 foreach cell $cells {
     lassign [box $cell] bx0 by0 bx1 by1
     set row [expr {round($by0 / 0.27)}]
@@ -160,10 +161,12 @@ foreach cell $cells {
             }
         }
     }
+    set farthest [expr {max($farthest, $nearest)}]
     if {$nearest > 30.0} {
         incr far
     }
 }
+puts [format "check: farthest cell %.1f um from a tap" $farthest]
 if {$far} {
     fault "$far cells lie over 30 um from a tap"
 }
