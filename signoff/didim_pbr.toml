@@ -1,0 +1,49 @@
+# Didim-PBR sign-off configuration
+
+include = "signoff/didim_pbr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/didim_pbr.v"
+def = "build/final/didim_pbr.def"
+gds = "build/final/didim_pbr.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched in the layout and held off in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mgmt_n"]
+modes = ["func"]
+reason = "each reset pin passes through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.request_q", "u_regs.done_q"]
+reason = "four-phase request and done of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.request_we_q", "u_mgmt.request_addr_q", "u_mgmt.request_wdata_q", "u_regs.result_rdata_q", "u_regs.result_err_q"]
+reason = "held by the four-phase protocol while the synchronized request or done is high"
