@@ -230,7 +230,11 @@ package pbr_model_pkg;
       data = '0;
       if (!mapped(addr)) return 1;
       if (addr == REG_ID) data = ID_VALUE;
-      else if (addr == REG_STATUS) data = {11'b0, 5'(ROUTE_GROUPS), 8'b0, links, 3'b0, ready};
+      else if (addr == REG_STATUS) begin
+        data[0] = ready;
+        data[7:4] = links;
+        data[20:16] = 5'(ROUTE_GROUPS);
+      end
       else if (addr == REG_ECC_DIAG) data = ecc_diag;
       else if (addr < REG_DROP_HBR) data = {20'b0, port_pid[addr - REG_PORT_PID]};
       else if (addr < REG_DROP_FIRST) data = {16'b0, drop_count[addr - REG_DROP_HBR + 1]};

@@ -1,0 +1,1813 @@
+// Didim-PBR testbench
+
+`timescale 1ns / 1ps
+
+module didim_pbr_tb;
+
+  import pbr_model_pkg::*;
+  import pbr_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns;
+  logic clk_core;
+  logic clk_mgmt;
+  logic rst_core_n;
+  logic rst_mgmt_n;
+  longint unsigned cycle;
+
+  // block ports
+  logic scan_en;
+  logic [8:0] scan_in;
+  wire [8:0] scan_out;
+  logic [3:0] pc_valid;
+  logic [3:0] pc_vc;
+  logic [3:0] pc_link;
+  logic [127:0] pc_hdr [PORTS];
+  wire [7:0] pc_crd [PORTS];
+  wire [3:0] pc_ready;
+  wire [3:0] xb_req_valid;
+  wire [19:0] xb_req_dest;
+  wire [3:0] xb_req_vc;
+  wire [511:0] xb_req_hdr;
+  logic [3:0] xb_gnt;
+  logic [3:0] xb_crd_valid;
+  logic [31:0] xb_crd_id;
+  logic [95:0] xb_cong;
+  wire xb_ready;
+  logic mgmt_req;
+  logic mgmt_we;
+  logic [15:0] mgmt_addr;
+  logic [31:0] mgmt_wdata;
+  wire mgmt_ack;
+  wire [31:0] mgmt_rdata;
+  wire mgmt_err;
+
+  didim_pbr dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_mgmt     (clk_mgmt),
+    .rst_mgmt_n   (rst_mgmt_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .pc0_valid    (pc_valid[0]),
+    .pc0_vc       (pc_vc[0]),
+    .pc0_hdr      (pc_hdr[0]),
+    .pc0_link_up  (pc_link[0]),
+    .pc0_crd_rtn  (pc_crd[0]),
+    .pc0_ready    (pc_ready[0]),
+    .pc1_valid    (pc_valid[1]),
+    .pc1_vc       (pc_vc[1]),
+    .pc1_hdr      (pc_hdr[1]),
+    .pc1_link_up  (pc_link[1]),
+    .pc1_crd_rtn  (pc_crd[1]),
+    .pc1_ready    (pc_ready[1]),
+    .pc2_valid    (pc_valid[2]),
+    .pc2_vc       (pc_vc[2]),
+    .pc2_hdr      (pc_hdr[2]),
+    .pc2_link_up  (pc_link[2]),
+    .pc2_crd_rtn  (pc_crd[2]),
+    .pc2_ready    (pc_ready[2]),
+    .pc3_valid    (pc_valid[3]),
+    .pc3_vc       (pc_vc[3]),
+    .pc3_hdr      (pc_hdr[3]),
+    .pc3_link_up  (pc_link[3]),
+    .pc3_crd_rtn  (pc_crd[3]),
+    .pc3_ready    (pc_ready[3]),
+    .xb_req_valid (xb_req_valid),
+    .xb_req_dest  (xb_req_dest),
+    .xb_req_vc    (xb_req_vc),
+    .xb_req_hdr   (xb_req_hdr),
+    .xb_gnt       (xb_gnt),
+    .xb_crd_valid (xb_crd_valid),
+    .xb_crd_id    (xb_crd_id),
+    .xb_cong      (xb_cong),
+    .xb_ready     (xb_ready),
+    .mgmt_req     (mgmt_req),
+    .mgmt_we      (mgmt_we),
+    .mgmt_addr    (mgmt_addr),
+    .mgmt_wdata   (mgmt_wdata),
+    .mgmt_ack     (mgmt_ack),
+    .mgmt_rdata   (mgmt_rdata),
+    .mgmt_err     (mgmt_err)
+  );
+
+  // bench parts
+  pbr_ref_model model;
+  scoreboard sb;
+  port_ctrl pc [PORTS];
+  xbar_model xb;
+  bench_random rng;
+  string test;
+  int unsigned seed;
+  bit monitor_on;
+  bit ready_prev;
+  longint unsigned cycle_limit;
+  longint unsigned ready_rise;
+  longint unsigned ready_fall;
+  logic rst_prev;
+  longint unsigned pin_fall;
+  longint unsigned pin_rise;
+
+  // traffic profile per port
+  bit gen_on [PORTS];
+  int gen_dpid [PORTS][$];
+  int gen_keys [PORTS][$];
+  int gen_classes [PORTS][$];
+  int gen_spid [PORTS][$];
+  int gen_hbr_percent [PORTS];
+  int gen_uio_percent [PORTS];
+  int gen_vc_mode [PORTS];
+  int class_of_dpid [int];
+
+  localparam int VC_BY_ENTRY = 0;
+  localparam int VC_ANY = 1;
+  localparam int VC_UP = 2;
+  localparam int VC_DOWN = 3;
+
+  // register master
+  int ack_limit;
+  int last_wait;
+  bit write_open;
+  int write_addr;
+  logic [31:0] write_data;
+  bit first_exact;
+  logic [31:0] first_expected;
+  bit fix_exact;
+  bit [31:0] egress_used;
+
+  // clocks
+  initial begin
+    period_ns = 0.888;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // clk_mgmt is asynchronous: 4.0 ns with an odd start
+  initial begin
+    clk_mgmt = 1'b0;
+    #1.37;
+    forever #2.0 clk_mgmt = ~clk_mgmt;
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // bench step: outputs of the last edge in, inputs for the next edge out
+  always @(negedge clk_core) begin
+    now = cycle;
+    if (monitor_on) bench_step();
+    else idle_inputs();
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  function automatic void idle_inputs();
+    pc_valid = '0;
+    pc_vc = '0;
+    foreach (pc_hdr[p]) pc_hdr[p] = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (pc[p] != null) pc_link[p] = pc[p].link;
+      else pc_link[p] = 1'b0;
+    xb_gnt = '0;
+    xb_crd_valid = '0;
+    xb_crd_id = '0;
+    xb_cong = '0;
+  endfunction
+
+  function automatic void bench_step();
+    if ($isunknown({pc_ready, xb_ready, xb_req_valid}) || $isunknown({pc_crd[0], pc_crd[1], pc_crd[2], pc_crd[3]}))
+      fail("ready, credit or request outputs are unknown after reset");
+    if (pc_ready != {4{xb_ready}}) fail($sformatf("pcN_ready %b differs from xb_ready %b", pc_ready, xb_ready));
+    if (rst_prev && !rst_core_n) pin_fall = now;
+    if (!rst_prev && rst_core_n) pin_rise = now;
+    rst_prev = rst_core_n;
+    if (ready_prev && !xb_ready) begin
+      core_reset_seen();
+      if (now > pin_fall + 5) fail($sformatf("ready fell %0d cycles after rst_core_n", now - pin_fall));
+    end
+    if (!ready_prev && xb_ready) begin
+      ready_rise = now;
+      if (now < pin_rise + CLEAR_CYCLES)
+        fail($sformatf("ready rose %0d cycles after rst_core_n, before a clear of 256 cycles", now - pin_rise));
+    end
+    ready_prev = xb_ready;
+
+    xb.step(xb_ready, xb_req_valid, xb_req_dest, xb_req_vc, xb_req_hdr);
+    for (int p = 0; p < PORTS; p++) pc[p].step(pc_ready[p], pc_crd[p]);
+    refill();
+
+    for (int p = 0; p < PORTS; p++) begin
+      pc_valid[p] = pc[p].valid_out;
+      pc_vc[p] = pc[p].vc_out;
+      pc_hdr[p] = pc[p].hdr_out;
+      pc_link[p] = pc[p].link;
+    end
+    xb_gnt = xb.gnt_out;
+    xb_crd_valid = xb.crd_valid_out;
+    xb_crd_id = xb.crd_id_out;
+    xb_cong = xb.cong_bus();
+    sb.set_cong(xb_cong);
+  endfunction
+
+  // The core reset cleared every queue, table and counter.
+  function automatic void core_reset_seen();
+    note("ready fell: the block's queues, tables and counters are cleared");
+    ready_fall = now;
+    sb.flush();
+    model.reset();
+    // an access under way is performed again after the clear
+    if (write_open) begin
+      void'(model.start_write(write_addr, write_data));
+      sb.repredict();
+    end
+  endfunction
+
+  // traffic
+
+  function automatic logic [127:0] gen_header(input int port, output logic vc);
+    logic [127:0] hdr;
+    logic [127:0] xlat;
+    logic [25:0] entry;
+    logic [1:0] msg_class;
+    logic uio;
+    logic [11:0] dpid;
+    logic [11:0] spid;
+    logic [95:0] payload;
+    int key;
+    msg_class = gen_classes[port].size() > 0 ? 2'(gen_classes[port][rng.below(gen_classes[port].size())])
+                                             : 2'(rng.below(4));
+    uio = rng.chance(gen_uio_percent[port]);
+    spid = gen_spid[port].size() > 0 ? 12'(gen_spid[port][rng.below(gen_spid[port].size())]) : 12'(rng.next());
+    payload = {rng.next(), rng.next(), rng.next()};
+    if (gen_keys[port].size() > 0 && rng.chance(gen_hbr_percent[port])) begin
+      key = gen_keys[port][rng.below(gen_keys[port].size())];
+      hdr = make_header(12'(rng.next()), 12'(rng.next()), msg_class, uio, 1'b0, 4'(key), payload);
+      xlat = model.translate(port, hdr, 0);
+      dpid = xlat[127:116];
+    end
+    else begin
+      dpid = 12'(gen_dpid[port][rng.below(gen_dpid[port].size())]);
+      if (class_of_dpid.exists(int'(dpid))) msg_class = 2'(class_of_dpid[int'(dpid)]);
+      hdr = make_header(dpid, spid, msg_class, uio, 1'b1, 4'(rng.next()), payload);
+    end
+    void'(secded_decode(model.drt[dpid], entry));
+    case (gen_vc_mode[port])
+      VC_BY_ENTRY: vc = entry[23] & 1'(rng.next());
+      VC_ANY: vc = 1'(rng.next());
+      VC_UP: vc = 1'b0;
+      default: vc = 1'b1;
+    endcase
+    return hdr;
+  endfunction
+
+  // Keep a few headers ready on every port. A header for a sub-queue that already has a long
+  // backlog is not queued, so that a blocked class does not crowd out the others.
+  function automatic void refill();
+    for (int p = 0; p < PORTS; p++)
+      for (int tries = 0; tries < 8 && gen_on[p] && pc[p].sendable() < 8; tries++) begin
+        logic [127:0] hdr;
+        logic vc;
+        hdr = gen_header(p, vc);
+        if (pc[p].pending[subqueue_of(hdr, vc)].size() < 4) pc[p].push(hdr, vc, 0);
+      end
+  endfunction
+
+  function automatic void push_one(input int port, input int dpid, input int msg_class, input logic vc,
+                                   input logic uio, input bit probe);
+    logic [127:0] hdr;
+    hdr = make_header(12'(dpid), 12'(rng.next()), 2'(msg_class), uio, 1'b1, 4'(rng.next()),
+                      {rng.next(), rng.next(), rng.next()});
+    pc[port].push(hdr, vc, probe);
+  endfunction
+
+  function automatic void push_hbr(input int port, input int key, input int msg_class, input logic vc);
+    logic [127:0] hdr;
+    hdr = make_header(12'(rng.next()), 12'(rng.next()), 2'(msg_class), 1'(rng.next()), 1'b0, 4'(key),
+                      {rng.next(), rng.next(), rng.next()});
+    pc[port].push(hdr, vc, 0);
+  endfunction
+
+  // Headers that the controllers have not sent yet belong to the old profile.
+  function automatic void discard_unsent();
+    for (int p = 0; p < PORTS; p++) pc[p].discard();
+  endfunction
+
+  function automatic void traffic_off();
+    foreach (gen_on[p]) gen_on[p] = 0;
+  endfunction
+
+  function automatic void clear_profiles();
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 0;
+      gen_dpid[p].delete();
+      gen_keys[p].delete();
+      gen_classes[p].delete();
+      gen_spid[p].delete();
+      gen_hbr_percent[p] = 0;
+      gen_uio_percent[p] = 0;
+      gen_vc_mode[p] = VC_BY_ENTRY;
+    end
+    class_of_dpid.delete();
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Wait until every queued header has reached the crossbar or been dropped.
+  task automatic drain(input int limit);
+    int waited;
+    traffic_off();
+    waited = 0;
+    while (waited < limit && (sb.outstanding_launches() > 0 || pc[0].backlog() + pc[1].backlog() +
+                              pc[2].backlog() + pc[3].backlog() > 0)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("drain: %0d headers still expected at the crossbar after %0d cycles",
+                     sb.outstanding_launches(), limit));
+    wait_cycles(100);
+    sb.drain_check();
+    wait_cycles(40);
+  endtask
+
+  // Start a phase from empty queues.
+  task automatic settle(input int limit);
+    int waited;
+    traffic_off();
+    discard_unsent();
+    waited = 0;
+    while (waited < limit && sb.outstanding_launches() > 0) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("%0d headers still expected after %0d cycles", sb.outstanding_launches(), limit));
+    wait_cycles(20);
+  endtask
+
+  // Every port whose link is up must hold exactly one credit per entry.
+  task automatic check_credits_full();
+    for (int p = 0; p < PORTS; p++)
+      if (pc[p].link && pc[p].ready_seen)
+        for (int s = 0; s < SUBQUEUES; s++)
+          if (pc[p].credits[s] != QUEUE_DEPTH)
+            fail($sformatf("port %0d sub-queue %0d holds %0d credits with its queue empty, not %0d",
+                           p, s, pc[p].credits[s], QUEUE_DEPTH));
+    note("upstream credits complete on every port whose link is up");
+  endtask
+
+  // register master
+
+  task automatic mgmt_tick();
+    @(posedge clk_mgmt);
+    #0.1;
+  endtask
+
+  // After a write to a status counter the bench's own count restarts.
+  function automatic void counter_written(input int addr);
+    if (addr >= REG_DROP_HBR && addr <= REG_DROP_GROUP) sb.drop_possible[addr - REG_DROP_HBR + 1] = 0;
+    if (addr == REG_DROP_FIRST) begin
+      sb.drop_log.delete();
+      first_exact = 0;
+    end
+    if (addr == REG_ECC_CORRECTED) begin
+      sb.fix_min = 0;
+      sb.fix_max = 0;
+    end
+  endfunction
+
+  // The master serves one request at a time, so that each call site stays small.
+  localparam int ACCESS_WRITE = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_CHECK = 2;
+
+  typedef struct {
+    int kind;
+    int addr;
+    logic [31:0] data;
+  } reg_request_t;
+
+  reg_request_t reg_queue[$];
+  int unsigned reg_issued;
+  int unsigned reg_done;
+  logic [31:0] reg_result;
+
+  task automatic reg_write(input int addr, input logic [31:0] data);
+    int unsigned ticket;
+    reg_queue.push_back('{ACCESS_WRITE, addr, data});
+    reg_issued++;
+    ticket = reg_issued;
+    wait (reg_done >= ticket);
+  endtask
+
+  task automatic reg_read(input int addr, output logic [31:0] data);
+    int unsigned ticket;
+    reg_queue.push_back('{ACCESS_READ, addr, '0});
+    reg_issued++;
+    ticket = reg_issued;
+    wait (reg_done >= ticket);
+    data = reg_result;
+  endtask
+
+  // Read a register and compare it with the model. Counters are checked against the range
+  // that the scoreboard allows.
+  task automatic reg_check(input int addr);
+    int unsigned ticket;
+    reg_queue.push_back('{ACCESS_CHECK, addr, '0});
+    reg_issued++;
+    ticket = reg_issued;
+    wait (reg_done >= ticket);
+  endtask
+
+  function automatic bit drop_first_allowed(input logic [31:0] value);
+    if (first_exact) return value == first_expected;
+    if (sb.drop_log.size() == 0) return value == '0;
+    if (!value[31] || value[30:19] != '0 || value[15:14] != '0) return 0;
+    foreach (sb.drop_log[i])
+      if (value[18:16] == sb.drop_log[i].reason && value[13:12] == sb.drop_log[i].port &&
+          value[11:0] == sb.drop_log[i].dpid) return 1;
+    return 0;
+  endfunction
+
+  function automatic void compare_read(input int addr, input logic [31:0] data, input bit err);
+    logic [31:0] expected;
+    bit expect_err;
+    model.ready = 1'b1;
+    model.links = pc_link;
+    expect_err = model.read(addr, expected);
+    if (err !== expect_err) begin
+      fail($sformatf("read of %h: mgmt_err %b, expected %b", addr, err, expect_err));
+      return;
+    end
+    if (err) return;
+    if (addr >= REG_DROP_HBR && addr <= REG_DROP_GROUP) begin
+      int reason;
+      int low;
+      reason = addr - REG_DROP_HBR + 1;
+      low = int'(expected[15:0]);
+      if (data[31:16] != '0 || int'(data[15:0]) < low || int'(data[15:0]) > low + sb.drop_possible[reason])
+        fail($sformatf("drop counter %h reads %0d, expected %0d to %0d", addr, data, low,
+                       low + sb.drop_possible[reason]));
+    end
+    else if (addr == REG_DROP_FIRST) begin
+      if (!drop_first_allowed(data)) fail($sformatf("DROP_FIRST reads %h, which logs no drop that took place first", data));
+    end
+    else if (addr == REG_ECC_CORRECTED) begin
+      if (data[31:16] != '0 || int'(data[15:0]) < sb.fix_min || (fix_exact && int'(data[15:0]) > sb.fix_max))
+        fail($sformatf("ECC_CORRECTED reads %0d, expected %0d to %0d", data, sb.fix_min, sb.fix_max));
+      if (sb.fix_max == 0 && data != '0) fail($sformatf("ECC_CORRECTED reads %0d with no corrupted entry looked up", data));
+    end
+    else if (data !== expected)
+      fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
+  endfunction
+
+  // one four-phase access
+  task automatic serve(input reg_request_t request);
+    bit we;
+    bit expect_err;
+    bit err;
+    logic [31:0] rdata;
+    int waited;
+    we = request.kind == ACCESS_WRITE;
+    expect_err = 0;
+    mgmt_tick();
+    mgmt_we = we;
+    mgmt_addr = 16'(request.addr);
+    mgmt_wdata = we ? request.data : rng.next();
+    #1.0;
+    if (we) begin
+      expect_err = model.start_write(request.addr, request.data);
+      if (!expect_err) begin
+        write_open = 1;
+        write_addr = request.addr;
+        write_data = request.data;
+        if (model.routing_register(request.addr)) sb.repredict();
+      end
+    end
+    mgmt_req = 1'b1;
+    waited = 0;
+    do begin
+      mgmt_tick();
+      waited++;
+    end while (mgmt_ack !== 1'b1 && waited < ack_limit);
+    last_wait = waited;
+    if (mgmt_ack !== 1'b1) begin
+      fail($sformatf("register access to %h (we %0d) not acknowledged in %0d clk_mgmt cycles",
+                     request.addr, we, ack_limit));
+      rdata = '0;
+      err = 1'b1;
+    end
+    else begin
+      rdata = mgmt_rdata;
+      err = mgmt_err;
+    end
+    if (we) begin
+      if (!expect_err) begin
+        model.finish_write();
+        counter_written(request.addr);
+      end
+      write_open = 0;
+      if (err !== expect_err)
+        fail($sformatf("write to %h: mgmt_err %b, expected %b", request.addr, err, expect_err));
+      if (rdata !== '0) fail($sformatf("write to %h: mgmt_rdata %h, not zero", request.addr, rdata));
+    end
+    else if (request.kind == ACCESS_CHECK) compare_read(request.addr, rdata, err);
+    reg_result = rdata;
+    mgmt_req = 1'b0;
+    mgmt_we = 1'(rng.next());
+    mgmt_addr = 16'(rng.next());
+    mgmt_wdata = rng.next();
+    waited = 0;
+    do begin
+      mgmt_tick();
+      waited++;
+    end while (mgmt_ack !== 1'b0 && waited < ack_limit);
+    if (mgmt_ack !== 1'b0) fail($sformatf("mgmt_ack stays high after the request to %h fell", request.addr));
+  endtask
+
+  initial begin
+    reg_issued = 0;
+    reg_done = 0;
+    reg_result = '0;
+    forever begin
+      reg_request_t request;
+      wait (reg_issued != reg_done);
+      request = reg_queue.pop_front();
+      serve(request);
+      reg_done++;
+    end
+  end
+
+  task automatic check_counters();
+    for (int addr = REG_DROP_HBR; addr <= REG_ECC_CORRECTED; addr++) reg_check(addr);
+    note($sformatf("drop counters checked: definite %0d %0d %0d %0d %0d, correction %0d to %0d",
+                   model.drop_count[1], model.drop_count[2], model.drop_count[3], model.drop_count[4],
+                   model.drop_count[5], sb.fix_min, sb.fix_max));
+  endtask
+
+  // table set-up
+
+  function automatic int make_dpid(input int bank, input int row, input int half);
+    return (row << 4) | (half << 3) | bank;
+  endfunction
+
+  task automatic set_entry(input int dpid, input logic [25:0] entry);
+    reg_write(REG_DRT + dpid, {6'b0, entry});
+    if (entry[25] && !entry[24]) egress_used[entry[22:18]] = 1'b1;
+  endtask
+
+  task automatic set_group(input int group, input int members[$]);
+    foreach (members[m]) begin
+      reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * group + m, 32'(members[m]));
+      egress_used[members[m]] = 1'b1;
+    end
+    reg_write(REG_RGT_COUNT + group, 32'(members.size()));
+  endtask
+
+  task automatic set_map(input int port, input int key, input bit valid, input int dpid);
+    reg_write(REG_HBR_MAP + HBR_KEYS * port + key, {19'b0, valid, 12'(dpid)});
+  endtask
+
+  task automatic set_pid(input int port, input int pid);
+    reg_write(REG_PORT_PID + port, 32'(pid));
+  endtask
+
+  // Pick a DPID of the bank that no earlier call returned.
+  function automatic int fresh_dpid(input int bank, inout int used[int]);
+    int dpid;
+    do dpid = make_dpid(bank, rng.below(256), rng.below(2));
+    while (used.exists(dpid));
+    used[dpid] = 1;
+    return dpid;
+  endfunction
+
+  function automatic logic [25:0] direct_entry(input int egress, input logic down);
+    return make_entry(1'b1, 1'b0, down, 5'(egress), 18'(rng.next()));
+  endfunction
+
+  function automatic logic [25:0] group_entry(input int group, input logic down);
+    return make_entry(1'b1, 1'b1, down, 5'(group), 18'(rng.next()));
+  endfunction
+
+  function automatic void all_counters(output int counters[$]);
+    counters.delete();
+    for (int c = 0; c < EGRESS_COUNTERS; c++) counters.push_back(c);
+  endfunction
+
+  function automatic int distinct_ports(input int count, output int ports[$]);
+    bit [31:0] taken;
+    taken = '0;
+    ports.delete();
+    while (ports.size() < count) begin
+      int p;
+      p = rng.below(EGRESS_PORTS);
+      if (!taken[p]) begin
+        taken[p] = 1'b1;
+        ports.push_back(p);
+      end
+    end
+    return count;
+  endfunction
+
+  // Assert both resets, release them and wait for the table clear.
+  task automatic bring_up();
+    int waited;
+    longint unsigned released;
+    rst_core_n = 1'b0;
+    rst_mgmt_n = 1'b0;
+    wait_cycles(6);
+    monitor_on = 1;
+    wait_cycles(2);
+    if (xb_ready !== 1'b0) fail("xb_ready is not low during reset");
+    rst_mgmt_n = 1'b1;
+    wait_cycles(3);
+    rst_core_n = 1'b1;
+    released = cycle;
+    waited = 0;
+    while (xb_ready !== 1'b1 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (xb_ready !== 1'b1) fail("ready never rose after reset");
+    else if (cycle < released + CLEAR_CYCLES)
+      fail($sformatf("ready rose %0d cycles after the reset pin, before a clear of 256 cycles", cycle - released));
+    note($sformatf("ready rose %0d cycles after rst_core_n", cycle - released));
+  endtask
+
+  // Crossbar rate of one lane group over a window.
+  task automatic measure(input int cycles, output real rate);
+    longint unsigned start;
+    start = sb.captured;
+    wait_cycles(cycles);
+    rate = real'(sb.captured - start) / real'(cycles);
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      note("all checks passed");
+      $display("BENCH PASS");
+    end
+    else begin
+      note($sformatf("%0d errors", error_count));
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // workload: sustained traffic on every port, latency and rate figures
+
+  task automatic test_workload();
+    int used[int];
+    int dpids [PORTS][$];
+    int counters[$];
+    int members[$];
+    real rate;
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    note("programming groups, port IDs, DRT entries and HBR maps");
+    void'(distinct_ports(8, members));
+    set_group(0, members);
+    void'(distinct_ports(5, members));
+    set_group(1, members);
+    void'(distinct_ports(3, members));
+    set_group(2, members);
+    void'(distinct_ports(1, members));
+    set_group(3, members);
+    for (int p = 0; p < PORTS; p++) set_pid(p, int'(rng.next() & 'hfff));
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 10; i++) begin
+        int dpid;
+        dpid = fresh_dpid(2 * p + (i & 1), used);
+        if (rng.chance(70)) set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+        else set_entry(dpid, group_entry(rng.below(4), 1'(rng.next())));
+        dpids[p].push_back(dpid);
+      end
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 3; k++) begin
+        set_map(p, k, 1'b1, dpids[p][rng.below(dpids[p].size())]);
+        gen_keys[p].push_back(k);
+      end
+    for (int e = 0; e < EGRESS_PORTS; e++) xb.cong[e] = 3'(rng.next());
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = dpids[p];
+      gen_hbr_percent[p] = 20;
+      gen_uio_percent[p] = 40;
+    end
+    while (xb.return_queue.size() > 0) wait_cycles(16);
+
+    note("latency probes, one header at a time");
+    for (int i = 0; i < 24; i++) begin
+      logic [127:0] hdr;
+      logic vc;
+      hdr = gen_header(i % PORTS, vc);
+      pc[i % PORTS].push(hdr, vc, 1);
+      wait_cycles(24);
+    end
+    if (sb.probe_count != 24) fail($sformatf("%0d of 24 latency probes reached the crossbar", sb.probe_count));
+    $display("FIGURE latency_cycles %0d", sb.latency_max);
+
+    note("sustained traffic on four ports in different banks");
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(400);
+    measure(2048, rate);
+    $display("FIGURE headers_per_cycle %0.2f", rate);
+    note($sformatf("lanes sent %0d %0d %0d %0d headers in all", sb.lane_count[0], sb.lane_count[1],
+                   sb.lane_count[2], sb.lane_count[3]));
+    if (rate < 3.9) fail($sformatf("sustained rate %0.2f headers per cycle with four ports in different banks", rate));
+
+    drain(2000);
+    check_credits_full();
+    note("register read-back");
+    reg_check(REG_ID);
+    reg_check(REG_STATUS);
+    reg_check(REG_ECC_DIAG);
+    for (int p = 0; p < PORTS; p++) reg_check(REG_PORT_PID + p);
+    reg_check(REG_HBR_MAP + HBR_KEYS * 2 + 1);
+    reg_check(REG_RGT_COUNT + 1);
+    reg_check(REG_RGT_MEMBER + GROUP_MEMBERS * 0 + 7);
+    for (int i = 0; i < 4; i++) reg_check(REG_DRT + dpids[i][rng.below(10)]);
+    check_counters();
+  endtask
+
+  // bank_conflict: four lanes on one bank, two pairs on two banks, then conflicts with starved credits
+
+  task automatic test_bank_conflict();
+    int used[int];
+    int bank5[$];
+    int bank2[$];
+    int bank6[$];
+    int counters[$];
+    real rate;
+    longint unsigned start [PORTS];
+    longint unsigned total;
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    note("programming entries in banks 5, 2 and 6");
+    for (int i = 0; i < 6; i++) begin
+      int dpid;
+      dpid = fresh_dpid(5, used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      bank5.push_back(dpid);
+      // the other half of the same row
+      set_entry(dpid ^ 8, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      used[dpid ^ 8] = 1;
+      bank5.push_back(dpid ^ 8);
+    end
+    for (int i = 0; i < 6; i++) begin
+      int dpid;
+      dpid = fresh_dpid(2, used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      bank2.push_back(dpid);
+      dpid = fresh_dpid(6, used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      bank6.push_back(dpid);
+    end
+
+    note("four lanes on bank 5");
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = bank5;
+      gen_on[p] = 1;
+    end
+    wait_cycles(300);
+    foreach (start[p]) start[p] = sb.lane_count[p];
+    measure(1200, rate);
+    total = 0;
+    foreach (start[p]) total += sb.lane_count[p] - start[p];
+    note($sformatf("bank 5 served %0.2f headers per cycle, lanes %0d %0d %0d %0d", rate,
+                   sb.lane_count[0] - start[0], sb.lane_count[1] - start[1],
+                   sb.lane_count[2] - start[2], sb.lane_count[3] - start[3]));
+    if (rate < 0.95) fail($sformatf("one bank served only %0.2f headers per cycle to four lanes", rate));
+    foreach (start[p])
+      if (real'(sb.lane_count[p] - start[p]) < 0.2 * real'(total) || real'(sb.lane_count[p] - start[p]) > 0.3 * real'(total))
+        fail($sformatf("lane %0d took %0d of %0d bank cycles, outside a fair quarter", p, sb.lane_count[p] - start[p], total));
+
+    note("lanes 0 and 1 on bank 2, lanes 2 and 3 on bank 6");
+    settle(3000);
+    gen_dpid[0] = bank2;
+    gen_dpid[1] = bank2;
+    gen_dpid[2] = bank6;
+    gen_dpid[3] = bank6;
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(200);
+    foreach (start[p]) start[p] = sb.lane_count[p];
+    measure(1000, rate);
+    note($sformatf("two banks served %0.2f headers per cycle, lanes %0d %0d %0d %0d", rate,
+                   sb.lane_count[0] - start[0], sb.lane_count[1] - start[1],
+                   sb.lane_count[2] - start[2], sb.lane_count[3] - start[3]));
+    if (rate < 1.9) fail($sformatf("two banks served only %0.2f headers per cycle to four lanes", rate));
+
+    note("four lanes on bank 5 with sparse slots and Req credits held back");
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = bank5;
+      xb.grant_percent[p] = 40 + 15 * p;
+    end
+    discard_unsent();
+    for (int e = 0; e < EGRESS_PORTS; e++) begin
+      xb.set_mode(counter_of(e, CLASS_REQ, 0), RETURN_HOLD);
+      xb.set_mode(counter_of(e, CLASS_REQ, 1), RETURN_HOLD);
+    end
+    wait_cycles(600);
+    note("Req credits released");
+    for (int e = 0; e < EGRESS_PORTS; e++) begin
+      xb.set_mode(counter_of(e, CLASS_REQ, 0), RETURN_NORMAL);
+      xb.set_mode(counter_of(e, CLASS_REQ, 1), RETURN_NORMAL);
+    end
+    wait_cycles(400);
+    for (int p = 0; p < PORTS; p++) xb.grant_percent[p] = 100;
+    drain(3000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // starve: one class without egress credits, and two lanes on a slow egress channel
+
+  task automatic test_starve();
+    int used[int];
+    int counters[$];
+    int egress_x;
+    int egress_y;
+    int egress_z;
+    int counter_x;
+    int counter_y;
+    int dpid_y;
+    int dpid_z;
+    int dpid_x0;
+    int dpid_x1;
+    int others [PORTS][$];
+    longint unsigned start;
+    longint unsigned start_lane [PORTS];
+    longint unsigned watched;
+    longint unsigned stalls;
+    longint unsigned share [2];
+    int waited;
+    real rate;
+    cycle_limit = 40000;
+    egress_x = 12;
+    egress_y = 7;
+    egress_z = 9;
+    counter_x = counter_of(egress_x, CLASS_DRS, 0);
+    counter_y = counter_of(egress_y, CLASS_REQ, 0);
+    for (int c = 0; c < EGRESS_COUNTERS; c++) if (c != counter_x && c != counter_y) counters.push_back(c);
+    xb.set_advertisement(counters, 16);
+    xb.set_mode(counter_y, RETURN_HOLD);
+    xb.set_mode(counter_x, RETURN_HOLD);
+    bring_up();
+
+    note("programming the starved, slow and open destinations");
+    dpid_y = fresh_dpid(0, used);
+    set_entry(dpid_y, direct_entry(egress_y, 1'b0));
+    class_of_dpid[dpid_y] = CLASS_REQ;
+    dpid_z = fresh_dpid(1, used);
+    set_entry(dpid_z, direct_entry(egress_z, 1'b0));
+    class_of_dpid[dpid_z] = CLASS_NDR;
+    dpid_x0 = fresh_dpid(1, used);
+    set_entry(dpid_x0, direct_entry(egress_x, 1'b0));
+    class_of_dpid[dpid_x0] = CLASS_DRS;
+    dpid_x1 = fresh_dpid(3, used);
+    set_entry(dpid_x1, direct_entry(egress_x, 1'b0));
+    class_of_dpid[dpid_x1] = CLASS_DRS;
+    for (int p = 2; p < PORTS; p++)
+      for (int i = 0; i < 4; i++) begin
+        int dpid;
+        int egress;
+        dpid = fresh_dpid(2 * p + (i & 1), used);
+        do egress = rng.below(EGRESS_PORTS);
+        while (egress == egress_x || egress == egress_y);
+        set_entry(dpid, direct_entry(egress, 1'(rng.next())));
+        others[p].push_back(dpid);
+      end
+
+    note("port 0 sends Req headers to a starved egress and NDR headers to an open one");
+    gen_dpid[0] = '{dpid_y, dpid_z};
+    gen_vc_mode[0] = VC_UP;
+    for (int p = 2; p < PORTS; p++) begin
+      gen_dpid[p] = others[p];
+      gen_on[p] = 1;
+    end
+    gen_on[0] = 1;
+    wait_cycles(300);
+    start = sb.lane_class_count[0][CLASS_NDR];
+    stalls = pc[0].stall_cycles;
+    wait_cycles(1000);
+    rate = real'(sb.lane_class_count[0][CLASS_NDR] - start) / 1000.0;
+    note($sformatf("NDR headers behind the starved Req class: %0.2f per cycle, port 0 waited %0d cycles for upstream credits",
+                   rate, pc[0].stall_cycles - stalls));
+    // 16 cycles without Req picks follow every withdrawal, against about 7 from a pick to its withdrawal
+    if (rate < 0.7) fail($sformatf("the NDR class got only %0.2f headers per cycle while Req was starved", rate));
+    if (sb.lane_class_count[0][CLASS_REQ] != 0) fail("Req headers launched without egress credits");
+
+    note("Req credits returned");
+    gen_on[0] = 0;
+    xb.set_mode(counter_y, RETURN_NORMAL);
+    xb.give(counter_y, 24);
+    wait_cycles(300);
+
+    note("egress X returns one credit per 40 cycles; port 1 streams DRS headers to X");
+    xb.set_mode(counter_y, RETURN_HOLD);
+    xb.slow_period = 40;
+    xb.owed[counter_x] = 4000;
+    xb.set_mode(counter_x, RETURN_SLOW);
+    gen_dpid[1] = '{dpid_x1};
+    gen_vc_mode[1] = VC_UP;
+    gen_on[1] = 1;
+    wait_cycles(200);
+    note("port 0 sends a Req header to Y and then a DRS header to X");
+    pc[0].in_order = 1;
+    push_one(0, dpid_y, CLASS_REQ, 1'b0, 1'b0, 0);
+    push_one(0, dpid_x0, CLASS_DRS, 1'b0, 1'b0, 0);
+    watched = make_tag(0, pc[0].next_tag - 1);
+    sb.watch[watched] = 0;
+    waited = 0;
+    while (sb.watch[watched] == 0 && waited < 3000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (sb.watch[watched] == 0) fail("port 0's DRS header to X never launched while port 1 streamed to X");
+    else note($sformatf("port 0's DRS header launched %0d cycles after it was queued", waited));
+
+    note("ports 0 and 1 share egress X, one credit per 10 cycles");
+    pc[0].in_order = 0;
+    xb.slow_period = 10;
+    gen_dpid[0] = '{dpid_x0};
+    gen_on[0] = 1;
+    wait_cycles(200);
+    foreach (start_lane[p]) start_lane[p] = sb.lane_class_count[p][CLASS_DRS];
+    wait_cycles(2400);
+    share[0] = sb.lane_class_count[0][CLASS_DRS] - start_lane[0];
+    share[1] = sb.lane_class_count[1][CLASS_DRS] - start_lane[1];
+    note($sformatf("egress X took %0d headers from port 0 and %0d from port 1", share[0], share[1]));
+    if (share[0] + share[1] < 150) fail("egress X served fewer headers than its credits allowed");
+    if (share[0] * 4 < share[0] + share[1] || share[1] * 4 < share[0] + share[1])
+      fail("one port took more than three quarters of egress X");
+
+    note("all credits returned");
+    gen_on[0] = 0;
+    gen_on[1] = 0;
+    xb.set_mode(counter_x, RETURN_NORMAL);
+    xb.owed[counter_x] = 0;
+    xb.give(counter_x, 40);
+    xb.set_mode(counter_y, RETURN_NORMAL);
+    xb.give(counter_y, 8);
+    drain(4000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // single_subqueue: each port streams on one sub-queue at one header per cycle
+
+  task automatic test_single_subqueue();
+    int used[int];
+    int counters[$];
+    int classes [PORTS];
+    logic down [PORTS];
+    longint unsigned start [PORTS];
+    longint unsigned stalls [PORTS];
+    cycle_limit = 30000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 24);
+    bring_up();
+    classes = '{CLASS_REQ, CLASS_RWD, CLASS_NDR, CLASS_DRS};
+    down = '{1'b0, 1'b1, 1'b0, 1'b1};
+
+    note("programming eight destinations per port");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        int dpid;
+        dpid = fresh_dpid(2 * p + (i & 1), used);
+        set_entry(dpid, direct_entry(4 * i + p, down[p]));
+        gen_dpid[p].push_back(dpid);
+      end
+      gen_classes[p].push_back(classes[p]);
+      gen_vc_mode[p] = down[p] ? VC_DOWN : VC_UP;
+    end
+    while (xb.return_queue.size() > 0) wait_cycles(16);
+
+    note("each port streams on one sub-queue");
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(300);
+    foreach (start[p]) begin
+      start[p] = sb.lane_count[p];
+      stalls[p] = pc[p].stall_cycles;
+    end
+    wait_cycles(1500);
+    for (int p = 0; p < PORTS; p++) begin
+      real rate;
+      rate = real'(sb.lane_count[p] - start[p]) / 1500.0;
+      note($sformatf("port %0d sub-queue %0d: %0.3f headers per cycle, %0d cycles waiting for an upstream credit",
+                     p, 2 * classes[p] + int'(down[p]), rate, pc[p].stall_cycles - stalls[p]));
+      if (rate < 0.99) fail($sformatf("port %0d sustained only %0.3f headers per cycle on one sub-queue", p, rate));
+    end
+    drain(2000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // route_group: UIO spread, congestion, ordered hashing, a group that shrinks under traffic, empty groups
+
+  task automatic test_route_group();
+    int used[int];
+    int counters[$];
+    int spread_dpid [PORTS];
+    int ordered_dpid [PORTS];
+    int last_dpid [PORTS];
+    int wide_dpid [PORTS];
+    int shrink_dpid [PORTS];
+    int empty_dpid [PORTS];
+    int outside_dpid [PORTS];
+    int up_only_dpid;
+    longint unsigned start_dest [EGRESS_PORTS];
+    longint unsigned spread_total;
+    real rate;
+    cycle_limit = 60000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 12);
+    xb.drain_limit = 1;
+    xb.return_delay = 2;
+    bring_up();
+
+    note("programming groups 0 to 4 and 15");
+    set_group(1, '{8, 9, 10, 11});
+    set_group(2, '{1, 3, 5, 7, 9});
+    set_group(0, '{16, 17, 18, 19, 20, 21, 22, 23});
+    for (int m = 0; m < 3; m++) reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * 3 + m, 32'(m + 2));
+    set_group(15, '{24, 25, 26});
+    for (int m = 0; m < 8; m++) reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * 4 + m, 32'(24 + m));
+    // a count above 8 stores 8
+    reg_write(REG_RGT_COUNT + 4, 32'd12);
+    reg_check(REG_RGT_COUNT + 4);
+    reg_check(REG_RGT_COUNT + 3);
+    for (int p = 0; p < PORTS; p++) set_pid(p, int'(rng.next() & 'hfff));
+    for (int p = 0; p < PORTS; p++) begin
+      spread_dpid[p] = fresh_dpid(2 * p, used);
+      set_entry(spread_dpid[p], group_entry(1, 1'(rng.next())));
+      ordered_dpid[p] = fresh_dpid(2 * p + 1, used);
+      set_entry(ordered_dpid[p], group_entry(2, 1'(rng.next())));
+      last_dpid[p] = fresh_dpid(2 * p, used);
+      set_entry(last_dpid[p], group_entry(15, 1'(rng.next())));
+      wide_dpid[p] = fresh_dpid(2 * p + 1, used);
+      set_entry(wide_dpid[p], group_entry(4, 1'(rng.next())));
+      shrink_dpid[p] = fresh_dpid(2 * p, used);
+      set_entry(shrink_dpid[p], group_entry(0, 1'(rng.next())));
+      empty_dpid[p] = fresh_dpid(2 * p + 1, used);
+      set_entry(empty_dpid[p], group_entry(3, 1'b1));
+      outside_dpid[p] = fresh_dpid(2 * p, used);
+      set_entry(outside_dpid[p], group_entry(ROUTE_GROUPS + 4, 1'b1));
+      set_map(p, 0, 1'b1, ordered_dpid[p]);
+      set_map(p, 1, 1'b1, spread_dpid[p]);
+    end
+    up_only_dpid = fresh_dpid(6, used);
+    set_entry(up_only_dpid, group_entry(3, 1'b0));
+    while (xb.return_queue.size() > 0) wait_cycles(16);
+
+    note("four lanes of UIO traffic to one group at equal congestion");
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = '{spread_dpid[p]};
+      gen_uio_percent[p] = 100;
+      gen_on[p] = 1;
+    end
+    wait_cycles(200);
+    foreach (start_dest[e]) start_dest[e] = sb.dest_count[e];
+    measure(1000, rate);
+    spread_total = 0;
+    for (int e = 8; e < 12; e++) spread_total += sb.dest_count[e] - start_dest[e];
+    note($sformatf("group 1 took %0.2f headers per cycle: members 8 to 11 got %0d %0d %0d %0d", rate,
+                   sb.dest_count[8] - start_dest[8], sb.dest_count[9] - start_dest[9],
+                   sb.dest_count[10] - start_dest[10], sb.dest_count[11] - start_dest[11]));
+    if (rate < 3.0) fail($sformatf("UIO traffic of four lanes to one group reached only %0.2f headers per cycle", rate));
+    for (int e = 8; e < 12; e++)
+      if (real'(sb.dest_count[e] - start_dest[e]) < 0.15 * real'(spread_total))
+        fail($sformatf("member %0d got too small a share of the group's UIO traffic", e));
+
+    note("members 8 and 9 become congested");
+    xb.cong[8] = 3'd3;
+    xb.cong[9] = 3'd5;
+    xb.cong[10] = 3'd1;
+    xb.cong[11] = 3'd1;
+    wait_cycles(100);
+    foreach (start_dest[e]) start_dest[e] = sb.dest_count[e];
+    wait_cycles(300);
+    if (sb.dest_count[8] != start_dest[8] || sb.dest_count[9] != start_dest[9])
+      fail("UIO headers still went to congested members long after the change");
+
+    note("ordered traffic through groups 2, 15 and 4, translated and PBR form");
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = '{ordered_dpid[p], last_dpid[p], wide_dpid[p]};
+      gen_uio_percent[p] = 30;
+      gen_keys[p] = '{0, 1};
+      gen_hbr_percent[p] = 30;
+      for (int i = 0; i < 12; i++) gen_spid[p].push_back(int'(rng.next() & 'hfff));
+    end
+    for (int i = 0; i < 6; i++) begin
+      for (int e = 0; e < EGRESS_PORTS; e++) xb.cong[e] = 3'(rng.below(3));
+      wait_cycles(100);
+    end
+
+    note("group 0 shrinks from 8 to 3 members under UIO traffic");
+    for (int e = 16; e < 24; e++) xb.cong[e] = 3'd2;
+    xb.cong[21] = 3'd0;
+    xb.cong[22] = 3'd0;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = '{shrink_dpid[p]};
+      gen_uio_percent[p] = 90;
+      gen_hbr_percent[p] = 0;
+    end
+    wait_cycles(200);
+    reg_write(REG_RGT_COUNT + 0, 32'd3);
+    wait_cycles(200);
+    note("member 1 of group 0 moves to egress 30");
+    xb.cong[30] = 3'd0;
+    wait_cycles(50);
+    reg_write(REG_RGT_MEMBER + 1, 32'd30);
+    wait_cycles(200);
+    reg_write(REG_RGT_COUNT + 0, 32'd8);
+    wait_cycles(200);
+
+    note("empty groups and a VC violation through a group");
+    traffic_off();
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      push_one(p, empty_dpid[p], rng.below(4), 1'(rng.next()), 1'(rng.next()), 0);
+      push_one(p, outside_dpid[p], rng.below(4), 1'(rng.next()), 1'(rng.next()), 0);
+      push_one(p, up_only_dpid, rng.below(4), 1'b1, 1'(rng.next()), 0);
+      push_one(p, last_dpid[p], rng.below(4), 1'b0, 1'(rng.next()), 0);
+    end
+    drain(4000);
+    check_credits_full();
+    check_counters();
+    reg_check(REG_RGT_MEMBER + 1);
+    reg_check(REG_RGT_COUNT + 0);
+  endtask
+
+  // table_write: DRT, RGT, map and port-ID writes while lookups run
+
+  task automatic test_table_write();
+    int used[int];
+    int counters[$];
+    int dpids [PORTS][$];
+    int all_dpids[$];
+    cycle_limit = 60000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    note("programming entries, two groups, maps and port IDs");
+    set_group(0, '{3, 14, 15, 27});
+    set_group(1, '{5, 6});
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 3; i++) begin
+        int dpid;
+        dpid = fresh_dpid(2 * p + (i & 1), used);
+        set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+        dpids[p].push_back(dpid);
+      end
+      // the other half of the first entry's row
+      set_entry(dpids[p][0] ^ 8, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      used[dpids[p][0] ^ 8] = 1;
+      dpids[p].push_back(dpids[p][0] ^ 8);
+      foreach (dpids[p][i]) all_dpids.push_back(dpids[p][i]);
+      set_pid(p, int'(rng.next() & 'hfff));
+      for (int k = 0; k < 4; k++) set_map(p, k, 1'b1, dpids[p][k]);
+      gen_dpid[p] = dpids[p];
+      gen_keys[p] = '{0, 1, 2, 3};
+      gen_hbr_percent[p] = 30;
+      gen_uio_percent[p] = 30;
+    end
+    while (xb.return_queue.size() > 0) wait_cycles(16);
+
+    note("writes and reads while all four ports stream");
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(100);
+    for (int i = 0; i < 70; i++) begin
+      int action;
+      int dpid;
+      int port;
+      action = rng.below(100);
+      dpid = all_dpids[rng.below(all_dpids.size())];
+      port = rng.below(PORTS);
+      if (action < 45) begin
+        logic [25:0] entry;
+        if (rng.chance(25)) entry = group_entry(rng.below(3), 1'(rng.next()));
+        else entry = direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next()));
+        if (rng.chance(10)) entry[25] = 1'b0;
+        set_entry(dpid, entry);
+      end
+      else if (action < 60) reg_check(REG_DRT + dpid);
+      else if (action < 70) reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * rng.below(2) + rng.below(2), rng.next());
+      else if (action < 75) reg_write(REG_RGT_COUNT + rng.below(2), 32'(1 + rng.below(4)));
+      else if (action < 87) set_map(port, rng.below(4), rng.chance(85), dpids[port][rng.below(4)]);
+      else if (action < 93) set_pid(port, int'(rng.next()));
+      else if (action < 96) reg_check(REG_HBR_MAP + HBR_KEYS * port + rng.below(4));
+      else reg_check(REG_RGT_MEMBER + GROUP_MEMBERS * rng.below(2) + rng.below(4));
+    end
+    drain(4000);
+    check_credits_full();
+    check_counters();
+    foreach (all_dpids[i]) if (i % 3 == 0) reg_check(REG_DRT + all_dpids[i]);
+  endtask
+
+  // ecc: register map, then single and double errors injected through ECC_DIAG
+
+  task automatic test_ecc();
+    int used[int];
+    int counters[$];
+    int single[$];
+    int double_bad[$];
+    int invalid_bad;
+    int up_bad;
+    int unmapped[$];
+    logic [31:0] data;
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    fix_exact = 1;
+    bring_up();
+
+    note("reset values");
+    reg_check(REG_ID);
+    reg_check(REG_STATUS);
+    reg_check(REG_ECC_DIAG);
+    for (int p = 0; p < PORTS; p++) reg_check(REG_PORT_PID + p);
+    check_counters();
+    reg_check(REG_HBR_MAP + rng.below(PORTS * HBR_KEYS));
+    reg_check(REG_RGT_COUNT + ROUTE_GROUPS - 1);
+    reg_check(REG_RGT_MEMBER + rng.below(ROUTE_GROUPS * GROUP_MEMBERS));
+    for (int i = 0; i < 3; i++) reg_check(REG_DRT + rng.below(DRT_ENTRIES));
+
+    note("unmapped addresses and read-only registers");
+    unmapped = '{'h0003, 'h0008, 'h000f, 'h0017, 'h00ff, 'h0140, 'h01ff, 'h0210, 'h03ff, 'h0480,
+                 'h0fff, 'h2000, 'h8000, 'hffff};
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i]);
+      reg_write(unmapped[i], rng.next());
+    end
+    reg_write(REG_ID, rng.next());
+    reg_write(REG_STATUS, rng.next());
+    reg_check(REG_ID);
+    reg_check(REG_STATUS);
+
+    note("field widths and write-to-clear");
+    reg_write(REG_PORT_PID + 1, 32'hffff_ffff);
+    reg_check(REG_PORT_PID + 1);
+    reg_write(REG_HBR_MAP + 63, 32'hffff_ffff);
+    reg_check(REG_HBR_MAP + 63);
+    reg_write(REG_RGT_COUNT + 7, 32'd9);
+    reg_check(REG_RGT_COUNT + 7);
+    reg_write(REG_RGT_COUNT + 7, 32'd5);
+    reg_check(REG_RGT_COUNT + 7);
+    reg_write(REG_RGT_MEMBER + 127, 32'hffff_ffff);
+    reg_check(REG_RGT_MEMBER + 127);
+    reg_write(REG_ECC_DIAG, 32'h8000_0001);
+    reg_check(REG_ECC_DIAG);
+    reg_write(REG_ECC_DIAG, 32'h0);
+    for (int addr = REG_DROP_HBR; addr <= REG_ECC_CORRECTED; addr++) reg_write(addr, rng.next());
+    check_counters();
+
+    note("single-bit errors on every codeword bit, double-bit errors");
+    for (int b = 0; b < 32; b++) begin
+      int dpid;
+      dpid = fresh_dpid(b % 8, used);
+      reg_write(REG_ECC_DIAG, 32'd1 << b);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      if (b % 8 == 0) reg_check(REG_ECC_DIAG);
+      if (b % 4 == 0) reg_check(REG_DRT + dpid);
+      single.push_back(dpid);
+    end
+    for (int i = 0; i < 8; i++) begin
+      int dpid;
+      int first;
+      int second;
+      dpid = fresh_dpid(i, used);
+      first = rng.below(32);
+      do second = rng.below(32);
+      while (second == first);
+      reg_write(REG_ECC_DIAG, (32'd1 << first) | (32'd1 << second));
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      reg_check(REG_DRT + dpid);
+      double_bad.push_back(dpid);
+    end
+    // an uncorrectable entry that is also invalid, and one that is up-only
+    invalid_bad = fresh_dpid(3, used);
+    reg_write(REG_ECC_DIAG, 32'h0000_0003);
+    set_entry(invalid_bad, make_entry(1'b0, 1'b0, 1'b0, 5'd4, 18'(rng.next())));
+    up_bad = fresh_dpid(4, used);
+    reg_write(REG_ECC_DIAG, 32'h8000_0010);
+    set_entry(up_bad, direct_entry(6, 1'b0));
+    // rewriting the other half of a row keeps the corrupted codeword as it was read
+    set_entry(single[5] ^ 8, direct_entry(rng.below(EGRESS_PORTS), 1'b1));
+    used[single[5] ^ 8] = 1;
+    reg_check(REG_DRT + single[5]);
+    reg_check(REG_DRT + (single[5] ^ 8));
+    set_entry(double_bad[2] ^ 8, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
+    used[double_bad[2] ^ 8] = 1;
+    reg_check(REG_DRT + double_bad[2]);
+    while (xb.return_queue.size() > 0) wait_cycles(16);
+    reg_write(REG_DROP_FIRST, '0);
+    reg_write(REG_ECC_CORRECTED, '0);
+
+    note("one uncorrectable lookup alone on port 2, then mixed traffic");
+    push_one(2, double_bad[3], CLASS_RWD, 1'b0, 1'b0, 0);
+    wait_cycles(40);
+    first_exact = 1;
+    first_expected = {1'b1, 12'b0, 3'(DROP_ECC_UNCORRECTABLE), 2'b0, 2'd2, 12'(double_bad[3])};
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = single;
+      foreach (double_bad[i]) gen_dpid[p].push_back(double_bad[i]);
+      gen_dpid[p].push_back(invalid_bad);
+      gen_dpid[p].push_back(single[5] ^ 8);
+      gen_on[p] = 1;
+    end
+    pc[1].push(make_header(12'(up_bad), 12'h123, 2'd0, 1'b0, 1'b1, 4'd0, '0), 1'b1, 0);
+    wait_cycles(600);
+    drain(3000);
+    check_credits_full();
+    check_counters();
+    reg_check(REG_DRT + single[5]);
+
+    note("four lanes drop in the same cycle");
+    reg_write(REG_DROP_FIRST, '0);
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) push_one(p, double_bad[2 * p + 1], CLASS_NDR, 1'b0, 1'b0, 0);
+    wait_cycles(60);
+    first_exact = 1;
+    first_expected = {1'b1, 12'b0, 3'(DROP_ECC_UNCORRECTABLE), 2'b0, 2'd0, 12'(double_bad[1])};
+    drain(1000);
+    check_counters();
+
+    note("a clean rewrite ends the corrections");
+    set_entry(single[0], direct_entry(2, 1'b0));
+    reg_check(REG_DRT + single[0]);
+    reg_check(REG_ECC_DIAG);
+  endtask
+
+  // hbr: translation on every key of every port, unmapped keys and the other drop reasons
+
+  task automatic test_hbr();
+    int used[int];
+    int counters[$];
+    int dpids [PORTS][$];
+    int unmapped [PORTS][$];
+    int invalid_dpid;
+    int up_only_dpid;
+    int empty_dpid;
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    note("programming port IDs, entries and all 64 map entries");
+    reg_write(REG_RGT_COUNT + 9, 32'd0);
+    for (int p = 0; p < PORTS; p++) begin
+      set_pid(p, 'h100 * (p + 1) + int'(rng.next() & 'hff));
+      for (int i = 0; i < 6; i++) begin
+        int dpid;
+        dpid = fresh_dpid(rng.below(8), used);
+        set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+        dpids[p].push_back(dpid);
+      end
+      for (int k = 0; k < HBR_KEYS; k++) begin
+        if (k % 5 == 3) begin
+          // invalid entries, one with a DPID in it
+          set_map(p, k, 1'b0, k == 8 ? dpids[p][0] : 0);
+          unmapped[p].push_back(k);
+        end
+        else set_map(p, k, 1'b1, dpids[p][rng.below(6)]);
+      end
+    end
+    invalid_dpid = fresh_dpid(1, used);
+    up_only_dpid = fresh_dpid(2, used);
+    set_entry(up_only_dpid, direct_entry(17, 1'b0));
+    empty_dpid = fresh_dpid(3, used);
+    set_entry(empty_dpid, group_entry(9, 1'b1));
+    while (xb.return_queue.size() > 0) wait_cycles(16);
+
+    note("one unmapped key alone on port 3");
+    reg_write(REG_DROP_FIRST, '0);
+    begin
+      logic [127:0] hdr;
+      hdr = make_header(12'h5a5, 12'h3c3, 2'd1, 1'b0, 1'b0, 4'(unmapped[3][0]), '0);
+      pc[3].push(hdr, 1'b0, 0);
+    end
+    wait_cycles(40);
+    first_exact = 1;
+    first_expected = {1'b1, 12'b0, 3'(DROP_HBR_UNMAPPED), 2'b0, 2'd3, 12'h5a5};
+
+    note("every key of every port, twice, with PBR headers that carry a key");
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < HBR_KEYS; k++)
+        for (int p = 0; p < PORTS; p++) begin
+          push_hbr(p, k, rng.below(4), 1'b0);
+          push_one(p, dpids[p][rng.below(6)], rng.below(4), 1'b0, 1'(rng.next()), 0);
+        end
+    wait_cycles(300);
+
+    note("invalid entries, VC violations and empty groups");
+    for (int p = 0; p < PORTS; p++) begin
+      push_one(p, invalid_dpid, rng.below(4), 1'(rng.next()), 1'b0, 0);
+      push_one(p, up_only_dpid, rng.below(4), 1'b1, 1'b0, 0);
+      push_one(p, up_only_dpid, rng.below(4), 1'b0, 1'b0, 0);
+      push_one(p, empty_dpid, rng.below(4), 1'b0, 1'(rng.next()), 0);
+      push_one(p, empty_dpid, rng.below(4), 1'b1, 1'(rng.next()), 0);
+    end
+    drain(2000);
+    check_credits_full();
+    check_counters();
+
+    note("counters cleared by writes, maps and port IDs rewritten");
+    for (int addr = REG_DROP_HBR; addr <= REG_ECC_CORRECTED; addr++) reg_write(addr, rng.next());
+    check_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      set_pid(p, int'(rng.next()));
+      set_map(p, unmapped[p][0], 1'b1, dpids[p][1]);
+      set_map(p, 0, 1'b0, dpids[p][2]);
+      gen_keys[p] = '{0, unmapped[p][0], 1, 2};
+      gen_hbr_percent[p] = 100;
+      gen_dpid[p] = dpids[p];
+      gen_vc_mode[p] = VC_ANY;
+      gen_on[p] = 1;
+    end
+    wait_cycles(400);
+    drain(2000);
+    check_credits_full();
+    check_counters();
+    for (int p = 0; p < PORTS; p++) reg_check(REG_HBR_MAP + HBR_KEYS * p + unmapped[p][0]);
+  endtask
+
+  // core_reset: rst_core_n alone in mid-traffic, twice
+
+  task automatic program_small(inout int used[int]);
+    set_group(2, '{4, 12, 20});
+    for (int p = 0; p < PORTS; p++) begin
+      set_pid(p, int'(rng.next() & 'hfff));
+      gen_dpid[p].delete();
+      for (int i = 0; i < 4; i++) begin
+        int dpid;
+        dpid = fresh_dpid(2 * p + (i & 1), used);
+        if (i == 3) set_entry(dpid, group_entry(2, 1'(rng.next())));
+        else set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+        gen_dpid[p].push_back(dpid);
+      end
+      set_map(p, 0, 1'b1, gen_dpid[p][0]);
+      gen_keys[p] = '{0};
+      gen_hbr_percent[p] = 20;
+      gen_uio_percent[p] = 30;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int used[int];
+    int counters[$];
+    int old_dpid;
+    int target_dpid;
+    logic [31:0] data;
+    bit err;
+    longint unsigned ack_at;
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+    program_small(used);
+    old_dpid = gen_dpid[1][0];
+    target_dpid = fresh_dpid(5, used);
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(400);
+
+    note("rst_core_n falls while a DRT write is under way");
+    fork
+      begin
+        set_entry(target_dpid, direct_entry(9, 1'b0));
+        ack_at = cycle;
+      end
+      begin
+        @(posedge mgmt_req);
+        @(posedge clk_mgmt);
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        traffic_off();
+        wait_cycles(12);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (ack_at < ready_rise || ready_rise < ready_fall)
+      fail("the DRT write under way at the core reset was acknowledged before the clear ended");
+    note($sformatf("the write was acknowledged %0d cycles after ready rose", ack_at - ready_rise));
+    reg_check(REG_DRT + target_dpid);
+    reg_check(REG_DRT + old_dpid);
+    reg_check(REG_HBR_MAP + 0);
+    reg_check(REG_PORT_PID + 2);
+    reg_check(REG_RGT_COUNT + 2);
+    reg_check(REG_RGT_MEMBER + GROUP_MEMBERS * 2 + 1);
+    reg_check(REG_ECC_DIAG);
+    drain(2000);
+    check_credits_full();
+    check_counters();
+
+    note("traffic again, then rst_core_n with an access in the first cycle after ready rises");
+    program_small(used);
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(300);
+    fork
+      begin
+        @(posedge xb_ready);
+        reg_check(REG_ID);
+        reg_write(REG_PORT_PID + 3, 32'h0000_0abc);
+        reg_check(REG_PORT_PID + 3);
+        reg_check(REG_DRT + gen_dpid[0][1]);
+      end
+      begin
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        traffic_off();
+        wait_cycles(5);
+        rst_core_n = 1'b1;
+      end
+    join
+    note("credits and slots start again after ready rose");
+    wait_cycles(200);
+    program_small(used);
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(500);
+    drain(2000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // mgmt_reset: bounded register access on a busy bank, and rst_mgmt_n in the middle of a DRT write
+
+  task automatic test_mgmt_reset();
+    int used[int];
+    int counters[$];
+    int busy[$];
+    int spare[$];
+    logic [31:0] data;
+    logic [31:0] expected;
+    int worst;
+    int waited;
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    note("programming bank 5 for ports 0 and 1");
+    for (int i = 0; i < 6; i++) begin
+      int dpid;
+      dpid = fresh_dpid(5, used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
+      busy.push_back(dpid);
+      dpid = fresh_dpid(5, used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
+      spare.push_back(dpid);
+    end
+    for (int p = 2; p < PORTS; p++)
+      for (int i = 0; i < 4; i++) begin
+        int dpid;
+        dpid = fresh_dpid(2 * p + (i & 1), used);
+        set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+        gen_dpid[p].push_back(dpid);
+      end
+    gen_dpid[0] = busy;
+    gen_dpid[1] = busy;
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(200);
+
+    note("register reads and writes of bank 5 while two lanes keep it busy");
+    worst = 0;
+    for (int i = 0; i < 8; i++) begin
+      reg_check(REG_DRT + (i % 2 == 0 ? busy[i % 6] : spare[i % 6]));
+      if (last_wait > worst) worst = last_wait;
+      set_entry(i % 2 == 0 ? spare[i % 6] : busy[i % 6], direct_entry(rng.below(EGRESS_PORTS), 1'b0));
+      if (last_wait > worst) worst = last_wait;
+    end
+    note($sformatf("slowest access on the busy bank took %0d clk_mgmt cycles", worst));
+    if (worst > 20) fail($sformatf("a register access on a busy bank took %0d clk_mgmt cycles", worst));
+
+    for (int round = 0; round < 3; round++) begin
+      int victim;
+      int probe;
+      logic [25:0] entry;
+      victim = spare[round];
+      probe = busy[round];
+      entry = direct_entry(rng.below(EGRESS_PORTS), 1'b0);
+      note($sformatf("rst_mgmt_n falls in the middle of a DRT write to %h", victim));
+      mgmt_tick();
+      mgmt_we = 1'b1;
+      mgmt_addr = 16'(REG_DRT + victim);
+      mgmt_wdata = {6'b0, entry};
+      #1.0;
+      void'(model.start_write(REG_DRT + victim, {6'b0, entry}));
+      sb.repredict();
+      mgmt_req = 1'b1;
+      repeat (2 + round) mgmt_tick();
+      rst_mgmt_n = 1'b0;
+      mgmt_req = 1'b0;
+      mgmt_addr = 16'(rng.next());
+      mgmt_wdata = rng.next();
+      for (int t = 0; t < 6; t++) begin
+        mgmt_tick();
+        if (t >= 3 && (mgmt_ack !== 1'b0 || mgmt_rdata !== '0 || mgmt_err !== 1'b0))
+          fail("mgmt_ack, mgmt_rdata or mgmt_err is not low during rst_mgmt_n");
+      end
+      rst_mgmt_n = 1'b1;
+      // the first request goes up in the first cycle after the reset
+      #1.0;
+      mgmt_we = round == 2;
+      mgmt_addr = 16'(REG_DRT + probe);
+      mgmt_wdata = round == 2 ? {6'b0, direct_entry(5, 1'b0)} : rng.next();
+      if (round == 2) begin
+        model.finish_write();
+        void'(model.start_write(REG_DRT + probe, mgmt_wdata));
+        sb.repredict();
+      end
+      mgmt_req = 1'b1;
+      waited = 0;
+      do begin
+        mgmt_tick();
+        waited++;
+      end while (mgmt_ack !== 1'b1 && waited < ack_limit);
+      if (mgmt_ack !== 1'b1) fail("the first request after rst_mgmt_n was never acknowledged");
+      if (round == 2) begin
+        if (mgmt_rdata !== '0 || mgmt_err !== 1'b0) fail("the first write after rst_mgmt_n ended with data or an error");
+      end
+      else begin
+        void'(model.read(REG_DRT + probe, expected));
+        if (mgmt_rdata !== expected || mgmt_err !== 1'b0)
+          fail($sformatf("the first read after rst_mgmt_n returned %h err %b, not its own result %h",
+                         mgmt_rdata, mgmt_err, expected));
+      end
+      // the interrupted write has completed by now
+      model.finish_write();
+      mgmt_req = 1'b0;
+      waited = 0;
+      do begin
+        mgmt_tick();
+        waited++;
+      end while (mgmt_ack !== 1'b0 && waited < ack_limit);
+      reg_check(REG_DRT + victim);
+      reg_check(REG_DRT + probe);
+    end
+    drain(2000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // link: a link down at reset, links that fall with queued headers, map writes while down, flapping
+
+  task automatic test_link();
+    int used[int];
+    int counters[$];
+    int hold_dpid[$];
+    cycle_limit = 50000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    note("port 3's link is down from reset: no credits for it");
+    wait_cycles(40);
+    check_credits_full();
+    for (int s = 0; s < SUBQUEUES; s++)
+      if (pc[3].credits[s] != 0) fail("port 3 received credits while its link was down");
+    reg_check(REG_STATUS);
+    reg_check(REG_DRT + rng.below(DRT_ENTRIES));
+
+    note("programming entries; port 0's destinations go to egress 5");
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 4; i++) begin
+        int dpid;
+        dpid = fresh_dpid(2 * p + (i & 1), used);
+        set_entry(dpid, direct_entry(p == 0 ? 5 : rng.below(EGRESS_PORTS), 1'(rng.next())));
+        gen_dpid[p].push_back(dpid);
+      end
+    note("map, port ID and group writes for port 3 while its link is down");
+    set_pid(3, 'h3a7);
+    for (int k = 0; k < 4; k++) set_map(3, k, 1'b1, gen_dpid[3][k]);
+    set_group(6, '{1, 2});
+    reg_check(REG_HBR_MAP + HBR_KEYS * 3 + 2);
+
+    note("port 0 fills its queue against held egress credits, then its link falls");
+    for (int c = 0; c < 8; c++) xb.set_mode(counter_of(5, c / 2, c % 2), RETURN_HOLD);
+    gen_on[0] = 1;
+    gen_on[1] = 1;
+    gen_on[2] = 1;
+    wait_cycles(200);
+    gen_on[0] = 0;
+    pc[0].link_request = 0;
+    wait_cycles(30);
+    note("Req and RwD credits return while the link is down; their headers drain");
+    for (int c = 0; c < 4; c++) begin
+      xb.set_mode(counter_of(5, c / 2, c % 2), RETURN_NORMAL);
+      xb.give(counter_of(5, c / 2, c % 2), 20);
+    end
+    wait_cycles(120);
+    // hold port 0's backlog back so that the re-advertisement can be counted exactly
+    pc[0].rate = 0;
+    pc[0].link_request = 1;
+    wait_cycles(160);
+    note("after the link rose: one credit per free entry");
+    for (int s = 0; s < SUBQUEUES; s++)
+      if (pc[0].credits[s] + sb.must_count[0][s] != QUEUE_DEPTH)
+        fail($sformatf("port 0 sub-queue %0d: %0d credits with %0d headers held after the link rose",
+                       s, pc[0].credits[s], sb.must_count[0][s]));
+    pc[0].rate = 100;
+    for (int c = 4; c < 8; c++) begin
+      xb.set_mode(counter_of(5, c / 2, c % 2), RETURN_NORMAL);
+      xb.give(counter_of(5, c / 2, c % 2), 20);
+    end
+
+    note("port 3's link comes up; its translated headers use the maps written while it was down");
+    pc[3].link_request = 1;
+    wait_cycles(40);
+    gen_keys[3] = '{0, 1, 2, 3};
+    gen_hbr_percent[3] = 60;
+    gen_on[3] = 1;
+    gen_on[0] = 1;
+    wait_cycles(200);
+    reg_check(REG_STATUS);
+
+    note("port 1's link flaps under traffic");
+    for (int i = 0; i < 10; i++) begin
+      pc[1].link_request = 0;
+      wait_cycles(4 + rng.below(20));
+      pc[1].link_request = 1;
+      wait_cycles(10 + rng.below(60));
+    end
+    drain(3000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // run selection
+
+  initial begin
+    bit link_at_reset;
+    cycle = 0;
+    monitor_on = 0;
+    ready_prev = 0;
+    ready_rise = 0;
+    ready_fall = 0;
+    rst_prev = 1'b0;
+    pin_fall = 0;
+    pin_rise = 0;
+    cycle_limit = 100000;
+    error_count = 0;
+    error_limit = 25;
+    ack_limit = 400;
+    last_wait = 0;
+    write_open = 0;
+    write_addr = 0;
+    write_data = '0;
+    first_exact = 0;
+    first_expected = '0;
+    fix_exact = 0;
+    egress_used = '0;
+    now = 0;
+    rst_core_n = 1'b0;
+    rst_mgmt_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mgmt_req = 1'b0;
+    mgmt_we = 1'b0;
+    mgmt_addr = '0;
+    mgmt_wdata = '0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    test_name = test;
+    rng = new(seed);
+    model = new();
+    sb = new(model);
+    for (int p = 0; p < PORTS; p++) begin
+      // port 3's link is down at reset in the link run
+      link_at_reset = !(test == "link" && p == 3);
+      pc[p] = new(p, sb, seed * 16 + p + 1, link_at_reset);
+    end
+    xb = new(sb, seed * 16 + 7);
+    clear_profiles();
+    idle_inputs();
+    note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
+    case (test)
+      "workload": test_workload();
+      "bank_conflict": test_bank_conflict();
+      "starve": test_starve();
+      "single_subqueue": test_single_subqueue();
+      "route_group": test_route_group();
+      "table_write": test_table_write();
+      "ecc": test_ecc();
+      "hbr": test_hbr();
+      "core_reset": test_core_reset();
+      "mgmt_reset": test_mgmt_reset();
+      "link": test_link();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    note($sformatf("%0d headers reached the crossbar, %0d cycles", xb.captures, cycle));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,806 @@
+// Didim-PBR bench parts
+
+package pbr_tb_pkg;
+
+  import pbr_model_pkg::*;
+
+  // run state shared by the parts
+  longint unsigned now;
+  int unsigned error_count;
+  int unsigned error_limit;
+  string test_name;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= error_limit) $display("[%0d] ERROR %s: %s", now, test_name, message);
+    if (error_count == error_limit) $display("[%0d] %s: further errors are counted but not printed", now, test_name);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s: %s", now, test_name, message);
+  endfunction
+
+  // Bench headers carry their tag in payload bits 31:0. Bit 29 marks a header that must be ignored.
+  localparam logic [31:0] JUNK_TAG = 32'h2000_0000;
+
+  function automatic logic [31:0] make_tag(input int port, input int unsigned seq);
+    return {2'(port), 1'b0, 29'(seq)};
+  endfunction
+
+  class bench_random;
+    longint unsigned state;
+
+    function new(input longint unsigned seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 0) state = 1;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[31:0] ^ state[63:32];
+    endfunction
+
+    function int below(input int n);
+      if (n <= 1) return 0;
+      return int'(next() % n);
+    endfunction
+
+    function bit chance(input int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // one accepted header and every outcome that the specification allows for it
+  class header_record;
+    int unsigned tag;
+    int port;
+    int sq;
+    logic vc;
+    logic [127:0] sent;
+    logic [127:0] xlat[$];
+    route_t outcomes[$];
+    longint unsigned accepted;
+    bit must_launch;
+    bit probe;
+    bit overtaken;
+
+    function void add(input route_t r);
+      foreach (outcomes[i]) if (outcomes[i] == r) return;
+      outcomes.push_back(r);
+    endfunction
+
+    function bit may_drop();
+      foreach (outcomes[i]) if (outcomes[i].reason != 0) return 1;
+      return 0;
+    endfunction
+
+    function string describe();
+      string text;
+      text = $sformatf("tag %h port %0d sq %0d vc %0d accepted at %0d, sent %h", tag, port, sq, vc, accepted, sent);
+      foreach (outcomes[i])
+        if (outcomes[i].reason != 0) text = {text, $sformatf("\n      allowed: drop reason %0d", outcomes[i].reason)};
+        else text = {text, $sformatf("\n      allowed: %h dests %h vc %0d", outcomes[i].hdr, outcomes[i].dests, outcomes[i].vc)};
+      return text;
+    endfunction
+  endclass
+
+  typedef struct packed {
+    logic [2:0]  reason;
+    logic [1:0]  port;
+    logic [11:0] dpid;
+  } drop_log_t;
+
+  class scoreboard;
+    pbr_ref_model model;
+
+    header_record by_tag [int unsigned];
+    int unsigned order [PORTS][SUBQUEUES][$];
+    int must_count [PORTS][SUBQUEUES];
+    int unsigned released [PORTS][SUBQUEUES];
+
+    // congestion as driven, and the vector before the last change
+    logic [95:0] cong;
+    logic [95:0] cong_prev;
+    longint unsigned cong_changed;
+
+    // capture statistics
+    longint unsigned captured;
+    longint unsigned lane_count [PORTS];
+    longint unsigned dest_count [EGRESS_PORTS];
+    longint unsigned lane_class_count [PORTS][4];
+    int latency_max;
+    int probe_count;
+    int latency_bound;
+    longint unsigned watch [int unsigned];
+
+    // drop and correction accounting since the counters were last cleared
+    int drop_definite [1:5];
+    int drop_possible [1:5];
+    drop_log_t drop_log[$];
+    int fix_min;
+    int fix_max;
+
+    function new(input pbr_ref_model m);
+      model = m;
+      cong = '0;
+      cong_prev = '0;
+      cong_changed = 0;
+      latency_bound = LATENCY_BOUND;
+      clear_all();
+      clear_counts();
+      clear_stats();
+    endfunction
+
+    function void clear_all();
+      by_tag.delete();
+      foreach (must_count[p, s]) begin
+        order[p][s].delete();
+        must_count[p][s] = 0;
+        released[p][s] = 0;
+      end
+    endfunction
+
+    function void clear_counts();
+      for (int r = 1; r <= 5; r++) begin
+        drop_definite[r] = 0;
+        drop_possible[r] = 0;
+      end
+      drop_log.delete();
+      fix_min = 0;
+      fix_max = 0;
+    endfunction
+
+    function void clear_stats();
+      captured = 0;
+      foreach (lane_count[l]) lane_count[l] = 0;
+      foreach (dest_count[d]) dest_count[d] = 0;
+      foreach (lane_class_count[l, c]) lane_class_count[l][c] = 0;
+      latency_max = 0;
+      probe_count = 0;
+    endfunction
+
+    function int outstanding();
+      return by_tag.size();
+    endfunction
+
+    function int outstanding_launches();
+      int count;
+      count = 0;
+      foreach (must_count[p, s]) count += must_count[p][s];
+      return count;
+    endfunction
+
+    function void set_cong(input logic [95:0] value);
+      if (value == cong) return;
+      cong_prev = cong;
+      cong = value;
+      cong_changed = now;
+      repredict();
+    endfunction
+
+    function void add_routes(input header_record rec, input logic [127:0] hdr);
+      rec.add(model.route(rec.vc, hdr, cong, 0));
+      if (model.pending && model.routing_register(model.pending_addr))
+        rec.add(model.route(rec.vc, hdr, cong, 1));
+      // the block sees the congestion levels a few cycles late
+      if (now < cong_changed + 16) rec.add(model.route(rec.vc, hdr, cong_prev, 0));
+    endfunction
+
+    function void update_launch(input header_record rec);
+      if (rec.must_launch && rec.may_drop()) begin
+        rec.must_launch = 0;
+        must_count[rec.port][rec.sq]--;
+        released[rec.port][rec.sq]++;
+      end
+    endfunction
+
+    // A header was accepted at the coming edge.
+    function void accept(input int port, input logic vc, input logic [127:0] hdr, input bit probe);
+      header_record rec;
+      logic [127:0] other;
+      rec = new();
+      rec.tag = hdr[31:0];
+      rec.port = port;
+      rec.vc = vc;
+      rec.sq = subqueue_of(hdr, vc);
+      rec.sent = hdr;
+      rec.accepted = now + 1;
+      rec.probe = probe;
+      rec.overtaken = 0;
+      rec.xlat.push_back(model.translate(port, hdr, 0));
+      if (model.pending && model.translation_register(model.pending_addr)) begin
+        other = model.translate(port, hdr, 1);
+        if (other != rec.xlat[0]) rec.xlat.push_back(other);
+      end
+      foreach (rec.xlat[i]) add_routes(rec, rec.xlat[i]);
+      rec.must_launch = !rec.may_drop();
+      if (by_tag.exists(rec.tag)) fail($sformatf("bench reused tag %h", rec.tag));
+      by_tag[rec.tag] = rec;
+      order[port][rec.sq].push_back(rec.tag);
+      if (rec.must_launch) must_count[port][rec.sq]++;
+    endfunction
+
+    // A routing input changed: every header not yet seen may now take the new path.
+    function void repredict();
+      foreach (by_tag[tag]) begin
+        header_record rec;
+        rec = by_tag[tag];
+        foreach (rec.xlat[i]) rec.add(model.route(rec.vc, rec.xlat[i], cong, 0));
+        update_launch(rec);
+      end
+    endfunction
+
+    function void count_fix(input bit all_fixed, input bit any_fixed);
+      if (all_fixed) fix_min++;
+      if (any_fixed) fix_max++;
+    endfunction
+
+    function void resolve_drop(input header_record rec);
+      int reasons;
+      int reason;
+      bit all_fixed;
+      bit any_fixed;
+      reasons = 0;
+      reason = 0;
+      all_fixed = 1;
+      any_fixed = 0;
+      foreach (rec.outcomes[i]) begin
+        route_t r;
+        r = rec.outcomes[i];
+        if (r.reason == 0) continue;
+        reasons |= 1 << r.reason;
+        reason = int'(r.reason);
+        drop_log.push_back({r.reason, 2'(rec.port), r.hdr[127:116]});
+        // an unmapped header may or may not be looked up
+        if (r.reason == 3'(DROP_HBR_UNMAPPED)) all_fixed = 0;
+        else if (!r.fixed) all_fixed = 0;
+        if (r.fixed) any_fixed = 1;
+      end
+      if ($countones(reasons) == 1) begin
+        drop_definite[reason]++;
+        model.count_drop(reason, rec.port, rec.outcomes[0].hdr[127:116]);
+      end
+      else begin
+        for (int r = 1; r <= 5; r++) if ((reasons >> r) & 1) drop_possible[r]++;
+      end
+      count_fix(all_fixed, any_fixed);
+    endfunction
+
+    function void retire(input header_record rec, input int position);
+      order[rec.port][rec.sq].delete(position);
+      if (rec.must_launch) begin
+        must_count[rec.port][rec.sq]--;
+        released[rec.port][rec.sq]++;
+      end
+      by_tag.delete(rec.tag);
+    endfunction
+
+    // The crossbar captures a header of lane at the coming edge.
+    function void capture(input int lane, input int dest, input logic vc, input logic [127:0] hdr);
+      header_record rec;
+      int unsigned tag;
+      int position;
+      bit matched;
+      bit all_fixed;
+      bit any_fixed;
+      int latency;
+      tag = hdr[31:0];
+      if (!by_tag.exists(tag)) begin
+        fail($sformatf("lane %0d presented a header that was never accepted or was already sent: %h dest %0d vc %0d",
+                       lane, hdr, dest, vc));
+        return;
+      end
+      rec = by_tag[tag];
+      if (rec.port != lane) fail($sformatf("header of port %0d appeared on lane %0d", rec.port, lane));
+      matched = 0;
+      all_fixed = 1;
+      any_fixed = 0;
+      foreach (rec.outcomes[i]) begin
+        route_t r;
+        r = rec.outcomes[i];
+        if (r.reason == 0 && r.hdr == hdr && r.dests[dest] && r.vc == vc) begin
+          matched = 1;
+          if (r.fixed) any_fixed = 1;
+          else all_fixed = 0;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("lane %0d sent %h to egress %0d on vc %0d, which the specification does not allow for\n      %s",
+                       lane, hdr, dest, vc, rec.describe()));
+        all_fixed = 0;
+      end
+      count_fix(all_fixed, any_fixed);
+
+      // order within the sub-queue; headers skipped on the way must have been dropped
+      position = -1;
+      foreach (order[rec.port][rec.sq][i]) if (order[rec.port][rec.sq][i] == tag) position = i;
+      for (int i = 0; i < position; ) begin
+        header_record ahead;
+        ahead = by_tag[order[rec.port][rec.sq][i]];
+        if (ahead.may_drop()) begin
+          resolve_drop(ahead);
+          retire(ahead, i);
+          position--;
+        end
+        else begin
+          if (!ahead.overtaken)
+            fail($sformatf("port %0d sub-queue %0d: header %h overtook the earlier header %h",
+                           rec.port, rec.sq, tag, ahead.tag));
+          ahead.overtaken = 1;
+          i++;
+        end
+      end
+      retire(rec, position);
+
+      latency = int'(now + 1 - rec.accepted);
+      if (rec.probe) begin
+        probe_count++;
+        if (latency > latency_max) latency_max = latency;
+        if (latency > latency_bound)
+          fail($sformatf("uncontended header %h took %0d cycles, more than %0d", tag, latency, latency_bound));
+      end
+      if (watch.exists(tag)) watch[tag] = now + 1;
+      captured++;
+      lane_count[lane]++;
+      dest_count[dest]++;
+      lane_class_count[lane][hdr[103:102]]++;
+    endfunction
+
+    // After a drain: every header still held must have been dropped.
+    function void drain_check();
+      foreach (order[p, s]) begin
+        while (order[p][s].size() > 0) begin
+          header_record rec;
+          rec = by_tag[order[p][s][0]];
+          if (rec.may_drop()) resolve_drop(rec);
+          else if (!rec.overtaken) fail($sformatf("header never reached the crossbar: %s", rec.describe()));
+          retire(rec, 0);
+        end
+      end
+    endfunction
+
+    // A core reset discards every queued header.
+    function void flush();
+      foreach (must_count[p, s]) begin
+        released[p][s] += must_count[p][s];
+        must_count[p][s] = 0;
+        order[p][s].delete();
+      end
+      by_tag.delete();
+      clear_counts();
+    endfunction
+  endclass
+
+  typedef struct packed {
+    logic [127:0] hdr;
+    logic         vc;
+    logic         probe;
+  } tx_item_t;
+
+  // port controller: upstream credits per sub-queue and the link rules
+  class port_ctrl;
+    int id;
+    scoreboard sb;
+    bench_random rng;
+
+    int credits [SUBQUEUES];
+    tx_item_t pending [SUBQUEUES][$];
+    longint unsigned pending_seq [SUBQUEUES][$];
+    longint unsigned next_seq;
+    int unsigned next_tag;
+    int rr;
+    bit in_order;
+    int rate;
+    bit junk;
+
+    bit link;
+    bit link_request;
+    longint unsigned down_edge;
+    longint unsigned up_edge;
+    bit was_down;
+    bit ready_seen;
+    longint unsigned ready_edge;
+
+    int ledger [SUBQUEUES];
+    int unsigned ledger_released [SUBQUEUES];
+    bit ledger_valid;
+
+    longint unsigned sent;
+    longint unsigned credits_received;
+    longint unsigned stall_cycles;
+
+    logic valid_out;
+    logic vc_out;
+    logic [127:0] hdr_out;
+
+    function new(input int port, input scoreboard board, input longint unsigned seed, input bit link_at_reset);
+      id = port;
+      sb = board;
+      rng = new(seed);
+      next_seq = 0;
+      next_tag = 0;
+      rr = 0;
+      in_order = 0;
+      rate = 100;
+      junk = 1;
+      link = link_at_reset;
+      link_request = link;
+      down_edge = 0;
+      up_edge = 0;
+      was_down = !link;
+      valid_out = 0;
+      vc_out = 0;
+      hdr_out = '0;
+      sent = 0;
+      credits_received = 0;
+      stall_cycles = 0;
+      drop_state();
+      ready_edge = 0;
+    endfunction
+
+    function void drop_state();
+      foreach (credits[s]) credits[s] = 0;
+      ready_seen = 0;
+      ledger_valid = 0;
+    endfunction
+
+    function void push(input logic [127:0] hdr, input logic vc, input bit probe);
+      tx_item_t item;
+      int s;
+      hdr[31:0] = make_tag(id, next_tag);
+      next_tag++;
+      item.hdr = hdr;
+      item.vc = vc;
+      item.probe = probe;
+      s = subqueue_of(hdr, vc);
+      pending[s].push_back(item);
+      pending_seq[s].push_back(next_seq);
+      next_seq++;
+    endfunction
+
+    function int backlog();
+      int count;
+      count = 0;
+      foreach (pending[s]) count += pending[s].size();
+      return count;
+    endfunction
+
+    function void discard();
+      foreach (pending[s]) begin
+        pending[s].delete();
+        pending_seq[s].delete();
+      end
+    endfunction
+
+    // headers waiting in sub-queues that still hold a credit
+    function int sendable();
+      int count;
+      count = 0;
+      foreach (pending[s]) if (credits[s] > 0) count += pending[s].size();
+      return count;
+    endfunction
+
+    function int choose();
+      if (in_order) begin
+        int best;
+        best = -1;
+        foreach (pending[s])
+          if (pending[s].size() > 0 && (best < 0 || pending_seq[s][0] < pending_seq[best][0])) best = s;
+        if (best >= 0 && credits[best] > 0) return best;
+        return -1;
+      end
+      for (int i = 0; i < SUBQUEUES; i++) begin
+        int s;
+        s = (rr + i) % SUBQUEUES;
+        if (pending[s].size() > 0 && credits[s] > 0) begin
+          rr = (s + 1) % SUBQUEUES;
+          return s;
+        end
+      end
+      return -1;
+    endfunction
+
+    // One cycle: the block's outputs of the last edge are seen here and the inputs for the next edge driven.
+    function void step(input logic ready, input logic [7:0] crd_rtn);
+      int s;
+
+      // credits returned one cycle ago may precede the crossbar capture by one cycle
+      if (ledger_valid)
+        for (int q = 0; q < SUBQUEUES; q++)
+          if (ledger[q] - int'(sb.released[id][q] - ledger_released[q]) > QUEUE_DEPTH)
+            fail($sformatf("port %0d sub-queue %0d: credits held plus headers still in the block reached %0d",
+                           id, q, ledger[q] - int'(sb.released[id][q] - ledger_released[q])));
+
+      // credits
+      if (!ready) begin
+        if (ready_seen) note($sformatf("port %0d sees ready low and drops its credits", id));
+        if (crd_rtn != 0) fail($sformatf("port %0d: credit returned while ready is low", id));
+        drop_state();
+      end
+      else begin
+        if (!ready_seen) ready_edge = now;
+        ready_seen = 1;
+        if (crd_rtn != 0 && was_down && now >= down_edge + 3 && (!link || now <= up_edge + 1))
+          fail($sformatf("port %0d: credits %b returned while the link is down or within 2 cycles of its rise",
+                         id, crd_rtn));
+        if (link)
+          for (int q = 0; q < SUBQUEUES; q++)
+            if (crd_rtn[q]) begin
+              credits[q]++;
+              credits_received++;
+            end
+      end
+
+      // link changes; the link stays down for at least 4 cycles
+      if (link_request != link) begin
+        if (!link_request) begin
+          link = 0;
+          foreach (credits[q]) credits[q] = 0;
+          down_edge = now + 1;
+          was_down = 1;
+        end
+        else if (now + 1 >= down_edge + 4) begin
+          link = 1;
+          up_edge = now + 1;
+        end
+      end
+
+      foreach (ledger[q]) begin
+        ledger[q] = credits[q] + sb.must_count[id][q];
+        ledger_released[q] = sb.released[id][q];
+      end
+      ledger_valid = ready;
+
+      // send
+      valid_out = 0;
+      vc_out = rng.next() & 1;
+      hdr_out = {rng.next(), rng.next(), rng.next(), rng.next()};
+      if (ready && link) begin
+        s = -1;
+        if (rng.chance(rate)) s = choose();
+        if (s >= 0) begin
+          tx_item_t item;
+          item = pending[s].pop_front();
+          void'(pending_seq[s].pop_front());
+          credits[s]--;
+          valid_out = 1;
+          vc_out = item.vc;
+          hdr_out = item.hdr;
+          sent++;
+          sb.accept(id, item.vc, item.hdr, item.probe);
+        end
+        else
+          foreach (pending[q]) if (pending[q].size() > 0 && credits[q] == 0) begin
+            stall_cycles++;
+            break;
+          end
+      end
+      else if (junk) begin
+        valid_out = rng.next() & 1;
+        hdr_out[31:0] = JUNK_TAG | (rng.next() & 32'h1fff_ffff);
+      end
+    endfunction
+  endclass
+
+  localparam int RETURN_NORMAL = 0;
+  localparam int RETURN_HOLD = 1;
+  localparam int RETURN_SLOW = 2;
+
+  // crossbar: slots per lane, egress credit counters, egress buffers and congestion
+  class xbar_model;
+    scoreboard sb;
+    bench_random rng;
+
+    bit ready_seen;
+    longint unsigned ready_edge;
+    int slots [PORTS];
+    logic [3:0] gnt_out;
+    int grant_percent [PORTS];
+
+    int credits [EGRESS_COUNTERS];
+    int return_mode [EGRESS_COUNTERS];
+    int owed [EGRESS_COUNTERS];
+    longint unsigned slow_last [EGRESS_COUNTERS];
+    int slow_period;
+    int return_queue[$];
+    int slow_list[$];
+    logic [3:0] crd_valid_out;
+    logic [31:0] crd_id_out;
+
+    int egress_queue [EGRESS_PORTS][$];
+    longint unsigned egress_due [EGRESS_PORTS][$];
+    int drain_limit;
+    int return_delay;
+
+    int advertised[$];
+    int advertise_each;
+
+    logic [2:0] cong [EGRESS_PORTS];
+
+    longint unsigned captures;
+    longint unsigned counter_captures [EGRESS_COUNTERS];
+    longint unsigned returns;
+
+    function new(input scoreboard board, input longint unsigned seed);
+      sb = board;
+      rng = new(seed);
+      foreach (grant_percent[l]) grant_percent[l] = 100;
+      foreach (return_mode[c]) begin
+        return_mode[c] = RETURN_NORMAL;
+        slow_last[c] = 0;
+        counter_captures[c] = 0;
+      end
+      foreach (cong[p]) cong[p] = '0;
+      slow_period = 40;
+      drain_limit = 0;
+      return_delay = 4;
+      advertise_each = 0;
+      captures = 0;
+      returns = 0;
+      drop_state();
+      ready_edge = 0;
+    endfunction
+
+    function void drop_state();
+      ready_seen = 0;
+      foreach (slots[l]) slots[l] = 0;
+      foreach (credits[c]) begin
+        credits[c] = 0;
+        owed[c] = 0;
+      end
+      return_queue.delete();
+      foreach (egress_queue[p]) begin
+        egress_queue[p].delete();
+        egress_due[p].delete();
+      end
+      gnt_out = '0;
+      crd_valid_out = '0;
+      crd_id_out = '0;
+    endfunction
+
+    function logic [95:0] cong_bus();
+      logic [95:0] bus;
+      foreach (cong[p]) bus[3 * p +: 3] = cong[p];
+      return bus;
+    endfunction
+
+    // Credits that every counter in the list gets when ready rises, in pairs so that some cycles
+    // carry two returns to one counter.
+    function void set_advertisement(input int counters[$], input int each);
+      advertised = counters;
+      advertise_each = each;
+    endfunction
+
+    function void advertise();
+      for (int round = 0; round < advertise_each; round += 2)
+        foreach (advertised[i]) begin
+          return_queue.push_back(advertised[i]);
+          if (round + 1 < advertise_each) return_queue.push_back(advertised[i]);
+        end
+    endfunction
+
+    function void give(input int counter, input int count);
+      repeat (count) return_queue.push_back(counter);
+    endfunction
+
+    function void set_mode(input int counter, input int mode);
+      if (return_mode[counter] == RETURN_SLOW && mode != RETURN_SLOW)
+        foreach (slow_list[i]) if (slow_list[i] == counter) begin
+          slow_list.delete(i);
+          break;
+        end
+      if (mode == RETURN_SLOW && return_mode[counter] != RETURN_SLOW) slow_list.push_back(counter);
+      return_mode[counter] = mode;
+      if (mode == RETURN_NORMAL) begin
+        repeat (owed[counter]) return_queue.push_back(counter);
+        owed[counter] = 0;
+      end
+    endfunction
+
+    function int pending_returns();
+      int count;
+      count = return_queue.size();
+      foreach (egress_queue[p]) count += egress_queue[p].size();
+      return count;
+    endfunction
+
+    function void step(input logic ready, input logic [3:0] req_valid, input logic [19:0] req_dest,
+                       input logic [3:0] req_vc, input logic [511:0] req_hdr);
+      int issued;
+      int retry[$];
+
+      if (!ready) begin
+        if (req_valid != 0) fail($sformatf("xb_req_valid %b while xb_ready is low", req_valid));
+        if (ready_seen) note("crossbar sees xb_ready low and drops its slots and credits");
+        drop_state();
+        return;
+      end
+      if (!ready_seen) begin
+        ready_seen = 1;
+        ready_edge = now;
+        advertise();
+      end
+
+      // captures, against the slots and credits given before the last cycle
+      for (int l = 0; l < PORTS; l++) begin
+        if (req_valid[l]) begin
+          int dest;
+          int counter;
+          int fresh;
+          logic [127:0] hdr;
+          dest = int'(req_dest[5 * l +: 5]);
+          hdr = req_hdr[128 * l +: 128];
+          counter = counter_of(dest, int'(hdr[103:102]), int'(req_vc[l]));
+          if (slots[l] - int'(gnt_out[l]) <= 0)
+            fail($sformatf("lane %0d sent without a crossbar slot", l));
+          slots[l]--;
+          fresh = 0;
+          for (int i = 0; i < 4; i++) if (crd_valid_out[i] && int'(crd_id_out[8 * i +: 8]) == counter) fresh++;
+          if (credits[counter] - fresh <= 0)
+            fail($sformatf("lane %0d sent to egress %0d class %0d vc %0d without an egress credit",
+                           l, dest, hdr[103:102], req_vc[l]));
+          credits[counter]--;
+          captures++;
+          counter_captures[counter]++;
+          egress_queue[dest].push_back(counter);
+          egress_due[dest].push_back(now + return_delay);
+          sb.capture(l, dest, req_vc[l], hdr);
+        end
+      end
+
+      // egress buffers drain
+      for (int p = 0; p < EGRESS_PORTS; p++) begin
+        int drained;
+        drained = 0;
+        while (egress_queue[p].size() > 0 && egress_due[p][0] <= now && (drain_limit == 0 || drained < drain_limit)) begin
+          int counter;
+          counter = egress_queue[p].pop_front();
+          void'(egress_due[p].pop_front());
+          drained++;
+          if (return_mode[counter] == RETURN_NORMAL) return_queue.push_back(counter);
+          else owed[counter]++;
+        end
+      end
+      foreach (slow_list[i]) begin
+        int counter;
+        counter = slow_list[i];
+        if (owed[counter] > 0 && now >= slow_last[counter] + slow_period) begin
+          owed[counter]--;
+          slow_last[counter] = now;
+          return_queue.push_back(counter);
+        end
+      end
+
+      // grants, at most 15 slots held per lane
+      for (int l = 0; l < PORTS; l++) begin
+        gnt_out[l] = 0;
+        if (slots[l] < SLOT_LIMIT && rng.chance(grant_percent[l])) begin
+          gnt_out[l] = 1;
+          slots[l]++;
+        end
+      end
+
+      // up to four credit returns, at most 63 held per counter
+      crd_valid_out = '0;
+      crd_id_out = rng.next();
+      issued = 0;
+      while (issued < 4 && return_queue.size() > 0) begin
+        int counter;
+        counter = return_queue.pop_front();
+        if (credits[counter] >= COUNTER_LIMIT) begin
+          retry.push_back(counter);
+          continue;
+        end
+        credits[counter]++;
+        crd_valid_out[issued] = 1;
+        crd_id_out[8 * issued +: 8] = 8'(counter);
+        issued++;
+        returns++;
+      end
+      foreach (retry[i]) return_queue.push_back(retry[i]);
+    endfunction
+  endclass
+
+endpackage
