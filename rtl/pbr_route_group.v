@@ -79,6 +79,7 @@ end
 
 genvar group;
 genvar member;
+genvar lane;
 
 generate
     for (group = 0; group < ROUTE_GROUPS; group = group + 1) begin : groups
@@ -152,11 +153,20 @@ generate
         always @(posedge clk_table) begin
             mask_q[8*group +: 8] <= lowest;
         end
+
+        // UIO pick for every lane
+        for (lane = 0; lane < 4; lane = lane + 1) begin : picks
+            localparam [2:0] LANE = lane;
+
+            always @(posedge clk_table) begin
+                pick_q[12*group + 3*lane +: 3] <= pick_least(mask_q[8*group +: 8], LANE + turn_q);
+            end
+        end
     end
 endgenerate
 
 // turn mod total, for totals of 1 to 8
-function [2:0] modulo;
+function automatic [2:0] modulo;
     input [2:0] turn;
     input [3:0] total;
     begin
@@ -174,7 +184,7 @@ function [2:0] modulo;
 endfunction
 
 // the n-th set bit of a mask, n = turn mod the number of set bits
-function [2:0] pick_least;
+function automatic [2:0] pick_least;
     input [7:0] mask;
     input [2:0] turn;
     reg [3:0] total;
@@ -198,16 +208,6 @@ function [2:0] pick_least;
     end
 endfunction
 
-// UIO pick of every group for every lane
-integer pick_group;
-integer pick_lane;
-
-always @(posedge clk_table) begin
-    for (pick_group = 0; pick_group < ROUTE_GROUPS; pick_group = pick_group + 1)
-        for (pick_lane = 0; pick_lane < 4; pick_lane = pick_lane + 1)
-            pick_q[12*pick_group + 3*pick_lane +: 3] <= pick_least(mask_q[8*pick_group +: 8], pick_lane[2:0] + turn_q);
-end
-
 // per-lane select, combinational from L3
 reg [8:0] count_select;
 reg [39:0] members;
@@ -217,37 +217,37 @@ reg [8:0] product;
 reg [7:0] ordered_select;
 reg [7:0] member_select;
 reg [4:0] port;
-integer lane;
+integer select_lane;
 integer index;
 integer size;
 
 always @* begin
-    for (lane = 0; lane < 4; lane = lane + 1) begin
+    for (select_lane = 0; select_lane < 4; select_lane = select_lane + 1) begin
         count_select = 9'd0;
         members = 40'd0;
         pick = 3'd0;
         for (index = 0; index < ROUTE_GROUPS; index = index + 1) begin
-            if (l3_group[5*lane +: 5] == index[4:0]) begin
+            if (l3_group[5*select_lane +: 5] == index[4:0]) begin
                 count_select = 9'd1 << count_b_q[4*index +: 4];
                 members = member_b_q[40*index +: 40];
-                pick = pick_q[12*index + 3*lane +: 3];
+                pick = pick_q[12*index + 3*select_lane +: 3];
             end
         end
 
         // ordered member (hash * count) >> 6, worked out for every count
-        hash = l3_spid[12*lane +: 6] ^ l3_spid[12*lane + 6 +: 6];
+        hash = l3_spid[12*select_lane +: 6] ^ l3_spid[12*select_lane + 6 +: 6];
         ordered_select = 8'd0;
         for (size = 1; size < 9; size = size + 1) begin
             product = {3'b000, hash} * size[8:0];
             ordered_select = ordered_select | ({8{count_select[size]}} & (8'd1 << product[8:6]));
         end
-        member_select = l3_uio[lane] ? (8'd1 << pick) : ordered_select;
+        member_select = l3_uio[select_lane] ? (8'd1 << pick) : ordered_select;
 
         port = 5'd0;
         for (index = 0; index < 8; index = index + 1)
             port = port | ({5{member_select[index]}} & members[5*index +: 5]);
-        grp_port[5*lane +: 5] = port;
-        grp_empty[lane] = ~|count_select[8:1];
+        grp_port[5*select_lane +: 5] = port;
+        grp_empty[select_lane] = ~|count_select[8:1];
     end
 end
 
