@@ -40,7 +40,7 @@ wire [15:0] pending;
 wire [15:0] holder;
 wire reservations_busy;
 reg [15:0] share;
-reg [31:0] checked_counter_q;
+wire [31:0] checked_counter;
 reg [1:0] first_lane;
 reg [3:0] grant;
 
@@ -64,6 +64,7 @@ generate
             .lower_rdata      (lower_rdata[64*lane +: 64]),
             .gnt_ok           (gnt_ok[lane]),
             .counter          (counter[8*lane +: 8]),
+            .checked_counter  (checked_counter[8*lane +: 8]),
             .port_select_q    (port_select[32*lane +: 32]),
             .channel_select_q (channel_select[8*lane +: 8]),
             .request          (request[lane]),
@@ -103,12 +104,6 @@ always @(posedge clk_vc) begin
         first_lane <= first_lane + 2'd1;
 end
 
-// counters of the last check
-// Its launches, v1_valid, are taken from the counters at the next edge.
-always @(posedge clk_vc) begin
-    checked_counter_q <= counter;
-end
-
 // counters and reservations
 pbr_credit_counters u_counters (
     .clk_vc         (clk_vc),
@@ -119,7 +114,7 @@ pbr_credit_counters u_counters (
     .lane_channel   (channel_select),
     .lane_counter   (counter),
     .spent          (v1_valid),
-    .spent_counter  (checked_counter_q),
+    .spent_counter  (checked_counter),
     .lane_count     (count),
     .lane_pending   (pending)
 );
@@ -132,7 +127,7 @@ pbr_reservations u_reservations (
     .first_lane    (first_lane),
     .lane_request  (request),
     .lane_grant    (grant),
-    .event_counter (checked_counter_q),
+    .event_counter (checked_counter),
     .lane_holder   (holder),
     .busy          (reservations_busy)
 );

@@ -14,6 +14,7 @@ module pbr_vc_lane (
     input  wire [63:0]  lower_rdata,
     input  wire         gnt_ok,
     output wire [7:0]   counter,
+    output wire [7:0]   checked_counter,
     output reg  [31:0]  port_select_q,
     output reg  [7:0]   channel_select_q,
     output wire         request,
@@ -41,6 +42,8 @@ reg [63:0] v0_upper;
 reg [2:0] v0_sq;
 reg [4:0] v0_port;
 reg v0_vc;
+reg [4:0] checked_port_q;
+reg checked_vc_q;
 reg [3:0] v0_idx;
 reg [2:0] v0_reason;
 reg v0_drop;
@@ -158,9 +161,14 @@ always @(posedge clk_vc) begin
         res_kind <= KIND_WITHDRAW;
     res_sq <= v0_sq;
     res_idx <= v0_idx;
+    checked_port_q <= v0_port;
+    checked_vc_q <= v0_vc;
     drop_reason <= v0_reason;
     drop_dpid <= v0_upper[63:52];
 end
+
+// counter of the outcome now registered
+assign checked_counter = {checked_port_q, res_sq[2:1], checked_vc_q};
 
 // launch register V1
 always @(posedge clk_vc) begin
