@@ -21,7 +21,7 @@ FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 FLOORPLAN_SCRIPTS = flow/config.mk flow/flow.mk flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supplies.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_placed.tcl flow/export.tcl flow/timing.tcl \
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_placed.tcl flow/place_repair.tcl flow/export.tcl flow/timing.tcl \
     constraints/func.sdc constraints/shift.sdc
 
 # Floorplan: outline, pins, macros, taps, power grid and scan flops

@@ -1,0 +1,8 @@
+# Setup repair at placement
+
+# Repair setup only, because hold needs the clock tree, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
