@@ -1,0 +1,193 @@
+Didim-PBR floorplan
+===================
+
+The block is a rectangle of 1.6:1 with its long edges north and south. The crossbar
+and the clock root are on the north edge, the four port-controller links on the
+south edge, and the register port and scan in the north-east. The sixteen macros sit
+in two rows of pairs: the eight queue macros along the south edge, one pair per
+port, and the eight routing-table banks above them. The logic fills three bands
+around them.
+
+.. image:: layout.png
+   :width: 600
+
+The scripts in ``flow/`` build this floorplan from the synthesized netlist, and
+``scripts/check_floorplan.tcl`` holds the placed design to it. You run them with
+``make floorplan``, ``make place`` and ``make check-floorplan``.
+
+Outline
+-------
+
+The core is sized for a starting utilization of 54%, counting the synthesized cell
+area and the macro area over the core area. ``flow/outline.tcl`` sums both from the
+netlist and writes the outline that the floorplan stage reads:
+
+* core area = (cell area + macro area) / 0.54
+* core height = the square root of (core area / 1.6), rounded up to two rows (0.54 um)
+* core width = 1.6 times the height, rounded up to a site (0.054 um)
+
+The die adds a margin of 2.16 um (8 rows, 40 sites) on every side for the pins. The
+outline follows every synthesis until it is frozen at RTL freeze. To freeze it, you
+commit the generated file and pass it as ``OUTLINE``.
+
+.. list-table:: Outline of the present RTL
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area
+     - 8,748 um2 (60,357 cells)
+   * - Macro area
+     - 7,865 um2 (8 x 702.2 and 8 x 280.9)
+   * - Core
+     - 222.05 x 138.78 um
+   * - Die
+     - 226.37 x 143.10 um
+   * - Starting utilization
+     - 53.9%
+
+Bands
+-----
+
+The bands follow from the macro heights. The queue macros are 33.6 um tall and sit
+on the south core edge. A lane of 14.4 um above them carries the queue outputs to the
+lookup stages and keeps every row piece there long enough for taps, so the bank row
+starts at 48.0 um. The banks are 42.0 um tall, so the north band starts at 90.0 um
+and takes the rest of the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height from the south core edge
+     - Contents
+   * - North
+     - 90.0 um to the top (48.8 um at the size above)
+     - Crossbar registers along the edge, credit counters with V0 and V1 in the middle,
+       route-group select, register port in the north-east
+   * - Middle
+     - 48.0 to 90.0 um
+     - The eight banks in four pairs, lookup stages between and above them
+   * - South
+     - 0 to 48.0 um
+     - Four port columns, each with its queue pair, ingress and L0 skid
+
+Macro pairs
+-----------
+
+Every macro has its pins on M4 along one vertical edge, the west edge in R0. Each
+pair faces those edges into a shared channel of 10 um: the left macro is MY and the
+right one R0. A pair of banks is 2 x 16.72 + 10 = 43.44 um wide, and a pair of queue
+macros 2 x 8.36 + 10 = 26.72 um.
+
+The outer bank pairs are flush with the west and east core edges. The inner two are
+spaced evenly between them, which puts each near its port column. The gap between
+pairs is (core width - 4 x 43.44) / 3, which is 16.10 um at the size above. The
+floorplan stops if it falls under 8 um, the least that still takes a tapped row piece
+and a route corridor. Pair P holds banks 2P and 2P+1.
+
+Each queue pair is centred in its port column, a quarter of the core width, and is
+flush with the south edge. The upper half of the header is in the left macro. A macro
+is either flush with a core edge or at least 14 um from it, because a row piece under
+14 um gets no tap. The outer queue pairs are moved inward where the centring would
+leave them closer than that.
+
+Rows are cut 2 um clear of every macro. This is the macros' keep-out, and it leaves
+a 6 um row piece in each channel for the buffers and capture registers next to the
+macro pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - South
+     - M5
+     - ``pc0_`` to ``pc3_`` (560)
+     - Port 0 at the west. Each port's pins lie in its column on both sides of its
+       queue pair: valid, VC, link and the upper header half on the west side, the
+       lower half, credit returns and ready on the east side.
+   * - North
+     - M5
+     - ``xb_`` (677), ``clk_core``, ``rst_core_n``
+     - Lanes 0 and 1, then the shared block with ``clk_core`` at the middle of the
+       edge, then lanes 2 and 3. The shared block holds ``xb_cong``, ``xb_crd_id``,
+       ``xb_crd_valid`` and ``xb_ready``.
+   * - East
+     - M4
+     - ``mgmt_`` (84), ``clk_mgmt``, ``rst_mgmt_n``, ``scan_`` (19)
+     - From 2 um above the east bank pair to the top of the core
+   * - West
+     -
+     - None
+     -
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails under the rows, M5 to M7 straps over the core and the
+macros, and M8 and M9 straps above, with its pins on M9. The macro supply pins run
+along M4 and join the M5 straps that cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails)
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - 1.6
+     - 21.6
+
+The vias from M6 to M7 and from M8 to M9 are spaced at a cut pitch of 0.078 and
+0.114 um, because the default arrays break the kit's via spacing there.
+
+Taps
+----
+
+A tap is placed every 25 um in each row and at both ends of every row piece, so no
+cell lies more than about 13 um from one against the kit's 30 um.
+
+Scan
+----
+
+After the floorplan every flop but those of the synchronizers becomes its scan twin
+(SDFHxN for DFFHQNxN), and the test enable of every clock gate is tied to
+``scan_en``. After a first rough placement the flops are stitched by place into nine
+chains. Chains 0 to 7 take the ``clk_core`` flops in eight strips of equal count from
+west to east, and chain 8 takes the ``clk_mgmt`` flops. Each chain runs south down the
+west half of its strip and back north up the east half, so that both ends lie near
+the scan pins. SDFH has only an inverted output, so every chain inverts at each
+flop. No synchronizer flop is on a chain.
+
+Checks
+------
+
+Placement ends with a repair of setup paths and a second legalization. Hold is left
+to the clock tree stage, because it needs propagated clocks.
+
+The flow stops when a constraint matches nothing, a macro is not fixed inside the
+core as MY or R0, a supply pin is open or an endpoint is unconstrained.
+``make check-floorplan`` then holds the placed design to this page: outline and
+utilization, macro pairs, keep-outs and edge distances, taps, pin edges and lane
+order, routing layers, and the chains with their clocks and lengths.
+``make check-floorplan-fault`` runs the same check on
+``tests/cases/floorplan/misplaced.tcl``, which turns a bank, moves a pin to the west
+edge and cuts a chain, and passes only if the check reports all three.
