@@ -65,7 +65,7 @@ set_input_delay {*}$mgmt_clock -min 0 $mgmt_inputs
 set_output_delay {*}$mgmt_clock -max 1600 $mgmt_outputs
 set_output_delay {*}$mgmt_clock -min 0 $mgmt_outputs
 
-# Scan, idle here: chains 0 to 7 run in clk_core, chain 8 in clk_mgmt
+# Scan, idle in this mode (chains 0 to 7 in clk_core, chain 8 in clk_mgmt)
 set core_clock [at_mean_arrival clk_core]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
