@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Synchronizer and clock-gate instances, as synthesis listed them
+# Synchronizer instances, as synthesis listed them
 set synchronizers {}
 set listing [open $::env(SYNTH_INSTANCES)]
 foreach line [split [read $listing] \n] {
