@@ -14,6 +14,7 @@ PNR = $(PNR_TOOL) -no_init -threads $(THREADS) -exit
 # What the flow's own Makefile needs to run the place-and-route tool
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
 
+export FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
 SS_LIBS = $(foreach vt,RVT LVT,\
