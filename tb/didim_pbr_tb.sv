@@ -317,22 +317,34 @@ module didim_pbr_tb;
     repeat (count) @(negedge clk_core);
   endtask
 
-  // Wait until every queued header has reached the crossbar or been dropped.
+  function automatic bit credits_full();
+    for (int p = 0; p < PORTS; p++)
+      if (pc[p].link && pc[p].ready_seen)
+        for (int s = 0; s < SUBQUEUES; s++) if (pc[p].credits[s] != QUEUE_DEPTH) return 0;
+    return 1;
+  endfunction
+
+  // Wait until every queued header has reached the crossbar or been dropped, and its credit
+  // has come back.
   task automatic drain(input int limit);
     int waited;
     traffic_off();
     waited = 0;
-    while (waited < limit && (sb.outstanding_launches() > 0 || pc[0].backlog() + pc[1].backlog() +
-                              pc[2].backlog() + pc[3].backlog() > 0)) begin
+    while (waited < limit && (sb.outstanding_launches() > 0 || !credits_full() ||
+                              pc[0].backlog() + pc[1].backlog() + pc[2].backlog() + pc[3].backlog() > 0)) begin
       wait_cycles(1);
       waited++;
     end
     if (waited >= limit)
       fail($sformatf("drain: %0d headers still expected at the crossbar after %0d cycles",
                      sb.outstanding_launches(), limit));
-    wait_cycles(100);
-    sb.drain_check();
     wait_cycles(40);
+    sb.drain_check();
+  endtask
+
+  // Wait until the crossbar has given its first credits to every counter.
+  task automatic wait_advertised();
+    while (xb.return_queue.size() > 0) wait_cycles(16);
   endtask
 
   // Start a phase from empty queues.
@@ -700,7 +712,7 @@ module didim_pbr_tb;
       gen_hbr_percent[p] = 20;
       gen_uio_percent[p] = 40;
     end
-    while (xb.return_queue.size() > 0) wait_cycles(16);
+    wait_advertised();
 
     note("latency probes, one header at a time");
     for (int i = 0; i < 24; i++) begin
@@ -773,6 +785,7 @@ module didim_pbr_tb;
       bank6.push_back(dpid);
     end
 
+    wait_advertised();
     note("four lanes on bank 5");
     for (int p = 0; p < PORTS; p++) begin
       gen_dpid[p] = bank5;
@@ -843,6 +856,9 @@ module didim_pbr_tb;
     int dpid_z;
     int dpid_x0;
     int dpid_x1;
+    int dpid_x2;
+    int dpid_x3;
+    longint unsigned total;
     int others [PORTS][$];
     longint unsigned start;
     longint unsigned start_lane [PORTS];
@@ -887,6 +903,7 @@ module didim_pbr_tb;
         others[p].push_back(dpid);
       end
 
+    wait_advertised();
     note("port 0 sends Req headers to a starved egress and NDR headers to an open one");
     gen_dpid[0] = '{dpid_y, dpid_z};
     gen_vc_mode[0] = VC_UP;
@@ -902,8 +919,9 @@ module didim_pbr_tb;
     rate = real'(sb.lane_class_count[0][CLASS_NDR] - start) / 1000.0;
     note($sformatf("NDR headers behind the starved Req class: %0.2f per cycle, port 0 waited %0d cycles for upstream credits",
                    rate, pc[0].stall_cycles - stalls));
-    // 16 cycles without Req picks follow every withdrawal, against about 7 from a pick to its withdrawal
-    if (rate < 0.7) fail($sformatf("the NDR class got only %0.2f headers per cycle while Req was starved", rate));
+    // every withdrawal is followed by 16 cycles without Req picks, against about 7 cycles from a
+    // pick to its withdrawal in which round robin alternates the two classes
+    if (rate < 0.75) fail($sformatf("the NDR class got only %0.2f headers per cycle while Req was starved", rate));
     if (sb.lane_class_count[0][CLASS_REQ] != 0) fail("Req headers launched without egress credits");
 
     note("Req credits returned");
@@ -950,9 +968,34 @@ module didim_pbr_tb;
     if (share[0] * 4 < share[0] + share[1] || share[1] * 4 < share[0] + share[1])
       fail("one port took more than three quarters of egress X");
 
+    note("four ports share egress X, one credit per 4 cycles");
+    xb.slow_period = 4;
+    dpid_x2 = fresh_dpid(5, used);
+    set_entry(dpid_x2, direct_entry(egress_x, 1'b0));
+    class_of_dpid[dpid_x2] = CLASS_DRS;
+    dpid_x3 = fresh_dpid(7, used);
+    set_entry(dpid_x3, direct_entry(egress_x, 1'b0));
+    class_of_dpid[dpid_x3] = CLASS_DRS;
+    gen_dpid[2] = '{dpid_x2};
+    gen_dpid[3] = '{dpid_x3};
+    gen_vc_mode[2] = VC_UP;
+    gen_vc_mode[3] = VC_UP;
+    discard_unsent();
+    wait_cycles(200);
+    foreach (start_lane[p]) start_lane[p] = sb.lane_class_count[p][CLASS_DRS];
+    wait_cycles(2000);
+    total = 0;
+    foreach (start_lane[p]) total += sb.lane_class_count[p][CLASS_DRS] - start_lane[p];
+    note($sformatf("egress X took %0d %0d %0d %0d DRS headers from ports 0 to 3",
+                   sb.lane_class_count[0][CLASS_DRS] - start_lane[0], sb.lane_class_count[1][CLASS_DRS] - start_lane[1],
+                   sb.lane_class_count[2][CLASS_DRS] - start_lane[2], sb.lane_class_count[3][CLASS_DRS] - start_lane[3]));
+    if (total < 400) fail("egress X served fewer headers than its credits allowed");
+    foreach (start_lane[p])
+      if ((sb.lane_class_count[p][CLASS_DRS] - start_lane[p]) * 8 < total)
+        fail($sformatf("port %0d got less than an eighth of egress X shared by four ports", p));
+
     note("all credits returned");
-    gen_on[0] = 0;
-    gen_on[1] = 0;
+    foreach (gen_on[p]) gen_on[p] = 0;
     xb.set_mode(counter_x, RETURN_NORMAL);
     xb.owed[counter_x] = 0;
     xb.give(counter_x, 40);
@@ -990,7 +1033,7 @@ module didim_pbr_tb;
       gen_classes[p].push_back(classes[p]);
       gen_vc_mode[p] = down[p] ? VC_DOWN : VC_UP;
     end
-    while (xb.return_queue.size() > 0) wait_cycles(16);
+    wait_advertised();
 
     note("each port streams on one sub-queue");
     foreach (gen_on[p]) gen_on[p] = 1;
@@ -1067,7 +1110,7 @@ module didim_pbr_tb;
     end
     up_only_dpid = fresh_dpid(6, used);
     set_entry(up_only_dpid, group_entry(3, 1'b0));
-    while (xb.return_queue.size() > 0) wait_cycles(16);
+    wait_advertised();
 
     note("four lanes of UIO traffic to one group at equal congestion");
     for (int p = 0; p < PORTS; p++) begin
@@ -1182,7 +1225,7 @@ module didim_pbr_tb;
       gen_hbr_percent[p] = 30;
       gen_uio_percent[p] = 30;
     end
-    while (xb.return_queue.size() > 0) wait_cycles(16);
+    wait_advertised();
 
     note("writes and reads while all four ports stream");
     foreach (gen_on[p]) gen_on[p] = 1;
@@ -1310,7 +1353,7 @@ module didim_pbr_tb;
     set_entry(double_bad[2] ^ 8, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
     used[double_bad[2] ^ 8] = 1;
     reg_check(REG_DRT + double_bad[2]);
-    while (xb.return_queue.size() > 0) wait_cycles(16);
+    wait_advertised();
     reg_write(REG_DROP_FIRST, '0);
     reg_write(REG_ECC_CORRECTED, '0);
 
@@ -1388,7 +1431,7 @@ module didim_pbr_tb;
     set_entry(up_only_dpid, direct_entry(17, 1'b0));
     empty_dpid = fresh_dpid(3, used);
     set_entry(empty_dpid, group_entry(9, 1'b1));
-    while (xb.return_queue.size() > 0) wait_cycles(16);
+    wait_advertised();
 
     note("one unmapped key alone on port 3");
     reg_write(REG_DROP_FIRST, '0);
@@ -1440,6 +1483,22 @@ module didim_pbr_tb;
     check_credits_full();
     check_counters();
     for (int p = 0; p < PORTS; p++) reg_check(REG_HBR_MAP + HBR_KEYS * p + unmapped[p][0]);
+
+    note("four lanes drop on an invalid entry every cycle until DROP_INVALID saturates");
+    reg_write(REG_DROP_INVALID, rng.next());
+    reg_write(REG_DROP_FIRST, rng.next());
+    for (int p = 0; p < PORTS; p++) begin
+      gen_dpid[p] = '{fresh_dpid(2 * p + 1, used)};
+      gen_keys[p].delete();
+      gen_hbr_percent[p] = 0;
+      gen_on[p] = 1;
+    end
+    discard_unsent();
+    wait_cycles(16600);
+    drain(1000);
+    check_credits_full();
+    if (model.drop_count[DROP_INVALID] != 16'hffff) fail("the flood did not reach 65535 drops");
+    check_counters();
   endtask
 
   // core_reset: rst_core_n alone in mid-traffic, twice
@@ -1527,11 +1586,16 @@ module didim_pbr_tb;
         @(negedge clk_core);
         rst_core_n = 1'b0;
         traffic_off();
+        discard_unsent();
+        for (int p = 0; p < PORTS; p++) begin
+          push_one(p, gen_dpid[p][0], rng.below(4), 1'b0, 1'b0, 0);
+          pc[p].send_at_ready = 1;
+        end
         wait_cycles(5);
         rst_core_n = 1'b1;
       end
     join
-    note("credits and slots start again after ready rose");
+    note("credits and slots start again after ready rose; each port offered a header in the first cycle");
     wait_cycles(200);
     program_small(used);
     foreach (gen_on[p]) gen_on[p] = 1;

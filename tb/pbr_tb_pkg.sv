@@ -394,6 +394,7 @@ package pbr_tb_pkg;
     bit in_order;
     int rate;
     bit junk;
+    bit send_at_ready;
 
     bit link;
     bit link_request;
@@ -425,6 +426,7 @@ package pbr_tb_pkg;
       in_order = 0;
       rate = 100;
       junk = 1;
+      send_at_ready = 0;
       link = link_at_reset;
       link_request = link;
       down_edge = 0;
@@ -505,6 +507,8 @@ package pbr_tb_pkg;
     // One cycle: the block's outputs of the last edge are seen here and the inputs for the next edge driven.
     function void step(input logic ready, input logic [7:0] crd_rtn);
       int s;
+      bit first;
+      first = ready && !ready_seen;
 
       // credits returned one cycle ago may precede the crossbar capture by one cycle
       if (ledger_valid)
@@ -560,6 +564,11 @@ package pbr_tb_pkg;
       if (ready && link) begin
         s = -1;
         if (rng.chance(rate)) s = choose();
+        // the block accepts a header in the first cycle after ready rises, before any credit
+        if (first && send_at_ready) begin
+          foreach (pending[q]) if (s < 0 && pending[q].size() > 0) s = q;
+          send_at_ready = 0;
+        end
         if (s >= 0) begin
           tx_item_t item;
           item = pending[s].pop_front();
