@@ -1,0 +1,29 @@
+Didim-PBR runs
+==============
+
+Each row is one run of the flow on a committed state. Slack is at the slow corner
+in functional mode unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 28f1bbc
+     - synthesis, 16 and 8 groups
+     - +4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,321 (8 groups)
+     - r01-first-synthesis.rst
