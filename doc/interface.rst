@@ -303,7 +303,7 @@ codeword bit 26 + *k*. Bit 31 is the XOR of the other 31 codeword bits. A lookup
 corrects a single flipped bit (counted in ``ECC_CORRECTED``) and drops the header on
 two flipped bits (reason ``ECC_UNCORRECTABLE``).
 
-The route-group table (RGT) holds ``ROUTE_GROUPS`` groups (16 in this design). Each
+The route-group table (RGT) holds ``ROUTE_GROUPS`` groups (8 in this design). Each
 group has a member count ``COUNT`` (0 to 8) and members ``MEMBER[0..7]`` (egress
 ports). Members at index ``COUNT`` and above are not used. A group number of
 ``ROUTE_GROUPS`` or more, or a ``COUNT`` of 0, is an empty group.

@@ -6,7 +6,7 @@ package pbr_model_pkg;
   localparam int PORTS = 4;
   localparam int SUBQUEUES = 8;
   localparam int QUEUE_DEPTH = 16;
-  localparam int ROUTE_GROUPS = 16;
+  localparam int ROUTE_GROUPS = 8;
   localparam int GROUP_MEMBERS = 8;
   localparam int HBR_KEYS = 16;
   localparam int DRT_ENTRIES = 4096;

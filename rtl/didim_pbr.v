@@ -1,6 +1,6 @@
 // Didim-PBR routing engine top level
 module didim_pbr #(
-  parameter ROUTE_GROUPS = 16
+  parameter ROUTE_GROUPS = 8
 ) (
   input  wire         clk_core,
   input  wire         rst_core_n,
