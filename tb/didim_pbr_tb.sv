@@ -658,6 +658,11 @@ module didim_pbr_tb;
     rate = real'(sb.captured - start) / real'(cycles);
   endtask
 
+  task automatic end_run();
+    note($sformatf("%0d headers reached the crossbar, %0d cycles", xb.captures, cycle));
+    finish_run();
+  endtask
+
   task automatic finish_run();
     if (error_count == 0) begin
       note("all checks passed");
@@ -858,6 +863,10 @@ module didim_pbr_tb;
     int dpid_x1;
     int dpid_x2;
     int dpid_x3;
+    int dpid_a;
+    int unsigned tag_a;
+    int unsigned tag_b;
+    longint unsigned reserved;
     longint unsigned total;
     int others [PORTS][$];
     longint unsigned start;
@@ -1002,6 +1011,45 @@ module didim_pbr_tb;
     xb.set_mode(counter_y, RETURN_NORMAL);
     xb.give(counter_y, 8);
     drain(4000);
+    check_credits_full();
+
+    note("port 0 reserves egress X and then goes elsewhere; port 1 waits for the last credit of X");
+    xb.set_mode(counter_x, RETURN_HOLD);
+    while (xb.credits[counter_x] > 0) begin
+      push_one(2, dpid_x2, CLASS_DRS, 1'b0, 1'b0, 0);
+      wait_cycles(40);
+    end
+    dpid_a = fresh_dpid(0, used);
+    set_entry(dpid_a, direct_entry(egress_x, 1'b0));
+    push_one(0, dpid_a, CLASS_DRS, 1'b0, 1'b0, 0);
+    tag_a = make_tag(0, pc[0].next_tag - 1);
+    sb.watch[tag_a] = 0;
+    reserved = cycle;
+    wait_cycles(40);
+    set_entry(dpid_a, direct_entry(egress_z, 1'b0));
+    waited = 0;
+    while (sb.watch[tag_a] == 0 && waited < 600) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (sb.watch[tag_a] == 0) fail("port 0's header never launched after its entry moved to an open egress");
+    push_one(1, dpid_x1, CLASS_DRS, 1'b0, 1'b0, 0);
+    tag_b = make_tag(1, pc[1].next_tag - 1);
+    sb.watch[tag_b] = 0;
+    xb.give(counter_x, 1);
+    waited = 0;
+    while (sb.watch[tag_b] == 0 && waited < 1500) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (sb.watch[tag_b] == 0) fail("the reservation of egress X never passed from port 0 to the waiting port 1");
+    else begin
+      note($sformatf("port 1 took the last credit of X %0d cycles after port 0 reserved it", sb.watch[tag_b] - reserved));
+      if (sb.watch[tag_b] < reserved + 200)
+        fail("port 1 spent the last credit of a counter that port 0 still held reserved");
+    end
+    xb.set_mode(counter_x, RETURN_NORMAL);
+    drain(2000);
     check_credits_full();
     check_counters();
   endtask
@@ -1616,6 +1664,8 @@ module didim_pbr_tb;
     logic [31:0] expected;
     int worst;
     int waited;
+    longint unsigned busy_start;
+    longint unsigned busy_cycle;
     cycle_limit = 40000;
     all_counters(counters);
     xb.set_advertisement(counters, 16);
@@ -1631,19 +1681,23 @@ module didim_pbr_tb;
       set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
       spare.push_back(dpid);
     end
+    // ports 2 and 3 stay out of bank 5
     for (int p = 2; p < PORTS; p++)
       for (int i = 0; i < 4; i++) begin
         int dpid;
-        dpid = fresh_dpid(2 * p + (i & 1), used);
+        dpid = fresh_dpid(p == 2 ? 4 * (i & 1) : 6 + (i & 1), used);
         set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
         gen_dpid[p].push_back(dpid);
       end
     gen_dpid[0] = busy;
     gen_dpid[1] = busy;
+    wait_advertised();
     foreach (gen_on[p]) gen_on[p] = 1;
     wait_cycles(200);
 
     note("register reads and writes of bank 5 while two lanes keep it busy");
+    busy_start = sb.lane_count[0] + sb.lane_count[1];
+    busy_cycle = cycle;
     worst = 0;
     for (int i = 0; i < 8; i++) begin
       reg_check(REG_DRT + (i % 2 == 0 ? busy[i % 6] : spare[i % 6]));
@@ -1651,7 +1705,10 @@ module didim_pbr_tb;
       set_entry(i % 2 == 0 ? spare[i % 6] : busy[i % 6], direct_entry(rng.below(EGRESS_PORTS), 1'b0));
       if (last_wait > worst) worst = last_wait;
     end
-    note($sformatf("slowest access on the busy bank took %0d clk_mgmt cycles", worst));
+    note($sformatf("slowest access on the busy bank took %0d clk_mgmt cycles; bank 5 served %0.2f lookups per cycle",
+                   worst, real'(sb.lane_count[0] + sb.lane_count[1] - busy_start) / real'(cycle - busy_cycle)));
+    if (sb.lane_count[0] + sb.lane_count[1] - busy_start < (cycle - busy_cycle) * 9 / 10)
+      fail("bank 5 was not kept busy while the register accesses ran");
     if (worst > 20) fail($sformatf("a register access on a busy bank took %0d clk_mgmt cycles", worst));
 
     for (int round = 0; round < 3; round++) begin
@@ -1856,22 +1913,101 @@ module didim_pbr_tb;
     clear_profiles();
     idle_inputs();
     note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
-    case (test)
-      "workload": test_workload();
-      "bank_conflict": test_bank_conflict();
-      "starve": test_starve();
-      "single_subqueue": test_single_subqueue();
-      "route_group": test_route_group();
-      "table_write": test_table_write();
-      "ecc": test_ecc();
-      "hbr": test_hbr();
-      "core_reset": test_core_reset();
-      "mgmt_reset": test_mgmt_reset();
-      "link": test_link();
-      default: fail($sformatf("no run named %s", test));
-    endcase
-    note($sformatf("%0d headers reached the crossbar, %0d cycles", xb.captures, cycle));
-    finish_run();
+    if (!(test inside {"workload", "bank_conflict", "starve", "single_subqueue", "route_group", "table_write",
+                       "ecc", "hbr", "core_reset", "mgmt_reset", "link"})) begin
+      fail($sformatf("no run named %s", test));
+      finish_run();
+    end
+  end
+
+  // One process per run, so that the code of each run stands apart. Each starts after the
+  // set-up at time 0.
+  initial begin
+    #1;
+    if (test == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "bank_conflict") begin
+      test_bank_conflict();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "starve") begin
+      test_starve();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "single_subqueue") begin
+      test_single_subqueue();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "route_group") begin
+      test_route_group();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "table_write") begin
+      test_table_write();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "ecc") begin
+      test_ecc();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "hbr") begin
+      test_hbr();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "core_reset") begin
+      test_core_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "mgmt_reset") begin
+      test_mgmt_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "link") begin
+      test_link();
+      end_run();
+    end
   end
 
 endmodule

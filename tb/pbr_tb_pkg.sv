@@ -702,6 +702,13 @@ package pbr_tb_pkg;
         end
       if (mode == RETURN_SLOW && return_mode[counter] != RETURN_SLOW) slow_list.push_back(counter);
       return_mode[counter] = mode;
+      // returns already queued for the counter are held back too
+      if (mode != RETURN_NORMAL)
+        for (int i = return_queue.size() - 1; i >= 0; i--)
+          if (return_queue[i] == counter) begin
+            return_queue.delete(i);
+            owed[counter]++;
+          end
       if (mode == RETURN_NORMAL) begin
         repeat (owed[counter]) return_queue.push_back(counter);
         owed[counter] = 0;
