@@ -49,9 +49,12 @@ proc floorplan::queue_pair {port} {
     set pair_width [expr {2 * $queue_width + $queue_channel}]
     set centre [expr {($x1 - $x0) * (2 * $port + 1) / 8.0}]
     set left [expr {$centre - $pair_width / 2}]
-    set left [expr {max($left, $edge_clearance)}]
-    set left [expr {min($left, $x1 - $x0 - $edge_clearance - $pair_width)}]
-    set left [expr {$x0 + [snap $left $site_width]}]
+    set left [expr {min(max($left, $edge_clearance), $x1 - $x0 - $edge_clearance - $pair_width)}]
+    set snapped [snap $left $site_width]
+    if {$snapped < $edge_clearance} {
+        set snapped [expr {$snapped + $site_width}]
+    }
+    set left [expr {$x0 + $snapped}]
     return [list $left [expr {$left + $queue_width + $queue_channel}] [snap $y0 $pin_track]]
 }
 
