@@ -1126,12 +1126,12 @@ module didim_pbr_tb;
     xb.return_delay = 2;
     bring_up();
 
-    note("programming groups 0 to 4 and 15");
+    note("programming groups 0 to 4 and the last group");
     set_group(1, '{8, 9, 10, 11});
     set_group(2, '{1, 3, 5, 7, 9});
     set_group(0, '{16, 17, 18, 19, 20, 21, 22, 23});
     for (int m = 0; m < 3; m++) reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * 3 + m, 32'(m + 2));
-    set_group(15, '{24, 25, 26});
+    set_group(ROUTE_GROUPS - 1, '{24, 25, 26});
     for (int m = 0; m < 8; m++) reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * 4 + m, 32'(24 + m));
     // a count above 8 stores 8
     reg_write(REG_RGT_COUNT + 4, 32'd12);
@@ -1144,7 +1144,7 @@ module didim_pbr_tb;
       ordered_dpid[p] = fresh_dpid(2 * p + 1, used);
       set_entry(ordered_dpid[p], group_entry(2, 1'(rng.next())));
       last_dpid[p] = fresh_dpid(2 * p, used);
-      set_entry(last_dpid[p], group_entry(15, 1'(rng.next())));
+      set_entry(last_dpid[p], group_entry(ROUTE_GROUPS - 1, 1'(rng.next())));
       wide_dpid[p] = fresh_dpid(2 * p + 1, used);
       set_entry(wide_dpid[p], group_entry(4, 1'(rng.next())));
       shrink_dpid[p] = fresh_dpid(2 * p, used);
@@ -1190,7 +1190,7 @@ module didim_pbr_tb;
     if (sb.dest_count[8] != start_dest[8] || sb.dest_count[9] != start_dest[9])
       fail("UIO headers still went to congested members long after the change");
 
-    note("ordered traffic through groups 2, 15 and 4, translated and PBR form");
+    note("ordered traffic through groups 2, 4 and the last group, translated and PBR form");
     for (int p = 0; p < PORTS; p++) begin
       gen_dpid[p] = '{ordered_dpid[p], last_dpid[p], wide_dpid[p]};
       gen_uio_percent[p] = 30;
@@ -1335,8 +1335,8 @@ module didim_pbr_tb;
     for (int i = 0; i < 3; i++) reg_check(REG_DRT + rng.below(DRT_ENTRIES));
 
     note("unmapped addresses and read-only registers");
-    unmapped = '{'h0003, 'h0008, 'h000f, 'h0017, 'h00ff, 'h0140, 'h01ff, 'h0210, 'h03ff, 'h0480,
-                 'h0fff, 'h2000, 'h8000, 'hffff};
+    unmapped = '{'h0003, 'h0008, 'h000f, 'h0017, 'h00ff, 'h0140, 'h01ff, REG_RGT_COUNT + ROUTE_GROUPS, 'h03ff,
+                 REG_RGT_MEMBER + ROUTE_GROUPS * GROUP_MEMBERS, 'h0fff, 'h2000, 'h8000, 'hffff};
     foreach (unmapped[i]) begin
       reg_check(unmapped[i]);
       reg_write(unmapped[i], rng.next());
@@ -1355,8 +1355,8 @@ module didim_pbr_tb;
     reg_check(REG_RGT_COUNT + 7);
     reg_write(REG_RGT_COUNT + 7, 32'd5);
     reg_check(REG_RGT_COUNT + 7);
-    reg_write(REG_RGT_MEMBER + 127, 32'hffff_ffff);
-    reg_check(REG_RGT_MEMBER + 127);
+    reg_write(REG_RGT_MEMBER + ROUTE_GROUPS * GROUP_MEMBERS - 1, 32'hffff_ffff);
+    reg_check(REG_RGT_MEMBER + ROUTE_GROUPS * GROUP_MEMBERS - 1);
     reg_write(REG_ECC_DIAG, 32'h8000_0001);
     reg_check(REG_ECC_DIAG);
     reg_write(REG_ECC_DIAG, 32'h0);
@@ -1456,7 +1456,7 @@ module didim_pbr_tb;
     bring_up();
 
     note("programming port IDs, entries and all 64 map entries");
-    reg_write(REG_RGT_COUNT + 9, 32'd0);
+    reg_write(REG_RGT_COUNT + 5, 32'd0);
     for (int p = 0; p < PORTS; p++) begin
       set_pid(p, 'h100 * (p + 1) + int'(rng.next() & 'hff));
       for (int i = 0; i < 6; i++) begin
@@ -1478,7 +1478,7 @@ module didim_pbr_tb;
     up_only_dpid = fresh_dpid(2, used);
     set_entry(up_only_dpid, direct_entry(17, 1'b0));
     empty_dpid = fresh_dpid(3, used);
-    set_entry(empty_dpid, group_entry(9, 1'b1));
+    set_entry(empty_dpid, group_entry(5, 1'b1));
     wait_advertised();
 
     note("one unmapped key alone on port 3");
