@@ -1,5 +1,6 @@
 # Placed timing
 
+# Read the placed design with the SS libraries
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
 }
@@ -10,6 +11,7 @@ read_def $::env(PLACED_DEF)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set out $::env(PLACE_DIR)
 
+# Time one mode with ideal clocks and wires estimated from the placement
 read_sdc constraints/$::env(TIMING_MODE).sdc
 estimate_parasitics -placement
 
