@@ -34,8 +34,9 @@ RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 # Synthesis
 # DFFHQx4 has no scan twin, so it is barred beside the cells that the layout flow bars.
+# The full adder FAx1 is barred too, because its sum output put 55 to 115 ps per stage into the credit loop.
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* FAx1_ASAP7*
 SYNTH_SETTINGS = $(THREADS) $(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)
 
 .PHONY: synth
