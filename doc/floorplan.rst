@@ -36,15 +36,15 @@ commit the generated file and pass it as ``OUTLINE``.
    * - Figure
      - Value
    * - Cell area
-     - 8,748 um2 (60,357 cells)
+     - 7,999 um2 (56,154 cells)
    * - Macro area
      - 7,865 um2 (8 x 702.2 and 8 x 280.9)
    * - Core
-     - 222.05 x 138.78 um
+     - 216.92 x 135.54 um
    * - Die
-     - 226.37 x 143.10 um
+     - 221.24 x 139.86 um
    * - Starting utilization
-     - 53.9%
+     - 54.0%
 
 Bands
 -----
@@ -62,7 +62,7 @@ and takes the rest of the height.
      - Height from the south core edge
      - Contents
    * - North
-     - 90.0 um to the top (48.8 um at the size above)
+     - 90.0 um to the top (45.5 um at the size above)
      - Crossbar registers along the edge, credit counters with V0 and V1 in the middle,
        route-group select, register port in the north-east
    * - Middle
@@ -82,7 +82,7 @@ macros 2 x 8.36 + 10 = 26.72 um.
 
 The outer bank pairs are flush with the west and east core edges. The inner two are
 spaced evenly between them, which puts each near its port column. The gap between
-pairs is (core width - 4 x 43.44) / 3, which is 16.10 um at the size above. The
+pairs is (core width - 4 x 43.44) / 3, which is 14.39 um at the size above. The
 floorplan stops if it falls under 8 um, the least that still takes a tapped row piece
 and a route corridor. Pair P holds banks 2P and 2P+1.
 
