@@ -134,7 +134,6 @@ module didim_pbr_tb;
   bit first_exact;
   logic [31:0] first_expected;
   bit fix_exact;
-  bit [31:0] egress_used;
 
   // clocks
   initial begin
@@ -569,14 +568,10 @@ module didim_pbr_tb;
 
   task automatic set_entry(input int dpid, input logic [25:0] entry);
     reg_write(REG_DRT + dpid, {6'b0, entry});
-    if (entry[25] && !entry[24]) egress_used[entry[22:18]] = 1'b1;
   endtask
 
   task automatic set_group(input int group, input int members[$]);
-    foreach (members[m]) begin
-      reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * group + m, 32'(members[m]));
-      egress_used[members[m]] = 1'b1;
-    end
+    foreach (members[m]) reg_write(REG_RGT_MEMBER + GROUP_MEMBERS * group + m, 32'(members[m]));
     reg_write(REG_RGT_COUNT + group, 32'(members.size()));
   endtask
 
@@ -1888,7 +1883,6 @@ module didim_pbr_tb;
     first_exact = 0;
     first_expected = '0;
     fix_exact = 0;
-    egress_used = '0;
     now = 0;
     rst_core_n = 1'b0;
     rst_mgmt_n = 1'b0;
@@ -1898,6 +1892,7 @@ module didim_pbr_tb;
     mgmt_we = 1'b0;
     mgmt_addr = '0;
     mgmt_wdata = '0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     test_name = test;

@@ -161,10 +161,6 @@ package pbr_tb_pkg;
       probe_count = 0;
     endfunction
 
-    function int outstanding();
-      return by_tag.size();
-    endfunction
-
     function int outstanding_launches();
       int count;
       count = 0;
@@ -233,7 +229,10 @@ package pbr_tb_pkg;
     endfunction
 
     function void count_fix(input bit all_fixed, input bit any_fixed);
-      if (all_fixed) fix_min++;
+      if (all_fixed) begin
+        fix_min++;
+        model.count_fix();
+      end
       if (any_fixed) fix_max++;
     endfunction
 
@@ -252,7 +251,7 @@ package pbr_tb_pkg;
         if (r.reason == 0) continue;
         reasons |= 1 << r.reason;
         reason = int'(r.reason);
-        drop_log.push_back({r.reason, 2'(rec.port), r.hdr[127:116]});
+        drop_log.push_back({r.reason, 2'(rec.port), hdr_dpid(r.hdr)});
         // an unmapped header may or may not be looked up
         if (r.reason == 3'(DROP_HBR_UNMAPPED)) all_fixed = 0;
         else if (!r.fixed) all_fixed = 0;
@@ -260,7 +259,7 @@ package pbr_tb_pkg;
       end
       if ($countones(reasons) == 1) begin
         drop_definite[reason]++;
-        model.count_drop(reason, rec.port, rec.outcomes[0].hdr[127:116]);
+        model.count_drop(reason, rec.port, hdr_dpid(rec.outcomes[0].hdr));
       end
       else begin
         for (int r = 1; r <= 5; r++) if ((reasons >> r) & 1) drop_possible[r]++;
@@ -345,7 +344,7 @@ package pbr_tb_pkg;
       captured++;
       lane_count[lane]++;
       dest_count[dest]++;
-      lane_class_count[lane][hdr[103:102]]++;
+      lane_class_count[lane][hdr_class(hdr)]++;
     endfunction
 
     // After a drain: every header still held must have been dropped.
@@ -402,14 +401,12 @@ package pbr_tb_pkg;
     longint unsigned up_edge;
     bit was_down;
     bit ready_seen;
-    longint unsigned ready_edge;
 
     int ledger [SUBQUEUES];
     int unsigned ledger_released [SUBQUEUES];
     bit ledger_valid;
 
     longint unsigned sent;
-    longint unsigned credits_received;
     longint unsigned stall_cycles;
 
     logic valid_out;
@@ -436,10 +433,8 @@ package pbr_tb_pkg;
       vc_out = 0;
       hdr_out = '0;
       sent = 0;
-      credits_received = 0;
       stall_cycles = 0;
       drop_state();
-      ready_edge = 0;
     endfunction
 
     function void drop_state();
@@ -524,17 +519,13 @@ package pbr_tb_pkg;
         drop_state();
       end
       else begin
-        if (!ready_seen) ready_edge = now;
         ready_seen = 1;
         if (crd_rtn != 0 && was_down && now >= down_edge + 3 && (!link || now <= up_edge + 1))
           fail($sformatf("port %0d: credits %b returned while the link is down or within 2 cycles of its rise",
                          id, crd_rtn));
         if (link)
           for (int q = 0; q < SUBQUEUES; q++)
-            if (crd_rtn[q]) begin
-              credits[q]++;
-              credits_received++;
-            end
+            if (crd_rtn[q]) credits[q]++;
       end
 
       // link changes; the link stays down for at least 4 cycles
@@ -603,7 +594,6 @@ package pbr_tb_pkg;
     bench_random rng;
 
     bit ready_seen;
-    longint unsigned ready_edge;
     int slots [PORTS];
     logic [3:0] gnt_out;
     int grant_percent [PORTS];
@@ -629,8 +619,6 @@ package pbr_tb_pkg;
     logic [2:0] cong [EGRESS_PORTS];
 
     longint unsigned captures;
-    longint unsigned counter_captures [EGRESS_COUNTERS];
-    longint unsigned returns;
 
     function new(input scoreboard board, input longint unsigned seed);
       sb = board;
@@ -639,7 +627,6 @@ package pbr_tb_pkg;
       foreach (return_mode[c]) begin
         return_mode[c] = RETURN_NORMAL;
         slow_last[c] = 0;
-        counter_captures[c] = 0;
       end
       foreach (cong[p]) cong[p] = '0;
       slow_period = 40;
@@ -647,9 +634,7 @@ package pbr_tb_pkg;
       return_delay = 4;
       advertise_each = 0;
       captures = 0;
-      returns = 0;
       drop_state();
-      ready_edge = 0;
     endfunction
 
     function void drop_state();
@@ -715,13 +700,6 @@ package pbr_tb_pkg;
       end
     endfunction
 
-    function int pending_returns();
-      int count;
-      count = return_queue.size();
-      foreach (egress_queue[p]) count += egress_queue[p].size();
-      return count;
-    endfunction
-
     function void step(input logic ready, input logic [3:0] req_valid, input logic [19:0] req_dest,
                        input logic [3:0] req_vc, input logic [511:0] req_hdr);
       int issued;
@@ -735,7 +713,6 @@ package pbr_tb_pkg;
       end
       if (!ready_seen) begin
         ready_seen = 1;
-        ready_edge = now;
         advertise();
       end
 
@@ -748,7 +725,7 @@ package pbr_tb_pkg;
           logic [127:0] hdr;
           dest = int'(req_dest[5 * l +: 5]);
           hdr = req_hdr[128 * l +: 128];
-          counter = counter_of(dest, int'(hdr[103:102]), int'(req_vc[l]));
+          counter = counter_of(dest, int'(hdr_class(hdr)), int'(req_vc[l]));
           if (slots[l] - int'(gnt_out[l]) <= 0)
             fail($sformatf("lane %0d sent without a crossbar slot", l));
           slots[l]--;
@@ -756,10 +733,9 @@ package pbr_tb_pkg;
           for (int i = 0; i < 4; i++) if (crd_valid_out[i] && int'(crd_id_out[8 * i +: 8]) == counter) fresh++;
           if (credits[counter] - fresh <= 0)
             fail($sformatf("lane %0d sent to egress %0d class %0d vc %0d without an egress credit",
-                           l, dest, hdr[103:102], req_vc[l]));
+                           l, dest, hdr_class(hdr), req_vc[l]));
           credits[counter]--;
           captures++;
-          counter_captures[counter]++;
           egress_queue[dest].push_back(counter);
           egress_due[dest].push_back(now + return_delay);
           sb.capture(l, dest, req_vc[l], hdr);
@@ -813,7 +789,6 @@ package pbr_tb_pkg;
         crd_valid_out[issued] = 1;
         crd_id_out[8 * issued +: 8] = 8'(counter);
         issued++;
-        returns++;
       end
       foreach (retry[i]) return_queue.push_back(retry[i]);
     endfunction
