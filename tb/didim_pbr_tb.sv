@@ -143,7 +143,7 @@ module didim_pbr_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // clk_mgmt is asynchronous: 4.0 ns with an odd start
+  // clk_mgmt runs at 4.0 ns from an odd start, asynchronous to clk_core
   initial begin
     clk_mgmt = 1'b0;
     #1.37;
@@ -152,7 +152,7 @@ module didim_pbr_tb;
 
   always @(posedge clk_core) cycle <= cycle + 1;
 
-  // bench step: outputs of the last edge in, inputs for the next edge out
+  // Read the outputs of the last edge and drive the inputs for the next one.
   always @(negedge clk_core) begin
     now = cycle;
     if (monitor_on) bench_step();
@@ -476,7 +476,7 @@ module didim_pbr_tb;
       fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
   endfunction
 
-  // one four-phase access
+  // run one four-phase access
   task automatic serve(input reg_request_t request);
     bit we;
     bit expect_err;
@@ -560,7 +560,7 @@ module didim_pbr_tb;
                    model.drop_count[5], sb.fix_min, sb.fix_max));
   endtask
 
-  // table set-up
+  // table set-up helpers
 
   function automatic int make_dpid(input int bank, input int row, input int half);
     return (row << 4) | (half << 3) | bank;
@@ -670,7 +670,7 @@ module didim_pbr_tb;
     $finish;
   endtask
 
-  // workload: sustained traffic on every port, latency and rate figures
+  // workload run
 
   task automatic test_workload();
     int used[int];
@@ -748,7 +748,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // bank_conflict: four lanes on one bank, two pairs on two banks, then conflicts with starved credits
+  // bank_conflict run
 
   task automatic test_bank_conflict();
     int used[int];
@@ -842,7 +842,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // starve: one class without egress credits, and two lanes on a slow egress channel
+  // starve run
 
   task automatic test_starve();
     int used[int];
@@ -1049,7 +1049,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // single_subqueue: each port streams on one sub-queue at one header per cycle
+  // single_subqueue run
 
   task automatic test_single_subqueue();
     int used[int];
@@ -1098,7 +1098,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // route_group: UIO spread, congestion, ordered hashing, a group that shrinks under traffic, empty groups
+  // route_group run
 
   task automatic test_route_group();
     int used[int];
@@ -1234,7 +1234,7 @@ module didim_pbr_tb;
     reg_check(REG_RGT_COUNT + 0);
   endtask
 
-  // table_write: DRT, RGT, map and port-ID writes while lookups run
+  // table_write run
 
   task automatic test_table_write();
     int used[int];
@@ -1301,7 +1301,7 @@ module didim_pbr_tb;
     foreach (all_dpids[i]) if (i % 3 == 0) reg_check(REG_DRT + all_dpids[i]);
   endtask
 
-  // ecc: register map, then single and double errors injected through ECC_DIAG
+  // ecc run
 
   task automatic test_ecc();
     int used[int];
@@ -1435,7 +1435,7 @@ module didim_pbr_tb;
     reg_check(REG_ECC_DIAG);
   endtask
 
-  // hbr: translation on every key of every port, unmapped keys and the other drop reasons
+  // hbr run
 
   task automatic test_hbr();
     int used[int];
@@ -1544,7 +1544,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // core_reset: rst_core_n alone in mid-traffic, twice
+  // core_reset run
 
   task automatic program_small(inout int used[int]);
     set_group(2, '{4, 12, 20});
@@ -1648,7 +1648,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // mgmt_reset: bounded register access on a busy bank, and rst_mgmt_n in the middle of a DRT write
+  // mgmt_reset run
 
   task automatic test_mgmt_reset();
     int used[int];
@@ -1775,7 +1775,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // link: a link down at reset, links that fall with queued headers, map writes while down, flapping
+  // link run
 
   task automatic test_link();
     int used[int];

@@ -218,7 +218,7 @@ package pbr_tb_pkg;
       if (rec.must_launch) must_count[port][rec.sq]++;
     endfunction
 
-    // A routing input changed: every header not yet seen may now take the new path.
+    // After a routing input changes, every header not yet seen may take the new path.
     function void repredict();
       foreach (by_tag[tag]) begin
         header_record rec;
@@ -312,7 +312,7 @@ package pbr_tb_pkg;
       end
       count_fix(all_fixed, any_fixed);
 
-      // order within the sub-queue; headers skipped on the way must have been dropped
+      // check the order within the sub-queue, where a skipped header must have been dropped
       position = -1;
       foreach (order[rec.port][rec.sq][i]) if (order[rec.port][rec.sq][i] == tag) position = i;
       for (int i = 0; i < position; ) begin
@@ -347,7 +347,7 @@ package pbr_tb_pkg;
       lane_class_count[lane][hdr_class(hdr)]++;
     endfunction
 
-    // After a drain: every header still held must have been dropped.
+    // After a drain, every header still held must have been dropped.
     function void drain_check();
       foreach (order[p, s]) begin
         while (order[p][s].size() > 0) begin
@@ -378,7 +378,7 @@ package pbr_tb_pkg;
     logic         probe;
   } tx_item_t;
 
-  // port controller: upstream credits per sub-queue and the link rules
+  // port controller with upstream credits per sub-queue and the link rules
   class port_ctrl;
     int id;
     scoreboard sb;
@@ -499,7 +499,7 @@ package pbr_tb_pkg;
       return -1;
     endfunction
 
-    // One cycle: the block's outputs of the last edge are seen here and the inputs for the next edge driven.
+    // Take the block's outputs of the last edge and drive the inputs for the next one.
     function void step(input logic ready, input logic [7:0] crd_rtn);
       int s;
       bit first;
@@ -512,7 +512,7 @@ package pbr_tb_pkg;
             fail($sformatf("port %0d sub-queue %0d: credits held plus headers still in the block reached %0d",
                            id, q, ledger[q] - int'(sb.released[id][q] - ledger_released[q])));
 
-      // credits
+      // take returned credits
       if (!ready) begin
         if (ready_seen) note($sformatf("port %0d sees ready low and drops its credits", id));
         if (crd_rtn != 0) fail($sformatf("port %0d: credit returned while ready is low", id));
@@ -528,7 +528,7 @@ package pbr_tb_pkg;
             if (crd_rtn[q]) credits[q]++;
       end
 
-      // link changes; the link stays down for at least 4 cycles
+      // apply link changes, keeping the link down for at least 4 cycles
       if (link_request != link) begin
         if (!link_request) begin
           link = 0;
@@ -548,7 +548,7 @@ package pbr_tb_pkg;
       end
       ledger_valid = ready;
 
-      // send
+      // send a header
       valid_out = 0;
       vc_out = rng.next() & 1;
       hdr_out = {rng.next(), rng.next(), rng.next(), rng.next()};
@@ -588,7 +588,7 @@ package pbr_tb_pkg;
   localparam int RETURN_HOLD = 1;
   localparam int RETURN_SLOW = 2;
 
-  // crossbar: slots per lane, egress credit counters, egress buffers and congestion
+  // crossbar with slots per lane, egress credit counters, egress buffers and congestion
   class xbar_model;
     scoreboard sb;
     bench_random rng;
@@ -716,7 +716,7 @@ package pbr_tb_pkg;
         advertise();
       end
 
-      // captures, against the slots and credits given before the last cycle
+      // check captures against the slots and credits given before the last cycle
       for (int l = 0; l < PORTS; l++) begin
         if (req_valid[l]) begin
           int dest;
@@ -742,7 +742,7 @@ package pbr_tb_pkg;
         end
       end
 
-      // egress buffers drain
+      // drain the egress buffers
       for (int p = 0; p < EGRESS_PORTS; p++) begin
         int drained;
         drained = 0;
@@ -765,7 +765,7 @@ package pbr_tb_pkg;
         end
       end
 
-      // grants, at most 15 slots held per lane
+      // grant slots, at most 15 held per lane
       for (int l = 0; l < PORTS; l++) begin
         gnt_out[l] = 0;
         if (slots[l] < SLOT_LIMIT && rng.chance(grant_percent[l])) begin
@@ -774,7 +774,7 @@ package pbr_tb_pkg;
         end
       end
 
-      // up to four credit returns, at most 63 held per counter
+      // return up to four credits, at most 63 held per counter
       crd_valid_out = '0;
       crd_id_out = rng.next();
       issued = 0;
