@@ -148,6 +148,8 @@ package pbr_model_pkg;
   // One prediction for a header: its drop reason, or its header, egress set and VC.
   typedef struct packed {
     logic [2:0]   reason;
+    logic         spread;
+    logic [4:0]   group;
     logic         fixed;
     logic         vc;
     logic [31:0]  dests;
@@ -355,6 +357,15 @@ package pbr_model_pkg;
       return dests;
     endfunction
 
+    // The same members in index order.
+    function void least_members(input int group, input logic [95:0] cong, input bit use_old, output int ports[$]);
+      logic [31:0] dests;
+      ports.delete();
+      dests = least_congested(group, cong, use_old);
+      for (int m = 0; m < group_count(group, use_old); m++)
+        if (dests[group_member(group, m, use_old)]) ports.push_back(group_member(group, m, use_old));
+    endfunction
+
     function int ordered_member(input int group, input logic [11:0] spid, input bit use_old);
       int hash;
       hash = int'(6'(spid[5:0] ^ spid[11:6]));
@@ -378,7 +389,11 @@ package pbr_model_pkg;
       else if (vc && !entry[23]) result.reason = 3'(DROP_VC_VIOLATION);
       else if (entry[24] && group_count(group, use_old) == 0) result.reason = 3'(DROP_EMPTY_GROUP);
       else if (!entry[24]) result.dests[entry[22:18]] = 1'b1;
-      else if (hdr[101]) result.dests = least_congested(group, cong, use_old);
+      else if (hdr[101]) begin
+        result.dests = least_congested(group, cong, use_old);
+        result.spread = 1'b1;
+        result.group = 5'(group);
+      end
       else result.dests[ordered_member(group, hdr[115:104], use_old)] = 1'b1;
       result.vc = vc | entry[23];
       return result;

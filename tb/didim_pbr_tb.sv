@@ -1184,6 +1184,8 @@ module didim_pbr_tb;
     wait_cycles(300);
     if (sb.dest_count[8] != start_dest[8] || sb.dest_count[9] != start_dest[9])
       fail("UIO headers still went to congested members long after the change");
+    note($sformatf("%0d pairs of UIO headers captured in one cycle followed the rotation by lane", sb.spread_pairs));
+    if (sb.spread_pairs < 100) fail("too few UIO headers of one group met in one cycle to check the rotation by lane");
 
     note("ordered traffic through groups 2, 4 and the last group, translated and PBR form");
     for (int p = 0; p < PORTS; p++) begin
@@ -1874,7 +1876,7 @@ module didim_pbr_tb;
     pin_rise = 0;
     cycle_limit = 100000;
     error_count = 0;
-    error_limit = 25;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 25;
     ack_limit = 400;
     last_wait = 0;
     write_open = 0;

@@ -62,6 +62,8 @@ package pbr_tb_pkg;
     logic [127:0] xlat[$];
     route_t outcomes[$];
     longint unsigned accepted;
+    int unsigned changes;
+    bit stable;
     bit must_launch;
     bit probe;
     bit overtaken;
@@ -92,6 +94,15 @@ package pbr_tb_pkg;
     logic [11:0] dpid;
   } drop_log_t;
 
+  // a UIO header sent through a group, with its member's place among the least congested
+  typedef struct packed {
+    int lane;
+    int group;
+    int count;
+    int place;
+    int unsigned tag;
+  } spread_t;
+
   class scoreboard;
     pbr_ref_model model;
 
@@ -104,6 +115,9 @@ package pbr_tb_pkg;
     logic [95:0] cong;
     logic [95:0] cong_prev;
     longint unsigned cong_changed;
+    int unsigned changes;
+    spread_t spread_now[$];
+    longint unsigned spread_pairs;
 
     // capture statistics
     longint unsigned captured;
@@ -127,6 +141,8 @@ package pbr_tb_pkg;
       cong = '0;
       cong_prev = '0;
       cong_changed = 0;
+      changes = 0;
+      spread_pairs = 0;
       latency_bound = LATENCY_BOUND;
       clear_all();
       clear_counts();
@@ -203,6 +219,8 @@ package pbr_tb_pkg;
       rec.sq = subqueue_of(hdr, vc);
       rec.sent = hdr;
       rec.accepted = now + 1;
+      rec.changes = changes;
+      rec.stable = !model.pending && now >= cong_changed + 16;
       rec.probe = probe;
       rec.overtaken = 0;
       rec.xlat.push_back(model.translate(port, hdr, 0));
@@ -220,6 +238,7 @@ package pbr_tb_pkg;
 
     // After a routing input changes, every header not yet seen may take the new path.
     function void repredict();
+      changes++;
       foreach (by_tag[tag]) begin
         header_record rec;
         rec = by_tag[tag];
@@ -312,6 +331,20 @@ package pbr_tb_pkg;
       end
       count_fix(all_fixed, any_fixed);
 
+      // note where a UIO header went when its routing state stayed the same from acceptance on
+      if (matched && rec.stable && rec.changes == changes && rec.outcomes.size() == 1 && rec.outcomes[0].spread) begin
+        int ports[$];
+        spread_t entry;
+        model.least_members(int'(rec.outcomes[0].group), cong, 0, ports);
+        entry.lane = lane;
+        entry.group = int'(rec.outcomes[0].group);
+        entry.count = ports.size();
+        entry.place = -1;
+        entry.tag = tag;
+        foreach (ports[i]) if (ports[i] == dest) entry.place = i;
+        if (entry.place >= 0) spread_now.push_back(entry);
+      end
+
       // check the order within the sub-queue, where a skipped header must have been dropped
       position = -1;
       foreach (order[rec.port][rec.sq][i]) if (order[rec.port][rec.sq][i] == tag) position = i;
@@ -345,6 +378,27 @@ package pbr_tb_pkg;
       lane_count[lane]++;
       dest_count[dest]++;
       lane_class_count[lane][hdr_class(hdr)]++;
+    endfunction
+
+    // Lanes captured in one cycle were looked up in one cycle, with one free-running count, so
+    // their places among the same least congested members differ by their lane numbers.
+    function void check_spread();
+      foreach (spread_now[a])
+        for (int b = a + 1; b < spread_now.size(); b++)
+          if (spread_now[a].group == spread_now[b].group && spread_now[a].count == spread_now[b].count) begin
+            int count;
+            int offset;
+            count = spread_now[a].count;
+            offset = (spread_now[b].place - spread_now[a].place) - (spread_now[b].lane - spread_now[a].lane);
+            spread_pairs++;
+            if (((offset % count) + count) % count != 0)
+              fail({$sformatf("group %0d: lanes %0d and %0d took places %0d and %0d of the %0d least congested members",
+                              spread_now[a].group, spread_now[a].lane, spread_now[b].lane, spread_now[a].place,
+                              spread_now[b].place, count),
+                    $sformatf(" in one cycle (headers %h and %h), against the rotation by lane",
+                              spread_now[a].tag, spread_now[b].tag)});
+          end
+      spread_now.delete();
     endfunction
 
     // After a drain, every header still held must have been dropped.
@@ -741,6 +795,8 @@ package pbr_tb_pkg;
           sb.capture(l, dest, req_vc[l], hdr);
         end
       end
+
+      sb.check_spread();
 
       // drain the egress buffers
       for (int p = 0; p < EGRESS_PORTS; p++) begin
