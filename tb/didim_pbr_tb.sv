@@ -536,6 +536,9 @@ module didim_pbr_tb;
     do begin
       mgmt_tick();
       waited++;
+      // the result holds while the acknowledge is high
+      if (mgmt_ack === 1'b1 && (mgmt_rdata !== rdata || mgmt_err !== err))
+        fail($sformatf("access to %h: mgmt_rdata or mgmt_err changed while mgmt_ack was high", request.addr));
     end while (mgmt_ack !== 1'b0 && waited < ack_limit);
     if (mgmt_ack !== 1'b0) fail($sformatf("mgmt_ack stays high after the request to %h fell", request.addr));
   endtask
