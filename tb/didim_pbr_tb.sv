@@ -1187,7 +1187,7 @@ module didim_pbr_tb;
     wait_cycles(300);
     if (sb.dest_count[8] != start_dest[8] || sb.dest_count[9] != start_dest[9])
       fail("UIO headers still went to congested members long after the change");
-    note($sformatf("%0d pairs of UIO headers captured in one cycle followed the rotation by lane", sb.spread_pairs));
+    note($sformatf("%0d pairs of UIO headers captured in one cycle checked against the rotation by lane", sb.spread_pairs));
     if (sb.spread_pairs < 100) fail("too few UIO headers of one group met in one cycle to check the rotation by lane");
 
     note("ordered traffic through groups 2, 4 and the last group, translated and PBR form");
