@@ -159,34 +159,36 @@ generate
             localparam [2:0] LANE = lane;
 
             always @(posedge clk_table) begin
-                pick_q[12*group + 3*lane +: 3] <= pick_least(mask_q[8*group +: 8], LANE + turn_q);
+                pick_q[12*group + 3*lane +: 3] <= pick_least(mask_q[8*group +: 8], {1'b0, turn_q} + LANE);
             end
         end
     end
 endgenerate
 
-// turn mod total, for totals of 1 to 8
+// turn mod total, for turns of 0 to 10 and totals of 1 to 8
 function automatic [2:0] modulo;
-    input [2:0] turn;
+    input [3:0] turn;
     input [3:0] total;
+    reg [3:0] rest;
     begin
         case (total)
-            4'd2: modulo = {2'b00, turn[0]};
-            4'd3: modulo = (turn < 3'd3) ? turn : (turn < 3'd6) ? turn - 3'd3 : turn - 3'd6;
-            4'd4: modulo = {1'b0, turn[1:0]};
-            4'd5: modulo = (turn < 3'd5) ? turn : turn - 3'd5;
-            4'd6: modulo = (turn < 3'd6) ? turn : turn - 3'd6;
-            4'd7: modulo = (turn < 3'd7) ? turn : 3'd0;
-            4'd8: modulo = turn;
-            default: modulo = 3'd0;
+            4'd2: rest = {3'b000, turn[0]};
+            4'd3: rest = (turn < 4'd3) ? turn : (turn < 4'd6) ? turn - 4'd3 : (turn < 4'd9) ? turn - 4'd6 : turn - 4'd9;
+            4'd4: rest = {2'b00, turn[1:0]};
+            4'd5: rest = (turn < 4'd5) ? turn : (turn < 4'd10) ? turn - 4'd5 : turn - 4'd10;
+            4'd6: rest = (turn < 4'd6) ? turn : turn - 4'd6;
+            4'd7: rest = (turn < 4'd7) ? turn : turn - 4'd7;
+            4'd8: rest = {1'b0, turn[2:0]};
+            default: rest = 4'd0;
         endcase
+        modulo = rest[2:0];
     end
 endfunction
 
 // the n-th set bit of a mask, n = turn mod the number of set bits
 function automatic [2:0] pick_least;
     input [7:0] mask;
-    input [2:0] turn;
+    input [3:0] turn;
     reg [3:0] total;
     reg [2:0] wanted;
     reg [2:0] rank;
