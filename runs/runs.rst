@@ -27,3 +27,13 @@ in functional mode unless the row says otherwise.
      - not run
      - 7,321 (8 groups)
      - r01-first-synthesis.rst
+   * - r02
+     - 8e02da3
+     - global placement, repair, legalization
+     - -40.3
+     - -0.122
+     - +34.3 (ideal clocks)
+     - not run
+     - not run
+     - 7,999
+     - r02-first-placement.rst
