@@ -14,6 +14,15 @@ help:
 
 test: ci
 
+# what CI runs, in about 20 minutes
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(MAKE) xcheck xcheck-fault
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) eqcheck
+	$(MAKE) early
+
 # run the testbench through the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/function
