@@ -180,11 +180,18 @@ always @(posedge clk_vc) begin
 end
 
 // expected index per sub-queue
+// Each field is written under a constant index. Yosys writes a write at a
+// variable offset back out as a part-select with a negative base, which
+// the Verilator bench reads as if its base were zero.
+integer queue;
+
 always @(posedge clk_vc) begin
     if (reset)
         expected_q <= 32'd0;
     else if (advanced_q)
-        expected_q[4*res_sq +: 4] <= result_next_idx;
+        for (queue = 0; queue < 8; queue = queue + 1)
+            if (res_sq == queue[2:0])
+                expected_q[4*queue +: 4] <= result_next_idx;
 end
 
 // crossbar slots, less the launch in V1
