@@ -235,7 +235,14 @@ there are free entries:
   sub-queue (16 minus the headers it holds), and then one per freed entry.
 
 The first credit of a re-advertisement appears at ``pcN_crd_rtn`` no earlier than
-2 cycles after the edge at which ``pcN_link_up`` is first seen high.
+2 cycles after the edge at which ``pcN_link_up`` is first seen high. Because the
+link is registered at the pin, ``pcN_crd_rtn`` can still pulse for up to 2 cycles
+after ``pcN_link_up`` falls. The controller ignores those pulses, and the block
+counts them as returned, so the re-advertisement covers them.
+
+A launched header's credit appears at ``pcN_crd_rtn`` 11 cycles after its
+acceptance when nothing waits: the outcome is registered at edge 9, the entry is
+freed at edge 10 and the return is registered at edge 11.
 
 Crossbar requests, slots and egress credits
 -------------------------------------------
@@ -264,7 +271,9 @@ with one reservation per lane for each class. A lane that misses on a counter th
 another lane has reserved waits for it, again one per lane and class. While a counter
 is reserved, other lanes may spend only the credits above one. When the holder
 spends, or after 256 cycles without a spend, the reservation passes to a waiting
-lane, in rotation after the holder, or is released.
+lane, in rotation after the holder, or is released. The 256 cycles count from the
+edge at which the current holder took the reservation. A lane that misses only for
+want of a crossbar slot reserves nothing.
 
 Routing
 -------
@@ -301,7 +310,9 @@ position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9 and so on). Check bit
 is the XOR of the data bits whose position has bit *k* set, and is stored in
 codeword bit 26 + *k*. Bit 31 is the XOR of the other 31 codeword bits. A lookup
 corrects a single flipped bit (counted in ``ECC_CORRECTED``) and drops the header on
-two flipped bits (reason ``ECC_UNCORRECTABLE``).
+two flipped bits (reason ``ECC_UNCORRECTABLE``). A correction is counted once for
+each lookup whose header is launched, dropped or withdrawn at V0, so a header that
+is withdrawn and looked up again counts again. A squashed header counts nothing.
 
 The route-group table (RGT) holds ``ROUTE_GROUPS`` groups (8 in this design). Each
 group has a member count ``COUNT`` (0 to 8) and members ``MEMBER[0..7]`` (egress
@@ -312,10 +323,12 @@ A header routes as follows:
 
 #. If ``GROUP`` is 0, the egress port is ``TARGET``.
 #. If ``GROUP`` is 1 and ``UIO`` is 1, the egress port is a member at the lowest
-   congestion level among the group's members, as seen on ``xb_cong`` a few cycles
-   earlier. Lanes pick different members where several share the lowest level:
-   lane *L* takes the (``(L + F) mod n``)-th of the *n* such members in index order,
-   where *F* is a free-running 3-bit count.
+   congestion level among the group's members. The levels are those that
+   ``xb_cong`` showed 4 to 5 cycles before the header's V0 edge (pin register, group
+   mask and per-lane pick each take one edge). Lanes pick different members where
+   several share the lowest level: lane *L* takes the (``(L + F) mod n``)-th of the
+   *n* such members in index order, where *F* is a free-running 3-bit count and
+   ``L + F`` is taken without wrapping (0 to 10).
 #. If ``GROUP`` is 1 and ``UIO`` is 0, the egress port is member
    ``(H * COUNT) >> 6``, where ``H = SPID[5:0] ^ SPID[11:6]``. Ordered traffic from one
    source therefore always takes the same member.
@@ -420,7 +433,7 @@ address that is not listed, and a write to a read-only register, end with
      - ``RGT_COUNT[G]``
      - RW
      - 0
-     - [3:0] member count of group G. Writes above 8 store 8.
+     - [3:0] member count of group G. Writes of 9 to 15 to this field store 8.
    * - 0x0400 + 8G + M
      - ``RGT_MEMBER[G][M]``
      - RW

@@ -236,13 +236,15 @@ Holds copy A of the RGT (feeds the congestion masks, south band), copy B (feeds 
 per-lane select, north band), the per-group masks and the per-lane select.
 
 * RGT writes: ``rgt_we``, ``rgt_count_we``, ``rgt_group[4:0]``, ``rgt_member[2:0]``,
-  ``rgt_wdata[4:0]``. Copy A changes at the write edge E, copy B at E+1. The mask
-  register of each group loads every cycle from copy A and ``xb_cong_q``, so the mask
-  registered at E+1 is the first from the new list, and the select sees list, count
-  and mask change together at E+1.
+  ``rgt_wdata[4:0]``. Copy A changes at the write edge E. The mask register of each
+  group loads every cycle from copy A and ``xb_cong_q``, so the mask registered at
+  E+1 is the first from the new list. The UIO pick of each group and lane is
+  registered from the mask at the next edge, E+2, and copy B changes at E+2 too, so
+  the select sees list, count, mask and pick change together. The pick stage takes
+  the ``(L + F) mod n`` work out of cycle 7 to 8.
 * Register reads: ``rgt_rd_group``, ``rgt_rd_member`` in, ``rgt_rd_count[3:0]`` and
   ``rgt_rd_port[4:0]`` out (from copy B).
-* Per lane, combinational from the L3 registers: ``l3_valid``, group ``l3_entry[22:18]``,
+* Per lane, combinational from the L3 registers: group ``l3_entry[22:18]``,
   ``UIO`` and ``SPID`` in; ``grp_port[4:0]`` and ``grp_empty`` out.
 * ``F`` is a 3-bit count that advances on every ``clk_table`` edge.
 
@@ -265,6 +267,10 @@ expected-index table used to squash.
   made of the upper half and ``lower_rdata`` captured at edge 9.
 * Credit returns and grants come qualified from ``pbr_xbar_if``: ``crd_ok[3:0]``,
   ``crd_id_q[31:0]``, ``gnt_ok[3:0]``.
+* A launch is applied to the counters, the slot counters and the expected-index
+  table at the edge after its check, and the check in the meantime counts it as
+  pending, so the outcome is the same as an update at the check's own edge.
+  Reservation changes also take effect one edge after the check that caused them.
 * To ``pbr_core_regs``: per lane ``drop_valid``, ``drop_reason[2:0]``,
   ``drop_dpid[11:0]``, and ``fix_valid`` (a corrected entry on a header that was not
   squashed).
