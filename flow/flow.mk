@@ -103,3 +103,98 @@ doc/layout.png: $(PLACE_DIR)/$(DESIGN_NAME).def flow/picture.tcl
 
 # The placed netlist comes with the DEF
 $(PLACE_DIR)/$(DESIGN_NAME).v: $(PLACE_DIR)/$(DESIGN_NAME).def ;
+
+# Clock tree, routing and final stages run as a flow variant of their own, so that a new placement
+# does not remove them, and each stage's database is kept in its folder.
+LAYOUT_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk FLOW_VARIANT=layout
+LAYOUT_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/layout
+LAYOUT_LOGS = $(BUILD)/orfs/logs/asap7/$(DESIGN_NAME)/layout
+LAYOUT_REPORTS = $(BUILD)/orfs/reports/asap7/$(DESIGN_NAME)/layout
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
+    constraints/func.sdc constraints/flow.sdc
+ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl flow/final.tcl
+
+# Clock tree: gates placed, SRAM clocks off the tree, trees built, SRAM clocks on the register tree, repair
+.PHONY: cts
+cts: $(CTS_DIR)/$(DESIGN_NAME).odb
+
+$(CTS_DIR)/inputs.sha: FORCE $(PLACE_DIR)/$(DESIGN_NAME).def
+	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS)" $(PLACE_DIR)/inputs.sha $(CTS_SCRIPTS)
+
+$(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha
+	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(LAYOUT_RESULTS)/
+	$(LAYOUT_ORFS) do-4_1_cts do-4_cts
+	@grep -h "^cts:" $(LAYOUT_LOGS)/4_1_cts.log
+	cp $(LAYOUT_RESULTS)/4_cts.odb $@
+
+# Global route with repair by corner; detailed routing starts only from a global route without overflow
+.PHONY: grt route
+grt: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
+route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+
+$(ROUTE_DIR)/inputs.sha: FORCE $(CTS_DIR)/$(DESIGN_NAME).odb
+	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS)" $(CTS_DIR)/inputs.sha $(ROUTE_SCRIPTS)
+
+$(ROUTE_DIR)/$(DESIGN_NAME)_global.odb: $(ROUTE_DIR)/inputs.sha
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_* $(LAYOUT_REPORTS)/congestion*
+	mkdir -p $(ROUTE_DIR)
+	$(LAYOUT_ORFS) do-5_1_grt
+	@grep -h "^grt:" $(LAYOUT_LOGS)/5_1_grt.log
+	cp $(LAYOUT_RESULTS)/5_1_grt.odb $@
+
+# Detailed route, fill cells, final report and GDS merge
+$(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
+	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LAYOUT_RESULTS)/5_route.odb $@
+	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN_NAME).odb
+
+# Clock report of the routed layout at each corner, and the report's own failing case
+FF_LIBS = $(subst _SS_,_FF_,$(SS_LIBS))
+CLOCK_REPORT = FLOW_LEFS="$(FLOW_LEFS)" ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(PNR) scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+	rm -f $(FINAL_DIR)/clock_latency*.csv
+	@status=0; \
+	CLOCK_CORNER=slow FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" CLOCK_DIR=$(FINAL_DIR) $(CLOCK_REPORT) \
+	    > $(FINAL_DIR)/clock_slow.log 2>&1 || status=1; \
+	grep "^clock:" $(FINAL_DIR)/clock_slow.log; \
+	CLOCK_CORNER=fast FLOW_LIBS="$(FF_LIBS) $(MACRO_LIBS)" CLOCK_DIR=$(FINAL_DIR) $(CLOCK_REPORT) \
+	    > $(FINAL_DIR)/clock_fast.log 2>&1 || status=1; \
+	grep "^clock:" $(FINAL_DIR)/clock_fast.log; \
+	{ cat $(FINAL_DIR)/clock_latency_slow.csv && tail -n +2 $(FINAL_DIR)/clock_latency_fast.csv; } \
+	    > $(FINAL_DIR)/clock_latency.csv || status=1; \
+	exit $$status
+
+clock-report-fault: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+	@echo "clock-report-fault: the report must fail on tests/cases/clock/tight_limits.tcl"
+	CLOCK_CORNER=fast FLOW_LIBS="$(FF_LIBS) $(MACRO_LIBS)" CLOCK_DIR=$(BUILD)/clock_fault \
+	    CLOCK_LIMITS=tests/cases/clock/tight_limits.tcl $(CLOCK_REPORT) > $(FINAL_DIR)/clock_fault.log 2>&1; \
+	    test $$? -eq 1
+	grep "^clock: FAIL" $(FINAL_DIR)/clock_fault.log
+	grep "insertion delay .* over the limit of 100.0 ps" $(FINAL_DIR)/clock_fault.log
+	@echo "clock-report-fault: the report failed on the tightened insertion limit, as it must"
+
+# Routed timing of each mode, one corner a session
+.PHONY: views
+views: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+	for corner in slow fast; do \
+	    libs="$(SS_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FF_LIBS) $(MACRO_LIBS)"; \
+	    for mode in func shift; do \
+	        FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$$libs" TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	            ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def FINAL_DIR=$(FINAL_DIR) \
+	            $(PNR) flow/views.tcl > $(FINAL_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(FINAL_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	        grep "^views:" $(FINAL_DIR)/views_$${mode}_$$corner.log; \
+	    done; \
+	done

@@ -1,0 +1,28 @@
+# Didim-PBR settings of the clock tree, routing and final stages
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+export PROJECT_DIR
+
+# Clock tree: SRAM clocks off the tree, regional gates at their sinks, BUFx12 cells, skew bounded
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+# The planned trunk put the gates within 35 ps but left 260 ps of skew and 416 ps of latency at the
+# registers, against 27 ps and 320 ps from the tree builder alone, so it stays off.
+export CTS_TRUNK ?= 0
+export TRUNK_MAX_SKEW = 10
+
+# Repair margins in ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# Routing: the repair after global routing goes by corner, as after the tree
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# Global route report
+
+report_corners grt -global_routing
