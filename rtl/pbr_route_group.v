@@ -70,12 +70,33 @@ always @(posedge clk_table) begin
 end
 
 // free-running turn for the UIO spread
+wire [2:0] turn_next = reset ? 3'd0 : turn_q + 3'd1;
+
 always @(posedge clk_table) begin
-    if (reset)
-        turn_q <= 3'd0;
-    else
-        turn_q <= turn_q + 3'd1;
+    turn_q <= turn_next;
 end
+
+// (lane + turn) mod n for every lane and member count, one edge ahead
+// The modulo is worked out from the next turn and registered, so that the pick
+// below reads it as a register and the mask-to-pick path keeps only the count
+// and the rank compare.
+reg [95:0] rotation_q;
+
+genvar rotation_lane;
+genvar rotation_total;
+
+generate
+    for (rotation_lane = 0; rotation_lane < 4; rotation_lane = rotation_lane + 1) begin : rotation_lanes
+        for (rotation_total = 1; rotation_total < 9; rotation_total = rotation_total + 1) begin : rotation_totals
+            localparam [3:0] LANE = rotation_lane;
+            localparam [3:0] TOTAL = rotation_total;
+
+            always @(posedge clk_table) begin
+                rotation_q[24*rotation_lane + 3*(rotation_total - 1) +: 3] <= modulo({1'b0, turn_next} + LANE, TOTAL);
+            end
+        end
+    end
+endgenerate
 
 genvar group;
 genvar member;
@@ -156,10 +177,8 @@ generate
 
         // UIO pick for every lane
         for (lane = 0; lane < 4; lane = lane + 1) begin : picks
-            localparam [2:0] LANE = lane;
-
             always @(posedge clk_table) begin
-                pick_q[12*group + 3*lane +: 3] <= pick_least(mask_q[8*group +: 8], {1'b0, turn_q} + LANE);
+                pick_q[12*group + 3*lane +: 3] <= pick_least(mask_q[8*group +: 8], rotation_q[24*lane +: 24]);
             end
         end
     end
@@ -185,10 +204,10 @@ function automatic [2:0] modulo;
     end
 endfunction
 
-// the n-th set bit of a mask, n = turn mod the number of set bits
+// the n-th set bit of a mask, n = the lane's rotation for the number of set bits
 function automatic [2:0] pick_least;
     input [7:0] mask;
-    input [3:0] turn;
+    input [23:0] rotation;
     reg [3:0] total;
     reg [2:0] wanted;
     reg [2:0] rank;
@@ -198,7 +217,17 @@ function automatic [2:0] pick_least;
         total = 4'd0;
         for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
             total = total + {3'b000, mask[bit_index]};
-        wanted = modulo(turn, total);
+        case (total)
+            4'd1: wanted = rotation[2:0];
+            4'd2: wanted = rotation[5:3];
+            4'd3: wanted = rotation[8:6];
+            4'd4: wanted = rotation[11:9];
+            4'd5: wanted = rotation[14:12];
+            4'd6: wanted = rotation[17:15];
+            4'd7: wanted = rotation[20:18];
+            4'd8: wanted = rotation[23:21];
+            default: wanted = 3'd0;
+        endcase
         pick_least = 3'd0;
         for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
             rank = 3'd0;
