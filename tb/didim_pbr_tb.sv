@@ -163,6 +163,31 @@ module didim_pbr_tb;
     end
   end
 
+  // Sample the crossbar request again soon after each rising edge and just before the next one.
+  // A request must hold for the whole cycle, so both samples must match the one that the
+  // scoreboard reads at the falling edge.
+  always @(posedge clk_core) begin
+    logic [3:0] valid_early;
+    logic [19:0] dest_early;
+    logic [3:0] vc_early;
+    logic [511:0] hdr_early;
+    #(period_ns * 0.1);
+    valid_early = xb_req_valid;
+    dest_early = xb_req_dest;
+    vc_early = xb_req_vc;
+    hdr_early = xb_req_hdr;
+    #(period_ns * 0.8);
+    if (monitor_on && xb_ready === 1'b1) begin
+      if (xb_req_valid !== valid_early)
+        fail($sformatf("xb_req_valid changed within a cycle, from %b to %b", valid_early, xb_req_valid));
+      for (int l = 0; l < PORTS; l++)
+        if (valid_early[l] && (xb_req_dest[5 * l +: 5] !== dest_early[5 * l +: 5] || xb_req_vc[l] !== vc_early[l] ||
+                               xb_req_hdr[128 * l +: 128] !== hdr_early[128 * l +: 128]))
+          fail($sformatf("lane %0d changed its destination, VC or header while xb_req_valid was high: %h then %h",
+                         l, hdr_early[128 * l +: 128], xb_req_hdr[128 * l +: 128]));
+    end
+  end
+
   function automatic void idle_inputs();
     pc_valid = '0;
     pc_vc = '0;
@@ -1865,6 +1890,271 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
+  // credits run
+
+  // Wait until the crossbar holds no credit for any counter of the list.
+  task automatic wait_spent(input int counters[$], input int limit);
+    int waited;
+    bit left;
+    waited = 0;
+    do begin
+      left = xb.return_queue.size() > 0;
+      foreach (counters[i]) if (xb.credits[counters[i]] > 0) left = 1;
+      if (left) begin
+        wait_cycles(4);
+        waited += 4;
+      end
+    end while (left && waited < limit);
+  endtask
+
+  // Each port sends headers on all eight sub-queues to its egress. The crossbar gives each
+  // counter fewer credits than it has headers, so every counter must be spent to zero and no
+  // further, and the rest launch when the last credits come. A header on the down VC uses an
+  // entry with DOWN set, so that it is not dropped.
+  task automatic credit_round(input int egress_of [PORTS], input int up_dpid [PORTS], input int down_dpid [PORTS]);
+    int demand [int];
+    int supply [int];
+    longint unsigned start [int];
+    int counters[$];
+    for (int p = 0; p < PORTS; p++)
+      for (int s = 0; s < SUBQUEUES; s++) begin
+        int counter;
+        int count;
+        counter = counter_of(egress_of[p], s / 2, s % 2);
+        count = 2 + rng.below(2);
+        if (!demand.exists(counter)) begin
+          demand[counter] = 0;
+          start[counter] = xb.spent[counter];
+          counters.push_back(counter);
+        end
+        demand[counter] += count;
+        repeat (count) push_one(p, s % 2 ? down_dpid[p] : up_dpid[p], s / 2, 1'(s % 2), 1'(rng.next()), 0);
+      end
+
+    // give every counter all but one to three of its credits, several in one cycle
+    foreach (counters[i]) begin
+      int counter;
+      counter = counters[i];
+      supply[counter] = demand[counter] - 1 - rng.below(3);
+      if (supply[counter] < 1) supply[counter] = 1;
+      xb.give(counter, supply[counter]);
+    end
+    wait_spent(counters, 600);
+    // the headers left over keep retrying, and none may launch
+    wait_cycles(64);
+    foreach (counters[i]) begin
+      int counter;
+      counter = counters[i];
+      if (xb.credits[counter] != 0 || xb.spent[counter] - start[counter] != supply[counter])
+        fail($sformatf("counter %0d: %0d of %0d credits spent, %0d left, with %0d headers queued for it",
+                       counter, xb.spent[counter] - start[counter], supply[counter], xb.credits[counter],
+                       demand[counter]));
+    end
+
+    // the last credits release the headers left over
+    foreach (counters[i]) xb.give(counters[i], demand[counters[i]] - supply[counters[i]]);
+    settle(800);
+    foreach (counters[i]) begin
+      int counter;
+      counter = counters[i];
+      if (xb.spent[counter] - start[counter] != demand[counter])
+        fail($sformatf("counter %0d: %0d headers launched of %0d", counter, xb.spent[counter] - start[counter],
+                       demand[counter]));
+    end
+  endtask
+
+  // Reservation hand-over on one counter with no credits. The first lane of the list sends alone
+  // and reserves the counter, and the others send 40 cycles later and wait. With together set,
+  // all send in one cycle and the first in rotation reserves. The last late lanes of the list
+  // send only after the first launch, while the counter is held again, and every lane sends its
+  // next header as soon as the last one launched, until it has sent repeats headers. Credits come
+  // one at a time, from first_credit cycles on, and each must go to the next waiting lane in
+  // rotation after the last. When the credits start after the holder's 256 cycles, the
+  // reservation has already passed to the next lane.
+  int unsigned chain_tag [PORTS];
+  bit waiting [PORTS];
+  int chain_sent [PORTS];
+  int chain_dpid [PORTS];
+
+  // Send a lane's next header to the counter's egress and class, and watch for its launch.
+  function automatic void send_waiting(input int lane, input int counter);
+    push_one(lane, chain_dpid[lane], counter / 2 % 4, 1'b0, 1'(rng.next()), 0);
+    chain_tag[lane] = make_tag(lane, pc[lane].next_tag - 1);
+    sb.watch[chain_tag[lane]] = 0;
+    waiting[lane] = 1;
+    chain_sent[lane]++;
+  endfunction
+
+  task automatic handover(input int counter, input int lanes[$], input bit together, input int late,
+                          input int repeats, input int first_credit, output int first);
+    int next;
+    int launches;
+    foreach (waiting[l]) begin
+      waiting[l] = 0;
+      chain_sent[l] = 0;
+    end
+    for (int i = 0; i < lanes.size() - late; i++) begin
+      if (i == 1 && !together) wait_cycles(40);
+      send_waiting(lanes[i], counter);
+    end
+    wait_cycles(first_credit - (together ? 0 : 40));
+
+    next = together ? -1 : lanes[0];
+    // the holder's 256 cycles have passed, so the next lane holds
+    if (!together && first_credit > CLEAR_CYCLES + 40)
+      for (int step = 1; step < PORTS; step++)
+        if (waiting[(lanes[0] + step) % PORTS]) begin
+          next = (lanes[0] + step) % PORTS;
+          break;
+        end
+    launches = 0;
+    while (launches < lanes.size() * repeats) begin
+      int waited;
+      int launched;
+      xb.give(counter, 1);
+      launched = -1;
+      waited = 0;
+      while (launched < 0 && waited < 400) begin
+        wait_cycles(2);
+        waited += 2;
+        foreach (lanes[j]) if (waiting[lanes[j]] && sb.watch[chain_tag[lanes[j]]] != 0) launched = lanes[j];
+      end
+      if (launched < 0) begin
+        fail($sformatf("counter %0d: no waiting lane took a credit within 400 cycles", counter));
+        break;
+      end
+      if (next >= 0 && launched != next)
+        fail($sformatf("counter %0d: lane %0d took the credit, but the reservation belonged to lane %0d",
+                       counter, launched, next));
+      if (launches == 0) first = launched;
+      launches++;
+      waiting[launched] = 0;
+      if (launches == 1)
+        for (int j = lanes.size() - late; j < lanes.size(); j++) send_waiting(lanes[j], counter);
+      if (chain_sent[launched] < repeats) send_waiting(launched, counter);
+      next = -1;
+      for (int step = 1; step < PORTS; step++)
+        if (waiting[(launched + step) % PORTS]) begin
+          next = (launched + step) % PORTS;
+          break;
+        end
+      wait_cycles(40);
+    end
+  endtask
+
+  // Reset the core alone and start again with no egress credits and every return held, so that
+  // the bench gives each credit itself.
+  task automatic restart_without_credits();
+    int none[$];
+    int waited;
+    note("rst_core_n alone; the crossbar will give every credit by hand");
+    traffic_off();
+    discard_unsent();
+    clear_profiles();
+    xb.set_advertisement(none, 0);
+    for (int c = 0; c < EGRESS_COUNTERS; c++) xb.set_mode(c, RETURN_HOLD);
+    rst_core_n = 1'b0;
+    wait_cycles(8);
+    rst_core_n = 1'b1;
+    waited = 0;
+    while (xb_ready !== 1'b1 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (xb_ready !== 1'b1) fail("ready never rose after rst_core_n");
+  endtask
+
+  task automatic test_credits();
+    int used[int];
+    int up_of [EGRESS_PORTS];
+    int down_of [EGRESS_PORTS];
+    int egress_of [PORTS];
+    int first;
+    int primer;
+    int up_dpid [PORTS];
+    int down_dpid [PORTS];
+    cycle_limit = cycle + 40000;
+    restart_without_credits();
+
+    note("reservation hand-over among waiting lanes");
+    for (int l = 0; l < PORTS; l++) begin
+      chain_dpid[l] = fresh_dpid(2 * l, used);
+      set_entry(chain_dpid[l], direct_entry(20, 1'b0));
+    end
+    handover(counter_of(20, CLASS_DRS, 0), '{3, 0, 2}, 0, 0, 1, 80, first);
+    handover(counter_of(20, CLASS_NDR, 0), '{1, 2, 3, 0}, 0, 1, 1, 80, first);
+    handover(counter_of(20, CLASS_REQ, 0), '{1, 2, 3, 0}, 0, 0, 1, 330, first);
+    handover(counter_of(20, CLASS_RWD, 0), '{0, 1, 2, 3}, 1, 0, 2, 80, first);
+
+    // Two lanes miss in one cycle, the first in rotation reserves, and then they take turns.
+    // The rotating priority advances only in cycles in which its region is clocked, so a burst
+    // of one to four headers on a third lane moves its phase before each try. Each pair tries
+    // every class, and until each of its lanes has reserved first.
+    primer = fresh_dpid(1, used);
+    set_entry(primer, direct_entry(31, 1'b0));
+    for (int a = 0; a < PORTS; a++)
+      for (int b = a + 1; b < PORTS; b++) begin
+        bit won [PORTS];
+        int other;
+        int tries;
+        won[a] = 0;
+        won[b] = 0;
+        other = 0;
+        while (other == a || other == b) other++;
+        tries = 0;
+        while (tries < 4 || (tries < 12 && !(won[a] && won[b]))) begin
+          int burst;
+          burst = 1 + tries % 4;
+          xb.give(counter_of(31, CLASS_REQ, 0), burst);
+          repeat (burst) push_one(other, primer, CLASS_REQ, 1'b0, 1'b0, 0);
+          wait_cycles(40);
+          handover(counter_of(20, tries % 4, 0), '{a, b}, 1, 0, 2, 80, first);
+          won[first] = 1;
+          tries++;
+        end
+        if (!(won[a] && won[b]))
+          fail($sformatf("lanes %0d and %0d missed together %0d times, and lane %0d never reserved first",
+                         a, b, tries, won[a] ? b : a));
+      end
+    note("every pair of lanes passed the reservation both ways in every class");
+
+    // egresses e, e + 8, e + 16 and e + 24 have their entries in different banks
+    note("programming an up and a down entry for every egress");
+    for (int e = 0; e < EGRESS_PORTS; e++) begin
+      up_of[e] = fresh_dpid(2 * (e / 8), used);
+      set_entry(up_of[e], direct_entry(e, 1'b0));
+      down_of[e] = fresh_dpid(2 * (e / 8) + 1, used);
+      set_entry(down_of[e], direct_entry(e, 1'b1));
+    end
+
+    note("every lane spends every counter to zero, four counters apart");
+    for (int round = 0; round < EGRESS_PORTS; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        egress_of[p] = (round + 8 * p) % EGRESS_PORTS;
+        up_dpid[p] = up_of[egress_of[p]];
+        down_dpid[p] = down_of[egress_of[p]];
+      end
+      credit_round(egress_of, up_dpid, down_dpid);
+    end
+    note("all 256 counters spent to zero by each lane");
+
+    note("four lanes in four banks spend the same counters");
+    for (int round = 0; round < 8; round++) begin
+      int egress;
+      egress = rng.below(EGRESS_PORTS);
+      for (int p = 0; p < PORTS; p++) begin
+        egress_of[p] = egress;
+        up_dpid[p] = fresh_dpid(2 * p, used);
+        set_entry(up_dpid[p], direct_entry(egress, 1'b0));
+        down_dpid[p] = fresh_dpid(2 * p + 1, used);
+        set_entry(down_dpid[p], direct_entry(egress, 1'b1));
+      end
+      credit_round(egress_of, up_dpid, down_dpid);
+    end
+    check_credits_full();
+    check_counters();
+  endtask
+
   // run selection
 
   initial begin
@@ -1942,6 +2232,7 @@ module didim_pbr_tb;
     #1;
     if (test == "starve") begin
       test_starve();
+      test_credits();
       end_run();
     end
   end
@@ -2009,5 +2300,6 @@ module didim_pbr_tb;
       end_run();
     end
   end
+
 
 endmodule

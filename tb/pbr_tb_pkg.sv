@@ -673,6 +673,7 @@ package pbr_tb_pkg;
     logic [2:0] cong [EGRESS_PORTS];
 
     longint unsigned captures;
+    longint unsigned spent [EGRESS_COUNTERS];
 
     function new(input scoreboard board, input longint unsigned seed);
       sb = board;
@@ -683,6 +684,7 @@ package pbr_tb_pkg;
         slow_last[c] = 0;
       end
       foreach (cong[p]) cong[p] = '0;
+      foreach (spent[c]) spent[c] = 0;
       slow_period = 40;
       drain_limit = 0;
       return_delay = 4;
@@ -789,6 +791,7 @@ package pbr_tb_pkg;
             fail($sformatf("lane %0d sent to egress %0d class %0d vc %0d without an egress credit",
                            l, dest, hdr_class(hdr), req_vc[l]));
           credits[counter]--;
+          spent[counter]++;
           captures++;
           egress_queue[dest].push_back(counter);
           egress_due[dest].push_back(now + return_delay);
