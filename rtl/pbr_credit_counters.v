@@ -4,7 +4,7 @@ module pbr_credit_counters (
     input  wire         reset,
     input  wire [3:0]   return_valid,
     input  wire [31:0]  return_counter,
-    input  wire [127:0] lane_port,
+    input  wire [255:0] lane_port,
     input  wire [31:0]  lane_channel,
     input  wire [31:0]  lane_counter,
     input  wire [3:0]   spent,
@@ -79,7 +79,12 @@ generate
 endgenerate
 
 // read one counter per lane
-reg [5:0] at_port;
+// The port select is applied first, and each lane keeps two copies of it, one
+// for channels 0 to 3 and one for channels 4 to 7. A port-select bit then drives
+// 24 gates and a channel-select bit six, instead of one channel-select bit
+// driving 192 gates across the array, which set the credit loop at the first
+// placement.
+reg [47:0] at_channels;
 reg [5:0] selected;
 integer reader;
 integer port;
@@ -87,13 +92,13 @@ integer channel;
 
 always @* begin
     for (reader = 0; reader < 4; reader = reader + 1) begin
+        at_channels = 48'd0;
+        for (port = 0; port < 32; port = port + 1)
+            at_channels = at_channels | {{24{lane_port[64*reader + 32 + port]}}, {24{lane_port[64*reader + port]}}}
+                & count_q[48*port +: 48];
         selected = 6'd0;
-        for (port = 0; port < 32; port = port + 1) begin
-            at_port = 6'd0;
-            for (channel = 0; channel < 8; channel = channel + 1)
-                at_port = at_port | ({6{lane_channel[8*reader + channel]}} & count_q[6*(8*port + channel) +: 6]);
-            selected = selected | ({6{lane_port[32*reader + port]}} & at_port);
-        end
+        for (channel = 0; channel < 8; channel = channel + 1)
+            selected = selected | ({6{lane_channel[8*reader + channel]}} & at_channels[6*channel +: 6]);
         lane_count[6*reader +: 6] = selected;
     end
 end

@@ -31,7 +31,7 @@ module pbr_vc_credit (
 );
 
 wire [31:0] counter;
-wire [127:0] port_select;
+wire [255:0] port_select;
 wire [31:0] channel_select;
 wire [3:0] request;
 wire [3:0] v0_valid;
@@ -65,7 +65,7 @@ generate
             .gnt_ok           (gnt_ok[lane]),
             .counter          (counter[8*lane +: 8]),
             .checked_counter  (checked_counter[8*lane +: 8]),
-            .port_select_q    (port_select[32*lane +: 32]),
+            .port_select_q    (port_select[64*lane +: 64]),
             .channel_select_q (channel_select[8*lane +: 8]),
             .request          (request[lane]),
             .grant            (grant[lane]),

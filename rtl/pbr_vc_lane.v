@@ -15,7 +15,7 @@ module pbr_vc_lane (
     input  wire         gnt_ok,
     output wire [7:0]   counter,
     output wire [7:0]   checked_counter,
-    output reg  [31:0]  port_select_q,
+    output reg  [63:0]  port_select_q,
     output reg  [7:0]   channel_select_q,
     output wire         request,
     input  wire         grant,
@@ -111,7 +111,7 @@ always @(posedge clk_vc) begin
         v0_idx <= l3_idx;
         v0_port <= egress;
         v0_vc <= output_vc;
-        port_select_q <= 32'd1 << egress;
+        port_select_q <= {2{32'd1 << egress}};
         channel_select_q <= 8'd1 << channel;
         v0_reason <= reason;
         v0_drop <= reason != 3'd0;
