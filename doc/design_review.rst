@@ -51,7 +51,7 @@ run that covers the case, and says where it does not pass yet.
      - At power-up nothing is pending, so every regional gate stays closed during reset and synchronous reset never reaches the counters and valid bits.
      - high
      - The synchronized core reset and the table clear hold every regional enable high.
-     - Four-state reset check; bench run ``test=core_reset``
+     - Four-state reset check (``make xcheck``); bench run ``test=core_reset``
    * - R8
      - After reset the link is up but the queue is empty, so the port region stays stopped and never advertises its credits. Map writes to a port whose link is down are lost, and a DRT read of an idle table is never answered.
      - high
@@ -71,17 +71,17 @@ run that covers the case, and says where it does not pass yet.
      - The port registers are about 15% of the flops. Kept on always-enabled gates they cap the gated share below 85%, and counting tied-on gates would meet the target without gating anything.
      - high
      - Wide port data registers load through gates enabled by their own valid. Only gates whose enable can fall count.
-     - Gated-share script on the placed and final netlists
+     - Gated-share script on the placed and final netlists (not written yet, open)
    * - R12
      - An ASAP7 gate whose enable or test enable is held at 1 passes no edge in the timer, so always-on registers, and every register in shift mode, would be untimed.
      - medium
      - The always-on gate's enable comes from a register set by reset. The flow leaves ``scan_en`` free; the sign-off modes hold it by case analysis.
-     - Flow check for unconstrained endpoints; early sign-off in both modes
+     - Flow check for unconstrained endpoints; early sign-off in both modes (run r02)
    * - R13
      - The north band would hold most of the cells around the credit loop while the south band stood mostly empty, and the east bank pair blocked the planned register-port pins.
      - medium
      - The RGT's congestion logic moves to the south band with its own copy of the member lists; the register port and its pins move to the north-east.
-     - Per-band density at the first placement
+     - Per-band density at the first placement (run r02: south 40%, middle 33%, north 50%); the group masks still sit in the north band, open
    * - R14
      - The kit's 128x64 model is single-port and its 256x64 model ORs write data, so the clear and the read-modify-write cannot pass in simulation.
      - medium
@@ -96,7 +96,7 @@ run that covers the case, and says where it does not pass yet.
      - The reset synchronizer clears asynchronously, so its output can fall just before a clock edge. Some synchronous-reset flops see it and others don't, and outputs to neighbours can go metastable.
      - high
      - Both reset synchronizers are plain two-flop synchronizers with no asynchronous clear, so the internal reset changes only on clock edges.
-     - Structure of ``pbr_reset_sync``; crossings check
+     - Structure of ``pbr_reset_sync``; crossings check (full sign-off, not run yet)
    * - S3
      - With one reservation per lane, a lane whose Req header holds a reservation on a starved egress cannot reserve another counter for its DRS header, and a streaming lane re-reserves that counter every time, so the DRS header never launches.
      - high

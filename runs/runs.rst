@@ -37,3 +37,13 @@ in functional mode unless the row says otherwise.
      - not run
      - 7,999
      - r02-first-placement.rst
+   * - r03
+     - 61df8d2
+     - global placement, repair, legalization
+     - -7.6
+     - -0.008
+     - +33.4 (ideal clocks)
+     - not run
+     - not run
+     - 8,093
+     - r03-credit-loop-fanout.rst
