@@ -188,6 +188,25 @@ module didim_pbr_tb;
     end
   end
 
+  // The acknowledge answers a request. It rises only while mgmt_req is high and falls only after
+  // mgmt_req fell, so sample both in the middle of each clk_mgmt cycle.
+  logic mgmt_req_last;
+  logic mgmt_ack_last;
+  logic mgmt_reset_last;
+
+  always @(posedge clk_mgmt) begin
+    #1.5;
+    if (monitor_on && rst_mgmt_n && mgmt_reset_last) begin
+      if (mgmt_ack === 1'b1 && mgmt_ack_last === 1'b0 && mgmt_req_last !== 1'b1)
+        fail("mgmt_ack rose while mgmt_req was low");
+      if (mgmt_ack === 1'b0 && mgmt_ack_last === 1'b1 && mgmt_req_last === 1'b1)
+        fail("mgmt_ack fell while mgmt_req was still high");
+    end
+    mgmt_req_last = mgmt_req;
+    mgmt_ack_last = mgmt_ack;
+    mgmt_reset_last = rst_mgmt_n;
+  end
+
   function automatic void idle_inputs();
     pc_valid = '0;
     pc_vc = '0;
@@ -868,6 +887,45 @@ module didim_pbr_tb;
     drain(3000);
     check_credits_full();
     check_counters();
+
+    // Every lane always holds a request, so the lanes must take the bank in turn, also across
+    // the cycles that a register read takes.
+    note("four lanes on each bank in turn, with register reads of that bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      int entries[$];
+      longint unsigned begin_cycle;
+      for (int i = 0; i < 4; i++) begin
+        int dpid;
+        dpid = fresh_dpid(bank, used);
+        set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+        entries.push_back(dpid);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        gen_dpid[p] = entries;
+        gen_on[p] = 1;
+      end
+      wait_cycles(150);
+      foreach (start[p]) start[p] = sb.lane_count[p];
+      begin_cycle = cycle;
+      sb.rotation_start();
+      for (int i = 0; i < 12; i++) reg_check(REG_DRT + entries[i % 4]);
+      wait_cycles(100);
+      sb.rotation_on = 0;
+      total = 0;
+      foreach (start[p]) total += sb.lane_count[p] - start[p];
+      note($sformatf("bank %0d served %0.2f headers per cycle, lanes %0d %0d %0d %0d, %0d out of rotation", bank,
+                     real'(total) / real'(cycle - begin_cycle), sb.lane_count[0] - start[0],
+                     sb.lane_count[1] - start[1], sb.lane_count[2] - start[2], sb.lane_count[3] - start[3],
+                     sb.rotation_breaks));
+      if (sb.rotation_breaks != 0) fail($sformatf("lanes took bank %0d out of rotation %0d times", bank, sb.rotation_breaks));
+      foreach (start[p])
+        if (real'(sb.lane_count[p] - start[p]) < 0.2 * real'(total) || real'(sb.lane_count[p] - start[p]) > 0.3 * real'(total))
+          fail($sformatf("lane %0d took %0d of %0d cycles of bank %0d, outside a fair quarter", p,
+                         sb.lane_count[p] - start[p], total, bank));
+      settle(3000);
+    end
+    drain(3000);
+    check_credits_full();
   endtask
 
   // starve run
@@ -1262,6 +1320,34 @@ module didim_pbr_tb;
     check_counters();
     reg_check(REG_RGT_MEMBER + 1);
     reg_check(REG_RGT_COUNT + 0);
+
+    // Every group gets eight members, and four lanes send UIO traffic to it at equal congestion
+    // and then at two random patterns, so that each lane's pick meets every place in the group.
+    note("UIO traffic of four lanes to every group with eight members");
+    for (int group = 0; group < ROUTE_GROUPS; group++) begin
+      int members[$];
+      longint unsigned pairs;
+      for (int m = 0; m < GROUP_MEMBERS; m++) members.push_back((4 * group + 3 * m) % EGRESS_PORTS);
+      set_group(group, members);
+      for (int p = 0; p < PORTS; p++) begin
+        set_entry(spread_dpid[p], group_entry(group, 1'(rng.next())));
+        gen_dpid[p] = '{spread_dpid[p]};
+        gen_uio_percent[p] = 100;
+        gen_keys[p].delete();
+        gen_hbr_percent[p] = 0;
+      end
+      pairs = sb.spread_pairs;
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        for (int e = 0; e < EGRESS_PORTS; e++) xb.cong[e] = pattern == 0 ? 3'd1 : 3'(rng.below(2));
+        foreach (gen_on[p]) gen_on[p] = 1;
+        wait_cycles(120);
+      end
+      settle(2000);
+      note($sformatf("group %0d: %0d pairs of UIO headers captured in one cycle", group, sb.spread_pairs - pairs));
+      if (sb.spread_pairs - pairs < 100) fail($sformatf("too few UIO headers of group %0d met in one cycle", group));
+    end
+    drain(4000);
+    check_credits_full();
   endtask
 
   // table_write run
@@ -1595,6 +1681,9 @@ module didim_pbr_tb;
     end
   endtask
 
+  int bank_dpid_last [8];
+  string first_orders [8];
+
   task automatic test_core_reset();
     int used[int];
     int counters[$];
@@ -1676,6 +1765,50 @@ module didim_pbr_tb;
     drain(2000);
     check_credits_full();
     check_counters();
+
+    // The bank priority returns to its reset value, so four lanes that meet on a bank after a
+    // core reset must be served in the same order whichever lane won the bank last before it.
+    note("four lanes meet on every bank after core resets that follow different winners");
+    for (int round = 0; round < 3; round++) begin
+      string orders [8];
+      int bank_dpid [8];
+      if (round > 0) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          push_one(round == 1 ? PORTS - 1 : 0, bank_dpid_last[bank], rng.below(4), 1'b0, 1'b0, 0);
+          wait_cycles(30);
+        end
+        drain(1000);
+      end
+      pulse_core_reset();
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_dpid[bank] = fresh_dpid(bank, used);
+        set_entry(bank_dpid[bank], direct_entry(rng.below(EGRESS_PORTS), 1'b0));
+        bank_dpid_last[bank] = bank_dpid[bank];
+      end
+      wait_advertised();
+      for (int bank = 0; bank < 8; bank++) begin
+        int unsigned tags [PORTS];
+        for (int p = 0; p < PORTS; p++) begin
+          push_one(p, bank_dpid[bank], rng.below(4), 1'b0, 1'b0, 0);
+          tags[p] = make_tag(p, pc[p].next_tag - 1);
+          sb.watch[tags[p]] = 0;
+        end
+        wait_cycles(40);
+        orders[bank] = "";
+        for (longint unsigned t = 0; t < 40 && orders[bank].len() < PORTS; t++)
+          for (int p = 0; p < PORTS; p++)
+            if (sb.watch[tags[p]] != 0 && sb.watch[tags[p]] == cycle - 40 + t) orders[bank] = {orders[bank], $sformatf("%0d", p)};
+        if (orders[bank].len() != PORTS) fail($sformatf("bank %0d: only lanes %s reached the crossbar", bank, orders[bank]));
+        if (round == 0) first_orders[bank] = orders[bank];
+        else if (orders[bank] != first_orders[bank])
+          fail($sformatf("bank %0d served lanes %s after one core reset and %s after another", bank,
+                         first_orders[bank], orders[bank]));
+      end
+      note($sformatf("lanes served after reset %0d, banks 0 to 7: %s %s %s %s %s %s %s %s", round, orders[0], orders[1],
+                     orders[2], orders[3], orders[4], orders[5], orders[6], orders[7]));
+    end
+    drain(2000);
+    check_credits_full();
   endtask
 
   // mgmt_reset run
@@ -1888,6 +2021,33 @@ module didim_pbr_tb;
     drain(3000);
     check_credits_full();
     check_counters();
+
+    // A controller that sends without a credit must not cost a header that it sent on a credit.
+    // The lanes get no crossbar slots, so each queue keeps what it takes.
+    note("lanes without crossbar slots; each port fills its NDR sub-queue and sends one header more");
+    foreach (gen_on[p]) gen_on[p] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      xb.grant_percent[p] = 0;
+      repeat (SLOT_LIMIT + 1) push_one(p, gen_dpid[p][0], CLASS_REQ, 1'b0, 1'b0, 0);
+    end
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      if (xb.slots[p] != 0) fail($sformatf("lane %0d still holds %0d crossbar slots", p, xb.slots[p]));
+      repeat (QUEUE_DEPTH) push_one(p, gen_dpid[p][1], CLASS_NDR, 1'b0, 1'b0, 0);
+    end
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      if (pc[p].credits[2 * CLASS_NDR] != 0 || pc[p].pending[2 * CLASS_NDR].size() != 0)
+        fail($sformatf("port %0d has not filled its NDR sub-queue", p));
+      pc[p].push_uncredited(make_header(12'(gen_dpid[p][1]), 12'(rng.next()), 2'(CLASS_NDR), 1'b0, 1'b1, 4'(rng.next()),
+                                        {rng.next(), rng.next(), rng.next()}), 1'b0);
+    end
+    wait_cycles(40);
+    note("slots again: the queued headers must drain intact and in order, with one credit per entry");
+    for (int p = 0; p < PORTS; p++) xb.grant_percent[p] = 100;
+    drain(3000);
+    check_credits_full();
+    check_counters();
   endtask
 
   // credits run
@@ -2042,17 +2202,12 @@ module didim_pbr_tb;
     end
   endtask
 
-  // Reset the core alone and start again with no egress credits and every return held, so that
-  // the bench gives each credit itself.
-  task automatic restart_without_credits();
-    int none[$];
+  // Reset the core alone with nothing queued, and wait for ready.
+  task automatic pulse_core_reset();
     int waited;
-    note("rst_core_n alone; the crossbar will give every credit by hand");
     traffic_off();
     discard_unsent();
     clear_profiles();
-    xb.set_advertisement(none, 0);
-    for (int c = 0; c < EGRESS_COUNTERS; c++) xb.set_mode(c, RETURN_HOLD);
     rst_core_n = 1'b0;
     wait_cycles(8);
     rst_core_n = 1'b1;
@@ -2062,6 +2217,16 @@ module didim_pbr_tb;
       waited++;
     end
     if (xb_ready !== 1'b1) fail("ready never rose after rst_core_n");
+  endtask
+
+  // Reset the core alone and start again with no egress credits and every return held, so that
+  // the bench gives each credit itself.
+  task automatic restart_without_credits();
+    int none[$];
+    note("rst_core_n alone; the crossbar will give every credit by hand");
+    xb.set_advertisement(none, 0);
+    for (int c = 0; c < EGRESS_COUNTERS; c++) xb.set_mode(c, RETURN_HOLD);
+    pulse_core_reset();
   endtask
 
   task automatic test_credits();

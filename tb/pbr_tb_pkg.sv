@@ -67,6 +67,7 @@ package pbr_tb_pkg;
     bit must_launch;
     bit probe;
     bit overtaken;
+    bit uncredited;
 
     function void add(input route_t r);
       foreach (outcomes[i]) if (outcomes[i] == r) return;
@@ -129,6 +130,11 @@ package pbr_tb_pkg;
     int latency_bound;
     longint unsigned watch [int unsigned];
 
+    // lane order of the captures while all four lanes share one bank
+    bit rotation_on;
+    int rotation_last;
+    int rotation_breaks;
+
     // drop and correction accounting since the counters were last cleared
     int drop_definite [1:5];
     int drop_possible [1:5];
@@ -144,6 +150,7 @@ package pbr_tb_pkg;
       changes = 0;
       spread_pairs = 0;
       latency_bound = LATENCY_BOUND;
+      rotation_on = 0;
       clear_all();
       clear_counts();
       clear_stats();
@@ -209,7 +216,9 @@ package pbr_tb_pkg;
     endfunction
 
     // A header was accepted at the coming edge.
-    function void accept(input int port, input logic vc, input logic [127:0] hdr, input bit probe);
+    // A header sent without a credit may be discarded, so it is never required.
+    function void accept(input int port, input logic vc, input logic [127:0] hdr, input bit probe,
+                         input bit uncredited = 0);
       header_record rec;
       logic [127:0] other;
       rec = new();
@@ -223,13 +232,14 @@ package pbr_tb_pkg;
       rec.stable = !model.pending && now >= cong_changed + 16;
       rec.probe = probe;
       rec.overtaken = 0;
+      rec.uncredited = uncredited;
       rec.xlat.push_back(model.translate(port, hdr, 0));
       if (model.pending && model.translation_register(model.pending_addr)) begin
         other = model.translate(port, hdr, 1);
         if (other != rec.xlat[0]) rec.xlat.push_back(other);
       end
       foreach (rec.xlat[i]) add_routes(rec, rec.xlat[i]);
-      rec.must_launch = !rec.may_drop();
+      rec.must_launch = !rec.may_drop() && !uncredited;
       if (by_tag.exists(rec.tag)) fail($sformatf("bench reused tag %h", rec.tag));
       by_tag[rec.tag] = rec;
       order[port][rec.sq].push_back(rec.tag);
@@ -351,7 +361,11 @@ package pbr_tb_pkg;
       for (int i = 0; i < position; ) begin
         header_record ahead;
         ahead = by_tag[order[rec.port][rec.sq][i]];
-        if (ahead.may_drop()) begin
+        if (ahead.uncredited) begin
+          retire(ahead, i);
+          position--;
+        end
+        else if (ahead.may_drop()) begin
           resolve_drop(ahead);
           retire(ahead, i);
           position--;
@@ -374,10 +388,25 @@ package pbr_tb_pkg;
           fail($sformatf("uncontended header %h took %0d cycles, more than %0d", tag, latency, latency_bound));
       end
       if (watch.exists(tag)) watch[tag] = now + 1;
+      if (rotation_on) begin
+        if (rotation_last >= 0 && lane != (rotation_last + 1) % PORTS) begin
+          rotation_breaks++;
+          if (rotation_breaks <= 4)
+            note($sformatf("lane %0d took the bank after lane %0d, out of rotation", lane, rotation_last));
+        end
+        rotation_last = lane;
+      end
       captured++;
       lane_count[lane]++;
       dest_count[dest]++;
       lane_class_count[lane][hdr_class(hdr)]++;
+    endfunction
+
+    // Four lanes that always hold a request for one bank must take it in turn.
+    function void rotation_start();
+      rotation_on = 1;
+      rotation_last = -1;
+      rotation_breaks = 0;
     endfunction
 
     // Lanes captured in one cycle were looked up in one cycle, with one free-running count, so
@@ -407,7 +436,8 @@ package pbr_tb_pkg;
         while (order[p][s].size() > 0) begin
           header_record rec;
           rec = by_tag[order[p][s][0]];
-          if (rec.may_drop()) resolve_drop(rec);
+          if (rec.uncredited) note($sformatf("header %h, sent without a credit, was discarded", rec.tag));
+          else if (rec.may_drop()) resolve_drop(rec);
           else if (!rec.overtaken) fail($sformatf("header never reached the crossbar: %s", rec.describe()));
           retire(rec, 0);
         end
@@ -448,6 +478,7 @@ package pbr_tb_pkg;
     int rate;
     bit junk;
     bit send_at_ready;
+    tx_item_t uncredited[$];
 
     bit link;
     bit link_request;
@@ -509,6 +540,17 @@ package pbr_tb_pkg;
       pending[s].push_back(item);
       pending_seq[s].push_back(next_seq);
       next_seq++;
+    endfunction
+
+    // Send a header without spending a credit, against the link rules.
+    function void push_uncredited(input logic [127:0] hdr, input logic vc);
+      tx_item_t item;
+      hdr[31:0] = make_tag(id, next_tag);
+      next_tag++;
+      item.hdr = hdr;
+      item.vc = vc;
+      item.probe = 0;
+      uncredited.push_back(item);
     endfunction
 
     function int backlog();
@@ -606,7 +648,16 @@ package pbr_tb_pkg;
       valid_out = 0;
       vc_out = rng.next() & 1;
       hdr_out = {rng.next(), rng.next(), rng.next(), rng.next()};
-      if (ready && link) begin
+      if (ready && link && uncredited.size() > 0) begin
+        tx_item_t item;
+        item = uncredited.pop_front();
+        valid_out = 1;
+        vc_out = item.vc;
+        hdr_out = item.hdr;
+        sent++;
+        sb.accept(id, item.vc, item.hdr, item.probe, 1);
+      end
+      else if (ready && link) begin
         s = -1;
         if (rng.chance(rate)) s = choose();
         // the block accepts a header in the first cycle after ready rises, before any credit
