@@ -1,0 +1,101 @@
+#!/bin/bash
+# Protocol model runs
+
+set -u
+
+build=${1:-build/protocol}
+threads=${2:-4}
+limit_seconds=300
+source_dir=$(dirname "$0")
+passed=0
+failed=0
+
+if ! command -v rumur > /dev/null; then
+  echo "model: rumur not found, install the Debian package rumur"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+mkdir -p "$build"
+
+# record one result
+report() {
+  local name=$1 verdict=$2 detail=$3
+  printf 'model: %-20s %-5s %s\n' "$name" "$verdict" "$detail"
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+# run NAME MODEL EXPECT [CONSTANT=VALUE ...]
+# EXPECT is "pass" or the error that the checker must report.
+run() {
+  local name=$1 model=$2 expect=$3
+  shift 3
+  local source="$build/$name.m"
+  local log="$build/$name.log"
+
+  # set the constants of this run
+  cp "$source_dir/$model.m" "$source"
+  for setting in "$@"; do
+    local constant=${setting%%=*}
+    local value=${setting#*=}
+    if ! grep -q "^  $constant : " "$source"; then
+      report "$name" FAIL "no constant $constant in $model.m"
+      return
+    fi
+    sed -i "s/^  $constant : .*;/  $constant : $value;/" "$source"
+  done
+
+  # generate and compile the verifier
+  echo "model: $name: generating and compiling ($*)"
+  if ! rumur --threads "$threads" --pack-state off --colour off \
+       --output "$build/$name.c" "$source" > "$build/$name.rumur.txt" 2>&1; then
+    report "$name" FAIL "rumur rejected the model, see $build/$name.rumur.txt"
+    return
+  fi
+  if ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread; then
+    report "$name" FAIL "verifier did not compile"
+    return
+  fi
+
+  # check
+  local start=$SECONDS
+  timeout "$limit_seconds" "$build/$name" > "$log" 2>&1
+  local status=$?
+  local elapsed=$((SECONDS - start))
+  local states
+  states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$log" | tail -1)
+  local found
+  found=$(grep -A 2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//')
+
+  if [ $status -eq 124 ]; then
+    report "$name" FAIL "ran past $limit_seconds s, cut the model down"
+  elif [ "$expect" = pass ]; then
+    if [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
+      report "$name" pass "$states in $elapsed s"
+    else
+      report "$name" FAIL "${found:-exit $status}, see $log"
+    fi
+  elif [ $status -eq 1 ] && [ "$found" = "$expect" ]; then
+    report "$name" pass "fails as it must: $found ($states in $elapsed s)"
+  else
+    report "$name" FAIL "broken variant not caught (${found:-exit $status}), see $log"
+  fi
+}
+
+run messages_port      messages pass SCOPE=0
+run messages_crossbar  messages pass SCOPE=1
+run messages_register  messages pass SCOPE=2
+run messages_broken    messages "request answered with an older operation's result" \
+    SCOPE=2 BROKEN_DONE=true
+
+run lane_pipeline      lane pass SCOPE=0
+run lane_credit        lane pass SCOPE=1
+run lane_three_lanes   lane pass SCOPE=1 LANES=3
+run lane_broken        lane 'invariant "a lane that keeps missing is not starved" failed' \
+    SCOPE=1 ONE_RESERVATION_PER_LANE=true
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
