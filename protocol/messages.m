@@ -96,7 +96,7 @@ var
   -- resets stop for good once this is set
   quiet : boolean;
 
--- channel helpers
+-- channel access
 
 procedure Send(var channel : Channel; kind : MessageKind);
 begin
