@@ -37,3 +37,4 @@ coverage:
 -include tools/checks.mk
 -include flow/flow.mk
 -include protocol/model.mk
+-include scripts/scripts.mk
