@@ -135,6 +135,43 @@ credits above one. When the holder spends, or 256 cycles pass without a spend, t
 reservation passes to a waiting lane in rotation after the holder, or is released.
 Slots per class keep a stalled class from using up the reservation of another class.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models in ``protocol/`` (``make model``, about 3 minutes) check the
+rules above at the smallest size at which requests collide. The message model
+covers upstream credits with link changes and both resets, egress credits, crossbar
+slots and the register-port handshake. The lane model covers the dequeue, the skid,
+bank loss, withdrawal, rewind, squash, back-off and the reservations cycle by cycle.
+``protocol/README.rst`` lists what each leaves out and every counterexample found.
+The models fixed these rules:
+
+* At one credit check, spends are applied before misses, both in the rotating
+  lane order. Of two lanes that miss on a free counter, the first holds it and the
+  second waits.
+* A rewind wins over the dequeue's read-pointer step in the same cycle, and the
+  pick reads only registered sub-queue state. Without this the withdrawn head is
+  never read again and the lane deadlocks.
+* The squash is needed: without it the next entry of a withdrawn head launches
+  first and the sub-queue frees out of order.
+* The link stays low for at least 4 cycles, so that no return still in flight is
+  advertised again, and ``rst_mgmt_n`` is held for at least two ``clk_mgmt``
+  cycles, so that the core sees the request fall.
+* The core starts a register access whenever it sees the request high after the
+  clear, so that a request held through a core reset is still performed.
+* The reservation timeout must exceed the egress return interval plus two trips of
+  the holder's header through back-off and the lane. 256 cycles covers return
+  intervals up to about 200 cycles.
+* The crossbar must give each lane at least two slots. With one, the second of two
+  back-to-back headers always misses and the holder loses its reservation by
+  timeout.
+
+The design applies reservation changes one edge after the check that caused them.
+With that timing the model shows that a holder can spend twice before the
+reservation passes, so a waiting lane can lose 2 credits to one other lane and 5 to
+two others, against 1 and 2 with changes applied at the check. Four lanes were not
+run to the end. This bound is listed as open.
+
 Upstream credits
 ~~~~~~~~~~~~~~~~
 
