@@ -15,23 +15,23 @@ synthesis.
 
 The design is **not signed off**. RTL, testbench, constraints and the flow through
 global placement are in place; the clock tree, routing, GDS and the full sign-off
-run are not done yet. Figures below come from commit `8e02da3` unless the row says
-otherwise, and each names the run that gave it.
+run are not done yet. Figures below come from commit `61df8d2` (run r03) unless the
+row says otherwise, and each names the run that gave it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports in different banks | 4.0 headers/cycle | 4.00 | bench `test=workload` |
 | Latency, acceptance to crossbar capture | at most 12 cycles | 11 | bench `test=workload` |
-| Setup, both modes, SS with 5% OCV | met | func -40.3 ps, shift +2,637 ps (placed, ideal clocks) | runs/r02 |
-| Hold, SS and FF | met | +34.3 ps at SS (placed, ideal clocks); FF not run | runs/r02 |
+| Setup, both modes, SS with 5% OCV | met | func -7.6 ps, shift +2,615 ps (placed, ideal clocks) | runs/r03 |
+| Hold, SS and FF | met | +33.4 ps at SS (placed, ideal clocks); FF not run | runs/r03 |
 | Insertion delay to every `clk_core` sink | at most 350 ps | not measured (no clock tree yet) | |
 | Skew within `clk_core` | at most 80 ps | not measured | |
 | Arrivals at the regional gates | within 20 ps | not measured | |
 | Regional-gate enable setup against own gate | met | not measured | |
-| Flops behind a gate whose enable can fall | at least 85% | not measured by the project's script yet | |
-| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | runs/r02 |
+| Flops behind a gate whose enable can fall | at least 85% | 98.4% (10,616 of 10,792, placed) | `make gated-share` on r03 |
+| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | runs/r03 |
 | Static IR drop per rail | at most 3% | not run | |
-| Starting utilization | 54% | 54.0% (core 216.92 x 135.54 um) | runs/r02 |
+| Starting utilization | 54% | 53.8% (core 217.78 x 136.08 um) | runs/r03 |
 
 ## What is closed and what is open
 
@@ -65,6 +65,7 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 | `make place` | Synthesis, floorplan and global placement |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make eqcheck` | Placed netlist against the RTL |
+| `make gated-share` | Share of flops behind a gate whose enable can fall |
 | `make early` | Early sign-off on the placed DEF |
 
 The test command is `make test`. `build/` may be a link to a folder of your choice;
