@@ -18,7 +18,7 @@ proc read_corner_constraints {corner parasitics} {
     close $channel
     uplevel #0 [list source $copy]
     set_propagated_clock [all_clocks]
-    estimate_parasitics $parasitics
+    {*}$parasitics
     puts "repair: constraints for the $corner corner from $copy"
 }
 
@@ -32,19 +32,45 @@ proc report_corners {stage parasitics} {
     }
 }
 
-# Repair setup and hold under the slow corner's constraints
-# For hold, the ports of the virtual clock are moved by the gap between the two corners' mean arrivals,
-# so that fast-corner hold sees the fast mean, as at sign-off, while setup keeps the slow one. Inputs
+# Move the hold side of the virtual clock's ports by the gap between the two corners' mean arrivals
+# This lets fast-corner hold see the fast mean, as at sign-off, while setup keeps the slow one. Inputs
 # then read that gap too early at the slow corner, which can only add hold cells there.
+proc move_port_hold {parasitics} {
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_core fast]}]
+    set_input_delay -clock vclk_xbar -min [expr {-$gap}] [concat $::port_inputs $::xbar_inputs]
+    set_output_delay -clock vclk_xbar -min $gap [concat $::port_outputs $::xbar_outputs]
+    {*}$parasitics
+    puts [format "repair: port hold moved by %.1f ps" $gap]
+}
+
+# Widen the hold uncertainty at the SRAM clock pins for hold repair, or clear it again
+proc sram_hold_margin {on} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "is_clock"]
+    if {$on} {
+        set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $pins
+    } else {
+        unset_clock_uncertainty -hold $pins
+    }
+}
+
+# Repair setup under the slow corner's constraints, then hold with the ports moved
 proc repair_by_corner {parasitics} {
     read_corner_constraints slow $parasitics
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
-    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_core fast]}]
-    set_input_delay -clock vclk_xbar -min [expr {-$gap}] [concat $::port_inputs $::xbar_inputs]
-    set_output_delay -clock vclk_xbar -min $gap [concat $::port_outputs $::xbar_outputs]
-    estimate_parasitics $parasitics
-    puts [format "repair: port hold moved by %.1f ps" $gap]
+    move_port_hold $parasitics
+    sram_hold_margin 1
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+    # Repair hold in the shift mode as well, where one scan clock drives both trees, so that the
+    # crossings between the core and register-port trees are timed for hold there. Its clock takes
+    # the place of both functional clocks until the functional constraints are read again.
+    uplevel #0 [list source $::env(PROJECT_DIR)/constraints/shift.sdc]
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
+    sram_hold_margin 1
+    puts "repair: shift mode constraints"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    sram_hold_margin 0
     read_corner_constraints slow $parasitics
 }

@@ -52,7 +52,7 @@ foreach entry $::sram_clock_pins {
 
 # Repair setup and hold with the tree in place, then legalize
 source $::env(FLOW_DIR)/corner_repair.tcl
-repair_by_corner -placement
+repair_by_corner {estimate_parasitics -placement}
 detailed_placement
 check_placement
-report_corners cts -placement
+report_corners cts {estimate_parasitics -placement}

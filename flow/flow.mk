@@ -114,7 +114,7 @@ CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
-    constraints/func.sdc constraints/flow.sdc
+    constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
 ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl flow/final.tcl
 
 # Clock tree: gates placed, SRAM clocks off the tree, trees built, SRAM clocks on the register tree, repair

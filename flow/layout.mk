@@ -10,14 +10,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
-# The planned trunk put the gates within 35 ps but left 260 ps of skew and 416 ps of latency at the
-# registers, against 27 ps and 320 ps from the tree builder alone, so it stays off.
+# On placement estimates the planned trunk put the gates within 35 ps but left 260 ps of skew and
+# 416 ps of latency at the registers, against 27 ps and 320 ps from the tree builder alone, so it stays off.
 export CTS_TRUNK ?= 0
 export TRUNK_MAX_SKEW = 10
 
 # Repair margins in ps
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
+# Hold uncertainty at the SRAM clock pins during hold repair is the constraints' 8 ps and 40 more,
+# because the SRAM inputs read up to 48 ps less hold slack after extraction than on estimated wires.
+export SRAM_HOLD_UNCERTAINTY = 48
 
 # Routing: the repair after global routing goes by corner, as after the tree
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -1,3 +1,3 @@
 # Global route report
 
-report_corners grt -global_routing
+report_corners grt {estimate_parasitics -global_routing}
