@@ -1,0 +1,174 @@
+Clock tree
+==========
+
+The ``clk_core`` tree starts at the clock pin in the middle of the north edge and
+reaches 10,495 register and SRAM clock pins through fifteen clock gates: the six
+regional gates, the always-on gate and the eight header gates. The tree builder
+builds it from ``BUFx12f_ASAP7_75t_L`` cells with a skew bound of 40 ps, and clock
+wires are estimated on M5 while it is built. The ``clk_mgmt`` tree is built in the
+same step.
+
+Regional gates
+--------------
+
+Before the tree is built, each regional gate is placed at the centroid of the clock
+pins below it and legalized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Sinks
+     - Place (um)
+   * - ``u_gate_port0``
+     - 585
+     - 65.7, 27.5
+   * - ``u_gate_port1``
+     - 585
+     - 84.6, 15.9
+   * - ``u_gate_port2``
+     - 585
+     - 150.8, 26.5
+   * - ``u_gate_port3``
+     - 585
+     - 189.1, 22.7
+   * - ``u_gate_table``
+     - 3,467
+     - 125.3, 64.5
+   * - ``u_gate_vc``
+     - 3,503
+     - 92.6, 95.0
+
+The specification asks for a planned trunk that delivers the clock to the regional
+gates within 20 ps. ``flow/trunk.tcl`` builds such a trunk to the gates' clock pins
+and keeps it while the trees below are built. On placement estimates it put the gates
+within 35 ps at SS, but the registers then spread over 260 ps with up to 416 ps of
+latency, because the trees below the gates differ in depth. The tree builder alone
+gave 27 ps and 320 ps, so the flow uses it and leaves the trunk off. You can build
+the trunk with ``make cts CTS_TRUNK=1``.
+
+SRAM clocks
+-----------
+
+The tree builder would give the SRAM clock pins a tree of their own, which clocks
+them early. Their pins are taken off the clock net before the tree is built, and
+afterwards each is connected to the nearest leaf net of its own gate's tree that
+drives registers. The leaf drivers stand 3 to 47 um from the SRAM pins.
+
+Timing repair
+-------------
+
+Setup and hold are repaired after the tree and again after global routing. The
+constraints call ``mean_clock_arrival clk_core``, which needs a corner once both
+corners are loaded. The flow therefore writes a copy of the constraints that names
+the corner, and repairs setup under the SS copy. For hold repair, the minimum delays
+of the ports on ``vclk_xbar`` are moved by the gap between the two corners' mean
+arrivals (133 to 135 ps), so that FF hold sees the FF mean as sign-off does. Hold is
+then repaired in shift mode as well, where one scan clock drives both trees.
+
+The SRAM inputs need 50 ps of hold, and their long clock wires read up to 48 ps later
+after extraction than on estimated wires. Hold repair therefore takes a hold
+uncertainty of 48 ps at the SRAM clock pins in place of 8 ps.
+
+Three queue macros are moved by 12 to 108 nm before the tree
+(``flow/pin_access.tcl``), because at the floorplan's places the router could not
+reach their M4 pins past the supply wires and left 948 markers there.
+
+Results
+-------
+
+Measured by ``make clock-report`` on the routed layout with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+   * - Insertion delay (ps)
+     - at most 350
+     - 179.5 to 256.7
+     - 100.1 to 140.9
+   * - Skew within ``clk_core`` (ps)
+     - at most 80
+     - 77.2
+     - 40.8
+   * - Spread of the regional gates' arrivals (ps)
+     - at most 20
+     - 40.3
+     - 24.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Arrival at SS (ps)
+     - Enable setup slack at SS (ps)
+     - Arrival at FF (ps)
+     - Enable setup slack at FF (ps)
+   * - ``u_gate_port0``
+     - 74.8
+     - 444.6
+     - 41.2
+     - 642.3
+   * - ``u_gate_port1``
+     - 78.2
+     - 452.7
+     - 43.3
+     - 646.3
+   * - ``u_gate_port2``
+     - 75.8
+     - 468.2
+     - 41.8
+     - 654.5
+   * - ``u_gate_port3``
+     - 75.8
+     - 466.5
+     - 41.8
+     - 654.5
+   * - ``u_gate_table``
+     - 37.9
+     - 352.3
+     - 19.3
+     - 601.7
+   * - ``u_gate_vc``
+     - 54.4
+     - 348.2
+     - 29.0
+     - 604.4
+
+The spread of the regional gates' arrivals misses its target at both corners, so
+``make clock-report`` fails. The tree builder feeds the two large regions earlier to
+balance their deeper trees.
+
+Running the steps
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Result
+   * - ``make cts``
+     - Gates, SRAM clocks, tree and repair
+     - ``build/cts/didim_pbr.odb``
+   * - ``make grt``
+     - Global route and repair
+     - ``build/route/didim_pbr_global.odb``
+   * - ``make route``
+     - Detailed route, fill, final report, GDS merge
+     - ``build/route/didim_pbr.odb`` and ``build/final``
+   * - ``make views``
+     - Routed timing of each mode at each corner
+     - ``build/final/timing_*.rpt``
+   * - ``make clock-report``
+     - The measurements above
+     - ``build/final/clock_latency.csv``
+   * - ``make clock-report-fault``
+     - The report on ``tests/cases/clock/tight_limits.tcl``, which must fail
+     - ``build/final/clock_fault.log``
+
+Each stage reruns when the content of its inputs changes. The stages run as a flow
+variant of their own, so that a new placement does not remove their results.
