@@ -1322,7 +1322,7 @@ module didim_pbr_tb;
     reg_check(REG_RGT_COUNT + 0);
 
     // Every group gets eight members, and four lanes send UIO traffic to it at equal congestion
-    // and then at two random patterns, so that each lane's pick meets every place in the group.
+    // and then at four random patterns, so that each lane's pick meets every place in the group.
     note("UIO traffic of four lanes to every group with eight members");
     for (int group = 0; group < ROUTE_GROUPS; group++) begin
       int members[$];
@@ -1337,8 +1337,8 @@ module didim_pbr_tb;
         gen_hbr_percent[p] = 0;
       end
       pairs = sb.spread_pairs;
-      for (int pattern = 0; pattern < 3; pattern++) begin
-        for (int e = 0; e < EGRESS_PORTS; e++) xb.cong[e] = pattern == 0 ? 3'd1 : 3'(rng.below(2));
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        for (int e = 0; e < EGRESS_PORTS; e++) xb.cong[e] = pattern == 0 ? 3'd1 : 3'(rng.below(pattern < 3 ? 2 : 8));
         foreach (gen_on[p]) gen_on[p] = 1;
         wait_cycles(120);
       end
@@ -1566,6 +1566,12 @@ module didim_pbr_tb;
     xb.set_advertisement(counters, 16);
     bring_up();
 
+    note("every map entry written with a value of its own and read back");
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < HBR_KEYS; k++) set_map(p, k, 1'(k), 16 * p + k + 'h100);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < HBR_KEYS; k++) reg_check(REG_HBR_MAP + HBR_KEYS * p + k);
+
     note("programming port IDs, entries and all 64 map entries");
     reg_write(REG_RGT_COUNT + 5, 32'd0);
     for (int p = 0; p < PORTS; p++) begin
@@ -1592,7 +1598,17 @@ module didim_pbr_tb;
     set_entry(empty_dpid, group_entry(5, 1'b1));
     wait_advertised();
 
-    note("one unmapped key alone on port 3");
+    note("one unmapped key alone on each port");
+    for (int p = 0; p < PORTS - 1; p++) begin
+      logic [127:0] hdr;
+      reg_write(REG_DROP_FIRST, '0);
+      hdr = make_header(12'h5a0 + 12'(p), 12'h3c3, 2'd1, 1'b0, 1'b0, 4'(unmapped[p][0]), '0);
+      pc[p].push(hdr, 1'b0, 0);
+      wait_cycles(40);
+      first_exact = 1;
+      first_expected = {1'b1, 12'b0, 3'(DROP_HBR_UNMAPPED), 2'b0, 2'(p), 12'h5a0 + 12'(p)};
+      reg_check(REG_DROP_FIRST);
+    end
     reg_write(REG_DROP_FIRST, '0);
     begin
       logic [127:0] hdr;
@@ -2050,7 +2066,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // credits run
+  // egress credits given by hand
 
   // Wait until the crossbar holds no credit for any counter of the list.
   task automatic wait_spent(input int counters[$], input int limit);
@@ -2145,13 +2161,25 @@ module didim_pbr_tb;
     chain_sent[lane]++;
   endfunction
 
+  // Send a burst of headers on one lane to egress 31, with a credit for each.
+  task automatic send_primer(input int lane, input int dpid, input int burst);
+    xb.give(counter_of(31, CLASS_REQ, 0), burst);
+    repeat (burst) push_one(lane, dpid, CLASS_REQ, 1'b0, 1'b0, 0);
+    wait_cycles(40);
+  endtask
+
   task automatic handover(input int counter, input int lanes[$], input bit together, input int late,
-                          input int repeats, input int first_credit, output int first);
+                          input int repeats, input int head_start, input int first_credit, output int first);
     int next;
     int launches;
     foreach (waiting[l]) begin
       waiting[l] = 0;
       chain_sent[l] = 0;
+    end
+    // credits already there when the headers arrive
+    if (head_start > 0) begin
+      xb.give(counter, head_start);
+      wait_cycles(20);
     end
     for (int i = 0; i < lanes.size() - late; i++) begin
       if (i == 1 && !together) wait_cycles(40);
@@ -2171,7 +2199,7 @@ module didim_pbr_tb;
     while (launches < lanes.size() * repeats) begin
       int waited;
       int launched;
-      xb.give(counter, 1);
+      if (launches >= head_start) xb.give(counter, 1);
       launched = -1;
       waited = 0;
       while (launched < 0 && waited < 400) begin
@@ -2238,7 +2266,7 @@ module didim_pbr_tb;
     int primer;
     int up_dpid [PORTS];
     int down_dpid [PORTS];
-    cycle_limit = cycle + 40000;
+    cycle_limit = cycle + 50000;
     restart_without_credits();
 
     note("reservation hand-over among waiting lanes");
@@ -2246,10 +2274,10 @@ module didim_pbr_tb;
       chain_dpid[l] = fresh_dpid(2 * l, used);
       set_entry(chain_dpid[l], direct_entry(20, 1'b0));
     end
-    handover(counter_of(20, CLASS_DRS, 0), '{3, 0, 2}, 0, 0, 1, 80, first);
-    handover(counter_of(20, CLASS_NDR, 0), '{1, 2, 3, 0}, 0, 1, 1, 80, first);
-    handover(counter_of(20, CLASS_REQ, 0), '{1, 2, 3, 0}, 0, 0, 1, 330, first);
-    handover(counter_of(20, CLASS_RWD, 0), '{0, 1, 2, 3}, 1, 0, 2, 80, first);
+    handover(counter_of(20, CLASS_DRS, 0), '{3, 0, 2}, 0, 0, 1, 0, 80, first);
+    handover(counter_of(20, CLASS_NDR, 0), '{1, 2, 3, 0}, 0, 1, 1, 0, 80, first);
+    handover(counter_of(20, CLASS_REQ, 0), '{1, 2, 3, 0}, 0, 0, 1, 0, 330, first);
+    handover(counter_of(20, CLASS_RWD, 0), '{0, 1, 2, 3}, 1, 0, 2, 0, 80, first);
 
     // Two lanes miss in one cycle, the first in rotation reserves, and then they take turns.
     // The rotating priority advances only in cycles in which its region is clocked, so a burst
@@ -2268,12 +2296,8 @@ module didim_pbr_tb;
         while (other == a || other == b) other++;
         tries = 0;
         while (tries < 4 || (tries < 12 && !(won[a] && won[b]))) begin
-          int burst;
-          burst = 1 + tries % 4;
-          xb.give(counter_of(31, CLASS_REQ, 0), burst);
-          repeat (burst) push_one(other, primer, CLASS_REQ, 1'b0, 1'b0, 0);
-          wait_cycles(40);
-          handover(counter_of(20, tries % 4, 0), '{a, b}, 1, 0, 2, 80, first);
+          send_primer(other, primer, 1 + tries % 4);
+          handover(counter_of(20, tries % 4, 0), '{a, b}, 1, 0, 2, 0, 80, first);
           won[first] = 1;
           tries++;
         end
@@ -2281,6 +2305,22 @@ module didim_pbr_tb;
           fail($sformatf("lanes %0d and %0d missed together %0d times, and lane %0d never reserved first",
                          a, b, tries, won[a] ? b : a));
       end
+
+    // Lanes arrive in one cycle at a counter that holds one credit, so exactly one of them may
+    // take it, and the others then take turns. Every pair meets at six random phases.
+    for (int a = 0; a < PORTS; a++)
+      for (int b = a + 1; b < PORTS; b++)
+        for (int tries = 0; tries < 6; tries++) begin
+          int other;
+          other = 0;
+          while (other == a || other == b) other++;
+          send_primer(other, primer, 1 + rng.below(8));
+          handover(counter_of(20, tries % 4, 0), '{a, b}, 1, 0, 1, 1, 80, first);
+        end
+    for (int tries = 0; tries < 4; tries++) begin
+      send_primer(tries % 2 ? 0 : 1, primer, 1 + rng.below(8));
+      handover(counter_of(20, tries, 0), '{0, 1, 2, 3}, 1, 0, 1, 1, 80, first);
+    end
     note("every pair of lanes passed the reservation both ways in every class");
 
     // egresses e, e + 8, e + 16 and e + 24 have their entries in different banks
