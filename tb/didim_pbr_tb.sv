@@ -1324,10 +1324,14 @@ module didim_pbr_tb;
     // Every group gets eight members, and four lanes send UIO traffic to it at equal congestion
     // and then at four random patterns, so that each lane's pick meets every place in the group.
     note("UIO traffic of four lanes to every group with eight members");
-    for (int group = 0; group < ROUTE_GROUPS; group++) begin
+    for (int round = 0; round < 2 * ROUTE_GROUPS; round++) begin
       int members[$];
+      int group;
       longint unsigned pairs;
-      for (int m = 0; m < GROUP_MEMBERS; m++) members.push_back((4 * group + 3 * m) % EGRESS_PORTS);
+      // each group twice, the second time with its members four places on
+      group = round / 2;
+      for (int m = 0; m < GROUP_MEMBERS; m++)
+        members.push_back((4 * group + 3 * ((m + 4 * (round % 2)) % GROUP_MEMBERS)) % EGRESS_PORTS);
       set_group(group, members);
       for (int p = 0; p < PORTS; p++) begin
         set_entry(spread_dpid[p], group_entry(group, 1'(rng.next())));
@@ -1959,6 +1963,7 @@ module didim_pbr_tb;
   task automatic test_link();
     int used[int];
     int counters[$];
+    int down_dpid [PORTS];
     int hold_dpid[$];
     cycle_limit = 50000;
     all_counters(counters);
@@ -2039,30 +2044,40 @@ module didim_pbr_tb;
     check_counters();
 
     // A controller that sends without a credit must not cost a header that it sent on a credit.
-    // The lanes get no crossbar slots, so each queue keeps what it takes.
-    note("lanes without crossbar slots; each port fills its NDR sub-queue and sends one header more");
+    // The lanes get no crossbar slots, so each queue keeps what it takes. Each sub-queue is
+    // filled twice, so that its pointers meet both with and without their wrap bit set, and it
+    // is the only one that holds headers while the lane keeps withdrawing its head.
+    note("lanes without crossbar slots; each port fills one sub-queue at a time and sends one header more");
     foreach (gen_on[p]) gen_on[p] = 0;
     for (int p = 0; p < PORTS; p++) begin
-      xb.grant_percent[p] = 0;
-      repeat (SLOT_LIMIT + 1) push_one(p, gen_dpid[p][0], CLASS_REQ, 1'b0, 1'b0, 0);
+      down_dpid[p] = fresh_dpid(2 * p + 1, used);
+      set_entry(down_dpid[p], direct_entry(rng.below(EGRESS_PORTS), 1'b1));
     end
-    wait_cycles(100);
-    for (int p = 0; p < PORTS; p++) begin
-      if (xb.slots[p] != 0) fail($sformatf("lane %0d still holds %0d crossbar slots", p, xb.slots[p]));
-      repeat (QUEUE_DEPTH) push_one(p, gen_dpid[p][1], CLASS_NDR, 1'b0, 1'b0, 0);
+    for (int round = 0; round < 2 * SUBQUEUES; round++) begin
+      int s;
+      s = round % SUBQUEUES;
+      for (int p = 0; p < PORTS; p++) begin
+        xb.grant_percent[p] = 0;
+        repeat (xb.slots[p]) push_one(p, gen_dpid[p][0], CLASS_REQ, 1'b0, 1'b0, 0);
+      end
+      wait_cycles(60);
+      for (int p = 0; p < PORTS; p++) begin
+        if (xb.slots[p] != 0) fail($sformatf("lane %0d still holds %0d crossbar slots", p, xb.slots[p]));
+        repeat (QUEUE_DEPTH) push_one(p, s % 2 ? down_dpid[p] : gen_dpid[p][1], s / 2, 1'(s % 2), 1'b0, 0);
+      end
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        if (pc[p].credits[s] != 0 || pc[p].pending[s].size() != 0)
+          fail($sformatf("port %0d has not filled its sub-queue %0d", p, s));
+        pc[p].push_uncredited(make_header(12'(s % 2 ? down_dpid[p] : gen_dpid[p][1]), 12'(rng.next()), 2'(s / 2),
+                                          1'b0, 1'b1, 4'(rng.next()), {rng.next(), rng.next(), rng.next()}), 1'(s % 2));
+      end
+      wait_cycles(60);
+      // slots again: the queued headers must drain intact and in order, with one credit per entry
+      for (int p = 0; p < PORTS; p++) xb.grant_percent[p] = 100;
+      drain(3000);
+      check_credits_full();
     end
-    wait_cycles(60);
-    for (int p = 0; p < PORTS; p++) begin
-      if (pc[p].credits[2 * CLASS_NDR] != 0 || pc[p].pending[2 * CLASS_NDR].size() != 0)
-        fail($sformatf("port %0d has not filled its NDR sub-queue", p));
-      pc[p].push_uncredited(make_header(12'(gen_dpid[p][1]), 12'(rng.next()), 2'(CLASS_NDR), 1'b0, 1'b1, 4'(rng.next()),
-                                        {rng.next(), rng.next(), rng.next()}), 1'b0);
-    end
-    wait_cycles(40);
-    note("slots again: the queued headers must drain intact and in order, with one credit per entry");
-    for (int p = 0; p < PORTS; p++) xb.grant_percent[p] = 100;
-    drain(3000);
-    check_credits_full();
     check_counters();
   endtask
 
@@ -2262,6 +2277,7 @@ module didim_pbr_tb;
     int up_of [EGRESS_PORTS];
     int down_of [EGRESS_PORTS];
     int egress_of [PORTS];
+    int quickest;
     int first;
     int primer;
     int up_dpid [PORTS];
@@ -2323,6 +2339,38 @@ module didim_pbr_tb;
     end
     note("every pair of lanes passed the reservation both ways in every class");
 
+    // A lane that holds a reservation and then sends its header elsewhere still holds it, so
+    // the next lane, waiting for the same counter, may take its last credit only after the
+    // holder's 256 cycles. Every lane holds once in every class.
+    note("every lane reserves a counter in every class and then goes elsewhere");
+    for (int holder = 0; holder < PORTS; holder++)
+      for (int msg_class = 0; msg_class < 4; msg_class++) begin
+        int waiter;
+        int counter;
+        longint unsigned reserved;
+        waiter = (holder + 1) % PORTS;
+        counter = counter_of(20, msg_class, 0);
+        foreach (waiting[l]) waiting[l] = 0;
+        send_waiting(holder, counter);
+        reserved = cycle;
+        wait_cycles(40);
+        send_waiting(waiter, counter);
+        wait_cycles(40);
+        xb.give(counter_of(21, msg_class, 0), 1);
+        set_entry(chain_dpid[holder], direct_entry(21, 1'b0));
+        wait_cycles(40);
+        if (sb.watch[chain_tag[holder]] == 0) fail($sformatf("lane %0d never launched after its entry moved", holder));
+        xb.give(counter, 1);
+        while (sb.watch[chain_tag[waiter]] == 0 && cycle < reserved + 600) wait_cycles(4);
+        if (sb.watch[chain_tag[waiter]] == 0)
+          fail($sformatf("counter %0d: the reservation never passed from lane %0d to lane %0d", counter, holder, waiter));
+        else if (sb.watch[chain_tag[waiter]] < reserved + 200)
+          fail($sformatf("counter %0d: lane %0d took the last credit %0d cycles after lane %0d reserved it", counter,
+                         waiter, sb.watch[chain_tag[waiter]] - reserved, holder));
+        set_entry(chain_dpid[holder], direct_entry(20, 1'b0));
+        wait_cycles(20);
+      end
+
     // egresses e, e + 8, e + 16 and e + 24 have their entries in different banks
     note("programming an up and a down entry for every egress");
     for (int e = 0; e < EGRESS_PORTS; e++) begin
@@ -2331,6 +2379,37 @@ module didim_pbr_tb;
       down_of[e] = fresh_dpid(2 * (e / 8) + 1, used);
       set_entry(down_of[e], direct_entry(e, 1'b1));
     end
+
+    // A header that finds no credit is withdrawn at its outcome, and its sub-queue stays out of
+    // the dequeue for 16 cycles, so it cannot reach the crossbar before edge 33, even when its
+    // credit comes at once.
+    note("every sub-queue of every port is left out for 16 cycles after a withdrawal");
+    quickest = 1000;
+    for (int s = 0; s < SUBQUEUES; s++) begin
+      int unsigned tags [PORTS];
+      longint unsigned accepted [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        push_one(p, s % 2 ? down_of[8 * p + s] : up_of[8 * p + s], s / 2, 1'(s % 2), 1'b0, 0);
+        tags[p] = make_tag(p, pc[p].next_tag - 1);
+        sb.watch[tags[p]] = 0;
+      end
+      wait_cycles(2);
+      for (int p = 0; p < PORTS; p++) accepted[p] = sb.by_tag.exists(tags[p]) ? sb.by_tag[tags[p]].accepted : cycle;
+      wait_cycles(12);
+      for (int p = 0; p < PORTS; p++) xb.give(counter_of(8 * p + s, s / 2, s % 2), 1);
+      wait_cycles(60);
+      for (int p = 0; p < PORTS; p++)
+        if (sb.watch[tags[p]] == 0) fail($sformatf("port %0d sub-queue %0d: the header never launched on its credit", p, s));
+        else begin
+          if (int'(sb.watch[tags[p]] - accepted[p]) < quickest) quickest = int'(sb.watch[tags[p]] - accepted[p]);
+          // withdrawn at edge 9, picked again 16 cycles later at the earliest, and captured 8
+          // edges after the pick
+          if (sb.watch[tags[p]] < accepted[p] + 9 + 16 + 8)
+            fail($sformatf("port %0d sub-queue %0d: a withdrawn header reached the crossbar %0d cycles after acceptance",
+                           p, s, sb.watch[tags[p]] - accepted[p]));
+        end
+    end
+    note($sformatf("the quickest withdrawn header reached the crossbar %0d cycles after acceptance", quickest));
 
     note("every lane spends every counter to zero, four counters apart");
     for (int round = 0; round < EGRESS_PORTS; round++) begin
