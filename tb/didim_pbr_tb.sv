@@ -1179,6 +1179,12 @@ module didim_pbr_tb;
                      p, 2 * classes[p] + int'(down[p]), rate, pc[p].stall_cycles - stalls[p]));
       if (rate < 0.99) fail($sformatf("port %0d sustained only %0.3f headers per cycle on one sub-queue", p, rate));
     end
+
+    // Back-to-back launches meet a lane's last slot, and none may launch without one.
+    note("each port streams on one sub-queue while its lane gets a slot in 60 to 90% of cycles");
+    for (int p = 0; p < PORTS; p++) xb.grant_percent[p] = 60 + 10 * p;
+    wait_cycles(1000);
+    for (int p = 0; p < PORTS; p++) xb.grant_percent[p] = 100;
     drain(2000);
     check_credits_full();
     check_counters();
