@@ -73,4 +73,7 @@ proc repair_by_corner {parasitics} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     sram_hold_margin 0
     read_corner_constraints slow $parasitics
+
+    # Mend the slew of the hold cells' wires
+    repair_design
 }
