@@ -51,9 +51,10 @@ SRAM clocks
 -----------
 
 The tree builder would give the SRAM clock pins a tree of their own, which clocks
-them early. Their pins are taken off the clock net before the tree is built, and
-afterwards each is connected to the nearest leaf net of its own gate's tree that
-drives registers. The leaf drivers stand 3 to 47 um from the SRAM pins.
+them early. Their pins are taken off the clock net before the tree is built. Afterwards
+each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own, placed 2.5 um outside its pin
+edge and fed from the same net as the nearest leaf buffer of its own gate's tree, so
+that the SRAM is clocked with the registers and no leaf drives a long wire to it.
 
 Timing repair
 -------------
@@ -64,7 +65,8 @@ corners are loaded. The flow therefore writes a copy of the constraints that nam
 the corner, and repairs setup under the SS copy. For hold repair, the minimum delays
 of the ports on ``vclk_xbar`` are moved by the gap between the two corners' mean
 arrivals (133 to 135 ps), so that FF hold sees the FF mean as sign-off does. Hold is
-then repaired in shift mode as well, where one scan clock drives both trees.
+then repaired in shift mode as well, where one scan clock drives both trees, and the
+slew of the new hold cells' wires is mended.
 
 The SRAM inputs need 50 ps of hold, and their long clock wires read up to 48 ps later
 after extraction than on estimated wires. Hold repair therefore takes a hold
@@ -88,12 +90,12 @@ Measured by ``make clock-report`` on the routed layout with extracted parasitics
      - FF
    * - Insertion delay (ps)
      - at most 350
-     - 179.5 to 256.7
-     - 100.1 to 140.9
+     - 179.5 to 236.9
+     - 100.1 to 131.4
    * - Skew within ``clk_core`` (ps)
      - at most 80
-     - 77.2
-     - 40.8
+     - 57.4
+     - 31.3
    * - Spread of the regional gates' arrivals (ps)
      - at most 20
      - 40.3
@@ -109,34 +111,34 @@ Measured by ``make clock-report`` on the routed layout with extracted parasitics
      - Enable setup slack at FF (ps)
    * - ``u_gate_port0``
      - 74.8
-     - 444.6
+     - 470.2
      - 41.2
-     - 642.3
+     - 657.2
    * - ``u_gate_port1``
      - 78.2
-     - 452.7
+     - 478.4
      - 43.3
-     - 646.3
+     - 661.2
    * - ``u_gate_port2``
      - 75.8
-     - 468.2
+     - 492.4
      - 41.8
-     - 654.5
+     - 671.9
    * - ``u_gate_port3``
      - 75.8
-     - 466.5
+     - 510.0
      - 41.8
-     - 654.5
+     - 676.6
    * - ``u_gate_table``
      - 37.9
-     - 352.3
+     - 356.8
      - 19.3
-     - 601.7
+     - 604.5
    * - ``u_gate_vc``
      - 54.4
-     - 348.2
+     - 346.8
      - 29.0
-     - 604.4
+     - 604.1
 
 The spread of the regional gates' arrivals misses its target at both corners, so
 ``make clock-report`` fails. The tree builder feeds the two large regions earlier to
