@@ -44,8 +44,9 @@ gates within 20 ps. ``flow/trunk.tcl`` builds such a trunk to the gates' clock p
 and keeps it while the trees below are built. On placement estimates it put the gates
 within 35 ps at SS, but the registers then spread over 260 ps with up to 416 ps of
 latency, because the trees below the gates differ in depth. The tree builder alone
-gave 27 ps and 320 ps, so the flow uses it and leaves the trunk off. You can build
-the trunk with ``make cts CTS_TRUNK=1``.
+gave 27 ps and 320 ps, so the flow uses it and leaves the trunk off. The trunk is
+switched on by ``make cts CTS_TRUNK=1``. That comparison was run in a session of its
+own, on an earlier version of the stage, and not through ``make``.
 
 SRAM clocks
 -----------

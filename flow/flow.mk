@@ -122,7 +122,7 @@ ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl flow/final.tcl
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 
 $(CTS_DIR)/inputs.sha: FORCE $(PLACE_DIR)/$(DESIGN_NAME).def
-	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS)" $(PLACE_DIR)/inputs.sha $(CTS_SCRIPTS)
+	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS) $(CTS_TRUNK)" $(PLACE_DIR)/inputs.sha $(CTS_SCRIPTS)
 
 $(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
