@@ -16,7 +16,7 @@ test: ci
 
 # what CI runs, in about 20 minutes
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fault

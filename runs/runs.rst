@@ -47,3 +47,13 @@ in functional mode unless the row says otherwise.
      - not run
      - 8,093
      - r03-credit-loop-fanout.rst
+   * - r04
+     - 7df2651 (RTL), bf75d1c (flow)
+     - routed, GDS, full sign-off
+     - -1.7
+     - -0.002
+     - +15.6 (FF)
+     - 0
+     - 0
+     - 11,060
+     - r04-first-full-signoff.rst

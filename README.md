@@ -58,7 +58,7 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: sign-off lock, design, bench and mutant checks, the four-state reset check, synthesis through placement, the floorplan check, equivalence, and early sign-off |
+| `make test` | What CI runs: sign-off lock, design, bench, coverage and mutant checks, the four-state reset check, synthesis through placement, the floorplan check, equivalence, and early sign-off |
 | `make function` | The bench through the sign-off command |
 | `make xcheck` | Four-state reset check on the simulator |
 | `make model` | Protocol models (outside CI) |
