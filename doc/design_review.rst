@@ -36,7 +36,7 @@ run that covers the case, and says where it does not pass yet.
      - A lane that misses on a counter backs off, while another lane streams to it and takes every credit as it returns.
      - medium
      - The first lane to miss reserves the counter; other lanes spend only credits above one until the holder spends or 256 cycles pass.
-     - Lane model (starvation); bench run ``test=starve``
+     - Lane model (starvation; the bound with late reservation changes is open); bench run ``test=starve``
    * - R5
      - Two wire stages after X0 would make the latency 13 cycles, and extra stages would push the upstream credit loop past 16 entries.
      - medium
@@ -71,7 +71,7 @@ run that covers the case, and says where it does not pass yet.
      - The port registers are about 15% of the flops. Kept on always-enabled gates they cap the gated share below 85%, and counting tied-on gates would meet the target without gating anything.
      - high
      - Wide port data registers load through gates enabled by their own valid. Only gates whose enable can fall count.
-     - Gated-share script on the placed and final netlists (not written yet, open)
+     - ``make gated-share``: 98.4% on the placed layout of run r03
    * - R12
      - An ASAP7 gate whose enable or test enable is held at 1 passes no edge in the timer, so always-on registers, and every register in shift mode, would be untimed.
      - medium
@@ -96,7 +96,7 @@ run that covers the case, and says where it does not pass yet.
      - The reset synchronizer clears asynchronously, so its output can fall just before a clock edge. Some synchronous-reset flops see it and others don't, and outputs to neighbours can go metastable.
      - high
      - Both reset synchronizers are plain two-flop synchronizers with no asynchronous clear, so the internal reset changes only on clock edges.
-     - Structure of ``pbr_reset_sync``; crossings check (full sign-off, not run yet)
+     - Structure of ``pbr_reset_sync``; crossings check of run r04 (passed)
    * - S3
      - With one reservation per lane, a lane whose Req header holds a reservation on a starved egress cannot reserve another counter for its DRS header, and a streaming lane re-reserves that counter every time, so the DRS header never launches.
      - high

@@ -13,42 +13,57 @@ synthesis.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow through
-global placement are in place; the clock tree, routing, GDS and the full sign-off
-run are not done yet. Figures below come from commit `61df8d2` (run r03) unless the
-row says otherwise, and each names the run that gave it.
+The design is **not signed off**. The RTL, the testbench, the constraints and the
+flow to GDS are in place. The first full run of the sign-off command (run r04) was
+made on a routed layout synthesized from commit `7df2651`, before the last two RTL
+changes, and failed on that layout's age (gatesim, rtl), on 1.7 ps of setup at one
+crossbar input, on clock-pin slew at 22 pins and on three hold buffers' slew. The
+placed figures come from commit `61df8d2` (run r03). Each row names the run that
+gave its figure. Every miss stands in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, four ports in different banks | 4.0 headers/cycle | 4.00 | bench `test=workload` |
-| Latency, acceptance to crossbar capture | at most 12 cycles | 11 | bench `test=workload` |
-| Setup, both modes, SS with 5% OCV | met | func -7.6 ps, shift +2,615 ps (placed, ideal clocks) | runs/r03 |
-| Hold, SS and FF | met | +33.4 ps at SS (placed, ideal clocks); FF not run | runs/r03 |
-| Insertion delay to every `clk_core` sink | at most 350 ps | not measured (no clock tree yet) | |
-| Skew within `clk_core` | at most 80 ps | not measured | |
-| Arrivals at the regional gates | within 20 ps | not measured | |
-| Regional-gate enable setup against own gate | met | not measured | |
-| Flops behind a gate whose enable can fall | at least 85% | 98.4% (10,616 of 10,792, placed) | `make gated-share` on r03 |
-| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | runs/r03 |
-| Static IR drop per rail | at most 3% | not run | |
-| Starting utilization | 54% | 53.8% (core 217.78 x 136.08 um) | runs/r03 |
+| Throughput, four ports in different banks | 4.0 headers/cycle | 4.00 | bench `test=workload`, r04 |
+| Latency, acceptance to crossbar capture | at most 12 cycles | 11 | bench `test=workload`, r04 |
+| Setup, both modes, SS with 5% OCV | met | func -1.7 ps (one crossbar input), shift +2,506 ps, routed | r04 |
+| Hold, SS and FF | met | +34.7 ps at SS, +15.6 ps at FF, routed | r04 |
+| Insertion delay to every `clk_core` sink | at most 350 ps | 257 ps at SS | r04, `make clock-report` |
+| Skew within `clk_core` | at most 80 ps | 77.2 ps at SS | r04, `make clock-report` |
+| Arrivals at the regional gates | within 20 ps | 40.3 ps at SS (missed) | r04, `make clock-report` |
+| Regional-gate enable setup against own gate | met | +348 ps worst at SS | r04, `make clock-report` |
+| Flops behind a gate whose enable can fall | at least 85% | 98.4% (10,616 of 10,792), placed | r03, `make gated-share` |
+| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | r03 |
+| Static IR drop per rail | at most 3% | 0.92% (VDD), 0.88% (VSS) | r04 |
+| Starting utilization | 54% | 53.8% (core 217.78 x 136.08 um) | r03 |
+| Coverage of lines and branches | 90% | 99.7% and 99.4% | r04 |
+| Mutants caught, overall and control | 85% and 70% | 100% and 95% | r04 and `make test` |
+| DRC and LVS | clean | no marker, no open or short | r04 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/specification.rst`, `doc/interface.rst`, `doc/units.rst`) and the
-  design review table (`doc/design_review.rst`).
+- Specification (`doc/specification.rst`, `doc/interface.rst`, `doc/units.rst`), the
+  floorplan and clock guides, and the design review table (`doc/design_review.rst`).
 - Protocol models of the messages and the lane pipeline (`protocol/`, `make model`).
 - Full RTL (`rtl/`), the reference model (`model/`) and the self-checking testbench
-  (`tb/`), all eleven runs passing.
+  (`tb/`): eleven runs passing, coverage and both mutant bars met.
 - Constraints for the `func` and `shift` modes (`constraints/`), synthesis, floorplan,
-  power grid, scan stitching and placement (`flow/`, `tools/`).
-- Placed slack within 5% of the period; the placed netlist proved equal to the RTL.
+  power grid, scan stitching, placement, clock tree, routing and GDS (`flow/`, `tools/`).
+- Placed slack within 5% of the period on the present RTL; the placed netlist proved
+  equal to the RTL.
 
 Open (see `signoff/pending` and `runs/`):
-- Clock tree with the planned trunk, routing, GDS and the hand-off views.
-- The full sign-off run, coverage in CI, the clock, gated-share and scan-flush
-  scripts, and RTL freeze.
+- A routed layout of the present RTL: detailed routing of commit `66b4b5b` ends with
+  327 markers at three queue macros' pins, whose pin-access moves were tuned for the
+  earlier outline.
+- The regional gates' clock arrivals (40.3 ps against 20 ps); the planned trunk is
+  built by `make cts CTS_TRUNK=1` but left more skew than the tool's tree.
+- The crossbar input at -1.7 ps, the clock-pin and hold-buffer slew (fixed on a later
+  layout that sign-off has not judged), the recorded sign-off figures.
+- The reservation bound with reservation changes applied one edge late (protocol
+  model), the scan flush simulation, the hand-off views, and RTL freeze.
+
+`didim_pbr` is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
@@ -65,6 +80,9 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 | `make place` | Synthesis, floorplan and global placement |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make eqcheck` | Placed netlist against the RTL |
+| `make route` | Clock tree, routing, fill and GDS into `build/final` |
+| `make clock-report` | Insertion delay, skew, regional-gate arrivals and enable slack on the routed layout |
+| `signoff run signoff/didim_pbr.toml` | The full sign-off (about 50 minutes) |
 | `make gated-share` | Share of flops behind a gate whose enable can fall |
 | `make early` | Early sign-off on the placed DEF |
 
