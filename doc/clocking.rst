@@ -73,9 +73,12 @@ The SRAM inputs need 50 ps of hold, and their long clock wires read up to 48 ps 
 after extraction than on estimated wires. Hold repair therefore takes a hold
 uncertainty of 48 ps at the SRAM clock pins in place of 8 ps.
 
-Three queue macros are moved by 12 to 108 nm before the tree
-(``flow/pin_access.tcl``), because at the floorplan's places the router could not
-reach their M4 pins past the supply wires and left 948 markers there.
+Before the tree, ``flow/pin_access.tcl`` checks the queue macros' pin access rule
+(``doc/floorplan.rst``, section Macro pairs) against the supply straps as built.
+It moves a macro only where the straps differ from what the floorplan expected, and
+removes the supply vias that such a move leaves outside the macro. It stops with an
+error where a move would narrow the channel, come too near a core edge or bring a
+cell into the macro's keep-out.
 
 Results
 -------

@@ -92,6 +92,20 @@ is either flush with a core edge or at least 14 um from it, because a row piece 
 14 um gets no tap. The outer queue pairs are moved inward where the centring would
 leave them closer than that.
 
+The signal pins of a queue macro are 24 nm squares in one column along its pin edge,
+and the M5 tracks are 48 nm apart. The router reaches most pins through a via on a
+nearby M5 track. Where that via reached past the pin towards the macro's own M4
+supply pins, or a track crossed the column, it left M4 spacing and end-of-line
+faults there (318 markers in one layout). Each queue macro is therefore moved away
+from its channel, on the 1 nm manufacturing grid, until the nearest M5 track beyond
+the column on the channel side is 10 to 18 nm from it, the next track on the other
+side at least 6 nm, and every M5 supply strap at least 48 nm. Most moves are a few
+nanometres. A macro whose pins touch a strap moves by up to 0.4 um, and a pair that
+would come closer than 14 um to a core edge is moved inward as a whole. The
+floorplan computes the straps from its own copy of the power grid's M5 settings in
+``flow/geometry.tcl``, so you must change both together. Before the clock tree,
+``flow/pin_access.tcl`` checks the rule again against the straps as built.
+
 Rows are cut 2 um clear of every macro. This is the macros' keep-out, and it leaves
 a 6 um row piece in each channel for the buffers and capture registers next to the
 macro pins.
