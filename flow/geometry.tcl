@@ -170,6 +170,7 @@ proc floorplan::queue_pair {port} {
         set snapped [expr {$snapped + $site_width}]
     }
     set left [expr {$x0 + $snapped}]
+    set centred $left
 
     # Clear the pins, keeping the edge distance
     for {set tries 0} {$tries < 8} {incr tries} {
@@ -183,8 +184,11 @@ proc floorplan::queue_pair {port} {
         } elseif {$east < -1e-6} {
             set left [expr {$left + $east}]
         } else {
-            return [list [ord::dbu_to_microns [ord::microns_to_dbu $left_x]] \
-                         [ord::dbu_to_microns [ord::microns_to_dbu $right_x]] [snap $y0 $pin_track]]
+            set left_x [ord::dbu_to_microns [ord::microns_to_dbu $left_x]]
+            set right_x [ord::dbu_to_microns [ord::microns_to_dbu $right_x]]
+            variable pin_moves
+            dict set pin_moves $port [list [expr {$left_x - $centred}] [expr {$right_x - $centred - $queue_width - $queue_channel}]]
+            return [list $left_x $right_x [snap $y0 $pin_track]]
         }
     }
     error "floorplan: port $port queue pair finds no place that clears its pins and the core edges"

@@ -37,8 +37,11 @@ proc place_pair {left right position} {
 
 # Place the queue pairs, upper half of the header on the left
 foreach port {0 1 2 3} {
-    puts "macros: port $port queue pair"
-    place_pair [dict get $queues $port upper] [dict get $queues $port lower] [floorplan::queue_pair $port]
+    set position [floorplan::queue_pair $port]
+    lassign [dict get $floorplan::pin_moves $port] left_move right_move
+    puts [format "macros: port %d queue pair at x %.3f and %.3f um, moved %+.3f and %+.3f um to clear the pins of the M5 tracks and straps" \
+        $port {*}[lrange $position 0 1] $left_move $right_move]
+    place_pair [dict get $queues $port upper] [dict get $queues $port lower] $position
 }
 
 # Place the banks, pair P holding banks 2P and 2P+1
