@@ -98,7 +98,7 @@ nearby M5 track. Where that via reached past the pin towards the macro's own M4
 supply pins, or a track crossed the column, it left M4 spacing and end-of-line
 faults there (318 markers in one layout). Each queue macro is therefore moved away
 from its channel, on the 1 nm manufacturing grid, until the nearest M5 track beyond
-the column on the channel side is 10 to 18 nm from it, the next track on the other
+the column on the channel side is 12 to 18 nm from it, the next track on the other
 side at least 6 nm, and every M5 supply strap at least 48 nm. Most moves are a few
 nanometres. A macro whose pins touch a strap moves by up to 0.4 um, and a pair that
 would come closer than 14 um to a core edge is moved inward as a whole. The

@@ -25,10 +25,10 @@ namespace eval floorplan {
     variable pin_track 0.048
 
     # Queue macro pin access. The nearest M5 track beyond the signal pin column on its channel side
-    # must lie 10 to 18 nm from it and the next track on the other side at least 6 nm. A via on the
+    # must lie 12 to 18 nm from it and the next track on the other side at least 6 nm. A via on the
     # outer track then lands on the pin without reaching past it towards the macro's own M4 supply
     # pins, where the router otherwise left spacing and end-of-line faults. M5 straps keep 48 nm.
-    variable outer_track_gap {0.010 0.018}
+    variable outer_track_gap {0.012 0.018}
     variable inner_track_gap 0.006
     variable strap_clearance 0.048
 
