@@ -57,3 +57,23 @@ in functional mode unless the row says otherwise.
      - 0
      - 11,060
      - r04-first-full-signoff.rst
+   * - r05
+     - 66b4b5b
+     - detailed route stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 327
+     - not reached
+     - r05-pin-access.rst
+   * - r05
+     - 03fe149
+     - routed, GDS (own checks only)
+     - -0.6
+     - -0.001
+     - -17.1 (FF)
+     - 0
+     - 0
+     - not read
+     - r05-pin-access.rst

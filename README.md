@@ -18,23 +18,24 @@ flow to GDS are in place. The first full run of the sign-off command (run r04) w
 made on a routed layout synthesized from commit `7df2651`, before the last two RTL
 changes, and failed on that layout's age (gatesim, rtl), on 1.7 ps of setup at one
 crossbar input, on clock-pin slew at 22 pins and on three hold buffers' slew. The
-placed figures come from commit `61df8d2` (run r03). Each row names the run that
-gave its figure. Every miss stands in `signoff/pending`.
+present RTL routes clean at commit `03fe149` (run r05), judged so far only by the
+project's own scripts. Each row names the run that gave its figure, and every miss
+stands in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four ports in different banks | 4.0 headers/cycle | 4.00 | bench `test=workload`, r04 |
 | Latency, acceptance to crossbar capture | at most 12 cycles | 11 | bench `test=workload`, r04 |
-| Setup, both modes, SS with 5% OCV | met | func -1.7 ps (one crossbar input), shift +2,506 ps, routed | r04 |
-| Hold, SS and FF | met | +34.7 ps at SS, +15.6 ps at FF, routed | r04 |
-| Insertion delay to every `clk_core` sink | at most 350 ps | 257 ps at SS | r04, `make clock-report` |
-| Skew within `clk_core` | at most 80 ps | 77.2 ps at SS | r04, `make clock-report` |
-| Arrivals at the regional gates | within 20 ps | 40.3 ps at SS (missed) | r04, `make clock-report` |
+| Setup, both modes, SS with 5% OCV | met | func -1.7 ps (one crossbar input), shift +2,506 ps, routed (r04); func -0.6 ps, routed, own timing (r05) | r04, r05 |
+| Hold, SS and FF | met | +34.7 ps at SS, +15.6 ps at FF (r04); -15.1 ps at SS, -17.1 ps at FF, own timing (r05) | r04, r05 |
+| Insertion delay to every `clk_core` sink | at most 350 ps | 257 ps (r04), 239 ps (r05) at SS | `make clock-report` |
+| Skew within `clk_core` | at most 80 ps | 77.2 ps (r04), 59.5 ps (r05) at SS | `make clock-report` |
+| Arrivals at the regional gates | within 20 ps | 40.3 ps (r04), 37.1 ps (r05) at SS (missed) | `make clock-report` |
 | Regional-gate enable setup against own gate | met | +348 ps worst at SS | r04, `make clock-report` |
 | Flops behind a gate whose enable can fall | at least 85% | 98.4% (10,616 of 10,792), placed | r03, `make gated-share` |
 | SLVT share of cells | at most 32% | 0% (LVT and RVT only) | r03 |
 | Static IR drop per rail | at most 3% | 0.92% (VDD), 0.88% (VSS) | r04 |
-| Starting utilization | 54% | 53.8% (core 217.78 x 136.08 um) | r03 |
+| Starting utilization | 54% | 53.8% (core 217.78 x 136.08 um) | r03, r05 |
 | Coverage of lines and branches | 90% | 99.7% and 99.4% | r04 |
 | Mutants caught, overall and control | 85% and 70% | 100% and 95% | r04 and `make test` |
 | DRC and LVS | clean | no marker, no open or short | r04 |
@@ -49,13 +50,14 @@ Closed:
   (`tb/`): eleven runs passing, coverage and both mutant bars met.
 - Constraints for the `func` and `shift` modes (`constraints/`), synthesis, floorplan,
   power grid, scan stitching, placement, clock tree, routing and GDS (`flow/`, `tools/`).
-- Placed slack within 5% of the period on the present RTL; the placed netlist proved
-  equal to the RTL.
+- Placed slack within 5% of the period on the present RTL (-42.8 ps at `03fe149`,
+  -7.6 ps at `61df8d2`); the placed netlist proved equal to the RTL.
+- A clean detailed route of the present RTL, with the queue macros placed by a
+  pin-access rule (run r05).
 
 Open (see `signoff/pending` and `runs/`):
-- A routed layout of the present RTL: detailed routing of commit `66b4b5b` ends with
-  327 markers at three queue macros' pins, whose pin-access moves were tuned for the
-  earlier outline.
+- A full sign-off run on the layout of the present RTL (run r05), whose own timing
+  shows hold at -15 to -17 ps at both corners.
 - The regional gates' clock arrivals (40.3 ps against 20 ps); the planned trunk is
   built by `make cts CTS_TRUNK=1` but left more skew than the tool's tree.
 - The crossbar input at -1.7 ps, the clock-pin and hold-buffer slew (fixed on a later
