@@ -64,6 +64,12 @@ Open (see `signoff/pending` and `runs/`):
   layout that sign-off has not judged), the recorded sign-off figures.
 - The reservation bound with reservation changes applied one edge late (protocol
   model), the scan flush simulation, the hand-off views, and RTL freeze.
+- Dedicated bench runs for four of the protocol models' counterexamples (a core
+  reset just after an acknowledge, a register-port reset shorter than the core's
+  synchronizer, the reservation timeout against a slow egress, one crossbar slot per
+  lane); the specification covers them by rules that the bench does not yet probe.
+- The top level repeats the four port instances by hand where a generate loop would
+  serve.
 
 `didim_pbr` is one flat level, so flat timing across a hierarchy does not apply.
 
