@@ -71,7 +71,11 @@
       "+test=hbr",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=link"
+      "+test=link",
+      "+test=core_reset_ack",
+      "+test=mgmt_reset_short",
+      "+test=reservation_timeout",
+      "+test=xbar_one_slot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -543,6 +543,7 @@ module didim_pbr_tb;
         if (model.routing_register(request.addr)) sb.repredict();
       end
     end
+    if (mgmt_ack !== 1'b0) fail($sformatf("mgmt_ack is high before the request to %h rose", request.addr));
     mgmt_req = 1'b1;
     waited = 0;
     do begin
@@ -2445,6 +2446,533 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
+  // core_reset_ack run
+
+  // The request reaches the core through the pin register and a two-flop synchronizer, and done
+  // comes back through another one and the acknowledge register, so an acknowledge seen sooner
+  // than four clk_mgmt cycles after the request rose answers an earlier request.
+  localparam int ACK_MIN_CYCLES = 4;
+
+  // Raise one access and wait for its acknowledge. Returns the acknowledge's data and error.
+  task automatic raise_access(input reg_request_t request, output logic [31:0] rdata, output bit err,
+                              output int waited);
+    bit we;
+    we = request.kind == ACCESS_WRITE;
+    mgmt_we = we;
+    mgmt_addr = 16'(request.addr);
+    mgmt_wdata = we ? request.data : rng.next();
+    #1.0;
+    if (we) begin
+      void'(model.start_write(request.addr, request.data));
+      if (model.routing_register(request.addr)) sb.repredict();
+    end
+    if (mgmt_ack !== 1'b0) fail($sformatf("mgmt_ack is high before the request to %h rose", request.addr));
+    mgmt_req = 1'b1;
+    waited = 0;
+    do begin
+      mgmt_tick();
+      waited++;
+    end while (mgmt_ack !== 1'b1 && waited < ack_limit);
+    rdata = mgmt_rdata;
+    err = mgmt_err;
+    if (mgmt_ack !== 1'b1) begin
+      fail($sformatf("register access to %h not acknowledged in %0d clk_mgmt cycles", request.addr, ack_limit));
+      rdata = '0;
+      err = 1'b1;
+    end
+  endtask
+
+  // Compare an acknowledge with the access's own result.
+  function automatic void check_result(input reg_request_t request, input logic [31:0] rdata, input bit err,
+                                       input string what);
+    if (request.kind == ACCESS_WRITE) begin
+      if (rdata !== '0 || err !== 1'b0)
+        fail($sformatf("%s, a write to %h, was answered with data %h err %b", what, request.addr, rdata, err));
+    end
+    else begin
+      logic [31:0] expected;
+      bit expect_err;
+      model.ready = 1'b1;
+      model.links = pc_link;
+      expect_err = model.read(request.addr, expected);
+      if (rdata !== expected || err !== expect_err)
+        fail($sformatf("%s, a read of %h, returned %h err %b, not its own result %h err %b", what, request.addr,
+                       rdata, err, expected, expect_err));
+    end
+  endfunction
+
+  task automatic lower_request(input string what);
+    int waited;
+    mgmt_req = 1'b0;
+    mgmt_addr = 16'(rng.next());
+    mgmt_wdata = rng.next();
+    waited = 0;
+    do begin
+      mgmt_tick();
+      waited++;
+    end while (mgmt_ack !== 1'b0 && waited < ack_limit);
+    if (mgmt_ack !== 1'b0) fail($sformatf("mgmt_ack stays high after the request of %s fell", what));
+  endtask
+
+  // One direct DRT entry per port in its own bank pair, with traffic on
+  task automatic program_traffic(inout int used[int]);
+    for (int p = 0; p < PORTS; p++) begin
+      int dpid;
+      dpid = fresh_dpid(2 * p + rng.below(2), used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+      gen_dpid[p] = '{dpid};
+      gen_on[p] = 1;
+    end
+  endtask
+
+  task automatic test_core_reset_ack();
+    int used[int];
+    int counters[$];
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    for (int round = 0; round < 2; round++)
+      for (int offset = 0; offset <= 6; offset++) begin
+        bit hold;
+        int point;
+        int old_pid;
+        int spare_dpid;
+        int target_dpid;
+        int waited;
+        bit pin_low;
+        string kind_text;
+        string order_text;
+        logic [31:0] rdata;
+        bit err;
+        reg_request_t last_access;
+        reg_request_t next_access;
+        hold = round == 1;
+        point = 7 * round + offset;
+        program_traffic(used);
+        old_pid = 1 + rng.below('hfff);
+        set_pid(2, old_pid);
+        spare_dpid = fresh_dpid(rng.below(8), used);
+        target_dpid = fresh_dpid(rng.below(8), used);
+        wait_cycles(100);
+
+        // the access before the reset and the first one after it never share a result
+        case (point % 4)
+          0: begin
+            last_access = '{ACCESS_READ, REG_ID, '0};
+            next_access = '{ACCESS_WRITE, REG_PORT_PID + 1, 32'(1 + rng.below('hfff))};
+          end
+          1: begin
+            last_access = '{ACCESS_WRITE, REG_DRT + spare_dpid, {6'b0, direct_entry(rng.below(EGRESS_PORTS), 1'b0)}};
+            next_access = '{ACCESS_READ, REG_STATUS, '0};
+          end
+          2: begin
+            last_access = '{ACCESS_READ, REG_PORT_PID + 2, '0};
+            next_access = '{ACCESS_WRITE, REG_DRT + target_dpid, {6'b0, direct_entry(rng.below(EGRESS_PORTS), 1'b1)}};
+          end
+          default: begin
+            last_access = '{ACCESS_WRITE, REG_PORT_PID + 3, 32'(1 + rng.below('hfff))};
+            next_access = '{ACCESS_READ, REG_ID, '0};
+          end
+        endcase
+        kind_text = last_access.kind == ACCESS_WRITE ? "a write to" : "a read of";
+        order_text = hold ? "before" : "after";
+        note($sformatf("rst_core_n %0d clk_core cycles after mgmt_ack of %s %h rises, %s the request falls", offset,
+                       kind_text, last_access.addr, order_text));
+
+        // access acknowledged just before the reset
+        mgmt_tick();
+        raise_access(last_access, rdata, err, waited);
+        check_result(last_access, rdata, err, "the access before the reset");
+        if (last_access.kind == ACCESS_WRITE) model.finish_write();
+        if (!hold) begin
+          mgmt_req = 1'b0;
+          mgmt_addr = 16'(rng.next());
+        end
+        pin_low = 0;
+        fork
+          begin
+            @(negedge clk_core);
+            repeat (offset) @(negedge clk_core);
+            rst_core_n = 1'b0;
+            pin_low = 1;
+            traffic_off();
+            discard_unsent();
+            wait_cycles(6);
+            rst_core_n = 1'b1;
+          end
+          begin
+            if (hold) begin
+              repeat (2) mgmt_tick();
+              if (!pin_low) fail("rst_core_n did not fall before the request");
+            end
+            lower_request("the access before the reset");
+          end
+        join
+        if (xb_ready !== 1'b0) fail("ready did not fall after rst_core_n");
+
+        // first access in the first clk_mgmt cycle after ready rises
+        @(posedge xb_ready);
+        mgmt_tick();
+        raise_access(next_access, rdata, err, waited);
+        check_result(next_access, rdata, err, "the first access after ready rose");
+        if (waited < ACK_MIN_CYCLES)
+          fail($sformatf("the first access after ready rose was acknowledged after %0d clk_mgmt cycles", waited));
+        if (next_access.kind == ACCESS_WRITE) model.finish_write();
+        lower_request("the first access after ready rose");
+
+        // the earlier access was not performed again
+        reg_check(last_access.addr);
+        reg_check(next_access.addr);
+        reg_check(REG_PORT_PID + 2);
+        reg_check(REG_STATUS);
+      end
+    program_traffic(used);
+    wait_cycles(200);
+    drain(2000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // mgmt_reset_short run
+
+  // The block registers mgmt_req at the pin, so an acknowledge may still rise at the first edge
+  // after the request fell. One that rises later, with the request still low, answers nothing.
+  function automatic void check_no_ack(input int since_fall, inout bit ack_was);
+    if (mgmt_ack === 1'b1 && !ack_was && since_fall >= 2)
+      fail($sformatf("mgmt_ack rose %0d clk_mgmt cycles after mgmt_req fell, with no request", since_fall));
+    ack_was = mgmt_ack === 1'b1;
+  endfunction
+
+  task automatic test_mgmt_reset_short();
+    int used[int];
+    int counters[$];
+    int busy[$];
+    int spare[$];
+    cycle_limit = 40000;
+    all_counters(counters);
+    xb.set_advertisement(counters, 16);
+    bring_up();
+
+    note("programming bank 5 for ports 0 and 1");
+    for (int i = 0; i < 6; i++) begin
+      int dpid;
+      dpid = fresh_dpid(5, used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
+      busy.push_back(dpid);
+      dpid = fresh_dpid(5, used);
+      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
+      spare.push_back(dpid);
+    end
+    for (int p = 2; p < PORTS; p++)
+      for (int i = 0; i < 4; i++) begin
+        int dpid;
+        dpid = fresh_dpid(p == 2 ? 4 * (i & 1) : 6 + (i & 1), used);
+        set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
+        gen_dpid[p].push_back(dpid);
+      end
+    gen_dpid[0] = busy;
+    gen_dpid[1] = busy;
+    wait_advertised();
+    foreach (gen_on[p]) gen_on[p] = 1;
+    wait_cycles(200);
+
+    // The reset pin is low at exactly two rising edges of clk_mgmt, phase cycles after the
+    // request rose. The interrupted access is a write or a read of bank 5, and the next one is
+    // of the other kind, raised in the first cycle after the reset or after 12 idle cycles.
+    for (int phase = 1; phase <= 10; phase++)
+      for (int variant = 0; variant < 4; variant++) begin
+        bit write_first;
+        bit idle;
+        bit acked;
+        bit ack_was;
+        string kind_text;
+        string state_text;
+        string start_text;
+        int waited;
+        logic [31:0] rdata;
+        bit err;
+        reg_request_t interrupted;
+        reg_request_t next;
+        longint unsigned busy_start;
+        longint unsigned busy_cycle;
+        write_first = variant % 2 == 1;
+        idle = variant / 2 == 1;
+        if (write_first) begin
+          interrupted = '{ACCESS_WRITE, REG_DRT + spare[rng.below(6)], {6'b0, direct_entry(rng.below(EGRESS_PORTS), 1'b0)}};
+          next = '{ACCESS_READ, REG_DRT + busy[rng.below(6)], '0};
+        end
+        else begin
+          interrupted = '{ACCESS_READ, REG_DRT + busy[rng.below(6)], '0};
+          do next = '{ACCESS_WRITE, REG_DRT + spare[rng.below(6)], {6'b0, direct_entry(rng.below(EGRESS_PORTS), 1'b0)}};
+          while (next.addr == interrupted.addr);
+        end
+        busy_start = sb.lane_count[0] + sb.lane_count[1];
+        busy_cycle = cycle;
+
+        // request, then the shortest reset while it is outstanding
+        mgmt_tick();
+        mgmt_we = interrupted.kind == ACCESS_WRITE;
+        mgmt_addr = 16'(interrupted.addr);
+        mgmt_wdata = interrupted.data;
+        #1.0;
+        if (interrupted.kind == ACCESS_WRITE) begin
+          void'(model.start_write(interrupted.addr, interrupted.data));
+          sb.repredict();
+        end
+        mgmt_req = 1'b1;
+        acked = 0;
+        repeat (phase) begin
+          mgmt_tick();
+          if (mgmt_ack === 1'b1 && !acked) begin
+            acked = 1;
+            check_result(interrupted, mgmt_rdata, mgmt_err, "the access before rst_mgmt_n");
+          end
+        end
+        rst_mgmt_n = 1'b0;
+        mgmt_req = 1'b0;
+        mgmt_we = 1'(rng.next());
+        mgmt_addr = 16'(rng.next());
+        mgmt_wdata = rng.next();
+        ack_was = mgmt_ack === 1'b1;
+        for (int t = 1; t <= 2; t++) begin
+          mgmt_tick();
+          check_no_ack(t, ack_was);
+        end
+        rst_mgmt_n = 1'b1;
+
+        // no acknowledge without a request, and none left from the reset after two more edges
+        if (idle)
+          for (int t = 1; t <= 12; t++) begin
+            mgmt_tick();
+            check_no_ack(t + 2, ack_was);
+            if (t >= 2 && mgmt_ack !== 1'b0)
+              fail($sformatf("mgmt_ack is high %0d clk_mgmt cycles after rst_mgmt_n rose, with no request", t));
+          end
+
+        // the next access gets its own result, and an interrupted write has taken effect before it
+        raise_access(next, rdata, err, waited);
+        check_result(next, rdata, err, "the first access after rst_mgmt_n");
+        model.finish_write();
+        if (waited < ACK_MIN_CYCLES)
+          fail($sformatf("the first access after rst_mgmt_n was acknowledged after %0d clk_mgmt cycles", waited));
+        lower_request("the first access after rst_mgmt_n");
+        kind_text = write_first ? "write" : "read";
+        state_text = acked ? "acknowledged" : "open";
+        start_text = idle ? "after 12 idle cycles" : "at once";
+        note($sformatf("rst_mgmt_n %0d cycles after a %s of %h rose (%s), next access %s, answered in %0d cycles, bank 5 at %0.2f",
+                       phase, kind_text, interrupted.addr, state_text, start_text, waited,
+                       real'(sb.lane_count[0] + sb.lane_count[1] - busy_start) / real'(cycle - busy_cycle)));
+        if (sb.lane_count[0] + sb.lane_count[1] - busy_start < (cycle - busy_cycle) * 9 / 10)
+          fail("bank 5 was not kept busy during the access");
+        reg_check(interrupted.addr);
+        reg_check(next.addr);
+      end
+    drain(2000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // reservation_timeout run
+
+  int share_lost_max;
+  real share_min;
+
+  // Two lanes stream to one counter that gets a credit every gap_min to gap_max cycles, and never
+  // before the last one was spent, so that every launch takes the counter's last credit. A
+  // waiting lane may lose at most 2 of them in a row to the other lane, the bound for
+  // reservations applied one edge after the check.
+  task automatic share_counter(input int counter, input int lanes [2], input int credits, input int gap_min,
+                               input int gap_max);
+    int lost [PORTS];
+    int taken [PORTS];
+    int worst;
+    int total;
+    int left;
+    xb.log_counter = counter;
+    xb.log_lane.delete();
+    xb.log_waiting.delete();
+    foreach (lanes[i]) gen_on[lanes[i]] = 1;
+    wait_cycles(100);
+    for (int i = 0; i < credits; i++) begin
+      longint unsigned given;
+      int interval;
+      xb.give(counter, 1);
+      given = cycle;
+      interval = gap_min + rng.below(gap_max - gap_min + 1);
+      while (xb.log_lane.size() <= i && cycle < given + 1000) wait_cycles(1);
+      if (xb.log_lane.size() <= i) begin
+        fail($sformatf("counter %0d: no lane took credit %0d within 1000 cycles", counter, i + 1));
+        break;
+      end
+      if (cycle < given + longint'(interval)) wait_cycles(int'(given + longint'(interval) - cycle));
+    end
+    traffic_off();
+    discard_unsent();
+    xb.log_counter = -1;
+
+    // runs of launches while another lane waited
+    foreach (lost[l]) begin
+      lost[l] = 0;
+      taken[l] = 0;
+    end
+    worst = 0;
+    foreach (xb.log_lane[i]) begin
+      int lane;
+      lane = xb.log_lane[i];
+      for (int other = 0; other < PORTS; other++)
+        if (other != lane) begin
+          if (xb.log_waiting[i][other]) lost[other]++;
+          else lost[other] = 0;
+          if (lost[other] > worst) worst = lost[other];
+        end
+      lost[lane] = 0;
+      taken[lane]++;
+    end
+    total = xb.log_lane.size();
+    note($sformatf("counter %0d: %0d credits, lane %0d took %0d and lane %0d took %0d, a waiting lane lost up to %0d in a row",
+                   counter, credits, lanes[0], taken[lanes[0]], lanes[1], taken[lanes[1]], worst));
+    if (total != credits) fail($sformatf("counter %0d: %0d of %0d credits spent while two lanes waited", counter, total,
+                                         credits));
+    if (worst > 2) fail($sformatf("counter %0d: a waiting lane lost %0d credits in a row to the other lane", counter, worst));
+    foreach (lanes[i]) begin
+      if (3 * taken[lanes[i]] + 2 < total)
+        fail($sformatf("counter %0d: lane %0d took only %0d of %0d credits", counter, lanes[i], taken[lanes[i]], total));
+      if (total > 0 && real'(taken[lanes[i]]) / real'(total) < share_min)
+        share_min = real'(taken[lanes[i]]) / real'(total);
+    end
+    if (worst > share_lost_max) share_lost_max = worst;
+
+    // one credit for each header still queued
+    left = 0;
+    foreach (lanes[i]) left += sb.order[lanes[i]][counter % SUBQUEUES].size();
+    xb.give(counter, left);
+    settle(3000);
+  endtask
+
+  task automatic test_reservation_timeout();
+    int used[int];
+    int counters[$];
+    int shared[$];
+    int egress [3];
+    int msg_class [3];
+    int vc [3];
+    int pairs [3][2];
+    int gaps [3][2];
+    int gap_min;
+    int gap_max;
+    egress = '{12, 13, 14};
+    msg_class = '{CLASS_DRS, CLASS_NDR, CLASS_REQ};
+    vc = '{0, 1, 0};
+    pairs = '{'{0, 1}, '{2, 3}, '{3, 0}};
+    gaps = '{'{150, 200}, '{190, 200}, '{150, 200}};
+    // a return interval of the command line replaces all three
+    if ($value$plusargs("gap_min=%d", gap_min) && $value$plusargs("gap_max=%d", gap_max))
+      foreach (gaps[i]) gaps[i] = '{gap_min, gap_max};
+    gap_max = 0;
+    foreach (gaps[i]) if (gaps[i][1] > gap_max) gap_max = gaps[i][1];
+    cycle_limit = 20000 + 240 * (longint'(gap_max) + 60);
+    for (int i = 0; i < 3; i++) shared.push_back(counter_of(egress[i], msg_class[i], vc[i]));
+    for (int c = 0; c < EGRESS_COUNTERS; c++) if (!(c inside {shared})) counters.push_back(c);
+    xb.set_advertisement(counters, 16);
+    foreach (shared[i]) xb.set_mode(shared[i], RETURN_HOLD);
+    bring_up();
+    share_lost_max = 0;
+    share_min = 1.0;
+
+    for (int i = 0; i < 3; i++) begin
+      note($sformatf("lanes %0d and %0d share egress %0d class %0d vc %0d, one credit every %0d to %0d cycles",
+                     pairs[i][0], pairs[i][1], egress[i], msg_class[i], vc[i], gaps[i][0], gaps[i][1]));
+      foreach (pairs[i][j]) begin
+        int lane;
+        int dpid;
+        lane = pairs[i][j];
+        dpid = fresh_dpid(2 * lane + j, used);
+        set_entry(dpid, direct_entry(egress[i], 1'(vc[i])));
+        class_of_dpid[dpid] = msg_class[i];
+        gen_dpid[lane] = '{dpid};
+        gen_vc_mode[lane] = vc[i] != 0 ? VC_DOWN : VC_UP;
+      end
+      wait_advertised();
+      share_counter(shared[i], pairs[i], i == 1 ? 60 : 80, gaps[i][0], gaps[i][1]);
+    end
+    $display("FIGURE reservation_lost_credits %0d", share_lost_max);
+    $display("FIGURE reservation_share_min %0.3f", share_min);
+    drain(3000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // xbar_one_slot run
+
+  // Lane 0 streams Req headers to an open egress and DRS headers to a slow one, so that its DRS
+  // headers reach the credit check right behind Req headers, while lane 1 streams DRS headers to
+  // the slow egress. The crossbar holds at most +slots slots for each lane (2 by default, the
+  // least that the specification allows) and grants them in +grant_percent of cycles (100).
+  task automatic test_xbar_one_slot();
+    int used[int];
+    int counters[$];
+    int slot_count;
+    int grant_percent;
+    int counter_x;
+    int dpid_x0;
+    int dpid_x1;
+    int dpid_y;
+    longint unsigned req_start;
+    cycle_limit = 30000;
+    if (!$value$plusargs("slots=%d", slot_count)) slot_count = 2;
+    if (!$value$plusargs("grant_percent=%d", grant_percent)) grant_percent = 100;
+    counter_x = counter_of(12, CLASS_DRS, 0);
+    for (int c = 0; c < EGRESS_COUNTERS; c++) if (c != counter_x) counters.push_back(c);
+    xb.set_advertisement(counters, 16);
+    xb.set_mode(counter_x, RETURN_HOLD);
+    bring_up();
+
+    note("programming the open egress 7 and the slow egress 12");
+    dpid_y = fresh_dpid(0, used);
+    set_entry(dpid_y, direct_entry(7, 1'b0));
+    class_of_dpid[dpid_y] = CLASS_REQ;
+    dpid_x0 = fresh_dpid(1, used);
+    set_entry(dpid_x0, direct_entry(12, 1'b0));
+    class_of_dpid[dpid_x0] = CLASS_DRS;
+    dpid_x1 = fresh_dpid(3, used);
+    set_entry(dpid_x1, direct_entry(12, 1'b0));
+    class_of_dpid[dpid_x1] = CLASS_DRS;
+    gen_dpid[0] = '{dpid_y, dpid_x0};
+    gen_dpid[1] = '{dpid_x1};
+    gen_vc_mode[0] = VC_UP;
+    gen_vc_mode[1] = VC_UP;
+    wait_advertised();
+
+    note($sformatf("every lane holds at most %0d crossbar slots, granted in %0d%% of cycles", slot_count, grant_percent));
+    foreach (xb.slot_cap[l]) begin
+      xb.slot_cap[l] = slot_count;
+      xb.grant_percent[l] = grant_percent;
+    end
+    share_lost_max = 0;
+    share_min = 1.0;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0) note("egress 12 gets each credit as soon as the last one is spent");
+      else note("egress 12 gets a credit every 150 to 200 cycles");
+      req_start = sb.lane_class_count[0][CLASS_REQ];
+      wait_advertised();
+      if (phase == 0) share_counter(counter_x, '{0, 1}, 150, 0, 10);
+      else share_counter(counter_x, '{0, 1}, 60, 150, 200);
+      note($sformatf("lane 0 sent %0d Req headers beside its DRS headers", sb.lane_class_count[0][CLASS_REQ] - req_start));
+      if (sb.lane_class_count[0][CLASS_REQ] - req_start < 100) fail("lane 0's Req headers did not flow");
+    end
+    $display("FIGURE xbar_slot_lost_credits %0d", share_lost_max);
+
+    foreach (xb.slot_cap[l]) begin
+      xb.slot_cap[l] = SLOT_LIMIT;
+      xb.grant_percent[l] = 100;
+    end
+    drain(3000);
+    check_credits_full();
+    check_counters();
+  endtask
+
   // run selection
 
   initial begin
@@ -2494,7 +3022,8 @@ module didim_pbr_tb;
     idle_inputs();
     note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
     if (!(test inside {"workload", "bank_conflict", "starve", "single_subqueue", "route_group", "table_write",
-                       "ecc", "hbr", "core_reset", "mgmt_reset", "link"})) begin
+                       "ecc", "hbr", "core_reset", "mgmt_reset", "link", "core_reset_ack", "mgmt_reset_short",
+                       "reservation_timeout", "xbar_one_slot"})) begin
       fail($sformatf("no run named %s", test));
       finish_run();
     end
@@ -2587,6 +3116,38 @@ module didim_pbr_tb;
     #1;
     if (test == "link") begin
       test_link();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "core_reset_ack") begin
+      test_core_reset_ack();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "mgmt_reset_short") begin
+      test_mgmt_reset_short();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "reservation_timeout") begin
+      test_reservation_timeout();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "xbar_one_slot") begin
+      test_xbar_one_slot();
       end_run();
     end
   end

@@ -430,6 +430,12 @@ package pbr_tb_pkg;
       spread_now.delete();
     endfunction
 
+    // whether the oldest header of a sub-queue was accepted at least age cycles ago
+    function bit waiting(input int port, input int sq, input int age);
+      if (order[port][sq].size() == 0) return 0;
+      return by_tag[order[port][sq][0]].accepted + longint'(age) <= now;
+    endfunction
+
     // After a drain, every header still held must have been dropped.
     function void drain_check();
       foreach (order[p, s]) begin
@@ -700,6 +706,7 @@ package pbr_tb_pkg;
 
     bit ready_seen;
     int slots [PORTS];
+    int slot_cap [PORTS];
     logic [3:0] gnt_out;
     int grant_percent [PORTS];
 
@@ -726,10 +733,21 @@ package pbr_tb_pkg;
     longint unsigned captures;
     longint unsigned spent [EGRESS_COUNTERS];
 
+    // launches on one logged counter, with the lanes that had a header waiting for it
+    int log_counter;
+    int log_age;
+    int log_lane[$];
+    logic [3:0] log_waiting[$];
+
     function new(input scoreboard board, input longint unsigned seed);
       sb = board;
       rng = new(seed);
-      foreach (grant_percent[l]) grant_percent[l] = 100;
+      foreach (grant_percent[l]) begin
+        grant_percent[l] = 100;
+        slot_cap[l] = SLOT_LIMIT;
+      end
+      log_counter = -1;
+      log_age = 40;
       foreach (return_mode[c]) begin
         return_mode[c] = RETURN_NORMAL;
         slow_last[c] = 0;
@@ -823,6 +841,18 @@ package pbr_tb_pkg;
         advertise();
       end
 
+      // lanes waiting for the logged counter, taken before this cycle's captures retire
+      if (log_counter >= 0) begin
+        logic [3:0] waiting;
+        for (int l = 0; l < PORTS; l++) waiting[l] = sb.waiting(l, log_counter % SUBQUEUES, log_age);
+        for (int l = 0; l < PORTS; l++)
+          if (req_valid[l] &&
+              counter_of(int'(req_dest[5 * l +: 5]), int'(hdr_class(req_hdr[128 * l +: 128])), int'(req_vc[l])) == log_counter) begin
+            log_lane.push_back(l);
+            log_waiting.push_back(waiting);
+          end
+      end
+
       // check captures against the slots and credits given before the last cycle
       for (int l = 0; l < PORTS; l++) begin
         if (req_valid[l]) begin
@@ -875,10 +905,10 @@ package pbr_tb_pkg;
         end
       end
 
-      // grant slots, at most 15 held per lane
+      // grant slots, up to the lane's cap
       for (int l = 0; l < PORTS; l++) begin
         gnt_out[l] = 0;
-        if (slots[l] < SLOT_LIMIT && rng.chance(grant_percent[l])) begin
+        if (slots[l] < slot_cap[l] && rng.chance(grant_percent[l])) begin
           gnt_out[l] = 1;
           slots[l]++;
         end
