@@ -457,8 +457,15 @@ The port is a four-phase handshake in ``clk_mgmt``:
    Hold them stable until ``mgmt_ack`` rises.
 #. The block performs the access and raises ``mgmt_ack`` with ``mgmt_rdata`` and
    ``mgmt_err``. They stay valid while ``mgmt_ack`` is high.
-#. You lower ``mgmt_req``. The block then lowers ``mgmt_ack``.
+#. You lower ``mgmt_req``. The block lowers ``mgmt_ack`` one ``clk_mgmt`` edge after
+   the edge that samples the request low.
 #. You may raise ``mgmt_req`` again once ``mgmt_ack`` is low.
+
+Each access is answered once. The block raises ``mgmt_ack`` only while it sees the
+request high, and answers the next request only after the core has seen the previous
+one fall, so a result never answers a later request. Lower ``mgmt_req`` after
+``mgmt_ack`` rises. A request held through a core reset is performed again after the
+clear, and ``mgmt_ack`` stays high until the request falls.
 
 A write has taken effect when ``mgmt_ack`` rises. HBR map, port ID and RGT writes
 take effect at one edge of ``clk_core``. A header resolved through a group uses the
@@ -489,9 +496,11 @@ during the reset or the clear is acknowledged after the clear. An access already
 under way when ``rst_core_n`` falls is performed again from the start after the clear.
 A header offered in the first cycle after ``ready`` rises is accepted normally.
 
-**Register-port reset.** ``rst_mgmt_n`` is synchronized in the same way. While it is
-asserted, ``mgmt_ack``, ``mgmt_rdata`` and ``mgmt_err`` are low and ``mgmt_req`` is
-ignored. An access already started in the core completes (a write takes effect) but
+**Register-port reset.** ``rst_mgmt_n`` is synchronized in the same way, so it takes
+hold at the second ``clk_mgmt`` edge after it falls. From then until it releases,
+``mgmt_ack``, ``mgmt_rdata`` and ``mgmt_err`` are low and ``mgmt_req`` is ignored. Lower
+``mgmt_req`` when you assert the reset, and ``mgmt_ack`` is low by the time a reset of
+two cycles ends. An access already started in the core completes (a write takes effect) but
 is not acknowledged. The first request after the reset, even one raised in the first
 cycle after ``rst_mgmt_n`` rises, is answered with its own result. Lookups and the
 crossbar are not affected.

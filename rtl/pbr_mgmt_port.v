@@ -57,22 +57,28 @@ module pbr_mgmt_port (
     .data_out (done_sync)
   );
 
-  // A done still high from before a reset belongs to an abandoned access, so
-  // the acknowledge waits until done has been seen low once after the reset.
+  // Acknowledge and result
+  // The acknowledge rises on a done that arrives while the request is registered
+  // high and falls with the request. Each done answers one request: once taken,
+  // the next acknowledge waits until done has been seen low, which also keeps a
+  // done still high from before a reset from answering the next access.
+  wire ack_next = mgmt_ack ? request_q : (done_sync && done_armed_q && request_q);
+
   always @(posedge clk_mgmt) begin
     if (mgmt_reset)
       done_armed_q <= 1'b0;
     else if (!done_sync)
       done_armed_q <= 1'b1;
+    else if (ack_next && !mgmt_ack)
+      done_armed_q <= 1'b0;
   end
 
-  // Acknowledge and result
   always @(posedge clk_mgmt) begin
     if (mgmt_reset) begin
       mgmt_ack   <= 1'b0;
       mgmt_rdata <= 32'd0;
       mgmt_err   <= 1'b0;
-    end else if (done_sync && done_armed_q) begin
+    end else if (ack_next) begin
       mgmt_ack <= 1'b1;
       if (!mgmt_ack) begin
         mgmt_rdata <= result_rdata_q;
