@@ -15,3 +15,51 @@ gated-share-fault: $(GATED_DEF)
 	    $(PNR) scripts/gated_share.tcl > $(BUILD)/gated_share_fault.log 2>&1; test $$? -eq 1
 	grep "^gated: FAIL" $(BUILD)/gated_share_fault.log
 	@echo "gated-share-fault: the check failed on the faulty layout, as it should"
+
+# Utilization and SLVT share, on the routed layout unless a layout is named
+CHECKS_DIR = $(BUILD)/checks
+UTILIZATION_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+SLVT_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+UTILIZATION = FLOW_LEFS="$(FLOW_LEFS)" DESIGN_NAME=$(DESIGN_NAME) UTILIZATION_NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v \
+    UTILIZATION_LAYOUT=$(UTILIZATION_LAYOUT) $(PNR) scripts/utilization.tcl
+SLVT_SHARE = FLOW_LEFS="$(FLOW_LEFS)" SLVT_LAYOUT=$(SLVT_LAYOUT) $(PNR) scripts/slvt_share.tcl
+
+.PHONY: utilization utilization-fault slvt-share slvt-share-fault
+
+# starting utilization of the synthesized netlist on the floorplan's outline, final of the layout
+utilization: $(SYNTH_DIR)/$(DESIGN_NAME).v $(UTILIZATION_LAYOUT)
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	for stage in starting final; do \
+	    log=$(CHECKS_DIR)/utilization_$$stage.log; \
+	    UTILIZATION_STAGE=$$stage UTILIZATION_OUTLINE=$(OUTLINE) $(UTILIZATION) > $$log 2>&1 || status=1; \
+	    grep "^utilization:" $$log | grep -v "PASS$$"; \
+	    grep -q "^utilization: $$stage PASS$$" $$log || { status=1; grep -q "FAIL" $$log || tail -5 $$log; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "utilization: PASS"; else echo "utilization: FAIL"; fi; \
+	exit $$status
+
+# the same check must fail on an outline too large for the netlist
+utilization-fault: $(SYNTH_DIR)/$(DESIGN_NAME).v
+	@echo "utilization-fault: the check must fail on tests/cases/utilization/outline.mk"
+	mkdir -p $(CHECKS_DIR)
+	UTILIZATION_STAGE=starting UTILIZATION_OUTLINE=tests/cases/utilization/outline.mk $(UTILIZATION) \
+	    > $(CHECKS_DIR)/utilization_fault.log 2>&1; test $$? -eq 1
+	grep "^utilization: FAIL starting utilization .* is under the" $(CHECKS_DIR)/utilization_fault.log
+	@echo "utilization-fault: the check failed on the oversized outline, as it must"
+
+# share of SLVT cells among the standard cells
+slvt-share: $(SLVT_LAYOUT)
+	@mkdir -p $(CHECKS_DIR); \
+	$(SLVT_SHARE) > $(CHECKS_DIR)/slvt_share.log 2>&1; status=$$?; \
+	grep "^slvt:" $(CHECKS_DIR)/slvt_share.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^slvt: FAIL" $(CHECKS_DIR)/slvt_share.log; then \
+	    tail -5 $(CHECKS_DIR)/slvt_share.log; echo "slvt: FAIL the check stopped early"; fi; \
+	exit $$status
+
+# the same check must fail when two of every five cells are swapped to SLVT
+slvt-share-fault: $(SLVT_LAYOUT)
+	@echo "slvt-share-fault: the check must fail on tests/cases/slvt/swap_to_slvt.tcl"
+	mkdir -p $(CHECKS_DIR)
+	SLVT_FAULT=tests/cases/slvt/swap_to_slvt.tcl $(SLVT_SHARE) > $(CHECKS_DIR)/slvt_share_fault.log 2>&1; test $$? -eq 1
+	grep "^slvt: FAIL SLVT share .* is over" $(CHECKS_DIR)/slvt_share_fault.log
+	@echo "slvt-share-fault: the check failed on the swapped cells, as it must"
