@@ -13,6 +13,9 @@ EQUIV_TOOL ?= eqcheck
 PNR = $(PNR_TOOL) -no_init -threads $(THREADS) -exit
 # What the flow's own Makefile needs to run the place-and-route tool
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
+# Repair on the routed layout, with the area price of its setup moves (share of area per share of period)
+export ROUTED_REPAIR_TCL = $(CURDIR)/tools/routed_repair.tcl
+export REPAIR_AREA_PER_PERIOD = 20
 
 export FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
