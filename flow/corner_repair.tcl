@@ -3,7 +3,8 @@
 # Read the flow's constraints with the tree in place, for one corner
 # mean_clock_arrival needs a corner once two are loaded. Each copy names its own, so that the ports
 # count from that corner's mean clock arrival, as at sign-off, which times one corner at a time.
-proc read_corner_constraints {corner parasitics} {
+# The flow's copy leaves scan_en free, the functional one holds it at 0 as sign-off does.
+proc read_corner_constraints {corner parasitics {mode flow}} {
     set ::clock_tree_built 1
     set channel [open $::env(PROJECT_DIR)/constraints/func.sdc]
     set func [read $channel]
@@ -12,9 +13,20 @@ proc read_corner_constraints {corner parasitics} {
     set flow [read $channel]
     close $channel
     set func [string map [list {[mean_clock_arrival clk_core]} "\[mean_clock_arrival clk_core $corner\]"] $func]
-    set copy $::env(RESULTS_DIR)/constraints_$corner.sdc
+
+    # Time the crossbar and port-controller ports from the clk_core register nearest the mean arrival,
+    # in place of vclk_xbar with one corner's mean as its latency. That register's arrival is right at
+    # both corners, so FF hold at the ports is repaired against the FF mean and SS setup against the SS
+    # mean in one session, without padding the inputs for a gap that only one corner has.
+    set func [string map [list {-clock vclk_xbar} {{*}$core_reference}] $func]
+    set func [string map [list "# Port-controller links" "set core_reference \[at_mean_arrival clk_core\]\n\n# Port-controller links"] $func]
+    set copy $::env(RESULTS_DIR)/constraints_${mode}_$corner.sdc
     set channel [open $copy w]
-    puts $channel [string map [list {source constraints/func.sdc} $func] $flow]
+    if {$mode eq "func"} {
+        puts $channel $func
+    } else {
+        puts $channel [string map [list {source constraints/func.sdc} $func] $flow]
+    }
     close $channel
     uplevel #0 [list source $copy]
     set_propagated_clock [all_clocks]
@@ -23,24 +35,13 @@ proc read_corner_constraints {corner parasitics} {
 }
 
 # Report each corner under its own constraints
-proc report_corners {stage parasitics} {
+proc report_corners {stage parasitics {mode flow}} {
     foreach corner {fast slow} {
-        read_corner_constraints $corner $parasitics
+        read_corner_constraints $corner $parasitics $mode
         puts [format "%s: %-4s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" $stage $corner \
             [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
             [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
     }
-}
-
-# Move the hold side of the virtual clock's ports by the gap between the two corners' mean arrivals
-# This lets fast-corner hold see the fast mean, as at sign-off, while setup keeps the slow one. Inputs
-# then read that gap too early at the slow corner, which can only add hold cells there.
-proc move_port_hold {parasitics} {
-    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_core fast]}]
-    set_input_delay -clock vclk_xbar -min [expr {-$gap}] [concat $::port_inputs $::xbar_inputs]
-    set_output_delay -clock vclk_xbar -min $gap [concat $::port_outputs $::xbar_outputs]
-    {*}$parasitics
-    puts [format "repair: port hold moved by %.1f ps" $gap]
 }
 
 # Widen the hold uncertainty at the SRAM clock pins for hold repair, or clear it again
@@ -58,7 +59,7 @@ proc repair_by_corner {parasitics} {
     read_corner_constraints slow $parasitics
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
-    move_port_hold $parasitics
+    # Repair hold with the SRAM margin
     sram_hold_margin 1
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -115,7 +115,9 @@ ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
     constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
-ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl flow/final.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl
+ECO_DIR = $(BUILD)/eco
+ECO_SCRIPTS = flow/eco.tcl flow/corner_repair.tcl flow/final.tcl constraints/func.sdc constraints/shift.sdc $(ROUTED_REPAIR_TCL)
 
 # Clock tree: gates placed, SRAM clocks off the tree, trees built, SRAM clocks on the register tree, repair
 .PHONY: cts
@@ -135,7 +137,7 @@ $(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha
 # Global route with repair by corner; detailed routing starts only from a global route without overflow
 .PHONY: grt route
 grt: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
-route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+route: $(FINAL_DIR)/$(DESIGN_NAME).def
 
 $(ROUTE_DIR)/inputs.sha: FORCE $(CTS_DIR)/$(DESIGN_NAME).odb
 	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS)" $(CTS_DIR)/inputs.sha $(ROUTE_SCRIPTS)
@@ -147,23 +149,47 @@ $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb: $(ROUTE_DIR)/inputs.sha
 	@grep -h "^grt:" $(LAYOUT_LOGS)/5_1_grt.log
 	cp $(LAYOUT_RESULTS)/5_1_grt.odb $@
 
-# Detailed route, fill cells, final report and GDS merge
+# Detailed route, saved before the repair
+.PHONY: droute eco
+droute: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+eco: $(ECO_DIR)/$(DESIGN_NAME).odb
+
 $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
-	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(LAYOUT_RESULTS)/5_route.odb $@
+	$(LAYOUT_ORFS) do-5_2_route
+	cp $(LAYOUT_RESULTS)/5_2_route.odb $@
+
+# Repair on the extracted routed layout, restarting from the saved detailed route
+$(ECO_DIR)/inputs.sha: FORCE $(ROUTE_DIR)/$(DESIGN_NAME).odb
+	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS) $(REPAIR_AREA_PER_PERIOD)" $(ROUTE_DIR)/inputs.sha $(ECO_SCRIPTS)
+
+$(ECO_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/inputs.sha
+	rm -f $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route* $(LAYOUT_RESULTS)/6_*
+	cp $(ROUTE_DIR)/$(DESIGN_NAME).odb $(LAYOUT_RESULTS)/5_2_route.odb
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null
+	@grep -h "^eco" $(LAYOUT_LOGS)/5_2_eco.log
+	mkdir -p $(ECO_DIR)
+	cp $(LAYOUT_RESULTS)/5_2_route.odb $@
+
+# Fill cells, final report and GDS merge
+.PHONY: final
+final: $(FINAL_DIR)/$(DESIGN_NAME).def
+
+$(FINAL_DIR)/$(DESIGN_NAME).def: $(ECO_DIR)/$(DESIGN_NAME).odb
+	cp $< $(LAYOUT_RESULTS)/5_2_route.odb
+	$(LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FINAL_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
 	cp $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN_NAME).odb
+	cp $(LAYOUT_RESULTS)/6_final.def $@
 
 # Clock report of the routed layout at each corner, and the report's own failing case
 FF_LIBS = $(subst _SS_,_FF_,$(SS_LIBS))
 CLOCK_REPORT = FLOW_LEFS="$(FLOW_LEFS)" ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(PNR) scripts/clock_report.tcl
 
 .PHONY: clock-report clock-report-fault
-clock-report: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+clock-report: $(FINAL_DIR)/$(DESIGN_NAME).def
 	rm -f $(FINAL_DIR)/clock_latency*.csv
 	@status=0; \
 	CLOCK_CORNER=slow FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" CLOCK_DIR=$(FINAL_DIR) $(CLOCK_REPORT) \
@@ -176,7 +202,7 @@ clock-report: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 	    > $(FINAL_DIR)/clock_latency.csv || status=1; \
 	exit $$status
 
-clock-report-fault: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+clock-report-fault: $(FINAL_DIR)/$(DESIGN_NAME).def
 	@echo "clock-report-fault: the report must fail on tests/cases/clock/tight_limits.tcl"
 	CLOCK_CORNER=fast FLOW_LIBS="$(FF_LIBS) $(MACRO_LIBS)" CLOCK_DIR=$(BUILD)/clock_fault \
 	    CLOCK_LIMITS=tests/cases/clock/tight_limits.tcl $(CLOCK_REPORT) > $(FINAL_DIR)/clock_fault.log 2>&1; \
@@ -187,7 +213,7 @@ clock-report-fault: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 
 # Routed timing of each mode, one corner a session
 .PHONY: views
-views: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+views: $(FINAL_DIR)/$(DESIGN_NAME).def
 	for corner in slow fast; do \
 	    libs="$(SS_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FF_LIBS) $(MACRO_LIBS)"; \
 	    for mode in func shift; do \
@@ -198,3 +224,11 @@ views: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 	        grep "^views:" $(FINAL_DIR)/views_$${mode}_$$corner.log; \
 	    done; \
 	done
+
+# Run a script in the layout flow's setting: make layout-run SCRIPT=file.tcl
+.PHONY: layout-run
+layout-run:
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT)))
+
+# Hand-off views of the routed layout
+include flow/handoff.mk

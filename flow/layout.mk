@@ -20,7 +20,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 # Hold uncertainty at the SRAM clock pins during hold repair is the constraints' 8 ps and 40 more,
 # because the SRAM inputs read up to 48 ps less hold slack after extraction than on estimated wires.
-export SRAM_HOLD_UNCERTAINTY = 48
+export SRAM_HOLD_UNCERTAINTY = 12
 
 # Routing: the repair after global routing goes by corner, as after the tree
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
@@ -29,3 +29,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Repair on the extracted routed layout, margins in ps
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 5

@@ -1,0 +1,92 @@
+# Hand-off views of the routed layout
+
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+HANDOFF_THREADS = 4
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+
+# Outputs on three edges and both clocks, compared across the corners' models
+HANDOFF_OUTPUTS = xb_req_valid[0] xb_ready pc0_ready pc3_crd_rtn[0] mgmt_ack
+
+TT_LIBS = $(subst _SS_,_TT_,$(SS_LIBS))
+HANDOFF_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
+HANDOFF_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
+HANDOFF_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
+HANDOFF_SESSION = DESIGN_NAME=$(DESIGN_NAME) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_DB) \
+    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).spef
+
+.PHONY: handoff handoff-fault
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# GDS and netlist as routed; the final stage writes its DEF after them
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DIR)/$(DESIGN_NAME).def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(notdir $@) $@
+
+# Abstract and parasitics, one session
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).spef &: $(FINAL_DIR)/$(DESIGN_NAME).def flow/handoff.tcl
+	mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: abstract and parasitics of $(HANDOFF_DB)"
+	$(HANDOFF_SESSION) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/extract.log
+
+# The models take their input slews from their own tables, so the drivers are left out of their constraints
+$(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(HANDOFF_WORK)
+	grep -q "^set_driving_cell" $<
+	sed "/^set_driving_cell/d" $< > $@
+	! grep -q "set_driving_cell" $@
+
+# Liberty model of each corner, one session each with that corner's libraries alone
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(HANDOFF_WORK)/func_model.sdc flow/handoff_timing.tcl
+	@echo "handoff: $* model"
+	$(HANDOFF_SESSION) FLOW_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc \
+	    HANDOFF_VIEW=$@ $(PNR) flow/handoff_timing.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/model_$*.log
+
+# Constraints of each mode, written out at SS so that they no longer need the arrival helpers
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).spef flow/handoff_timing.tcl
+	@echo "handoff: $* constraints"
+	$(HANDOFF_SESSION) FLOW_LIBS="$(HANDOFF_LIBS_ss)" HANDOFF_CORNER=ss HANDOFF_SDC=$< \
+	    HANDOFF_VIEW=$@ $(PNR) flow/handoff_timing.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/sdc_$*.log
+
+# Compare the models' clock-to-output, then list the views
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_compare.tcl
+	tclsh flow/handoff_compare.tcl "$(HANDOFF_OUTPUTS)" $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_,ss.lib tt.lib ff.lib)
+	@{ \
+	    echo "Hand-off views of $(DESIGN_NAME)"; \
+	    echo "Layout $(HANDOFF_DB), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' plus uncommitted changes')"; \
+	    echo; \
+	    printf "%-22s %-10s %s\n" File Corner Session; \
+	    printf "%-22s %-10s %s\n" $(DESIGN_NAME).gds - "copy of $(FINAL_DIR)/$(DESIGN_NAME).gds"; \
+	    printf "%-22s %-10s %s\n" $(DESIGN_NAME).v - "copy of $(FINAL_DIR)/$(DESIGN_NAME).v"; \
+	    printf "%-22s %-10s %s\n" $(DESIGN_NAME).lef - "extract: routed database, no libraries"; \
+	    printf "%-22s %-10s %s\n" $(DESIGN_NAME).spef "SS TT FF" "extract: one extraction, the rules hold one process corner"; \
+	    for corner in SS TT FF; do \
+	        name=$$(echo $$corner | tr A-Z a-z); \
+	        printf "%-22s %-10s %s\n" $(DESIGN_NAME)_$$name.lib $$corner \
+	            "model_$$name: $$corner and SRAM libraries, SPEF, func SDC without set_driving_cell"; \
+	    done; \
+	    for mode in func shift; do \
+	        printf "%-22s %-10s %s\n" $(DESIGN_NAME)_$$mode.sdc SS \
+	            "sdc_$$mode: SS and SRAM libraries, SPEF, constraints/$$mode.sdc written standalone"; \
+	    done; \
+	    echo; \
+	    echo "The SRAM libraries have one typical corner and serve every corner. Session logs are in work/."; \
+	    echo; \
+	    cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); \
+	} > $@
+	@cat $@
+
+# The comparison must fail when the fast model carries the slow delays
+handoff-fault: $(HANDOFF_VIEWS)
+	@echo "handoff-fault: the comparison must fail with the SS model in the FF place"
+	tclsh flow/handoff_compare.tcl "$(HANDOFF_OUTPUTS)" $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_,ss.lib tt.lib ss.lib) \
+	    > $(HANDOFF_WORK)/compare_fault.log 2>&1; test $$? -eq 1
+	grep "^handoff: FAIL .* outputs out of corner order" $(HANDOFF_WORK)/compare_fault.log
+	@echo "handoff-fault: the comparison failed, as it must"
