@@ -25,7 +25,7 @@ read_def $::env(ROUTED_DEF)
 # Extract the wires and time the functional mode with the tree in place
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
