@@ -80,6 +80,11 @@ dict for {sram entries} $pins_by_sram {
 global_connect
 detailed_placement
 
+# Bring the regional gates' clock arrivals together
+if {$::env(GATE_BALANCE)} {
+    source $::env(FLOW_DIR)/gate_balance.tcl
+}
+
 # Repair setup and hold with the tree in place, then legalize
 source $::env(FLOW_DIR)/corner_repair.tcl
 repair_by_corner {estimate_parasitics -placement}

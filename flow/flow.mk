@@ -113,7 +113,7 @@ LAYOUT_REPORTS = $(BUILD)/orfs/reports/asap7/$(DESIGN_NAME)/layout
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
-CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
+CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/gate_balance.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
     constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
 ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl
 ECO_DIR = $(BUILD)/eco

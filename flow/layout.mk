@@ -14,6 +14,11 @@ export CTS_MAX_SKEW = 40
 # 416 ps of latency at the registers, against 27 ps and 320 ps from the tree builder alone, so it stays off.
 export CTS_TRUNK ?= 0
 export TRUNK_MAX_SKEW = 10
+# After the tree: late regional gates move up the trunk, early ones get a delay cell in front, and the
+# registers below a gate that moved up get their arrival back from buffers after the gate.
+export GATE_BALANCE ?= 1
+export GATE_BALANCE_TOLERANCE = 12
+export GATE_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Repair margins in ps
 export SETUP_SLACK_MARGIN = 0
