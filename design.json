@@ -72,10 +72,7 @@
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=link",
-      "+test=core_reset_ack",
-      "+test=mgmt_reset_short",
-      "+test=reservation_timeout",
-      "+test=xbar_one_slot"
+      "+test=shared_counter"
     ]
   },
   "spec": "doc/specification.rst",

@@ -121,4 +121,4 @@ run that covers the case, and says where it does not pass yet.
      - ``rst_mgmt_n`` falls with a read in flight and the request lowered. The read's done reaches the register port in the two edges before the synchronized reset takes hold and raises ``mgmt_ack`` after the request fell, and a request raised in the first cycle after the reset finds ``mgmt_ack`` still high with the old result.
      - high
      - ``mgmt_ack`` rises only on a done that arrives while the request is registered high and falls with the request, and each done answers one request: the next acknowledge waits until done has been seen low.
-     - Bench run ``test=mgmt_reset_short``
+     - Bench run ``test=mgmt_reset`` (short-reset phase)

@@ -693,6 +693,16 @@ module didim_pbr_tb;
     note($sformatf("ready rose %0d cycles after rst_core_n", cycle - released));
   endtask
 
+  // Hold the returns of the listed counters, give every other counter 16 credits and bring the
+  // block up.
+  task automatic bring_up_holding(input int held[$]);
+    int counters[$];
+    for (int c = 0; c < EGRESS_COUNTERS; c++) if (!(c inside {held})) counters.push_back(c);
+    xb.set_advertisement(counters, 16);
+    foreach (held[i]) xb.set_mode(held[i], RETURN_HOLD);
+    bring_up();
+  endtask
+
   // Crossbar rate of one lane group over a window.
   task automatic measure(input int cycles, output real rate);
     longint unsigned start;
@@ -1840,23 +1850,13 @@ module didim_pbr_tb;
 
   // mgmt_reset run
 
-  task automatic test_mgmt_reset();
+  // Ports 0 and 1 stream to the busy entries of bank 5, and ports 2 and 3 stay out of it. The
+  // spare entries of bank 5 are for register writes.
+  task automatic program_busy_bank(output int busy[$], output int spare[$]);
     int used[int];
-    int counters[$];
-    int busy[$];
-    int spare[$];
-    logic [31:0] data;
-    logic [31:0] expected;
-    int worst;
-    int waited;
-    longint unsigned busy_start;
-    longint unsigned busy_cycle;
-    cycle_limit = 40000;
-    all_counters(counters);
-    xb.set_advertisement(counters, 16);
-    bring_up();
-
     note("programming bank 5 for ports 0 and 1");
+    busy.delete();
+    spare.delete();
     for (int i = 0; i < 6; i++) begin
       int dpid;
       dpid = fresh_dpid(5, used);
@@ -1866,17 +1866,31 @@ module didim_pbr_tb;
       set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
       spare.push_back(dpid);
     end
-    // ports 2 and 3 stay out of bank 5
-    for (int p = 2; p < PORTS; p++)
+    for (int p = 2; p < PORTS; p++) begin
+      gen_dpid[p].delete();
       for (int i = 0; i < 4; i++) begin
         int dpid;
         dpid = fresh_dpid(p == 2 ? 4 * (i & 1) : 6 + (i & 1), used);
         set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
         gen_dpid[p].push_back(dpid);
       end
+    end
     gen_dpid[0] = busy;
     gen_dpid[1] = busy;
     wait_advertised();
+  endtask
+
+  task automatic test_mgmt_reset(output int busy[$], output int spare[$]);
+    int none[$];
+    logic [31:0] data;
+    logic [31:0] expected;
+    int worst;
+    int waited;
+    longint unsigned busy_start;
+    longint unsigned busy_cycle;
+    cycle_limit = 40000;
+    bring_up_holding(none);
+    program_busy_bank(busy, spare);
     foreach (gen_on[p]) gen_on[p] = 1;
     wait_cycles(200);
 
@@ -2446,7 +2460,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // core_reset_ack run
+  // core_reset run, access phase
 
   // The request reaches the core through the pin register and a two-flop synchronizer, and done
   // comes back through another one and the acknowledge register, so an acknowledge seen sooner
@@ -2527,11 +2541,8 @@ module didim_pbr_tb;
 
   task automatic test_core_reset_ack();
     int used[int];
-    int counters[$];
-    cycle_limit = 40000;
-    all_counters(counters);
-    xb.set_advertisement(counters, 16);
-    bring_up();
+    cycle_limit = cycle + 40000;
+    note("access phase: rst_core_n right after a register access is acknowledged");
 
     for (int round = 0; round < 2; round++)
       for (int offset = 0; offset <= 6; offset++) begin
@@ -2635,7 +2646,7 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // mgmt_reset_short run
+  // mgmt_reset run, short-reset phase
 
   // The block registers mgmt_req at the pin, so an acknowledge may still rise at the first edge
   // after the request fell. One that rises later, with the request still low, answers nothing.
@@ -2645,36 +2656,9 @@ module didim_pbr_tb;
     ack_was = mgmt_ack === 1'b1;
   endfunction
 
-  task automatic test_mgmt_reset_short();
-    int used[int];
-    int counters[$];
-    int busy[$];
-    int spare[$];
-    cycle_limit = 40000;
-    all_counters(counters);
-    xb.set_advertisement(counters, 16);
-    bring_up();
-
-    note("programming bank 5 for ports 0 and 1");
-    for (int i = 0; i < 6; i++) begin
-      int dpid;
-      dpid = fresh_dpid(5, used);
-      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
-      busy.push_back(dpid);
-      dpid = fresh_dpid(5, used);
-      set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'b0));
-      spare.push_back(dpid);
-    end
-    for (int p = 2; p < PORTS; p++)
-      for (int i = 0; i < 4; i++) begin
-        int dpid;
-        dpid = fresh_dpid(p == 2 ? 4 * (i & 1) : 6 + (i & 1), used);
-        set_entry(dpid, direct_entry(rng.below(EGRESS_PORTS), 1'(rng.next())));
-        gen_dpid[p].push_back(dpid);
-      end
-    gen_dpid[0] = busy;
-    gen_dpid[1] = busy;
-    wait_advertised();
+  task automatic test_mgmt_reset_short(input int busy[$], input int spare[$]);
+    cycle_limit = cycle + 40000;
+    note("short-reset phase: rst_mgmt_n low at two clk_mgmt edges during a bank 5 access");
     foreach (gen_on[p]) gen_on[p] = 1;
     wait_cycles(200);
 
@@ -2774,10 +2758,20 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // reservation_timeout run
+  // shared_counter run
 
   int share_lost_max;
   real share_min;
+
+  // every pair of the reservation phase shares a counter of its own
+  localparam int PAIR_EGRESS [3] = '{12, 13, 14};
+  localparam int PAIR_CLASS [3] = '{CLASS_DRS, CLASS_NDR, CLASS_REQ};
+  localparam int PAIR_VC [3] = '{0, 1, 0};
+
+  function automatic void pair_counters(output int held[$]);
+    held.delete();
+    for (int i = 0; i < 3; i++) held.push_back(counter_of(PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i]));
+  endfunction
 
   // Two lanes stream to one counter that gets a credit every gap_min to gap_max cycles, and never
   // before the last one was spent, so that every launch takes the counter's last credit. A
@@ -2851,20 +2845,12 @@ module didim_pbr_tb;
     settle(3000);
   endtask
 
-  task automatic test_reservation_timeout();
-    int used[int];
-    int counters[$];
+  task automatic test_reservation_timeout(inout int used[int]);
     int shared[$];
-    int egress [3];
-    int msg_class [3];
-    int vc [3];
     int pairs [3][2];
     int gaps [3][2];
     int gap_min;
     int gap_max;
-    egress = '{12, 13, 14};
-    msg_class = '{CLASS_DRS, CLASS_NDR, CLASS_REQ};
-    vc = '{0, 1, 0};
     pairs = '{'{0, 1}, '{2, 3}, '{3, 0}};
     gaps = '{'{150, 200}, '{190, 200}, '{150, 200}};
     // a return interval of the command line replaces all three
@@ -2872,27 +2858,24 @@ module didim_pbr_tb;
       foreach (gaps[i]) gaps[i] = '{gap_min, gap_max};
     gap_max = 0;
     foreach (gaps[i]) if (gaps[i][1] > gap_max) gap_max = gaps[i][1];
-    cycle_limit = 20000 + 240 * (longint'(gap_max) + 60);
-    for (int i = 0; i < 3; i++) shared.push_back(counter_of(egress[i], msg_class[i], vc[i]));
-    for (int c = 0; c < EGRESS_COUNTERS; c++) if (!(c inside {shared})) counters.push_back(c);
-    xb.set_advertisement(counters, 16);
-    foreach (shared[i]) xb.set_mode(shared[i], RETURN_HOLD);
-    bring_up();
+    cycle_limit = cycle + 20000 + 240 * (longint'(gap_max) + 60);
+    pair_counters(shared);
+    note("reservation phase: two lanes wait on a counter that gets its credits one at a time");
     share_lost_max = 0;
     share_min = 1.0;
 
     for (int i = 0; i < 3; i++) begin
       note($sformatf("lanes %0d and %0d share egress %0d class %0d vc %0d, one credit every %0d to %0d cycles",
-                     pairs[i][0], pairs[i][1], egress[i], msg_class[i], vc[i], gaps[i][0], gaps[i][1]));
+                     pairs[i][0], pairs[i][1], PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i], gaps[i][0], gaps[i][1]));
       foreach (pairs[i][j]) begin
         int lane;
         int dpid;
         lane = pairs[i][j];
         dpid = fresh_dpid(2 * lane + j, used);
-        set_entry(dpid, direct_entry(egress[i], 1'(vc[i])));
-        class_of_dpid[dpid] = msg_class[i];
+        set_entry(dpid, direct_entry(PAIR_EGRESS[i], 1'(PAIR_VC[i])));
+        class_of_dpid[dpid] = PAIR_CLASS[i];
         gen_dpid[lane] = '{dpid};
-        gen_vc_mode[lane] = vc[i] != 0 ? VC_DOWN : VC_UP;
+        gen_vc_mode[lane] = PAIR_VC[i] != 0 ? VC_DOWN : VC_UP;
       end
       wait_advertised();
       share_counter(shared[i], pairs[i], i == 1 ? 60 : 80, gaps[i][0], gaps[i][1]);
@@ -2904,15 +2887,18 @@ module didim_pbr_tb;
     check_counters();
   endtask
 
-  // xbar_one_slot run
+  // shared_counter run, slot phase
+
+  // the slow egress 12
+  function automatic int slot_counter();
+    return counter_of(12, CLASS_DRS, 0);
+  endfunction
 
   // Lane 0 streams Req headers to an open egress and DRS headers to a slow one, so that its DRS
   // headers reach the credit check right behind Req headers, while lane 1 streams DRS headers to
   // the slow egress. The crossbar holds at most +slots slots for each lane (2 by default, the
   // least that the specification allows) and grants them in +grant_percent of cycles (100).
-  task automatic test_xbar_one_slot();
-    int used[int];
-    int counters[$];
+  task automatic test_xbar_one_slot(inout int used[int]);
     int slot_count;
     int grant_percent;
     int counter_x;
@@ -2920,14 +2906,11 @@ module didim_pbr_tb;
     int dpid_x1;
     int dpid_y;
     longint unsigned req_start;
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
     if (!$value$plusargs("slots=%d", slot_count)) slot_count = 2;
     if (!$value$plusargs("grant_percent=%d", grant_percent)) grant_percent = 100;
-    counter_x = counter_of(12, CLASS_DRS, 0);
-    for (int c = 0; c < EGRESS_COUNTERS; c++) if (c != counter_x) counters.push_back(c);
-    xb.set_advertisement(counters, 16);
-    xb.set_mode(counter_x, RETURN_HOLD);
-    bring_up();
+    counter_x = slot_counter();
+    note("slot phase: two lanes share a slow counter while each holds few crossbar slots");
 
     note("programming the open egress 7 and the slow egress 12");
     dpid_y = fresh_dpid(0, used);
@@ -3022,8 +3005,8 @@ module didim_pbr_tb;
     idle_inputs();
     note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
     if (!(test inside {"workload", "bank_conflict", "starve", "single_subqueue", "route_group", "table_write",
-                       "ecc", "hbr", "core_reset", "mgmt_reset", "link", "core_reset_ack", "mgmt_reset_short",
-                       "reservation_timeout", "xbar_one_slot"})) begin
+                       "ecc", "hbr", "core_reset", "mgmt_reset", "link", "shared_counter", "core_reset_ack",
+                       "mgmt_reset_short", "reservation_timeout", "xbar_one_slot"})) begin
       fail($sformatf("no run named %s", test));
       finish_run();
     end
@@ -3100,14 +3083,18 @@ module didim_pbr_tb;
     #1;
     if (test == "core_reset") begin
       test_core_reset();
+      test_core_reset_ack();
       end_run();
     end
   end
 
   initial begin
+    int busy[$];
+    int spare[$];
     #1;
     if (test == "mgmt_reset") begin
-      test_mgmt_reset();
+      test_mgmt_reset(busy, spare);
+      test_mgmt_reset_short(busy, spare);
       end_run();
     end
   end
@@ -3121,36 +3108,70 @@ module didim_pbr_tb;
   end
 
   initial begin
+    int used[int];
+    int held[$];
+    #1;
+    if (test == "shared_counter") begin
+      pair_counters(held);
+      if (!(slot_counter() inside {held})) held.push_back(slot_counter());
+      bring_up_holding(held);
+      test_reservation_timeout(used);
+      test_xbar_one_slot(used);
+      end_run();
+    end
+  end
+
+  // The names of the phases run one phase alone, from its own bring-up.
+
+  initial begin
+    int none[$];
     #1;
     if (test == "core_reset_ack") begin
+      cycle_limit = 40000;
+      bring_up_holding(none);
       test_core_reset_ack();
       end_run();
     end
   end
 
   initial begin
+    int none[$];
+    int busy[$];
+    int spare[$];
     #1;
     if (test == "mgmt_reset_short") begin
-      test_mgmt_reset_short();
+      cycle_limit = 40000;
+      bring_up_holding(none);
+      program_busy_bank(busy, spare);
+      test_mgmt_reset_short(busy, spare);
       end_run();
     end
   end
 
   initial begin
+    int used[int];
+    int held[$];
     #1;
     if (test == "reservation_timeout") begin
-      test_reservation_timeout();
+      cycle_limit = 40000;
+      pair_counters(held);
+      bring_up_holding(held);
+      test_reservation_timeout(used);
       end_run();
     end
   end
 
   initial begin
+    int used[int];
+    int held[$];
     #1;
     if (test == "xbar_one_slot") begin
-      test_xbar_one_slot();
+      cycle_limit = 40000;
+      held.push_back(slot_counter());
+      bring_up_holding(held);
+      test_xbar_one_slot(used);
       end_run();
     end
   end
-
 
 endmodule

@@ -95,12 +95,14 @@ package pbr_tb_pkg;
     logic [11:0] dpid;
   } drop_log_t;
 
-  // a UIO header sent through a group, with its member's place among the least congested
+  // A UIO header sent through a group, with its member's places among the least congested. A
+  // member that the group lists twice has two places.
   typedef struct packed {
     int lane;
     int group;
     int count;
     int place;
+    logic [GROUP_MEMBERS-1:0] places;
     int unsigned tag;
   } spread_t;
 
@@ -350,8 +352,13 @@ package pbr_tb_pkg;
         entry.group = int'(rec.outcomes[0].group);
         entry.count = ports.size();
         entry.place = -1;
+        entry.places = '0;
         entry.tag = tag;
-        foreach (ports[i]) if (ports[i] == dest) entry.place = i;
+        foreach (ports[i])
+          if (ports[i] == dest && i < GROUP_MEMBERS) begin
+            if (entry.place < 0) entry.place = i;
+            entry.places[i] = 1'b1;
+          end
         if (entry.place >= 0) spread_now.push_back(entry);
       end
 
@@ -416,11 +423,18 @@ package pbr_tb_pkg;
         for (int b = a + 1; b < spread_now.size(); b++)
           if (spread_now[a].group == spread_now[b].group && spread_now[a].count == spread_now[b].count) begin
             int count;
-            int offset;
+            bit aligned;
             count = spread_now[a].count;
-            offset = (spread_now[b].place - spread_now[a].place) - (spread_now[b].lane - spread_now[a].lane);
+            aligned = 0;
+            for (int i = 0; i < count; i++)
+              for (int j = 0; j < count; j++)
+                if (spread_now[a].places[i] && spread_now[b].places[j]) begin
+                  int offset;
+                  offset = (j - i) - (spread_now[b].lane - spread_now[a].lane);
+                  if (((offset % count) + count) % count == 0) aligned = 1;
+                end
             spread_pairs++;
-            if (((offset % count) + count) % count != 0)
+            if (!aligned)
               fail({$sformatf("group %0d: lanes %0d and %0d took places %0d and %0d of the %0d least congested members",
                               spread_now[a].group, spread_now[a].lane, spread_now[b].lane, spread_now[a].place,
                               spread_now[b].place, count),
