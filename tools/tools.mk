@@ -9,6 +9,14 @@ PNR_TOOL ?= /usr/local/bin/laypnr
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
 
+# Check that the four tools are installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) found"
+
 # Run a layout script: $(PNR) script.tcl
 PNR = $(PNR_TOOL) -no_init -threads $(THREADS) -exit
 # What the flow's own Makefile needs to run the place-and-route tool
@@ -64,8 +72,8 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/inputs.sha
 EQUIV_DIR = $(BUILD)/eqcheck
 EQUIV_NETLIST = $(BUILD)/place/$(DESIGN_NAME).v
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_DIR)/pass
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/inputs.sha: FORCE $(EQUIV_NETLIST)
 	@flow/stamp.sh $@ "$(SS_LIBS) $(MACRO_LIBS)" $(RTL_FILES) $(EQUIV_NETLIST) tools/eqcheck.yaml tools/tools.mk
