@@ -3,25 +3,53 @@
 SIGNOFF_CONFIG := signoff/didim_pbr.toml
 THREADS ?= 8
 
-.PHONY: test ci function mutants coverage signoff-early signoff help
+.PHONY: test ci function mutants coverage signoff help
 
 help:
-	@echo "make test      what CI runs: function checks, flow through placement, equivalence, early sign-off, floorplan check"
+	@echo "make test      what CI runs: function checks, the layout to GDS, equivalence, timing sign-off and own checks"
 	@echo "make function  sign-off lock, design and bench checks"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make place     synthesis, floorplan and global placement"
+	@echo "make route     clock tree, routing, repair, fill and GDS"
+	@echo "make handoff   hand-off views of the routed layout"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
 
 test: ci
 
-# what CI runs, in about 20 minutes
+# The project's own checks of the layout, each with the failing case it must catch
+LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
+    utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault
+
+# what CI runs, in about 35 minutes
 ci:
+	$(MAKE) check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fault
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) route
+	$(MAKE) views $(LAYOUT_CHECKS)
+	$(MAKE) handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks --out build/signoff/ci-timing
+
+# Every result from a clean checkout: the layout to GDS, the hand-off views, the project's own checks and the
+# whole sign-off. Every step runs even where an earlier one fails; the target fails if any did.
+# RECORD=1 records the run's figures in runs/signoff.csv.
+signoff:
+	$(MAKE) check-tools
+	$(MAKE) route
+	@status=0; \
+	for target in handoff views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence $(LAYOUT_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$target > $(BUILD)/make_$$target.log 2>&1; then \
+	        echo "signoff: $$target passed"; \
+	    else \
+	        echo "signoff: $$target FAILED, see $(BUILD)/make_$$target.log"; status=1; \
+	    fi; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
 # run the testbench through the sign-off command
 function:

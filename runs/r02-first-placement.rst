@@ -83,7 +83,7 @@ This is listed as open.
 
 The outline is 216.92 x 135.54 um of core at 54.0% starting utilization, and 58.6%
 after placement. Scan: eight ``clk_core`` chains of 1,309 or 1,310 flops and one
-``clk_mgmt`` chain of 85, with the eight synchronizer flops left out. eqcheck proved
+``clk_mgmt`` chain of 85, with the eight synchronizer flops left out. The equivalence checker proved
 the placed netlist equivalent to the RTL, and ``signoff run --early`` on the placed
 DEF gave SIGNOFF PARTIAL with lock, placement, sdc, constrained and exceptions
 passing.

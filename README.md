@@ -87,7 +87,7 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 | `make model` | Protocol models (outside CI) |
 | `make place` | Synthesis, floorplan and global placement |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
-| `make eqcheck` | Placed netlist against the RTL |
+| `make equivalence` | Placed netlist against the RTL |
 | `make route` | Clock tree, routing, fill and GDS into `build/final` |
 | `make clock-report` | Insertion delay, skew, regional-gate arrivals and enable slack on the routed layout |
 | `signoff run signoff/didim_pbr.toml` | The full sign-off (about 50 minutes) |
