@@ -27,24 +27,25 @@ netlist and writes the outline that the floorplan stage reads:
 * core width = 1.6 times the height, rounded up to a site (0.054 um)
 
 The die adds a margin of 2.16 um (8 rows, 40 sites) on every side for the pins. The
-outline follows every synthesis until it is frozen at RTL freeze. To freeze it, you
-commit the generated file and pass it as ``OUTLINE``.
+outline followed every synthesis until RTL freeze. It is now frozen in
+``flow/outline.mk``, which the floorplan stage reads in place of a new outline. To
+let it follow synthesis again, you pass ``OUTLINE=build/floorplan/outline.mk``.
 
-.. list-table:: Outline of the present RTL
+.. list-table:: Frozen outline (RTL of commit ``82e3866``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cell area
-     - 7,999 um2 (56,154 cells)
+     - 8,093 um2 (56,440 cells, 10,792 of them registers)
    * - Macro area
      - 7,865 um2 (8 x 702.2 and 8 x 280.9)
    * - Core
-     - 216.92 x 135.54 um
+     - 217.78 x 136.08 um, at (2.16, 2.16)
    * - Die
-     - 221.24 x 139.86 um
+     - 222.10 x 140.40 um
    * - Starting utilization
-     - 54.0%
+     - 53.85%
 
 Bands
 -----

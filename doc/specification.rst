@@ -391,3 +391,15 @@ The trunk from the north pin to the farthest regional gate is about 190 um, abou
 150 ps, so the insertion delay of about 300 ps meets the specification's 350 ps. The
 trunk is balanced so that the six gates' arrivals lie within 20 ps of each other, and
 the subtrees within 60 ps, inside the specification's 80 ps of skew.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``82e3866``. The last changes before the freeze came from
+the first full sign-off runs and the bench: the register port answers each access
+once, also across a register-port reset (review finding S7). The frozen outline,
+sized by the 54% starting utilization of that RTL, is a core of 217.78 x 136.08 um
+in a die of 222.10 x 140.40 um (53.85%, with 8,093 um2 of cells and 7,865 um2 of
+macros). From here on, an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and that reason goes in its commit.
+

@@ -9,10 +9,10 @@ FLOW_LOGS = $(BUILD)/orfs/logs/asap7/$(DESIGN_NAME)/base
 FLOW_REPORTS = $(BUILD)/orfs/reports/asap7/$(DESIGN_NAME)/base
 FLOW_LEFS = $(SYNTH_LEFS)
 
-# Starting utilization and outline shape; set OUTLINE to a committed file once the outline is frozen
+# Starting utilization and outline shape; the outline is frozen in flow/outline.mk since RTL freeze
 CORE_UTILIZATION_TARGET = 0.54
 CORE_ASPECT = 1.6
-OUTLINE ?= $(BUILD)/floorplan/outline.mk
+OUTLINE ?= flow/outline.mk
 
 export FLOW_DIR = $(CURDIR)/flow
 export SYNTH_INSTANCES = $(abspath $(BUILD))/synth/instances.tsv

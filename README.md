@@ -13,6 +13,10 @@ synthesis.
 
 ## Status
 
+The RTL is frozen at commit `82e3866`, with a frozen outline of 217.78 x 136.08 um of core
+in a die of 222.10 x 140.40 um (53.85% starting utilization, `flow/outline.mk`). An RTL change
+now needs a reason from a sign-off report, a review finding or a failing test.
+
 The design is **not signed off**. The RTL, the testbench, the constraints and the
 flow to GDS are in place. The first full run of the sign-off command (run r04) was
 made on a routed layout synthesized from commit `7df2651`, before the last two RTL
