@@ -93,14 +93,6 @@ check-floorplan-fault: $(PLACE_DIR)/$(DESIGN_NAME).def
 	grep -q "chain 3 breaks" $(PLACE_DIR)/check_fault.log
 	@echo "check-floorplan-fault: the check failed on all three faults, as it must"
 
-# Picture of the placed layout
-.PHONY: picture
-picture: doc/layout.png
-
-doc/layout.png: $(PLACE_DIR)/$(DESIGN_NAME).def flow/picture.tcl
-	FLOW_LEFS="$(FLOW_LEFS)" PLACED_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/picture.tcl
-
 # The placed netlist comes with the DEF
 $(PLACE_DIR)/$(DESIGN_NAME).v: $(PLACE_DIR)/$(DESIGN_NAME).def ;
 
@@ -229,6 +221,14 @@ views: $(FINAL_DIR)/$(DESIGN_NAME).def
 .PHONY: layout-run
 layout-run:
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT)))
+
+# Picture of the routed layout
+.PHONY: picture
+picture: doc/layout.png
+
+doc/layout.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl
 
 # Hand-off views of the routed layout
 include flow/handoff.mk

@@ -9,7 +9,7 @@ sends up to four headers per cycle to the central crossbar. It is one flat level
 `didim_pbr`, in ASAP7 at 1.125 GHz, with 16 SRAM macros and about 51,000 cells at
 synthesis.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 ## Status
 
