@@ -77,3 +77,13 @@ in functional mode unless the row says otherwise.
      - 0
      - not read
      - r05-pin-access.rst
+   * - r06
+     - 82e3866 (RTL), 9bd0029 (flow)
+     - routed, repaired after routing, GDS, full sign-off
+     - +12.4
+     - 0
+     - +17.1 (FF)
+     - 0
+     - 0
+     - 10,596
+     - r06-repair-after-routing.rst
