@@ -1,6 +1,6 @@
 # Project checks on the placed and routed layouts
 
-GATED_DEF ?= $(PLACE_DIR)/$(DESIGN_NAME).def
+GATED_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 
 .PHONY: gated-share gated-share-fault
 
