@@ -87,3 +87,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 10,596
      - r06-repair-after-routing.rst
+   * - r07
+     - 0be65b2 (RTL 82e3866)
+     - clean checkout to GDS, own checks, full sign-off, recorded
+     - +9.9
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0
+     - 10,859
+     - r07-clean-signoff.rst
