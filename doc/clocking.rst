@@ -39,14 +39,29 @@ pins below it and legalized.
      - 3,503
      - 92.6, 95.0
 
-The specification asks for a planned trunk that delivers the clock to the regional
-gates within 20 ps. ``flow/trunk.tcl`` builds such a trunk to the gates' clock pins
-and keeps it while the trees below are built. On placement estimates it put the gates
-within 35 ps at SS, but the registers then spread over 260 ps with up to 416 ps of
-latency, because the trees below the gates differ in depth. The tree builder alone
-gave 27 ps and 320 ps, so the flow uses it and leaves the trunk off. The trunk is
-switched on by ``make cts CTS_TRUNK=1``. That comparison was run in a session of its
-own, on an earlier version of the stage, and not through ``make``.
+The specification asks for a trunk that delivers the clock to the regional gates
+within 20 ps. The tree builder alone left them 84.7 ps apart at SS, because it starts
+the deeper table and VC subtrees earlier. After the tree is built,
+``flow/gate_balance.tcl`` balances the trunk at the gates:
+
+#. It measures each gate's clock arrival at SS on estimated wires.
+#. Each gate that arrives more than 12 ps after the earliest is moved up its own
+   branch to the trunk net that arrives no later than the earliest gate.
+#. Each gate that then arrives more than 12 ps before the latest gets the delay cell
+   that brings it within 12 ps with the least delay, tried from BUFx2 to BUFx12f.
+#. Below each gate that moved up, ``BUFx12f_ASAP7_75t_L`` cells after the gate give
+   the registers their former mean arrival back.
+#. Trunk buffers left without loads are removed.
+
+On the routed, extracted layout of run r07 the gates lie within 9.9 ps at SS and
+14.7 ps at FF, the insertion delay is 295.6 to 345.9 ps and the skew 50.3 ps at SS.
+The table gate takes a delay cell, so the table's registers arrive about 25 ps later
+than the tree builder had them and the latest sink lies 4 ps under the 350 ps limit.
+
+``flow/trunk.tcl`` (``make cts CTS_TRUNK=1``) builds a planned trunk to the gates'
+clock pins before the trees below them instead. On placement estimates it put the
+gates within 35 ps, but the registers spread over 260 ps, because the trees below the
+gates differ in depth, so the flow does not use it.
 
 SRAM clocks
 -----------
@@ -60,18 +75,28 @@ that the SRAM is clocked with the registers and no leaf drives a long wire to it
 Timing repair
 -------------
 
-Setup and hold are repaired after the tree and again after global routing. The
-constraints call ``mean_clock_arrival clk_core``, which needs a corner once both
-corners are loaded. The flow therefore writes a copy of the constraints that names
-the corner, and repairs setup under the SS copy. For hold repair, the minimum delays
-of the ports on ``vclk_xbar`` are moved by the gap between the two corners' mean
-arrivals (133 to 135 ps), so that FF hold sees the FF mean as sign-off does. Hold is
-then repaired in shift mode as well, where one scan clock drives both trees, and the
-slew of the new hold cells' wires is mended.
+Setup and hold are repaired after the tree, again after global routing, and once
+more on the extracted routed layout. The constraints call ``mean_clock_arrival
+clk_core``, which needs a corner once both corners are loaded. The flow therefore
+writes a copy of the constraints that names the corner, and repairs setup under the
+SS copy. In that copy the crossbar and port-controller ports count from the
+``clk_core`` register nearest the mean arrival (``at_mean_arrival``) in place of
+``vclk_xbar``, because that register's arrival is right at both corners. FF hold at
+the ports is then repaired against the FF mean and SS setup against the SS mean in
+one session. Hold is then repaired in shift mode as well, where one scan clock
+drives both trees, and the slew of the new hold cells' wires is mended.
 
-The SRAM inputs need 50 ps of hold, and their long clock wires read up to 48 ps later
-after extraction than on estimated wires. Hold repair therefore takes a hold
-uncertainty of 48 ps at the SRAM clock pins in place of 8 ps.
+The SRAM inputs need 50 ps of hold. Hold repair before routing takes a hold
+uncertainty of 12 ps at the SRAM clock pins in place of 8 ps. A wider one (48 ps)
+put four or five hold cells into SRAM read-address cones that are also
+setup-critical.
+
+The repair after detailed routing (``flow/eco.tcl``) starts from the saved detailed
+route and extracts it. It then reads the functional constraints, with ``scan_en``
+held at 0 as at sign-off, and repairs setup with a 3 ps margin and hold with 5 ps,
+routing and extracting again after each round, then repairs hold in shift mode. The
+constraints are read after extraction, because ports count from a mean clock arrival
+that is only right once the clock wires are extracted.
 
 Before the tree, ``flow/pin_access.tcl`` checks the queue macros' pin access rule
 (``doc/floorplan.rst``, section Macro pairs) against the supply straps as built.
