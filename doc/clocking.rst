@@ -2,7 +2,7 @@ Clock tree
 ==========
 
 The ``clk_core`` tree starts at the clock pin in the middle of the north edge and
-reaches 10,495 register and SRAM clock pins through fifteen clock gates: the six
+reaches 10,719 register and SRAM clock pins through fifteen clock gates: the six
 regional gates, the always-on gate and the eight header gates. The tree builder
 builds it from ``BUFx12f_ASAP7_75t_L`` cells with a skew bound of 40 ps, and clock
 wires are estimated on M5 while it is built. The ``clk_mgmt`` tree is built in the
@@ -12,7 +12,7 @@ Regional gates
 --------------
 
 Before the tree is built, each regional gate is placed at the centroid of the clock
-pins below it and legalized.
+pins below it and legalized. The places are those of run r07.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +22,22 @@ pins below it and legalized.
      - Place (um)
    * - ``u_gate_port0``
      - 585
-     - 65.7, 27.5
+     - 66.5, 21.6
    * - ``u_gate_port1``
      - 585
-     - 84.6, 15.9
+     - 84.3, 19.7
    * - ``u_gate_port2``
      - 585
-     - 150.8, 26.5
+     - 150.9, 28.4
    * - ``u_gate_port3``
      - 585
-     - 189.1, 22.7
+     - 189.8, 21.9
    * - ``u_gate_table``
-     - 3,467
-     - 125.3, 64.5
+     - 3,563
+     - 127.9, 67.8
    * - ``u_gate_vc``
-     - 3,503
-     - 92.6, 95.0
+     - 3,631
+     - 89.8, 94.2
 
 The specification asks for a trunk that delivers the clock to the regional gates
 within 20 ps. The tree builder alone left them 84.7 ps apart at SS, because it starts
