@@ -106,3 +106,9 @@ The own timing reads setup about 5 ps lower than the sign-off at SS, as in run r
 The hand-off models' sessions, with the constraints' driving cells taken out, read
 hold at FF as +8.8 ps, since the inputs then take their slews from the models' own
 tables.
+
+Weakness seen in this layout: ``scan_en`` reaches its 11,271 pins through 3,064
+buffers in 17 levels. The flow's constraints leave ``scan_en`` free with the
+functional period and a 400 ps input delay, so repair builds a fast tree for a net
+that only shifts at 200 MHz. It costs area, not timing.
+
