@@ -275,6 +275,14 @@ lane, in rotation after the holder, or is released. The 256 cycles count from th
 edge at which the current holder took the reservation. A lane that misses only for
 want of a crossbar slot reserves nothing.
 
+The reservations bound the credits that a waiting lane can lose only while the
+crossbar returns a spent credit to its counter within 200 cycles. With longer return
+intervals a reservation can time out between two returns, and one of two lanes
+competing for the counter can take every credit (seen with returns 300 to 400 cycles
+apart). The bound also assumes that a lane gets a used crossbar slot back within two
+cycles. With slots granted in a quarter of cycles, a lane that carries two classes
+lost 3 to 4 credits in a row to another lane.
+
 Routing
 -------
 
