@@ -279,8 +279,8 @@ The reservations bound the credits that a waiting lane can lose only while the
 crossbar returns a spent credit to its counter within 200 cycles. With longer return
 intervals a reservation can time out between two returns, and one of two lanes
 competing for the counter can take every credit (seen with returns 300 to 400 cycles
-apart). The bound also assumes that a lane gets a used crossbar slot back within two
-cycles. With slots granted in a quarter of cycles, a lane that carries two classes
+apart). The bound also assumes that a lane gets a used crossbar slot back within one
+cycle, as the lane model does. With slots granted in a quarter of cycles, a lane that carries two classes
 lost 3 to 4 credits in a row to another lane.
 
 Routing
