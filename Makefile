@@ -31,7 +31,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) route
 	$(MAKE) views $(LAYOUT_CHECKS)
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-fault
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks --out build/signoff/ci-timing
 
 # Every result from a clean checkout: the layout to GDS, the hand-off views, the project's own checks and the
@@ -41,7 +41,7 @@ signoff:
 	$(MAKE) check-tools
 	$(MAKE) route
 	@status=0; \
-	for target in handoff views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence $(LAYOUT_CHECKS); do \
+	for target in handoff handoff-fault views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence $(LAYOUT_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$target > $(BUILD)/make_$$target.log 2>&1; then \
 	        echo "signoff: $$target passed"; \
 	    else \

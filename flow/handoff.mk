@@ -4,7 +4,8 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 HANDOFF_THREADS = 4
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc \
+    _clock_latency.csv)
 
 # Outputs on three edges and both clocks, compared across the corners' models
 HANDOFF_OUTPUTS = xb_req_valid[0] xb_ready pc0_ready pc3_crd_rtn[0] mgmt_ack
@@ -55,6 +56,12 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(DESIGN_N
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF_WORK)/sdc_$*.log
 
+# Measured clock latency at each regional gate, from the clock report of the routed layout
+$(HANDOFF_DIR)/$(DESIGN_NAME)_clock_latency.csv: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/clock_report.tcl
+	$(MAKE) --no-print-directory clock-report
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/clock_latency.csv $@
+
 # Compare the models' clock-to-output, then list the views
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_compare.tcl
 	tclsh flow/handoff_compare.tcl "$(HANDOFF_OUTPUTS)" $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_,ss.lib tt.lib ff.lib)
@@ -76,6 +83,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_compare.tcl
 	        printf "%-22s %-10s %s\n" $(DESIGN_NAME)_$$mode.sdc SS \
 	            "sdc_$$mode: SS and SRAM libraries, SPEF, constraints/$$mode.sdc written standalone"; \
 	    done; \
+	    printf "%-22s %-10s %s\n" $(DESIGN_NAME)_clock_latency.csv "SS FF" "make clock-report: arrival and enable slack at each regional gate"; \
 	    echo; \
 	    echo "The SRAM libraries have one typical corner and serve every corner. Session logs are in work/."; \
 	    echo; \
