@@ -72,10 +72,12 @@ Open (see `signoff/pending` and `runs/`):
   bound; four lanes were not run to the end.
 - An egress counter whose credits return 300 to 400 cycles apart gives every credit
   to one of two competing lanes, because the 256-cycle reservation timeout ends each
-  hand-over. The interface page sets no bound on the return interval.
-- With crossbar slots granted in a quarter of cycles, a lane carrying two classes
-  lost 3 to 4 credits in a row; neither the specification nor the model bounds how
-  soon a used slot comes back.
+  hand-over. With crossbar slots granted in a quarter of cycles, a lane carrying two
+  classes lost 3 to 4 credits in a row. The interface page states the conditions
+  under which the reservations bound a lane's losses (credits back within 200
+  cycles, a used slot back within one cycle); beyond them the design has no remedy.
+- `scan_en` reaches its pins through 3,064 buffers in 17 levels, because the flow's
+  constraints time it at the functional period (area, not timing; run r07).
 - The top level repeats the four port instances by hand where a generate loop would
   serve.
 
