@@ -82,3 +82,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline frozen with the RTL: 1.6:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31200
