@@ -6,7 +6,7 @@ THREADS ?= 8
 .PHONY: test ci function mutants coverage signoff help
 
 help:
-	@echo "make test      what CI runs: function checks, the layout to GDS, equivalence, timing sign-off and own checks"
+	@echo "make test      what CI runs: function checks, placement and its checks, equivalence and early sign-off"
 	@echo "make function  sign-off lock, design and bench checks"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make place     synthesis, floorplan and global placement"
@@ -20,7 +20,8 @@ test: ci
 LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
     utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault
 
-# what CI runs, in about 35 minutes
+# what CI runs, in about 20 minutes: the function checks, the flow through global placement with its checks,
+# equivalence of the placed netlist and the early sign-off; routing and the layout checks run in make signoff
 ci:
 	$(MAKE) check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -29,10 +30,6 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) route
-	$(MAKE) views $(LAYOUT_CHECKS)
-	$(MAKE) handoff handoff-fault
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks --out build/signoff/ci-timing
 
 # Every result from a clean checkout: the layout to GDS, the hand-off views, the project's own checks and the
 # whole sign-off. Every step runs even where an earlier one fails; the target fails if any did.
