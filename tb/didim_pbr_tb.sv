@@ -152,6 +152,11 @@ module didim_pbr_tb;
 
   always @(posedge clk_core) cycle <= cycle + 1;
 
+  // The layout flow times scan_en as a shift-mode input over three core periods, which holds only while
+  // scan_en stays low through every functional run.
+  always @(posedge clk_core)
+    if (scan_en !== 1'b0) fail($sformatf("scan_en is %b at a clk_core edge of a functional run", scan_en));
+
   // Read the outputs of the last edge and drive the inputs for the next one.
   always @(negedge clk_core) begin
     now = cycle;
