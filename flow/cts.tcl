@@ -28,7 +28,12 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Place each regional gate at the centroid of its region's sinks
+# Place each regional gate between the trunk's centre and the centroid of its region's sinks. The
+# trunk's centre lies under the clock pin at the core's mid-height.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set centre_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set pull $::env(GATE_PULL)
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach region {port0 port1 port2 port3 table vc} {
@@ -50,14 +55,22 @@ foreach region {port0 port1 port2 port3 table vc} {
         incr sum_y $y
     }
     set count [llength $sinks]
-    set x [expr {$sum_x / $count / $site_width * $site_width}]
-    set y [expr {$sum_y / $count / $row_height * $row_height}]
+    set x [expr {$centre_x + $pull * ($sum_x / $count - $centre_x)}]
+    set y [expr {$centre_y + $pull * ($sum_y / $count - $centre_y)}]
+    set x [expr {int($x) / $site_width * $site_width}]
+    set y [expr {int($y) / $row_height * $row_height}]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    puts [format "cts: u_gate_%-6s %5d sinks, placed at %6.1f %6.1f um" $region $count \
+    puts [format "cts: u_gate_%-6s %5d sinks, centroid %6.1f %6.1f um, placed at %6.1f %6.1f um" $region $count \
+        [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 detailed_placement
+
+# Hold the gates where they are, since the tree builder would otherwise move them to their subtrees
+foreach region {port0 port1 port2 port3 table vc} {
+    [$block findInst u_gate_$region.u_icg] setPlacementStatus FIRM
+}
 
 # Take the SRAM clock pins off the tree, which would otherwise clock them on a macro tree of their own
 set ::sram_clock_pins {}
@@ -75,11 +88,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
-
-# Build the planned trunk first where asked, then the trees below the gates
-if {$::env(CTS_TRUNK)} {
-    source $::env(FLOW_DIR)/trunk.tcl
-}
 
 # Hand the tree builder its cells and skew limit
 set ::env(CTS_ARGS) [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -no_inverters \

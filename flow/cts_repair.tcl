@@ -80,10 +80,8 @@ dict for {sram entries} $pins_by_sram {
 global_connect
 detailed_placement
 
-# Bring the regional gates' clock arrivals together
-if {$::env(GATE_BALANCE)} {
-    source $::env(FLOW_DIR)/gate_balance.tcl
-}
+# Replace the tree builder's top with the planned trunk
+source $::env(FLOW_DIR)/trunk.tcl
 
 # Repair setup and hold with the tree in place, then legalize
 source $::env(FLOW_DIR)/corner_repair.tcl

@@ -105,7 +105,7 @@ LAYOUT_REPORTS = $(BUILD)/orfs/reports/asap7/$(DESIGN_NAME)/layout
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
-CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/gate_balance.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
+CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
     constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
 ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl
 ECO_DIR = $(BUILD)/eco
@@ -116,7 +116,7 @@ ECO_SCRIPTS = flow/eco.tcl flow/corner_repair.tcl flow/final.tcl constraints/fun
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 
 $(CTS_DIR)/inputs.sha: FORCE $(PLACE_DIR)/$(DESIGN_NAME).def
-	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS) $(CTS_TRUNK)" $(PLACE_DIR)/inputs.sha $(CTS_SCRIPTS)
+	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS)" $(PLACE_DIR)/inputs.sha $(CTS_SCRIPTS)
 
 $(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)

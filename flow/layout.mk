@@ -10,15 +10,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
-# On placement estimates the planned trunk put the gates within 35 ps but left 260 ps of skew and
-# 416 ps of latency at the registers, against 27 ps and 320 ps from the tree builder alone, so it stays off.
-export CTS_TRUNK ?= 0
-export TRUNK_MAX_SKEW = 10
-# After the tree: late regional gates move up the trunk, early ones get a delay cell in front, and the
-# registers below a gate that moved up get their arrival back from buffers after the gate.
-export GATE_BALANCE ?= 1
-export GATE_BALANCE_TOLERANCE = 12
-export GATE_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Planned trunk from the clk_core pin to the gates, in place of the tree builder's top (flow/trunk.tcl).
+# Each regional gate stands 40% of the way from the trunk's centre to its region's centroid: at the
+# centroids the port gates lay 60 to 100 um from the centre, which cost 15 to 20 ps of trunk, while the
+# port subtrees have 40 ps to spare.
+export GATE_PULL = 0.4
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export TRUNK_LAYER = M5
+export TRUNK_STEP = 100
+export TRUNK_HUB_RADIUS = 30
+export TRUNK_TOLERANCE = 8
 
 # Repair margins in ps
 export SETUP_SLACK_MARGIN = 0
