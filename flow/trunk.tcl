@@ -10,12 +10,12 @@ set regions {port0 port1 port2 port3 table vc}
 set_wire_rc -clock -layer $::env(TRUNK_LAYER)
 
 # Clock arrival at a pin at the slow corner, midway between early and late, in ps
-proc trunk_arrival {pin} {
-    set head "(clk_core ^) r "
+proc trunk_arrival {pin {clock clk_core}} {
+    set head "($clock ^) r "
     with_output_to_variable text [list report_arrival -scene $::trunk_scene -digits 3 $pin]
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-        error "trunk: no clk_core arrival at [get_full_name $pin]"
+        error "trunk: no $clock arrival at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2}]
 }
@@ -42,14 +42,17 @@ proc trunk_sinks {net} {
     return $pins
 }
 
-# Mean arrival over a sample of the register pins below a gate
-proc trunk_mean_below {gate} {
-    set pins [trunk_sinks [[$gate findITerm GCLK] getNet]]
+# Mean arrival over a sample of the register pins below a gate, or below a net of another clock
+proc trunk_mean_below {gate {net ""} {clock clk_core}} {
+    if {$net eq ""} {
+        set net [[$gate findITerm GCLK] getNet]
+    }
+    set pins [trunk_sinks $net]
     set step [expr {max(1, [llength $pins] / 200)}]
     set sum 0.0
     set count 0
     for {set index 0} {$index < [llength $pins]} {incr index $step} {
-        set sum [expr {$sum + [trunk_arrival [lindex $pins $index]]}]
+        set sum [expr {$sum + [trunk_arrival [lindex $pins $index] $clock]}]
         incr count
     }
     return [expr {$sum / $count}]
@@ -267,6 +270,36 @@ proc trunk_remove {iterm} {
     estimate_parasitics -placement
 }
 
+# Put buffers after the driver of a net until the registers below reach a target arrival. A last buffer
+# that would leave them further from the target than they were is taken out again.
+proc trunk_delay_net {net place measure target tolerance cell} {
+    set buffers 0
+    while {[set now [{*}$measure]] < $target - $tolerance} {
+        trunk_insert $cell $place [get_nets [$net getName]]
+        incr buffers
+        if {abs([{*}$measure] - $target) > abs($now - $target)} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set inserted [$iterm getInst]
+                }
+            }
+            set output [[$inserted findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            odb::dbInst_destroy $inserted
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            incr buffers -1
+            break
+        }
+    }
+    return $buffers
+}
+
 # Balance the trunk at the regional gates' clock pins
 set tolerance $::env(TRUNK_TOLERANCE)
 set arrivals {}
@@ -294,31 +327,8 @@ foreach region $regions {
 set deepest [tcl::mathfunc::max {*}[dict values $below]]
 foreach region $regions {
     set gate [$trunk_block findInst u_gate_$region.u_icg]
-    set gated [[$gate findITerm GCLK] getNet]
-    set buffers 0
-    while {[set now [trunk_mean_below $gate]] < $deepest - $tolerance} {
-        trunk_insert $::env(TRUNK_BUFFER) [$gate findITerm GCLK] [get_nets [$gated getName]]
-        incr buffers
-        if {abs([trunk_mean_below $gate] - $deepest) > abs($now - $deepest)} {
-            foreach iterm [$gated getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set inserted [$iterm getInst]
-                }
-            }
-            set output [[$inserted findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm disconnect
-                    $iterm connect $gated
-                }
-            }
-            odb::dbInst_destroy $inserted
-            odb::dbNet_destroy $output
-            estimate_parasitics -placement
-            incr buffers -1
-            break
-        }
-    }
+    set buffers [trunk_delay_net [[$gate findITerm GCLK] getNet] [$gate findITerm GCLK] \
+        [list trunk_mean_below $gate] $deepest $tolerance $::env(TRUNK_BUFFER)]
     puts [format "trunk: %-6s registers at %6.1f ps for %6.1f, %d buffers after the gate" $region \
         [trunk_mean_below $gate] $deepest $buffers]
 }
@@ -343,6 +353,19 @@ foreach iterm $endpoints {
         $target $pads]
 }
 detailed_placement
+
+# Delay the clk_mgmt tree to the core registers' arrival. Both clock pins carry clk_scan in shift mode,
+# where an early register-port tree would need about 250 ps of hold delay on every path into the core.
+set mgmt_net [$trunk_block findNet clk_mgmt]
+foreach iterm [$mgmt_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set mgmt_place $iterm
+    }
+}
+set buffers [trunk_delay_net $mgmt_net $mgmt_place [list trunk_mean_below "" $mgmt_net clk_mgmt] $target $tolerance \
+    $::env(TRUNK_DELAY_CELL)]
+puts [format "trunk: clk_mgmt registers at %6.1f ps for %6.1f, %d buffers after the pin" \
+    [trunk_mean_below "" $mgmt_net clk_mgmt] $target $buffers]
 
 # Report the gates and the regions' registers
 estimate_parasitics -placement
