@@ -18,7 +18,7 @@ test: ci
 
 # The project's own checks of the layout, each with the failing case it must catch
 LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
-    utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault
+    utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown cell-breakdown-fault
 
 # what CI runs, in about 20 minutes: the function checks, the flow through global placement with its checks,
 # equivalence of the placed netlist and the early sign-off; routing and the layout checks run in make signoff

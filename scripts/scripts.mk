@@ -63,3 +63,28 @@ slvt-share-fault: $(SLVT_LAYOUT)
 	SLVT_FAULT=tests/cases/slvt/swap_to_slvt.tcl $(SLVT_SHARE) > $(CHECKS_DIR)/slvt_share_fault.log 2>&1; test $$? -eq 1
 	grep "^slvt: FAIL SLVT share .* is over" $(CHECKS_DIR)/slvt_share_fault.log
 	@echo "slvt-share-fault: the check failed on the swapped cells, as it must"
+
+# Cell breakdown of the routed layout by origin
+BREAKDOWN_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+BREAKDOWN = FLOW_LEFS="$(FLOW_LEFS)" BREAKDOWN_NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v \
+    BREAKDOWN_LAYOUT=$(BREAKDOWN_LAYOUT) $(PNR) scripts/cell_breakdown.tcl
+
+.PHONY: cell-breakdown cell-breakdown-fault
+
+# cells of each class against the synthesized netlist, with the hold and setup repair analysis in the log
+cell-breakdown: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
+	@mkdir -p $(CHECKS_DIR); \
+	BREAKDOWN_CSV=$(CHECKS_DIR)/cell_breakdown.csv $(BREAKDOWN) > $(CHECKS_DIR)/cell_breakdown.log 2>&1; status=$$?; \
+	grep "^breakdown:" $(CHECKS_DIR)/cell_breakdown.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^breakdown: FAIL" $(CHECKS_DIR)/cell_breakdown.log; then \
+	    tail -5 $(CHECKS_DIR)/cell_breakdown.log; echo "breakdown: FAIL the script stopped early"; fi; \
+	exit $$status
+
+# the same check must fail when 2% of the synthesized logic cells are gone from the layout
+cell-breakdown-fault: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
+	@echo "cell-breakdown-fault: the check must fail on tests/cases/breakdown/removed_logic.tcl"
+	mkdir -p $(CHECKS_DIR)
+	BREAKDOWN_FAULT=tests/cases/breakdown/removed_logic.tcl $(BREAKDOWN) \
+	    > $(CHECKS_DIR)/cell_breakdown_fault.log 2>&1; test $$? -eq 1
+	grep "^breakdown: FAIL .* of the synthesized cells are missing from the layout" $(CHECKS_DIR)/cell_breakdown_fault.log
+	@echo "cell-breakdown-fault: the check failed on the removed cells, as it must"
