@@ -230,5 +230,13 @@ doc/layout.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl
 	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Floorplan picture: macros, clock regions and the clock trunk
+.PHONY: floorplan-picture
+floorplan-picture: doc/floorplan.png
+
+doc/floorplan.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/floorplan_picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/floorplan_picture.tcl
+
 # Hand-off views of the routed layout
 include flow/handoff.mk
