@@ -86,9 +86,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
 set_input_delay {*}$mgmt_clock -max 0 [get_ports rst_mgmt_n]
 set_input_delay {*}$mgmt_clock -min 0 [get_ports rst_mgmt_n]
 
-# Each reset asserts asynchronously at its synchronizer and releases through it, so its pin only needs a bound of one core period.
+# Each reset pin is sampled only by the first flop of its two-flop synchronizer, which has no asynchronous
+# clear, so the pin is an asynchronous input there and one core period bounds its wire.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}]
-# The synchronizer absorbs any hold miss on a reset pin.
+# A hold miss at the first flop can only move the reset by one cycle, which the synchronizer absorbs.
 set_false_path -hold -from [get_ports {rst_core_n rst_mgmt_n}]
 
 # Register-port crossings

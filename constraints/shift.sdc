@@ -36,7 +36,8 @@ set_input_delay {*}$scan_clock -min 0 $data_inputs
 set_output_delay {*}$scan_clock -max 2000 [all_outputs]
 set_output_delay {*}$scan_clock -min 0 [all_outputs]
 
-# Each reset asserts asynchronously at its synchronizer and releases through it, so its pin only needs a bound of one scan period.
+# Each reset pin is sampled only by the first flop of its two-flop synchronizer, which has no asynchronous
+# clear, so the pin is an asynchronous input there and one scan period bounds its wire.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}]
-# The synchronizer absorbs any hold miss on a reset pin.
+# A hold miss at the first flop can only move the reset by one cycle, which the synchronizer absorbs.
 set_false_path -hold -from [get_ports {rst_core_n rst_mgmt_n}]
