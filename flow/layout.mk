@@ -24,7 +24,10 @@ export TRUNK_TOLERANCE = 8
 
 # Repair margins in ps
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired before routing to 5 ps only. With 20 ps, the routed layout's hold cells sat on paths
+# with 20 to 60 ps of hold slack at FF, because routing lengthens the estimated data wires, and the
+# repair after routing already holds every end to its own 5 ps.
+export HOLD_SLACK_MARGIN = 5
 # Hold uncertainty at the SRAM clock pins during hold repair is the constraints' 8 ps and 40 more,
 # because the SRAM inputs read up to 48 ps less hold slack after extraction than on estimated wires.
 export SRAM_HOLD_UNCERTAINTY = 12
