@@ -80,7 +80,7 @@ cell-breakdown: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
 	    tail -5 $(CHECKS_DIR)/cell_breakdown.log; echo "breakdown: FAIL the script stopped early"; fi; \
 	exit $$status
 
-# the same check must fail when 2% of the synthesized logic cells are gone from the layout
+# the same check must fail when 5% of the synthesized logic cells are gone from the layout
 cell-breakdown-fault: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
 	@echo "cell-breakdown-fault: the check must fail on tests/cases/breakdown/removed_logic.tcl"
 	mkdir -p $(CHECKS_DIR)

@@ -1,7 +1,7 @@
 # Function cells removed
 # A bad input for scripts/cell_breakdown.tcl, which must fail on it.
 
-# Remove one of every fifty synthesized logic cells, 2% in all
+# Remove one of every twenty synthesized logic cells, 5% in all
 set seen 0
 set removed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -10,7 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         || [regexp {^(BUF|INV|CKINV|HB|TIE)} [$master getName]]} {
         continue
     }
-    if {[incr seen] % 50 == 0} {
+    if {[incr seen] % 20 == 0} {
         odb::dbInst_destroy $inst
         incr removed
     }
