@@ -51,6 +51,7 @@ proc arrival {pin} {
 
 # Insertion delay and skew over every register and macro clock pin of clk_core
 set sinks 0
+set total 0.0
 set latest ""
 set earliest ""
 foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
@@ -60,6 +61,7 @@ foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -cl
         continue
     }
     incr sinks
+    set total [expr {$total + $time}]
     if {$latest eq "" || $time > [lindex $latest 0]} {
         set latest [list $time [get_full_name $pin]]
     }
@@ -111,6 +113,38 @@ if {[llength $arrivals]} {
     }
 }
 
+# Arrival at the registers behind each port group against the mean
+set mean [expr {$sinks ? $total / $sinks : 0.0}]
+puts [format "clock: %-4s mean arrival %.1f ps" $corner $mean]
+set port_rows {}
+foreach {group pattern} {pc0 pc0_* pc1 pc1_* pc2 pc2_* pc3 pc3_* xb xb_* mgmt mgmt_*} {
+    set clock_pins {}
+    set inputs [get_ports -quiet $pattern -filter "direction == input"]
+    set outputs [get_ports -quiet $pattern -filter "direction == output"]
+    if {[llength $inputs]} {
+        set cells [get_cells -quiet -of_objects [get_fanout -from $inputs -endpoints_only] -filter "ref_name !~ ICG*"]
+        lappend clock_pins {*}[get_pins -quiet -of_objects $cells -filter "is_clock"]
+    }
+    if {[llength $outputs]} {
+        lappend clock_pins {*}[get_pins -quiet [get_fanin -to $outputs -startpoints_only] -filter "is_clock"]
+    }
+    set times {}
+    foreach pin [lsort -unique $clock_pins] {
+        set time [arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        continue
+    }
+    set low [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+    set high [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+    lappend port_rows [list $group $low $high]
+    puts [format "clock: %-4s %-4s port registers %4d, %+6.1f to %+6.1f ps from the mean" $corner $group \
+        [llength $times] $low $high]
+}
+
 # Write the latency table
 file mkdir $out
 set table [open $out/clock_latency_$corner.csv w]
@@ -121,6 +155,12 @@ foreach row $rows {
 }
 puts $table [format "%s,all,insertion,%.1f," $corner $insertion]
 puts $table [format "%s,all,skew,%.1f," $corner $skew]
+puts $table [format "%s,all,mean,%.1f," $corner $mean]
+foreach row $port_rows {
+    lassign $row group low high
+    puts $table [format "%s,%s,earliest port register,%.1f," $corner $group [expr {$mean + $low}]]
+    puts $table [format "%s,%s,latest port register,%.1f," $corner $group [expr {$mean + $high}]]
+}
 close $table
 
 if {[llength $misses]} {
