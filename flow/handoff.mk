@@ -17,6 +17,13 @@ HANDOFF_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
 HANDOFF_SESSION = DESIGN_NAME=$(DESIGN_NAME) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_DB) \
     HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).spef
 
+# Port groups whose setup and hold are compared between the routed netlist and each model
+HANDOFF_GROUPS = pc0 pc1 pc2 pc3 xb mgmt scan
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_SLACKS = $(foreach corner,$(HANDOFF_CORNERS),$(corner) \
+    $(addprefix $(HANDOFF_WORK)/ports_$(corner)_,flat.txt resolved.txt model.txt))
+HANDOFF_PORTS = HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_GROUPS="$(HANDOFF_GROUPS)" $(PNR) flow/handoff_ports.tcl
+
 .PHONY: handoff handoff-fault
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -62,9 +69,36 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_clock_latency.csv: $(FINAL_DIR)/$(DESIGN_NAME).def
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/clock_latency.csv $@
 
-# Compare the models' clock-to-output, then list the views
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_compare.tcl
-	tclsh flow/handoff_compare.tcl "$(HANDOFF_OUTPUTS)" $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_,ss.lib tt.lib ff.lib)
+# Port slack of the routed netlist at each corner, which also writes the harness and the resolved constraints
+# for the model's session
+$(HANDOFF_WORK)/ports_%_flat.txt: $(HANDOFF_DIR)/$(DESIGN_NAME).spef constraints/func.sdc flow/handoff_ports.tcl
+	@echo "handoff: $* port slack of the routed netlist"
+	$(HANDOFF_SESSION) FLOW_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_CORNER=$* HANDOFF_PORT_VIEW=flat \
+	    HANDOFF_SDC=constraints/func.sdc HANDOFF_SLACKS=$@ $(HANDOFF_PORTS) > $(HANDOFF_WORK)/ports_$*_flat.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/ports_$*_flat.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/ports_$*_flat.log
+
+# Port slack of the routed netlist and of each model, as one cell in the harness, under the resolved constraints
+$(HANDOFF_WORK)/ports_%_resolved.txt: $(HANDOFF_WORK)/ports_%_flat.txt
+	@echo "handoff: $* port slack of the routed netlist under the resolved constraints"
+	$(HANDOFF_SESSION) FLOW_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_CORNER=$* HANDOFF_PORT_VIEW=resolved \
+	    HANDOFF_SLACKS=$@ $(HANDOFF_PORTS) > $(HANDOFF_WORK)/ports_$*_resolved.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/ports_$*_resolved.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/ports_$*_resolved.log
+
+$(HANDOFF_WORK)/ports_%_model.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_WORK)/ports_%_flat.txt
+	@echo "handoff: $* port slack of the model"
+	$(HANDOFF_SESSION) FLOW_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_CORNER=$* HANDOFF_PORT_VIEW=model HANDOFF_MODEL=$< \
+	    HANDOFF_SLACKS=$@ $(HANDOFF_PORTS) > $(HANDOFF_WORK)/ports_$*_model.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/ports_$*_model.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/ports_$*_model.log
+
+# Compare the abstract with the routed DEF, the models by corner and with the routed netlist, then list the views
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_SLACKS)) flow/handoff_compare.tcl
+	tclsh flow/handoff_compare.tcl -outputs "$(HANDOFF_OUTPUTS)" \
+	    -models "$(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_,ss.lib tt.lib ff.lib)" \
+	    -abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef -layout $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    -slacks "$(HANDOFF_SLACKS)" -table $(HANDOFF_DIR)/compare.txt
 	@{ \
 	    echo "Hand-off views of $(DESIGN_NAME)"; \
 	    echo "Layout $(HANDOFF_DB), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' plus uncommitted changes')"; \
@@ -84,17 +118,33 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_compare.tcl
 	            "sdc_$$mode: SS and SRAM libraries, SPEF, constraints/$$mode.sdc written standalone"; \
 	    done; \
 	    printf "%-22s %-10s %s\n" $(DESIGN_NAME)_clock_latency.csv "SS FF" "make clock-report: arrival and enable slack at each regional gate"; \
+	    printf "%-22s %-10s %s\n" compare.txt "SS TT FF" \
+	        "compare: abstract against the routed DEF, models by corner, port slack of each model against the routed netlist"; \
 	    echo; \
 	    echo "The SRAM libraries have one typical corner and serve every corner. Session logs are in work/."; \
 	    echo; \
-	    cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); \
+	    cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) compare.txt; \
 	} > $@
 	@cat $@
 
-# The comparison must fail when the fast model carries the slow delays
-handoff-fault: $(HANDOFF_VIEWS)
-	@echo "handoff-fault: the comparison must fail with the SS model in the FF place"
-	tclsh flow/handoff_compare.tcl "$(HANDOFF_OUTPUTS)" $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_,ss.lib tt.lib ss.lib) \
+# The comparison must fail on each bad view: the slow model in the fast place, and a pin moved in the abstract
+handoff-fault: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_SLACKS))
+	@echo "handoff-fault: the corner order must fail with the SS model in the FF place"
+	tclsh flow/handoff_compare.tcl -outputs "$(HANDOFF_OUTPUTS)" \
+	    -models "$(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_,ss.lib tt.lib ss.lib)" \
 	    > $(HANDOFF_WORK)/compare_fault.log 2>&1; test $$? -eq 1
 	grep "^handoff: FAIL .* outputs out of corner order" $(HANDOFF_WORK)/compare_fault.log
-	@echo "handoff-fault: the comparison failed, as it must"
+	@echo "handoff-fault: the port slack must fail with the SS model timed at FF"
+	$(HANDOFF_SESSION) FLOW_LIBS="$(HANDOFF_LIBS_ff)" HANDOFF_CORNER=ff HANDOFF_PORT_VIEW=model \
+	    HANDOFF_MODEL=$(HANDOFF_DIR)/$(DESIGN_NAME)_ss.lib HANDOFF_SLACKS=$(HANDOFF_WORK)/ports_ff_fault.txt \
+	    $(HANDOFF_PORTS) > $(HANDOFF_WORK)/ports_ff_fault.log 2>&1 || { tail -20 $(HANDOFF_WORK)/ports_ff_fault.log; exit 1; }
+	tclsh flow/handoff_compare.tcl -slacks "ff $(addprefix $(HANDOFF_WORK)/ports_ff_,flat.txt resolved.txt fault.txt)" \
+	    > $(HANDOFF_WORK)/compare_slack_fault.log 2>&1; test $$? -eq 1
+	grep "^handoff: FAIL .* hold of the model is .* ps optimistic" $(HANDOFF_WORK)/compare_slack_fault.log
+	@echo "handoff-fault: the abstract must fail with tests/cases/handoff/pin_moved.tcl"
+	tclsh tests/cases/handoff/pin_moved.tcl $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/pin_moved.lef
+	tclsh flow/handoff_compare.tcl -abstract $(HANDOFF_WORK)/pin_moved.lef -layout $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    > $(HANDOFF_WORK)/compare_abstract_fault.log 2>&1; test $$? -eq 1
+	grep "^handoff: FAIL pin pc0_valid is at" $(HANDOFF_WORK)/compare_abstract_fault.log
+	grep -q "^handoff: faults found: 1, FAIL" $(HANDOFF_WORK)/compare_abstract_fault.log
+	@echo "handoff-fault: the comparison failed on each bad view, as it must"
