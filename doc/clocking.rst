@@ -3,65 +3,100 @@ Clock tree
 
 The ``clk_core`` tree starts at the clock pin in the middle of the north edge and
 reaches 10,719 register and SRAM clock pins through fifteen clock gates: the six
-regional gates, the always-on gate and the eight header gates. The tree builder
-builds it from ``BUFx12f_ASAP7_75t_L`` cells with a skew bound of 40 ps, and clock
-wires are estimated on M5 while it is built. The ``clk_mgmt`` tree is built in the
-same step.
+regional gates, the always-on gate and the eight header gates. It is built in two
+parts. The tree builder builds the trees below the gates from ``BUFx12f_ASAP7_75t_L``
+cells with a skew bound of 40 ps, and clock wires are estimated on M5 while it is
+built. ``flow/trunk.tcl`` then replaces everything above the gates with the planned
+trunk. The ``clk_mgmt`` tree is built by the tree builder in the same step and is
+delayed afterwards to the core's arrival.
 
 Regional gates
 --------------
 
-Before the tree is built, each regional gate is placed at the centroid of the clock
-pins below it and legalized. The places are those of run r07.
+Before the tree is built, each regional gate is placed 40% of the way from the
+trunk's centre (under the clock pin, at the core's mid-height) to the centroid of the
+clock pins below it, legalized, and held there while the tree is built. The tree
+builder would otherwise move each gate into its subtree.
 
-.. list-table::
+The place is a choice between trunk length and enable slack. At the centroids the
+port gates stood 60 to 100 um from the centre and arrived 10 to 16 ps after the table
+and VC gates, while the port subtrees were about 60 ps shallower than the table's.
+Pulled in, every gate lies within 50 um of the centre, so one buffer there drives all
+six within a few picoseconds, and the port subtrees take up the extra wire. The cost
+is enable slack, which the gates can spare: at SS the VC gate keeps 73.5 ps (80.6 ps
+in run r07) and the others 158 ps or more.
+
+.. list-table:: Regional gates (run r08)
    :header-rows: 1
 
    * - Gate
      - Sinks
+     - Centroid (um)
      - Place (um)
    * - ``u_gate_port0``
      - 585
-     - 66.5, 21.6
+     - 66.9, 21.2
+     - 93.4, 50.5
    * - ``u_gate_port1``
      - 585
-     - 84.3, 19.7
+     - 84.3, 19.2
+     - 100.3, 49.7
    * - ``u_gate_port2``
      - 585
-     - 150.9, 28.4
+     - 151.0, 26.8
+     - 127.0, 52.6
    * - ``u_gate_port3``
      - 585
-     - 189.8, 21.9
+     - 189.6, 23.6
+     - 142.5, 51.3
    * - ``u_gate_table``
      - 3,563
-     - 127.9, 67.8
+     - 127.2, 67.2
+     - 117.5, 68.8
    * - ``u_gate_vc``
      - 3,631
-     - 89.8, 94.2
+     - 90.7, 94.1
+     - 102.9, 79.7
 
-The specification asks for a trunk that delivers the clock to the regional gates
-within 20 ps. The tree builder alone left them 84.7 ps apart at SS, because it starts
-the deeper table and VC subtrees earlier. After the tree is built,
-``flow/gate_balance.tcl`` balances the trunk at the gates:
+Trunk
+-----
 
-#. It measures each gate's clock arrival at SS on estimated wires.
-#. Each gate that arrives more than 12 ps after the earliest is moved up its own
-   branch to the trunk net that arrives no later than the earliest gate.
-#. Each gate that then arrives more than 12 ps before the latest gets the delay cell
-   that brings it within 12 ps with the least delay, tried from BUFx2 to BUFx12f.
-#. Below each gate that moved up, ``BUFx12f_ASAP7_75t_L`` cells after the gate give
-   the registers their former mean arrival back.
-#. Trunk buffers left without loads are removed.
+After the tree builder, ``flow/trunk.tcl`` takes out its buffers between the clock
+pin and the first gates and registers, and builds the trunk from
+``BUFx12f_ASAP7_75t_L`` cells:
 
-On the routed, extracted layout of run r07 the gates lie within 9.9 ps at SS and
-14.7 ps at FF, the insertion delay is 295.6 to 345.9 ps and the skew 50.3 ps at SS.
-The table gate takes a delay cell, so the table's registers arrive about 25 ps later
-than the tree builder had them and the latest sink lies 4 ps under the 350 ps limit.
+#. A root buffer sits under the pin and drives one wire to a centre buffer at the
+   core's mid-height (68 um). Repeaters would go in every 100 um, which is about the
+   length at which the wire's own delay on M5 equals a buffer's.
+#. The centre buffer drives the six regional gates and a side buffer.
+#. The side buffer feeds hubs for the other endpoints: the always-on gate, the eight
+   header gates and the three registers clocked straight from the pin (the core
+   reset synchronizer and the always-on enable). Endpoints within 30 um of a common
+   centre share a hub.
+#. Each regional gate whose clock pin arrives more than 8 ps before the latest gets
+   ``BUFx2_ASAP7_75t_R`` delay cells in front, one at a time, and only while they
+   bring it closer.
+#. The regions' register arrivals are equalized after the gates. Each shallower
+   region gets ``BUFx12f_ASAP7_75t_L`` buffers right after its gate until its
+   registers' mean arrival lies within 8 ps of the deepest region's (the table's).
+   In run r08 the port regions took two or three each.
+#. The header and always-on gates and the three root registers get delay cells in
+   front until their registers reach the regions' mean arrival.
 
-``flow/trunk.tcl`` (``make cts CTS_TRUNK=1``) builds a planned trunk to the gates'
-clock pins before the trees below them instead. On placement estimates it put the
-gates within 35 ps, but the registers spread over 260 ps, because the trees below the
-gates differ in depth, so the flow does not use it.
+Arrivals are measured at SS on estimated wires, on a sample of up to 200 clock pins
+below each gate. ``flow/gate_balance.tcl``, which moved gates up the tree builder's
+branches after the fact, has been removed.
+
+``clk_mgmt``
+------------
+
+In shift mode both clock pins carry ``clk_scan``. A register-port tree that arrives
+250 ps before the core's would need that much hold delay on every path from the
+register port into the core. The flow therefore puts ``BUFx2_ASAP7_75t_R`` cells after
+the ``clk_mgmt`` pin until the register-port registers reach the core registers' mean
+arrival (eight cells in run r08). In functional mode the two clocks are asynchronous,
+and the register port's pins are timed from the mean ``clk_mgmt`` arrival, so the
+added latency moves nothing there.
 
 SRAM clocks
 -----------
@@ -108,70 +143,39 @@ cell into the macro's keep-out.
 Results
 -------
 
-Measured by ``make clock-report`` on the routed layout with extracted parasitics.
+Measured by ``make clock-report`` on the routed layout with extracted parasitics, in
+run r08 (commit ``819395a``) against run r07, which used the tree builder's whole tree
+and the gate balance.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - SS
-     - FF
+     - r07 SS
+     - r08 SS
+     - r08 FF
    * - Insertion delay (ps)
      - at most 350
-     - 179.5 to 236.9
-     - 100.1 to 131.4
+     - 295.6 to 345.9
+     - 287.1 to 338.4
+     - 154.2 to 198.2
    * - Skew within ``clk_core`` (ps)
      - at most 80
-     - 57.4
-     - 31.3
+     - 50.3
+     - 51.3
+     - 44.0
    * - Spread of the regional gates' arrivals (ps)
      - at most 20
-     - 40.3
-     - 24.0
+     - 9.9
+     - 3.4
+     - 3.3
 
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Arrival at SS (ps)
-     - Enable setup slack at SS (ps)
-     - Arrival at FF (ps)
-     - Enable setup slack at FF (ps)
-   * - ``u_gate_port0``
-     - 74.8
-     - 470.2
-     - 41.2
-     - 657.2
-   * - ``u_gate_port1``
-     - 78.2
-     - 478.4
-     - 43.3
-     - 661.2
-   * - ``u_gate_port2``
-     - 75.8
-     - 492.4
-     - 41.8
-     - 671.9
-   * - ``u_gate_port3``
-     - 75.8
-     - 510.0
-     - 41.8
-     - 676.6
-   * - ``u_gate_table``
-     - 37.9
-     - 356.8
-     - 19.3
-     - 604.5
-   * - ``u_gate_vc``
-     - 54.4
-     - 346.8
-     - 29.0
-     - 604.1
-
-The spread of the regional gates' arrivals misses its target at both corners, so
-``make clock-report`` fails. The tree builder feeds the two large regions earlier to
-balance their deeper trees.
+The latest sink is the clock pin of ``u_queue3.u_lower``, 11.6 ps under the limit at
+SS, against 4.1 ps in run r07. The regional gates arrive at 80.1 to 83.5 ps at SS.
+The enable setup slack at SS is 188.8 to 191.8 ps at the port gates, 158.4 ps at the
+table gate and 73.5 ps at the VC gate. ``make clock-report`` writes the arrival and
+enable slack of each gate into ``build/final/clock_latency.csv``.
 
 Running the steps
 -----------------
@@ -183,7 +187,7 @@ Running the steps
      - What it does
      - Result
    * - ``make cts``
-     - Gates, SRAM clocks, tree and repair
+     - Gates, tree, SRAM clocks, trunk and repair
      - ``build/cts/didim_pbr.odb``
    * - ``make grt``
      - Global route and repair

@@ -97,3 +97,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 10,859
      - r07-clean-signoff.rst
+   * - r08
+     - 8371eef to 5c792fc
+     - routed, own checks only: planned trunk, ``scan_en`` at 2.5 ns, ``clk_mgmt`` delay, hold margin 5 ps before routing
+     - +16.3 to +7.5
+     - 0
+     - +15.1 to +7.9 (FF)
+     - 0
+     - 0
+     - 10,503 to 10,218
+     - r08-planned-trunk.rst
