@@ -192,6 +192,106 @@ west half of its strip and back north up the east half, so that both ends lie ne
 the scan pins. SDFH has only an inverted output, so every chain inverts at each
 flop. No synchronizer flop is on a chain.
 
+Spare cells
+-----------
+
+Each of the six clock regions holds a group of spare cells for metal-only changes
+after release. ``flow/spares.tcl`` adds the groups after the timing-driven global
+placement, before repair and legalization. Each group starts at the centroid of the
+registers below the region's clock gate ``u_gate_<region>.u_icg``, and legalization
+gives the cells their sites. Where the centroid falls on a macro or its keep-out, as
+for port2 and table, the group starts at the chained scan flop nearest to it.
+
+.. list-table:: Spare cell groups (legalized centres from ``make place``)
+   :header-rows: 1
+
+   * - Region
+     - Location (um)
+     - Register centroid (um)
+     - Cells
+   * - port0
+     - (65.9, 21.3)
+     - (67.3, 21.1)
+     - ``spare_port0_0`` to ``spare_port0_14``
+   * - port1
+     - (83.9, 19.0)
+     - (84.5, 19.1)
+     - ``spare_port1_0`` to ``spare_port1_14``
+   * - port2
+     - (156.4, 27.1)
+     - (151.3, 26.7)
+     - ``spare_port2_0`` to ``spare_port2_14``
+   * - port3
+     - (191.2, 23.6)
+     - (189.8, 23.5)
+     - ``spare_port3_0`` to ``spare_port3_14``
+   * - table
+     - (138.2, 66.7)
+     - (127.4, 67.1)
+     - ``spare_table_0`` to ``spare_table_14``
+   * - vc
+     - (89.2, 94.6)
+     - (90.9, 94.1)
+     - ``spare_vc_0`` to ``spare_vc_14``
+
+Every group holds the same RVT cells. Synthesis maps most logic to inverters and
+and-or cells, and the SECDED code adds XOR trees, so the group follows that mix.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instances
+     - Use
+   * - TIELOx1
+     - 1
+     - 0
+     - Drives every spare input low (net ``spare_<region>_tielo``)
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 1 to 4
+     - Any function in two levels
+   * - INVx1
+     - 2
+     - 5, 6
+     - Polarity
+   * - AO21x1, OA21x2
+     - 1 each
+     - 7, 8
+     - And-or logic of the kind synthesis uses most
+   * - AO22x1
+     - 1
+     - 9
+     - Two-input multiplexer with a spare inverter
+   * - XOR2x1
+     - 1
+     - 10
+     - Parity and check-bit changes
+   * - BUFx2
+     - 2
+     - 11, 12
+     - Slew or hold repair after a change
+   * - SDFHx1
+     - 2
+     - 13, 14
+     - A register stage or a state bit
+
+A group takes 1.85 um2, and the six groups add 90 cells and 11.11 um2.
+
+The gates, the tie cell and the tie net are marked dont_touch, so repair, the clock
+tree and routing leave them in place. The spare flops are not, because the tree
+builder does not drive a sink that it may not touch. Each spare flop is clocked by
+its region's gated clock with D tied low. It is stitched into the scan chain just
+ahead of the chained flop nearest the centroid and takes that flop's scan enable,
+because every scan flop must be on a chain. The spare flops are therefore ordinary
+clock sinks and count in the gated share. With their clocks tied off instead, the
+early sign-off reports the next chain flop's SI as an unconstrained endpoint.
+
+To use a spare gate, you disconnect its inputs from ``spare_<region>_tielo`` and
+connect them and its output to the changed logic. A spare flop keeps its CLK, SE
+and SI connections, so it remains on the chain.
+
 Checks
 ------
 

@@ -49,5 +49,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
+# Spare cells go in after the timing-driven placement, so that repair and legalization see them
+export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_LAST_GASP = 1

@@ -21,7 +21,7 @@ FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 FLOORPLAN_SCRIPTS = flow/config.mk flow/flow.mk flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supplies.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_placed.tcl flow/place_repair.tcl flow/export.tcl flow/timing.tcl \
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_placed.tcl flow/spares.tcl flow/place_repair.tcl flow/export.tcl flow/timing.tcl \
     constraints/func.sdc constraints/shift.sdc
 
 # Floorplan: outline, pins, macros, taps, power grid and scan flops
@@ -74,7 +74,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).def: $(PLACE_DIR)/inputs.sha
 # Early sign-off of the placed design
 .PHONY: early
 early: $(PLACE_DIR)/$(DESIGN_NAME).def
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $<
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets of the placed design, and the check's own failing case
 .PHONY: check-floorplan check-floorplan-fault
