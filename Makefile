@@ -38,7 +38,7 @@ signoff:
 	$(MAKE) check-tools
 	$(MAKE) route
 	@status=0; \
-	for target in handoff handoff-fault views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence $(LAYOUT_CHECKS); do \
+	for target in handoff handoff-fault views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence early $(LAYOUT_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$target > $(BUILD)/make_$$target.log 2>&1; then \
 	        echo "signoff: $$target passed"; \
 	    else \
