@@ -107,3 +107,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 10,503 to 10,218
      - r08-planned-trunk.rst
+   * - r09
+     - 2be5cd7
+     - clean checkout to GDS with spare cells, own checks, hand-off views, full sign-off, recorded
+     - +11.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 10,206
+     - r09-closure-signoff.rst
