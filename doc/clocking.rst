@@ -2,7 +2,7 @@ Clock tree
 ==========
 
 The ``clk_core`` tree starts at the clock pin in the middle of the north edge and
-reaches 10,719 register and SRAM clock pins through fifteen clock gates: the six
+reaches 10,731 register and SRAM clock pins through fifteen clock gates: the six
 regional gates, the always-on gate and the eight header gates. It is built in two
 parts. The tree builder builds the trees below the gates from ``BUFx12f_ASAP7_75t_L``
 cells with a skew bound of 40 ps, and clock wires are estimated on M5 while it is
@@ -23,10 +23,10 @@ port gates stood 60 to 100 um from the centre and arrived 10 to 16 ps after the 
 and VC gates, while the port subtrees were about 60 ps shallower than the table's.
 Pulled in, every gate lies within 50 um of the centre, so one buffer there drives all
 six within a few picoseconds, and the port subtrees take up the extra wire. The cost
-is enable slack, which the gates can spare: at SS the VC gate keeps 73.5 ps (80.6 ps
-in run r07) and the others 158 ps or more.
+is enable slack, which the gates can spare: at SS the VC gate keeps 109.6 ps (80.6 ps
+in run r07) and the others 141 ps or more (run r09).
 
-.. list-table:: Regional gates (run r08)
+.. list-table:: Regional gates (run r09)
    :header-rows: 1
 
    * - Gate
@@ -34,27 +34,27 @@ in run r07) and the others 158 ps or more.
      - Centroid (um)
      - Place (um)
    * - ``u_gate_port0``
-     - 585
+     - 587
      - 66.9, 21.2
      - 93.4, 50.5
    * - ``u_gate_port1``
-     - 585
+     - 587
      - 84.3, 19.2
      - 100.3, 49.7
    * - ``u_gate_port2``
-     - 585
+     - 587
      - 151.0, 26.8
      - 127.0, 52.6
    * - ``u_gate_port3``
-     - 585
+     - 587
      - 189.6, 23.6
      - 142.5, 51.3
    * - ``u_gate_table``
-     - 3,563
+     - 3,565
      - 127.2, 67.2
      - 117.5, 68.8
    * - ``u_gate_vc``
-     - 3,631
+     - 3,633
      - 90.7, 94.1
      - 102.9, 79.7
 
@@ -144,8 +144,9 @@ Results
 -------
 
 Measured by ``make clock-report`` on the routed layout with extracted parasitics, in
-run r08 (commit ``819395a``) against run r07, which used the tree builder's whole tree
-and the gate balance.
+run r09 (the clean sign-off of commit ``2be5cd7``) against run r07, which used the
+tree builder's whole tree and the gate balance. The sinks include the twelve spare
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -153,29 +154,64 @@ and the gate balance.
    * - Figure
      - Target
      - r07 SS
-     - r08 SS
-     - r08 FF
+     - r09 SS
+     - r09 FF
    * - Insertion delay (ps)
      - at most 350
      - 295.6 to 345.9
-     - 287.1 to 338.4
-     - 154.2 to 198.2
+     - 294.9 to 336.4
+     - 166.0 to 195.4
    * - Skew within ``clk_core`` (ps)
      - at most 80
      - 50.3
-     - 51.3
-     - 44.0
+     - 41.5
+     - 29.4
    * - Spread of the regional gates' arrivals (ps)
      - at most 20
      - 9.9
      - 3.4
-     - 3.3
+     - 3.2
+   * - Mean arrival at the registers (ps)
+     -
+     - not reported
+     - 309.5
+     - 175.4
 
-The latest sink is the clock pin of ``u_queue3.u_lower``, 11.6 ps under the limit at
-SS, against 4.1 ps in run r07. The regional gates arrive at 80.1 to 83.5 ps at SS.
-The enable setup slack at SS is 188.8 to 191.8 ps at the port gates, 158.4 ps at the
-table gate and 73.5 ps at the VC gate. ``make clock-report`` writes the arrival and
-enable slack of each gate into ``build/final/clock_latency.csv``.
+The latest sink is the clock pin of ``u_queue1.u_upper``, 13.6 ps under the limit at
+SS, against 4.1 ps in run r07. The regional gates arrive at 79.5 to 82.8 ps at SS.
+The enable setup slack at SS is 181.4 to 225.6 ps at the port gates, 141.4 ps at the
+table gate and 109.6 ps at the VC gate.
+
+.. list-table:: Registers behind the ports against the mean arrival (run r09)
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - SS (ps)
+     - FF (ps)
+   * - ``pc0_*``
+     - 141
+     - -13.6 to +5.4
+     - -8.4 to +2.0
+   * - ``pc1_*``
+     - 141
+     - -13.7 to +2.9
+     - -8.4 to +6.1
+   * - ``pc2_*``
+     - 141
+     - -14.1 to -3.3
+     - -9.3 to +1.8
+   * - ``pc3_*``
+     - 141
+     - -14.5 to -2.8
+     - -8.4 to +2.9
+   * - ``xb_*``
+     - 677
+     - -11.2 to +11.3
+     - -9.0 to +9.5
+
+``make clock-report`` writes the arrival and enable slack of each gate, the mean and
+the port registers' range into ``build/final/clock_latency.csv``.
 
 Running the steps
 -----------------

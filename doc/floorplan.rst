@@ -8,8 +8,14 @@ in two rows of pairs: the eight queue macros along the south edge, one pair per
 port, and the eight routing-table banks above them. The logic fills three bands
 around them.
 
-.. image:: layout.png
-   :width: 600
+.. image:: floorplan.png
+   :width: 640
+
+The picture shows the final layout: the macros filled in the colour of the clock
+region that clocks them, each region's registers and logic in its own colour, and
+the clock trunk from the ``clk_core`` pin to the six regional gates in yellow (``make
+floorplan-picture``). Logic that no region owns (the crossbar registers, the register
+port and the top level) is left black.
 
 The scripts in ``flow/`` build this floorplan from the synthesized netlist, and
 ``scripts/check_floorplan.tcl`` holds the placed design to it. You run them with
