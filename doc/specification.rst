@@ -392,6 +392,11 @@ The trunk from the north pin to the farthest regional gate is about 190 um, abou
 trunk is balanced so that the six gates' arrivals lie within 20 ps of each other, and
 the subtrees within 60 ps, inside the specification's 80 ps of skew.
 
+The built tree splits the time the other way. The gates stand near the trunk's centre,
+so the trunk reaches them in 80 to 83 ps, and the subtrees below them take 182 to
+234 ps at SS on estimated wires. Routed and extracted, the insertion delay is 294.9
+to 336.4 ps and the skew 41.5 ps (run r09, *Clock tree*, section Results).
+
 RTL freeze
 ----------
 
