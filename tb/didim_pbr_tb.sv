@@ -2662,6 +2662,8 @@ module didim_pbr_tb;
   endfunction
 
   task automatic test_mgmt_reset_short(input int busy[$], input int spare[$]);
+    real saved_period_ns;
+    real slow_core_ns;
     cycle_limit = cycle + 40000;
     note("short-reset phase: rst_mgmt_n low at two clk_mgmt edges during a bank 5 access");
     foreach (gen_on[p]) gen_on[p] = 1;
@@ -2758,6 +2760,34 @@ module didim_pbr_tb;
         reg_check(interrupted.addr);
         reg_check(next.addr);
       end
+
+    // With clk_core as slow as clk_mgmt, the core's done of one access is still high when the next
+    // request rises, so only the port's arming keeps it from answering that request.
+    if (!$value$plusargs("slow_core_ns=%f", slow_core_ns)) slow_core_ns = 4.0;
+    note($sformatf("slow-core phase: clk_core at %0.1f ns, each write followed at once by a read of what it wrote",
+                   slow_core_ns));
+    foreach (gen_on[p]) gen_on[p] = 0;
+    drain(2000);
+    saved_period_ns = period_ns;
+    period_ns = slow_core_ns;
+    for (int k = 0; k < 12; k++) begin
+      reg_request_t write_access;
+      reg_request_t read_access;
+      logic [31:0] rdata;
+      bit err;
+      int waited;
+      write_access = '{ACCESS_WRITE, REG_DRT + spare[k % 6], {6'b0, direct_entry(rng.below(EGRESS_PORTS), 1'(k))}};
+      read_access = '{ACCESS_READ, write_access.addr, '0};
+      raise_access(write_access, rdata, err, waited);
+      check_result(write_access, rdata, err, "a write in the slow-core phase");
+      model.finish_write();
+      lower_request("a write in the slow-core phase");
+      raise_access(read_access, rdata, err, waited);
+      check_result(read_access, rdata, err, "the read right after it");
+      lower_request("the read right after it");
+    end
+    period_ns = saved_period_ns;
+    foreach (gen_on[p]) gen_on[p] = 1;
     drain(2000);
     check_credits_full();
     check_counters();
