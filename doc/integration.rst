@@ -393,7 +393,9 @@ pin.
 through a four-phase handshake whose request and done signals pass two-flop
 synchronizers (*Didim-PBR specification*, section Clocks and resets), and no path
 between the two clocks leaves the block. Declare the two clocks asynchronous at the
-top and do not balance them in functional mode. The register-port budget counts from
+top and do not balance them in functional mode. Keep ``clk_core`` at least as fast as
+``clk_mgmt``, also at bring-up with slow clocks, or back-to-back register accesses can
+stall (*Didim-PBR interface*, section Register-port protocol). The register-port budget counts from
 the ``clk_mgmt`` register nearest the mean arrival of that tree. The block delays its
 ``clk_mgmt`` tree to the core registers' mean arrival (303.7 ps at SS on estimated
 wires in run r09), so that the two trees match when both pins carry ``clk_scan``.

@@ -469,6 +469,11 @@ The port is a four-phase handshake in ``clk_mgmt``:
    the edge that samples the request low.
 #. You may raise ``mgmt_req`` again once ``mgmt_ack`` is low.
 
+The handshake needs ``clk_core`` to run at least as fast as ``clk_mgmt``, as the
+specified clocks do (1.125 GHz against 250 MHz). With ``clk_core`` at 5 ns against
+4 ns, the core can miss the request's low phase between two accesses, and the next
+access is never acknowledged (bench run ``mgmt_reset`` with ``+slow_core_ns=5``).
+
 Each access is answered once. The block raises ``mgmt_ack`` only while it sees the
 request high, and answers the next request only after the core has seen the previous
 one fall, so a result never answers a later request. Lower ``mgmt_req`` after

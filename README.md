@@ -101,6 +101,10 @@ Weaknesses seen:
   +11.8 ps in run r09).
 - Setup repair adds 3,864 cells, most of them in the credit counters and the
   route-group masks. They were not traced further than their units.
+- The register port's handshake needs `clk_core` at least as fast as `clk_mgmt`. With
+  `clk_core` at 5 ns against 4 ns, back-to-back accesses stall (bench `mgmt_reset` with
+  `+slow_core_ns=5` ends in BENCH FAIL). The specified clocks are 1.125 GHz and 250 MHz;
+  the interface page states the condition.
 - Timed with ideal input edges, as in the hand-off models' sessions, the register-port
   inputs `mgmt_addr[8]` and `mgmt_wdata[4]` read -0.7 and -0.1 ps of hold at FF. With
   the `BUFx4_ASAP7_75t_R` drivers of the specification's constraints they meet it. A
