@@ -121,7 +121,7 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off (about 20 minutes) |
+| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off (473 s for `.ci/run` on a clean clone with an empty `HOME`) |
 | `make signoff` | Every result from a clean checkout: the layout to GDS, the hand-off views, every own check with its failing case and the full sign-off (about 40 minutes); `RECORD=1` records the figures |
 | `make function` | The bench through the sign-off command |
 | `make model` | Protocol models (outside CI) |
