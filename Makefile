@@ -20,7 +20,7 @@ test: ci
 LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
     utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown cell-breakdown-fault
 
-# what CI runs, in about 8 minutes (473 s for .ci/run on a clean clone with an empty HOME): the function
+# what CI runs, in about 8 minutes (440 s for .ci/run on a clean clone with an empty HOME): the function
 # checks, the flow through global placement with its checks,
 # equivalence of the placed netlist and the early sign-off; routing and the layout checks run in make signoff
 ci:

@@ -117,3 +117,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 10,206
      - r09-closure-signoff.rst
+   * - r10
+     - abba638 (v1.0)
+     - clean checkout to GDS, own checks, hand-off views, full sign-off, then ``--release``
+     - +11.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 10,206
+     - r10-release.rst

@@ -9,9 +9,9 @@ sends up to four headers per cycle to the central crossbar. It is one flat level
 `didim_pbr`, in ASAP7 at 1.125 GHz, with 16 SRAM macros and 56,440 cells at
 synthesis.
 
-This is **release 1.0** (tag `v1.0`). The floorplan picture shows the final layout:
-the macros, the six clock regions in their own colours and the clock trunk in yellow
-(`make floorplan-picture`, `doc/floorplan.rst`).
+This is **release 1.0**: commit `abba638`, tagged `v1.0`. The floorplan picture shows
+the final layout: the macros, the six clock regions in their own colours and the clock
+trunk in yellow (`make floorplan-picture`, `doc/floorplan.rst`).
 
 ![Floorplan of the final layout](doc/floorplan.png)
 
@@ -25,10 +25,14 @@ now needs a reason from a sign-off report, a review finding or a failing test.
 
 The design is **signed off**: `make signoff RECORD=1` on a clean checkout of commit
 `2be5cd7` (run r09) ended in SIGNOFF PASS, with every check of the sign-off command
-passed or not applicable and every own check and failing case passed. Later commits
-change only documents, run records and `runs/signoff.csv`. Every figure below comes
-from run r09. The open items below are the project's own and stand in
-`signoff/pending`.
+passed or not applicable and every own check and failing case passed. Every figure
+below comes from run r09 unless its row names run r10. Run r10 repeated `make signoff`
+on a clean checkout of release 1.0 (`abba638`, whose RTL, constraints and flow are
+those of `2be5cd7`, with a testbench phase added since) and got the same layout and
+figures, with the control mutants at 95%, and then `signoff run --release`, which
+passed with nothing open.
+Later commits change only documents and run records. The open items below are the
+project's own and stand in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,7 +50,7 @@ from run r09. The open items below are the project's own and stand in
 | Starting utilization | 54% | 53.85% (final 61.6%) | r09, `make utilization` |
 | Die area (frozen outline) | at most 31,200 um2 | 31,183.1 um2 | r09 |
 | Coverage of lines and branches | 90% | 99.75% and 99.38% | r09 |
-| Mutants caught, overall and control | 85% and 70% | 100% and 90% | r09 |
+| Mutants caught, overall and control | 85% and 70% | 100% and 95% | r10 (90% control in r09) |
 | DRC and LVS | clean | no marker, no open or short | r09 |
 
 The workload power at TT is 76.2 mW, 61.1 mW of it in the SRAM macros (an estimate,
@@ -101,6 +105,9 @@ Weaknesses seen:
   +11.8 ps in run r09).
 - Setup repair adds 3,864 cells, most of them in the credit counters and the
   route-group masks. They were not traced further than their units.
+- One mutant of the control draw survives (`rtl/pbr_ingress.v:101`, the S1 registers
+  loading when nothing was accepted). They are read only with `s1_valid`, so no port
+  shows it (`tb/README.rst`, section Limits of the checks).
 - The register port's handshake needs `clk_core` at least as fast as `clk_mgmt`. With
   `clk_core` at 5 ns against 4 ns, back-to-back accesses stall (bench `mgmt_reset` with
   `+slow_core_ns=5` ends in BENCH FAIL). The specified clocks are 1.125 GHz and 250 MHz;
@@ -121,7 +128,7 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off (473 s for `.ci/run` on a clean clone with an empty `HOME`) |
+| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off (440 s for `.ci/run` on a clean clone of `v1.0` with an empty `HOME`, run r10) |
 | `make signoff` | Every result from a clean checkout: the layout to GDS, the hand-off views, every own check with its failing case and the full sign-off (about 40 minutes); `RECORD=1` records the figures |
 | `make function` | The bench through the sign-off command |
 | `make model` | Protocol models (outside CI) |
