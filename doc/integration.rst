@@ -9,9 +9,15 @@ towards the crossbar and its south edge towards the bank's four port controllers
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed layout into ``build/handoff``,
-together with ``MANIFEST.txt``, which names the layout and commit and holds a
-checksum of each file.
+``make handoff`` writes the views from the routed layout in ``build/final`` into
+``build/handoff``, together with ``MANIFEST.txt``, which names the layout, the
+checksum of its database and the commit, and holds a checksum of each file.
+
+To hand off another routed layout, you name its folder with ``HANDOFF_SOURCE``, for
+example ``make handoff HANDOFF_SOURCE=build/eco1/final``. The folder must hold
+``didim_pbr.odb``, ``.def``, ``.gds`` and ``.v``, and every view, the clock report
+included, is then made from it. The clock report writes its own files into that
+folder. The hand-off never builds or rebuilds a layout, so you route the block first.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +40,9 @@ checksum of each file.
    * - ``didim_pbr_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing model of each corner, functional mode
      - ``write_timing_model``, one session per corner (see Timing)
+   * - ``didim_pbr_shift_ss.lib``, ``_shift_ff.lib``
+     - Timing model of each corner, scan shift mode
+     - ``write_timing_model``, one session per corner (see Timing)
    * - ``didim_pbr_func.sdc``, ``didim_pbr_shift.sdc``
      - Constraints of each mode, standalone
      - ``constraints/func.sdc`` and ``constraints/shift.sdc`` read at SS and written out
@@ -41,7 +50,7 @@ checksum of each file.
      - Clock arrival and enable slack at each regional gate, insertion, skew, the
        mean arrival and the range at the registers behind each port group, at SS
        and FF
-     - ``make clock-report`` on the routed layout
+     - ``make clock-report`` on the routed layout that is handed off
 
 The written SDC files hold the SS values of the clock arrivals that the source
 constraints compute, so they are exact at SS only. Use them to time the block flat
@@ -215,8 +224,9 @@ Models
 
 Each Liberty model is written from the routed layout in a separate session, with
 that corner's standard-cell libraries (RVT and LVT) and the SRAM libraries alone,
-the SPEF of the hand-off and the functional constraints without their
-``set_driving_cell`` lines. The models cover the functional mode only.
+the SPEF of the hand-off and the mode's constraints without their
+``set_driving_cell`` lines. The functional models are written at SS, TT and FF, and
+the shift models at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +251,21 @@ the SPEF of the hand-off and the functional constraints without their
      - FF
      - Typical
      - As above
+   * - ``didim_pbr_shift_ss.lib``
+     - SS, 0.63 V, 100 C
+     - SS
+     - Typical
+     - ``constraints/shift.sdc`` without ``set_driving_cell``, with ``clk_scan``
+       split into one clock on each clock pin
+   * - ``didim_pbr_shift_ff.lib``
+     - FF, 0.77 V, 0 C
+     - FF
+     - Typical
+     - As above
 
 Use the SS model for setup and the FF and TT models for hold. In run r09 the worst
-functional setup was at SS and the worst hold at FF.
+functional setup was at SS and the worst hold at FF. In shift mode you use the SS
+shift model for setup and the FF shift model for hold.
 
 .. list-table:: Flat timing of the block in run r09 (sign-off)
    :header-rows: 1
@@ -274,10 +296,32 @@ links, 580 ps on the crossbar and 1.6 ns on the register port (*Didim-PBR
 interface*, section Ports). The crossbar and port-controller budgets count from the
 mean clock arrival at the block's ``clk_core`` registers (see Clocks).
 
+Shift models
+~~~~~~~~~~~~
+
+The shift constraints define ``clk_scan`` once, on both clock pins. A model written
+from them ties every arc of that clock to its first pin. ``clk_mgmt`` is then a
+plain input without insertion, and the 173 arcs of the ``clk_mgmt`` registers (the
+register port and chain 8) refer to ``clk_core``. On the release 1.0 layout such a
+model read up to 49 ps pessimistic against flat timing at those ports, with -20.6 ps
+of hold at the register-port inputs at SS where flat timing has +27.9 ps. The shift
+models are therefore written with ``clk_scan`` split into one clock on each pin,
+with the same period and edges. Each pin then keeps its own clock role, insertion and
+arcs, and you deliver ``clk_scan`` to both pins as one clock, as described under
+Clocks.
+
+The case analysis that holds ``scan_en`` at 1 takes no arc out of the models. The
+timer keeps the data and scan-input checks of every scan register in both modes, and
+the clock gates, which ``scan_en`` holds open, pass ``clk_scan`` to every register.
+Each shift model therefore has the same 721 setup, 719 hold and 1,240
+clock-to-output arcs as the functional model of its corner. The port arcs hold the
+same values, and only the clock pins' pulse-width, period and insertion tables differ,
+by at most 0.23 ps. Either model of a corner serves for shift timing at the top.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The SRAM libraries have a typical corner only, and all three models use them. The
+* The SRAM libraries have a typical corner only, and all five models use them. The
   constraints derate the SRAM cells by 10% in place of 5% to cover this, and a figure
   that passes through an SRAM is still an estimate in each model.
 * The constraints drive each input with ``BUFx4_ASAP7_75t_R``. The models' sessions
@@ -287,37 +331,74 @@ What the models leave out
   -0.1 ps, against +7.5 ps worst in the sign-off with ``BUFx4_ASAP7_75t_R``
   drivers. A driver at the top with sharper edges than that cell must be timed
   against the models' hold constraints at those pins.
-* One extraction serves all three corners, because the kit's extraction rules hold a
+* One extraction serves all corners, because the kit's extraction rules hold a
   single process corner.
 * Paths that start and end inside the block are closed there and are not in the
   models. This includes the crossings between ``clk_core`` and ``clk_mgmt``, which the
-  constraints bound with ``set_max_delay``.
-* ``scan_en`` has no arc, because the functional constraints hold it at 0.
-* There is no model of shift mode. To time scan shift at the top, you read the
-  netlist and SPEF with ``didim_pbr_shift.sdc``.
+  functional constraints bound with ``set_max_delay``, and the shift paths between
+  the two trees.
+* ``scan_en`` has no arc in any model, because each mode holds it constant (0 in the
+  functional mode, 1 in shift). No model times a change of it, and the models carry
+  no condition on it, so the shift models hold only while your shift constraints keep
+  ``scan_en`` at 1.
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off checks the models in two ways. The first check reads the
+The hand-off checks the models in three ways. The first check reads the
 clock-to-output delay of five outputs on three edges and both clocks
 (``xb_req_valid[0]``, ``xb_ready``, ``pc0_ready``, ``pc3_crd_rtn[0]`` and
-``mgmt_ack``) from each model and fails unless it falls from SS to TT to FF.
-``make handoff-fault`` runs it with the SS model in place of the FF one, and it must
-fail.
+``mgmt_ack``) from each functional model and fails unless it falls from SS to TT to
+FF. ``make handoff-fault`` runs it with the SS model in place of the FF one, and it
+must fail.
 
 The second check compares each model with timing of the routed netlist and its SPEF
-at the same corner, port by port, for the four port-controller links, the crossbar,
-the register port and scan. Both sides take the functional constraints with the
-arrival references resolved to numbers, so that the flat side loses the shared clock
-path credit at outputs that are timed against a register's clock pin, as the model
-does. A model passes when no port reads more than 3.0 ps optimistic or 4.0 ps
-pessimistic in setup or hold. The driving cell's arrival at an input differs between
-the two (the model lumps the block's wire into one pin capacitance), so that
-difference is taken off first and checked on its own against 15 ps. The figures go
-to ``build/handoff/compare.txt``, and the record of the release run holds them.
-``make handoff-fault`` also times the SS model at FF and moves one pin of the
-abstract, and the comparison must fail on each.
+at the same corner and in the same mode, port by port, for the four port-controller
+links, the crossbar, the register port and scan. Both sides take the mode's
+constraints with the arrival references resolved to numbers, so that the flat side
+loses the shared clock path credit at outputs that are timed against a register's
+clock pin, as the model does. A model passes when no port reads more than 3.0 ps
+optimistic or 4.0 ps pessimistic in setup or hold. The driving cell's arrival at an
+input differs between the two (the model lumps the block's wire into one pin
+capacitance), so that difference is taken off first and checked on its own against
+15 ps.
+
+The third check reads ``clk_core`` and ``clk_mgmt`` in each of the five models and
+fails unless both are clock pins with an insertion and with arcs related to them.
+
+The figures go to ``build/handoff/compare.txt``, and the record of the release run
+holds them. ``make handoff-fault`` also times the SS model at FF and the SS shift
+model at FF, writes a shift model with ``clk_scan`` as one clock, and moves one pin
+of the abstract, and the comparison must fail on each.
+
+.. list-table:: Shift models against flat timing on the release 1.0 layout of run r10
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Worst port setup slack, flat (ps)
+     - +2,582.3 (``scan_out``)
+     - +2,773.0 (``scan_out``)
+   * - Worst port hold slack, flat (ps)
+     - +27.9 (register-port inputs)
+     - +22.6 (crossbar inputs)
+   * - Worst port hold slack, model (ps)
+     - +28.0 (register-port inputs)
+     - +22.9 (crossbar inputs)
+   * - Largest setup difference, model minus flat (ps)
+     - -2.45 (crossbar inputs)
+     - +1.25 (scan inputs)
+   * - Largest hold difference, model minus flat (ps)
+     - -0.92 (scan inputs)
+     - -1.08 (scan inputs)
+   * - Largest drive difference (ps)
+     - +8.0 (scan inputs)
+     - +6.5 (scan inputs)
+
+The differences are those of the functional models at the same corners, because the
+arcs are the same. With the SS shift model timed at FF, the comparison read up to
+254 ps of optimistic hold, at ``scan_out[0]``.
 
 Clocks
 ------

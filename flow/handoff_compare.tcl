@@ -1,6 +1,7 @@
 # Hand-off view comparison
 # Usage: tclsh handoff_compare.tcl ?-outputs "PIN..." -models "SS.lib TT.lib FF.lib"? ?-abstract LEF -layout DEF?
-#     ?-slacks "CORNER FLAT RESOLVED MODEL ..."? ?-table FILE?
+#     ?-clock_pins "PIN..." -libraries "LIB..."? ?-slacks "SCENE FLAT RESOLVED MODEL ..."? ?-table FILE?
+# A scene is a corner (ss) for the functional mode, or shift_ and a corner (shift_ss) for shift mode.
 
 # Limits in ps, port by port, on model slack minus flat slack under the same constraints. A model above the flat
 # slack is optimistic, the dangerous way. The driving cells of the constraints reach a model input later or earlier
@@ -12,7 +13,7 @@ set optimism_limit 3.0
 set pessimism_limit 4.0
 set drive_limit 15.0
 
-set options [dict create -outputs {} -models {} -abstract {} -layout {} -slacks {} -table {}]
+set options [dict create -outputs {} -models {} -abstract {} -layout {} -clock_pins {} -libraries {} -slacks {} -table {}]
 foreach {option value} $argv {
     if {![dict exists $options $option]} {
         puts "handoff: FAIL unknown option $option"
@@ -132,6 +133,41 @@ proc compare_corners {outputs models} {
         fault "$late outputs out of corner order"
     } else {
         note "clock-to-output falls from each model to the next"
+    }
+}
+
+# Each clock pin must stay a clock pin in every model, with its insertion and the arcs that hang on it
+proc check_clock_pins {pins libraries} {
+    if {![llength $pins] || ![llength $libraries]} {
+        fail "name the clock pins and at least one model"
+    }
+    set before $::faults
+    note "clock pins of the models, with the arcs related to each"
+    foreach library $libraries {
+        set text [read_file $library]
+        set name [file tail $library]
+        set counts {}
+        foreach pin $pins {
+            set at [string first "pin(\"$pin\")" $text]
+            if {$at < 0} {
+                fault "$name has no pin $pin"
+                continue
+            }
+            set body [group $text $at]
+            set arcs [regexp -all "related_pin\\s*:\\s*\"$pin\"" $text]
+            lappend counts "$pin $arcs"
+            if {![regexp {clock\s*:\s*true} $body]} {
+                fault "$pin is no clock pin in $name"
+            } elseif {![regexp {max_clock_tree_path} $body] || ![regexp {min_clock_tree_path} $body]} {
+                fault "$pin has no clock insertion in $name"
+            } elseif {$arcs == 0} {
+                fault "no arc of $name is related to $pin"
+            }
+        }
+        note [format "  %-28s %s" $name [join $counts {, }]]
+    }
+    if {$::faults == $before} {
+        note "every model keeps [join $pins { and }] as clock pins"
     }
 }
 
@@ -441,22 +477,26 @@ proc past_limit {label kind differences limit sign text} {
     }
 }
 
-# Model against flat netlist, by port group and corner
-proc compare_slacks {corners} {
+# Model against flat netlist, by port group and scene
+proc compare_slacks {scenes} {
     global optimism_limit pessimism_limit drive_limit
-    note "Port slack in ps of the routed netlist (flat) with the functional constraints, and of the model in the"
+    note "Port slack in ps of the routed netlist (flat) with the mode's constraints, and of the model in the"
     note "harness with the same constraints resolved to clock edges. Credit is the flat slack that the resolved"
     note "constraints lose on the common clock path. Drive is how much later the driving cells reach the model's"
     note "inputs than the routed nets. A difference is model minus flat under the resolved constraints, with the"
     note "drive taken off, and the largest of the group's ports is shown."
     note [format "Limits: %.1f ps over zero, %.1f ps under, drive %.1f ps." $optimism_limit $pessimism_limit $drive_limit]
-    set format "  %-5s %-4s %-6s %9s %9s %9s %10s %10s %11s %6s %10s %9s"
-    note [format $format Group Side Corner "Flat set" "Model set" "Flat hold" "Model hold" "Credit set" \
+    set format "  %-5s %-4s %-5s %-6s %9s %9s %9s %10s %10s %11s %6s %10s %9s"
+    note [format $format Group Side Mode Corner "Flat set" "Model set" "Flat hold" "Model hold" "Credit set" \
         "Credit hold" Drive "Setup diff" "Hold diff"]
-    if {[llength $corners] % 4} {
-        fail "give each corner's flat, resolved and model slacks"
+    if {[llength $scenes] % 4} {
+        fail "give each scene's flat, resolved and model slacks"
     }
-    foreach {corner flat_path resolved_path model_path} $corners {
+    foreach {scene flat_path resolved_path model_path} $scenes {
+        if {![regexp {^(?:(shift)_)?(ss|tt|ff)$} $scene -> mode corner]} {
+            fail "unknown scene $scene"
+        }
+        set mode [expr {$mode eq "" ? "func" : $mode}]
         set corner [string toupper $corner]
         set views [lmap path [list $flat_path $resolved_path $model_path] { read_slacks $path }]
         lassign $views flat resolved model
@@ -477,7 +517,7 @@ proc compare_slacks {corners} {
             }
             lassign $key group direction
             set ports [dict get $groups $key]
-            set label "$group $direction at $corner"
+            set label "$group $direction, $mode at $corner"
             set missing {}
             foreach port $ports {
                 if {![dict exists $resolved $port] || ![dict exists $model $port]} {
@@ -534,7 +574,7 @@ proc compare_slacks {corners} {
                 }
             }
             set drive [largest [lmap item $drives { lindex $item 1 }]]
-            note [format $format $group $direction $corner $flat_setup $model_setup $flat_hold $model_hold {*}$credits \
+            note [format $format $group $direction $mode $corner $flat_setup $model_setup $flat_hold $model_hold {*}$credits \
                 [string trimleft $drive +] [largest [lmap item $setups { lindex $item 1 }]] \
                 [largest [lmap item $holds { lindex $item 1 }]]]
             foreach kind {setup hold} differences [list $setups $holds] {
@@ -551,6 +591,10 @@ proc compare_slacks {corners} {
 set ran 0
 if {[dict get $options -models] ne ""} {
     compare_corners [dict get $options -outputs] [dict get $options -models]
+    incr ran
+}
+if {[dict get $options -clock_pins] ne "" || [dict get $options -libraries] ne ""} {
+    check_clock_pins [dict get $options -clock_pins] [dict get $options -libraries]
     incr ran
 }
 if {[dict get $options -abstract] ne "" || [dict get $options -layout] ne ""} {

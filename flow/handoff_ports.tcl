@@ -1,8 +1,9 @@
 # Port slack of the routed netlist or of its Liberty model
 
+set started [clock milliseconds]
 set_thread_count $::env(HANDOFF_THREADS)
 set view $::env(HANDOFF_PORT_VIEW)
-set corner $::env(HANDOFF_CORNER)
+set scene $::env(HANDOFF_SCENE)
 set work $::env(HANDOFF_WORK)
 set design $::env(DESIGN_NAME)
 set harness ${design}_harness
@@ -11,23 +12,23 @@ foreach lib $::env(FLOW_LIBS) {
     read_liberty $lib
 }
 
-# Time the routed netlist with the functional constraints, as the models were written, or with the same
+# Time the routed netlist with the mode's constraints, as the models were written, or with the same
 # constraints resolved for the harness. The model is timed in the harness with the resolved ones.
 if {$view eq "model"} {
     read_liberty $::env(HANDOFF_MODEL)
-    read_verilog $work/ports_$corner.v
+    read_verilog $work/ports_$scene.v
     link_design $harness
-    read_sdc $work/ports_$corner.sdc
+    read_sdc $work/ports_$scene.sdc
     set_propagated_clock [all_clocks]
 } else {
     read_db $::env(HANDOFF_DB)
     read_spef $::env(HANDOFF_SPEF)
     set clock_tree_built 1
-    read_sdc [expr {$view eq "flat" ? $::env(HANDOFF_SDC) : "$work/ports_$corner.sdc"}]
+    read_sdc [expr {$view eq "flat" ? $::env(HANDOFF_SDC) : "$work/ports_$scene.sdc"}]
     set_propagated_clock [all_clocks]
     read_spef $::env(HANDOFF_SPEF)
 }
-puts "handoff: $view $corner, [llength [get_ports *]] ports"
+puts "handoff: $view $scene, [llength [get_ports *]] ports"
 
 # Worst path from an input or to an output, as its slack and the arrival at the input after its driver
 proc worst_path {port side delay} {
@@ -65,7 +66,7 @@ foreach group $::env(HANDOFF_GROUPS) {
         lappend records [join [list $group $direction [get_full_name $port] $setup $hold $setup_arrival $hold_arrival] \t]
         incr count
     }
-    puts "handoff: $view $corner $group, $count ports"
+    puts "handoff: $view $scene $group, $count ports"
 }
 
 # Write the slacks last, so that a session that fails leaves none
@@ -73,6 +74,7 @@ proc write_slacks {records} {
     set stream [open $::env(HANDOFF_SLACKS) w]
     puts $stream [join $records \n]
     close $stream
+    puts [format "handoff: wrote %s in %.1f s" $::env(HANDOFF_SLACKS) [expr {([clock milliseconds] - $::started) / 1000.0}]]
 }
 
 if {$view ne "flat"} {
@@ -95,7 +97,7 @@ foreach port [get_ports *] {
     dict set directions $name $direction
 }
 set names [lsort [dict keys $directions]]
-set stream [open $work/ports_$corner.v w]
+set stream [open $work/ports_$scene.v w]
 puts $stream "module $harness ([join $names {, }]);"
 foreach name $names {
     set range ""
@@ -124,9 +126,9 @@ proc clock_arrival {pin clock} {
 # Resolve the port delays that count from a register's clock pin, which the harness lacks.
 # A delay from the pin's arrival becomes a delay from the clock edge. Inputs add the launching arrival
 # (late for max, early for min), and outputs take off the capturing one (early for max, late for min).
-write_sdc -digits 6 $work/ports_${corner}_flat.sdc
-set in [open $work/ports_${corner}_flat.sdc]
-set out [open $work/ports_$corner.sdc w]
+write_sdc -digits 6 $work/ports_${scene}_flat.sdc
+set in [open $work/ports_${scene}_flat.sdc]
+set out [open $work/ports_$scene.sdc w]
 set resolved 0
 set pattern {^(set_(input|output)_delay) ([-0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 while {[gets $in line] >= 0} {
@@ -160,5 +162,5 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
-puts "handoff: wrote $work/ports_$corner.v and $work/ports_$corner.sdc, $resolved port delays resolved"
+puts "handoff: wrote $work/ports_$scene.v and $work/ports_$scene.sdc, $resolved port delays resolved"
 write_slacks $records

@@ -1,5 +1,6 @@
 # Hand-off timing view at one corner
 
+set started [clock milliseconds]
 set_thread_count $::env(HANDOFF_THREADS)
 set corner $::env(HANDOFF_CORNER)
 set view $::env(HANDOFF_VIEW)
@@ -21,11 +22,10 @@ read_spef $::env(HANDOFF_SPEF)
 puts [format "handoff: %s at %s, setup WNS %.1f ps, hold WNS %.1f ps" $::env(HANDOFF_SDC) $corner \
     [worst_slack -max] [worst_slack -min]]
 
-# Write the Liberty model or the standalone constraints
+# Write the Liberty model, named as its file, or the standalone constraints
 if {[file extension $view] eq ".lib"} {
-    set library $::env(DESIGN_NAME)_[string tolower $corner]
-    write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $view
+    write_timing_model -library_name [file rootname [file tail $view]] -cell_name $::env(DESIGN_NAME) $view
 } else {
     write_sdc -digits 4 $view
 }
-puts "handoff: wrote $view"
+puts [format "handoff: wrote %s in %.1f s" $view [expr {([clock milliseconds] - $started) / 1000.0}]]
