@@ -12,15 +12,40 @@ const
   EGRESS_SPACE : 2;
   SLOTS : 1;
   CHANNEL_DEPTH : 6;
+  NO_RESULT : 3;
 
   -- Set to true to let the core raise done for an operation whose request
   -- fell and rose again while it ran. The checker must then fail.
   BROKEN_DONE : false;
 
+  -- Set to true for release 1.0's register port, whose request register
+  -- follows mgmt_req and whose mgmt_ack falls with it. The checker must then
+  -- fail.
+  RELEASE_1_0_ACK : false;
+
+  -- Set to true to clear the core's result at a core reset. The checker must
+  -- then fail.
+  RESET_CLEARS_RESULT : false;
+
+  -- Either reset of the register run can be switched off, and resets can be
+  -- kept going forever. A run of release 1.0's rule then stops at the error
+  -- that it is meant to show, because a stall is a deadlock only once resets
+  -- stop.
+  MGMT_RESETS : true;
+  CORE_RESETS : true;
+  RESETS_STOP : true;
+
+  -- Set to true to check that the core never captures the address and data
+  -- registers in a clk_mgmt cycle in which they change. It is off in the
+  -- other register runs because it fails on the current load rule, and the
+  -- checker stops at the first error.
+  ADDRESS_CHECK : false;
+
 type
   SubQueue : 0..1;
   Lane : 0..1;
   Tag : 0..2;
+  Result : 0..3;
   EntryCount : 0..ENTRIES;
   EgressCount : 0..EGRESS_SPACE;
   SlotCount : 0..SLOTS;
@@ -28,15 +53,13 @@ type
   MessageKind : enum {
     HEADER, LINK_DOWN, LINK_UP,
     CREDIT, READY_DOWN, READY_UP,
-    REQUEST, EGRESS_CREDIT, GRANT,
-    MGMT_REQ_UP, MGMT_REQ_DOWN
+    REQUEST, EGRESS_CREDIT, GRANT
   };
 
   Message : record
     kind : MessageKind;
     sub_queue : SubQueue;
     lane : Lane;
-    tag : Tag;
   end;
 
   Channel : record
@@ -45,8 +68,8 @@ type
   end;
 
   CorePhase : enum {CORE_RUN, CORE_CLEAR};
-  RegisterState : enum {REG_IDLE, REG_BUSY, REG_DONE};
-  MgmtPhase : enum {MGMT_IDLE, MGMT_WAIT_ACK, MGMT_WAIT_RELEASE, MGMT_IN_RESET};
+  HostPhase : enum {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_RELEASE, HOST_IN_RESET};
+  ResetStage : 0..5;
 
 var
   -- port controller
@@ -73,25 +96,36 @@ var
   xb_owed_credits : EgressCount;
   xb_owed_grants : array [Lane] of SlotCount;
 
-  -- management side of the register port
-  mgmt_phase : MgmtPhase;
+  -- host of the register port
+  host_phase : HostPhase;
+  host_tag : Tag;
   mgmt_req : boolean;
-  mgmt_ack : boolean;
-  mgmt_tag : Tag;
+  mgmt_reset_stage : ResetStage;
 
-  -- core side of the register port
-  reg_req : boolean;
-  reg_req_tag : Tag;
-  reg_state : RegisterState;
-  reg_op_tag : Tag;
+  -- register port, clk_mgmt side
+  request_q : boolean;
+  request_tag : Tag;
+  done_meta : boolean;
+  done_sync : boolean;
+  echo_meta : boolean;
+  echo_sync : boolean;
+  done_armed : boolean;
+  mgmt_ack : boolean;
+
+  -- register port, clk_core side
+  request_meta : boolean;
+  request_sync : boolean;
+  reg_active : boolean;
   reg_fell : boolean;
+  reg_done : boolean;
+  reg_op_tag : Tag;
+  reg_result : Result;
 
   -- wires, in order of arrival
   pc_to_block : Channel;
   block_to_pc : Channel;
   block_to_xb : Channel;
   xb_to_block : Channel;
-  mgmt_to_core : Channel;
 
   -- resets stop for good once this is set
   quiet : boolean;
@@ -118,12 +152,6 @@ procedure SendLane(var channel : Channel; kind : MessageKind; lane : Lane);
 begin
   Send(channel, kind);
   channel.items[channel.count - 1].lane := lane;
-end;
-
-procedure SendTag(var channel : Channel; kind : MessageKind; tag : Tag);
-begin
-  Send(channel, kind);
-  channel.items[channel.count - 1].tag := tag;
 end;
 
 procedure Pop(var channel : Channel);
@@ -224,16 +252,27 @@ begin
     xb_owed_grants[l] := 0;
   end;
 
-  mgmt_phase := MGMT_IDLE;
+  host_phase := HOST_IDLE;
+  host_tag := 0;
   mgmt_req := false;
-  mgmt_ack := false;
-  mgmt_tag := 0;
+  mgmt_reset_stage := 0;
 
-  reg_req := false;
-  undefine reg_req_tag;
-  reg_state := REG_IDLE;
-  undefine reg_op_tag;
+  request_q := false;
+  request_tag := 0;
+  done_meta := false;
+  done_sync := false;
+  echo_meta := false;
+  echo_sync := false;
+  done_armed := false;
+  mgmt_ack := false;
+
+  request_meta := false;
+  request_sync := false;
+  reg_active := false;
   reg_fell := false;
+  reg_done := false;
+  undefine reg_op_tag;
+  reg_result := NO_RESULT;
 
   undefine pc_to_block;
   pc_to_block.count := 0;
@@ -243,8 +282,6 @@ begin
   block_to_xb.count := 0;
   undefine xb_to_block;
   xb_to_block.count := 0;
-  undefine mgmt_to_core;
-  mgmt_to_core.count := 0;
 
   quiet := false;
 end;
@@ -465,7 +502,7 @@ end;
 -- core reset and table clear
 
 rule "core reset"
-  !quiet & Ready()
+  !quiet & Ready() & (SCOPE != REGISTER | CORE_RESETS)
 ==>
 begin
   core_phase := CORE_CLEAR;
@@ -479,9 +516,13 @@ begin
     lane_busy[l] := false;
     slots[l] := 0;
   end;
-  reg_state := REG_IDLE;
-  undefine reg_op_tag;
+  reg_active := false;
   reg_fell := false;
+  reg_done := false;
+  undefine reg_op_tag;
+  if RESET_CLEARS_RESULT then
+    reg_result := NO_RESULT;
+  end;
   if SCOPE = PORT then
     Send(block_to_pc, READY_DOWN);
   end;
@@ -491,9 +532,10 @@ begin
 end;
 
 -- The clear takes 256 cycles, far longer than a round trip to either
--- neighbour or through the request synchronizer, so ready rises only after
--- both neighbours have seen it fall, every header, credit and grant driven
--- before that has arrived and the core sees the current request level.
+-- neighbour, so ready rises only after both neighbours have seen it fall and
+-- every header, credit and grant driven before that has arrived. The request
+-- synchronizer is given no such time, because the request can change in the
+-- last cycles of the clear.
 rule "clear ends"
   core_phase = CORE_CLEAR
   & CountKind(block_to_pc, READY_DOWN) = 0
@@ -501,7 +543,6 @@ rule "clear ends"
   & CountKind(pc_to_block, HEADER) = 0
   & CountKind(xb_to_block, EGRESS_CREDIT) = 0
   & CountKind(xb_to_block, GRANT) = 0
-  & mgmt_to_core.count = 0
 ==>
 begin
   core_phase := CORE_RUN;
@@ -607,126 +648,177 @@ begin
 end;
 
 ------------------------------------------------------------------------
+-- register port, host
+
+rule "host raises a request"
+  SCOPE = REGISTER & host_phase = HOST_IDLE & !mgmt_ack
+==>
+begin
+  host_tag := (host_tag + 1) % 3;
+  mgmt_req := true;
+  host_phase := HOST_WAIT_ACK;
+end;
+
+rule "host sees mgmt_ack and lowers the request"
+  SCOPE = REGISTER & host_phase = HOST_WAIT_ACK & mgmt_ack
+==>
+begin
+  mgmt_req := false;
+  host_phase := HOST_WAIT_RELEASE;
+end;
+
+rule "host sees mgmt_ack fall"
+  SCOPE = REGISTER & host_phase = HOST_WAIT_RELEASE & !mgmt_ack
+==>
+begin
+  host_phase := HOST_IDLE;
+end;
+
+rule "host asserts rst_mgmt_n"
+  SCOPE = REGISTER & MGMT_RESETS & !quiet & host_phase != HOST_IN_RESET
+==>
+begin
+  mgmt_req := false;
+  host_phase := HOST_IN_RESET;
+  mgmt_reset_stage := 1;
+end;
+
+-- The stage counts clk_mgmt edges from the pin's fall. The first two pass
+-- the reset synchronizer, and the next two are the edges of a reset held for
+-- two cycles. Nothing waits for the core.
+rule "host releases rst_mgmt_n"
+  SCOPE = REGISTER & host_phase = HOST_IN_RESET & mgmt_reset_stage = 5
+==>
+begin
+  host_phase := HOST_IDLE;
+  mgmt_reset_stage := 0;
+end;
+
+------------------------------------------------------------------------
 -- register port, clk_mgmt side
 
-rule "management raises a request"
-  SCOPE = REGISTER & mgmt_phase = MGMT_IDLE & !mgmt_ack
+-- Each edge updates every clk_mgmt register from the values before it. The
+-- two clock domains interleave freely, so any ratio and phase of clk_core
+-- to clk_mgmt is covered, and a synchronizer that samples a changing level
+-- gets either value.
+rule "clk_mgmt edge"
+  SCOPE = REGISTER
 ==>
+var
+  in_reset : boolean;
+  ack_next : boolean;
 begin
-  mgmt_tag := (mgmt_tag + 1) % 3;
-  mgmt_req := true;
-  SendTag(mgmt_to_core, MGMT_REQ_UP, mgmt_tag);
-  mgmt_phase := MGMT_WAIT_ACK;
-end;
+  in_reset := mgmt_reset_stage >= 3;
 
--- The ack synchronizer samples the core's done level, so a done pulse
--- shorter than the synchronizer can be missed.
-rule "management samples ack"
-  SCOPE = REGISTER & mgmt_phase != MGMT_IN_RESET & mgmt_ack != (reg_state = REG_DONE)
-==>
-begin
-  mgmt_ack := reg_state = REG_DONE;
-  if mgmt_ack then
-    if mgmt_phase != MGMT_WAIT_ACK then
-      error "ack without a request";
+  -- decide the acknowledge
+  if in_reset then
+    ack_next := false;
+  elsif !mgmt_ack then
+    ack_next := done_sync & done_armed & request_q;
+  elsif RELEASE_1_0_ACK then
+    ack_next := request_q;
+  else
+    ack_next := request_q | done_sync | echo_sync;
+  end;
+
+  -- check the result as the acknowledge rises
+  -- An acknowledge can still rise in the two edges before the reset takes
+  -- hold. It answers the request that the host has just given up, so the
+  -- host ignores it and it is not checked.
+  if ack_next & !mgmt_ack & host_phase != HOST_IN_RESET then
+    if host_phase != HOST_WAIT_ACK then
+      error "acknowledge without a request";
     end;
-    if reg_op_tag != mgmt_tag then
+    if reg_result = NO_RESULT then
+      error "request answered with a cleared result";
+    end;
+    if reg_result != host_tag then
       error "request answered with an older operation's result";
     end;
-    mgmt_req := false;
-    Send(mgmt_to_core, MGMT_REQ_DOWN);
-    mgmt_phase := MGMT_WAIT_RELEASE;
+  end;
+
+  -- arm on done low
+  if in_reset then
+    done_armed := false;
+  elsif !done_sync then
+    done_armed := true;
+  elsif ack_next & !mgmt_ack then
+    done_armed := false;
+  end;
+
+  -- load address and data while the request is low
+  if !request_q then
+    request_tag := host_tag;
+  end;
+
+  -- register the request
+  if in_reset then
+    request_q := false;
+  elsif RELEASE_1_0_ACK then
+    request_q := mgmt_req;
   else
-    if mgmt_phase != MGMT_WAIT_RELEASE then
-      error "ack fell without a request";
-    end;
-    mgmt_phase := MGMT_IDLE;
+    request_q := mgmt_req & (request_q | (!echo_sync & !done_sync));
   end;
-end;
 
-rule "clk_mgmt reset"
-  SCOPE = REGISTER & !quiet & mgmt_phase != MGMT_IN_RESET
-==>
-begin
-  if mgmt_req then
-    Send(mgmt_to_core, MGMT_REQ_DOWN);
+  mgmt_ack := ack_next;
+
+  -- step the done and echo synchronizers
+  done_sync := done_meta;
+  done_meta := reg_done;
+  echo_sync := echo_meta;
+  echo_meta := request_sync;
+
+  -- step the reset stage
+  if mgmt_reset_stage > 0 & mgmt_reset_stage < 5 then
+    mgmt_reset_stage := mgmt_reset_stage + 1;
   end;
-  mgmt_req := false;
-  mgmt_ack := false;
-  mgmt_phase := MGMT_IN_RESET;
-end;
-
--- The synchronized rst_mgmt_n lasts at least two clk_mgmt cycles, so the
--- core has seen the request fall by the time it ends.
-rule "clk_mgmt reset ends"
-  SCOPE = REGISTER & mgmt_phase = MGMT_IN_RESET & mgmt_to_core.count = 0
-==>
-begin
-  mgmt_phase := MGMT_IDLE;
 end;
 
 ------------------------------------------------------------------------
 -- register port, clk_core side
 
-rule "core samples the request"
-  SCOPE = REGISTER & mgmt_to_core.count > 0
-==>
-var
-  message : Message;
-begin
-  message := mgmt_to_core.items[0];
-  Pop(mgmt_to_core);
-  switch message.kind
-  case MGMT_REQ_UP:
-    if reg_req then
-      error "request rose twice";
-    end;
-    reg_req := true;
-    reg_req_tag := message.tag;
-  case MGMT_REQ_DOWN:
-    if !reg_req then
-      error "request fell twice";
-    end;
-    reg_req := false;
-    undefine reg_req_tag;
-    if reg_state = REG_BUSY then
-      reg_fell := true;
-    elsif reg_state = REG_DONE then
-      reg_state := REG_IDLE;
+-- An access lasts from one edge to any later one, which stands for a busy
+-- bank. The core sees the request only as the level at its own edges.
+ruleset finish : boolean do
+  rule "clk_core edge"
+    SCOPE = REGISTER & (!finish | reg_active)
+  ==>
+  begin
+    -- start, run or finish an access
+    if request_sync & Ready() & !reg_active & !reg_done then
+      -- The next clk_mgmt edge loads the pins into the address registers,
+      -- and it can coincide with this capture.
+      if ADDRESS_CHECK & !request_q & request_tag != host_tag then
+        error "core captures the address while it changes";
+      end;
+      reg_active := true;
+      reg_fell := false;
+      reg_op_tag := request_tag;
+    elsif reg_active & finish then
+      reg_active := false;
+      reg_done := request_sync & (BROKEN_DONE | !reg_fell);
+      reg_result := reg_op_tag;
+      reg_fell := false;
       undefine reg_op_tag;
+    elsif reg_active then
+      if !request_sync then
+        reg_fell := true;
+      end;
+    elsif reg_done & !request_sync then
+      reg_done := false;
     end;
-  else
-    error "unexpected message at the core register port";
-  end;
-end;
 
-rule "core starts an operation"
-  SCOPE = REGISTER & Ready() & reg_state = REG_IDLE & reg_req
-==>
-begin
-  reg_state := REG_BUSY;
-  reg_op_tag := reg_req_tag;
-  reg_fell := false;
-end;
-
-rule "core completes an operation"
-  SCOPE = REGISTER & reg_state = REG_BUSY
-==>
-begin
-  if reg_req & (BROKEN_DONE | !reg_fell) then
-    reg_state := REG_DONE;
-  else
-    reg_state := REG_IDLE;
-    undefine reg_op_tag;
+    -- step the request synchronizer
+    request_sync := request_meta;
+    request_meta := request_q;
   end;
-  reg_fell := false;
 end;
 
 ------------------------------------------------------------------------
 -- environment
 
 rule "resets stop"
-  !quiet
+  RESETS_STOP & !quiet
 ==>
 begin
   quiet := true;
@@ -782,4 +874,7 @@ liveness "every egress credit and slot comes back"
      & forall l : Lane do slots[l] = SLOTS end);
 
 liveness "every register request is answered"
-  SCOPE != REGISTER | !quiet | mgmt_phase != MGMT_WAIT_ACK;
+  SCOPE != REGISTER | !quiet | host_phase != HOST_WAIT_ACK;
+
+liveness "every acknowledge falls again"
+  SCOPE != REGISTER | !quiet | host_phase != HOST_WAIT_RELEASE;

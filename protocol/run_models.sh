@@ -20,7 +20,7 @@ mkdir -p "$build"
 # record one result
 report() {
   local name=$1 verdict=$2 detail=$3
-  printf 'model: %-20s %-5s %s\n' "$name" "$verdict" "$detail"
+  printf 'model: %-26s %-5s %s\n' "$name" "$verdict" "$detail"
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
   else
@@ -29,7 +29,7 @@ report() {
 }
 
 # run NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# EXPECT is "pass" or the error that the checker must report.
+# EXPECT is "pass", "deadlock" or the error that the checker must report.
 run() {
   local name=$1 model=$2 expect=$3
   shift 3
@@ -69,32 +69,47 @@ run() {
   states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$log" | tail -1)
   local found
   found=$(grep -A 2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//')
+  if [ -z "$found" ]; then
+    found=$(grep -o 'liveness property ".*" violated' "$log" | head -1)
+  fi
 
+  # compare with the expected outcome
+  local outcome
   if [ $status -eq 124 ]; then
-    report "$name" FAIL "ran past $limit_seconds s, cut the model down"
-  elif [ "$expect" = pass ]; then
-    if [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
-      report "$name" pass "$states in $elapsed s"
-    else
-      report "$name" FAIL "${found:-exit $status}, see $log"
-    fi
-  elif [ $status -eq 1 ] && [ "$found" = "$expect" ]; then
-    report "$name" pass "fails as it must: $found ($states in $elapsed s)"
+    outcome="no result after $limit_seconds s"
+  elif [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
+    outcome=pass
   else
-    report "$name" FAIL "broken variant not caught (${found:-exit $status}), see $log"
+    outcome=${found:-exit $status}
+  fi
+  local detail="expected $expect, got $outcome ($states in $elapsed s)"
+  if [ "$outcome" = "$expect" ]; then
+    report "$name" pass "$detail"
+  else
+    report "$name" FAIL "$detail, see $log"
   fi
 }
 
-run messages_port      messages pass SCOPE=0
-run messages_crossbar  messages pass SCOPE=1
-run messages_register  messages pass SCOPE=2
-run messages_broken    messages "request answered with an older operation's result" \
-    SCOPE=2 BROKEN_DONE=true
+older="request answered with an older operation's result"
 
-run lane_pipeline      lane pass SCOPE=0
-run lane_credit        lane pass SCOPE=1
-run lane_three_lanes   lane pass SCOPE=1 LANES=3
-run lane_broken        lane 'invariant "a lane that keeps missing is not starved" failed' \
+run messages_port            messages pass SCOPE=0
+run messages_crossbar        messages pass SCOPE=1
+run messages_register        messages pass SCOPE=2
+run messages_broken          messages "$older" SCOPE=2 BROKEN_DONE=true
+run messages_1_0_stall       messages deadlock \
+    SCOPE=2 RELEASE_1_0_ACK=true MGMT_RESETS=false CORE_RESETS=false
+run messages_1_0_mgmt_reset  messages "$older" \
+    SCOPE=2 RELEASE_1_0_ACK=true CORE_RESETS=false RESETS_STOP=false
+run messages_1_0_core_reset  messages "$older" \
+    SCOPE=2 RELEASE_1_0_ACK=true MGMT_RESETS=false RESETS_STOP=false
+run messages_result_reset    messages "request answered with a cleared result" \
+    SCOPE=2 RESET_CLEARS_RESULT=true
+run messages_address         messages pass SCOPE=2 ADDRESS_CHECK=true
+
+run lane_pipeline            lane pass SCOPE=0
+run lane_credit              lane pass SCOPE=1
+run lane_three_lanes         lane pass SCOPE=1 LANES=3
+run lane_broken              lane 'invariant "a lane that keeps missing is not starved" failed' \
     SCOPE=1 ONE_RESERVATION_PER_LANE=true
 
 echo "$passed passed, $failed failed"
