@@ -465,14 +465,43 @@ The port is a four-phase handshake in ``clk_mgmt``:
    Hold them stable until ``mgmt_ack`` rises.
 #. The block performs the access and raises ``mgmt_ack`` with ``mgmt_rdata`` and
    ``mgmt_err``. They stay valid while ``mgmt_ack`` is high.
-#. You lower ``mgmt_req``. The block lowers ``mgmt_ack`` one ``clk_mgmt`` edge after
-   the edge that samples the request low.
+#. You lower ``mgmt_req``. The block lowers ``mgmt_ack`` once the core has seen the
+   request fall, as described below.
 #. You may raise ``mgmt_req`` again once ``mgmt_ack`` is low.
 
-The handshake needs ``clk_core`` to run at least as fast as ``clk_mgmt``, as the
-specified clocks do (1.125 GHz against 250 MHz). With ``clk_core`` at 5 ns against
-4 ns, the core can miss the request's low phase between two accesses, and the next
-access is never acknowledged (bench run ``mgmt_reset`` with ``+slow_core_ns=5``).
+The handshake works at any ratio of ``clk_core`` to ``clk_mgmt``. This matters at
+start-up, when the core may run from a reference or bypass clock (25 MHz, say)
+before its PLL locks while the tables are programmed. Two synchronizers carry the
+handshake across: the request into ``clk_core``, and the core's done back into
+``clk_mgmt``. A third one returns the core's synchronized request to ``clk_mgmt`` as
+an echo, so that the register-port side knows when the core has seen the request
+fall.
+
+.. list-table:: Register-port handshake
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Rule
+   * - Request (``clk_mgmt``)
+     - Falls at the edge that samples ``mgmt_req`` low. Rises at an edge that samples
+       ``mgmt_req`` high only while the echo and the synchronized done are both low.
+   * - ``mgmt_ack``
+     - Rises on a synchronized done while the request is registered high, once per
+       done. Falls at the edge after the request, the synchronized done and the echo
+       are all seen low.
+   * - ``mgmt_rdata``, ``mgmt_err``
+     - Loaded when ``mgmt_ack`` rises, held while it is high, cleared when it falls.
+   * - Core result
+     - Loaded when the core finishes an access. Not cleared by the core reset.
+
+The core lowers its done at the third ``clk_core`` edge after the edge that samples
+the request low, and ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after that.
+At the specified clocks, ``mgmt_ack`` therefore falls at the third ``clk_mgmt`` edge
+after the one that samples ``mgmt_req`` low, two edges later than in release 1.0.
+With ``clk_core`` at 40 ns it falls 23 to 33 ``clk_mgmt`` edges after it. A request
+raised before the echo has fallen, or after a register-port reset while the core
+still works on an earlier access, waits in the block until the core is ready for it.
 
 Each access is answered once. The block raises ``mgmt_ack`` only while it sees the
 request high, and answers the next request only after the core has seen the previous
@@ -507,6 +536,9 @@ port whose link is up. Both neighbours drop their credit state for this block wh
 ``ready`` falls and start again only after it rises. A register access that arrives
 during the reset or the clear is acknowledged after the clear. An access already
 under way when ``rst_core_n`` falls is performed again from the start after the clear.
+If the core finished the access just before its reset took hold, the block may
+acknowledge it with that result and still perform it once more after the clear, so a
+write can take effect twice with the same data.
 A header offered in the first cycle after ``ready`` rises is accepted normally.
 
 **Register-port reset.** ``rst_mgmt_n`` is synchronized in the same way, so it takes
@@ -515,5 +547,14 @@ hold at the second ``clk_mgmt`` edge after it falls. From then until it releases
 ``mgmt_req`` when you assert the reset, and ``mgmt_ack`` is low by the time a reset of
 two cycles ends. An access already started in the core completes (a write takes effect) but
 is not acknowledged. The first request after the reset, even one raised in the first
-cycle after ``rst_mgmt_n`` rises, is answered with its own result. Lookups and the
-crossbar are not affected.
+cycle after ``rst_mgmt_n`` rises, is answered with its own result, within the rule
+below. Lookups and the crossbar are not affected.
+
+A request that the reset abandons before the core has seen it fall can still start an
+access in the core after the reset ends, because the core's synchronizer may hold its
+level. That access captures the address, direction and data registers, which load
+from the pins while the request is low. Keep ``mgmt_addr``, ``mgmt_we`` and
+``mgmt_wdata`` of the abandoned access, and ``mgmt_req`` low, for three ``clk_core``
+cycles after ``rst_mgmt_n`` rises, so that the capture never sees them change. At the
+specified clocks the two-cycle reset already covers this. The protocol guide shows the
+case (run ``messages_address``).
