@@ -335,17 +335,39 @@ def main():
                        if new.is_boundary(name) and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.register))
     if not registers:
         raise SystemExit("patch: FAIL no register matches the changed list")
+    # A clock gate is found from the register it gates, through the clock tree's buffers, because synthesis
+    # numbers the gates anew in each run
+    def clock_gate(netlist, register):
+        net = netlist.instances[register][1].get("CLK")
+        for _ in range(64):
+            driver = netlist.driver.get(net)
+            if driver is None:
+                return None
+            master, pins = netlist.instances[driver[0]]
+            if master.startswith("ICG"):
+                return driver[0]
+            inputs = [pin_net for pin, pin_net in pins.items()
+                      if direction_of(cells[master], pin) != "output" and pin_net not in ("VDD", "VSS")]
+            if len(inputs) != 1:
+                return None
+            net = inputs[0]
+        return None
+
     targets = []
     for name in registers:
         master, pins = new.instances[name]
         if "D" in pins:
             targets.append((name, "D", pins["D"]))
-        clock = pins.get("CLK")
-        driver = new.driver.get(clock)
-        if driver and new.instances[driver[0]][0].startswith("ICG"):
-            gate = driver[0]
-            targets.append((gate, "ENA", new.instances[gate][1]["ENA"]))
+        new_gate = clock_gate(new, name)
+        if new_gate and name in old.instances:
+            old_gate = clock_gate(old, name)
+            if old_gate is None:
+                raise SystemExit(f"patch: FAIL {name} has a clock gate in the new netlist only")
+            targets.append((old_gate, "ENA", new.instances[new_gate][1]["ENA"]))
     targets = sorted(set(targets))
+    for gate in sorted({target[0] for target in targets if target[1] == "ENA"}):
+        gated = sorted(name for name in registers if name in old.instances and clock_gate(old, name) == gate)
+        log(f"clock gate {gate} of {len(gated)} changed registers, such as {gated[0]}")
     log(f"{len(registers)} changed registers, {len(targets)} cone roots")
 
     edits = {"cells": [], "nets": [], "connect": [], "remove": [], "registers": registers, "cones": {}}
