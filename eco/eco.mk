@@ -139,3 +139,11 @@ eco-except-fault: $(ECO1_DIR)/edits.json
 	    > $(ECO1_DIR)/fault/except_missing.log 2>&1; test $$? -eq 1
 	grep "^eco-except: FAIL rebuffer3162 is changed by the patch but not listed" $(ECO1_DIR)/fault/except_missing.log
 	@echo "eco-except-fault: the check failed on the shortened list, as it must"
+
+# Picture of the patch on the ECO layout
+.PHONY: eco-picture
+eco-picture: doc/eco1.png
+
+doc/eco1.png: $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def eco/eco_picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< ECO_LOG=$(ECO1_DIR)/eco1.log ECO_NETS=$(ECO1_DIR)/nets.txt PICTURE=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit eco/eco_picture.tcl
