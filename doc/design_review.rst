@@ -126,7 +126,7 @@ run that covers the case, and says where it does not pass yet.
    * - E1
      - ``clk_core`` at 40 ns, ``clk_mgmt`` at 4 ns. After an acknowledged read the host lowers the request, holds ``rst_mgmt_n`` for two edges and raises a write in the first cycle after. The request is low for 16 ns and the core misses it, so its done stays high and the write is never acknowledged. With the reset during a running read, the core finishes it with done high and the write is answered with the read's result.
      - high
-     - The core's synchronized request returns to ``clk_mgmt`` through a second two-flop synchronizer as an echo. The request register rises only while the echo and the synchronized done are low, and ``mgmt_ack`` falls only when the request, the done and the echo are all low.
+     - The core's synchronized request returns to ``clk_mgmt`` through a second two-flop synchronizer as an echo. The request register rises only while the echo and the synchronized done are low, and ``mgmt_ack`` falls only when the request, the done and the echo are all low. The design differs from the plan's estimate in two points, and the interface page follows the design: the low phase grows by 2 ``clk_mgmt`` edges and 3 to 4 ``clk_core`` edges (4 when the core's register logic has stopped its clock), and after a ``rst_mgmt_n`` of two edges the last access's ``mgmt_ack`` can still be high for one cycle, so the host waits for it to fall as usual.
      - Message model runs ``messages_1_0_stall`` and ``messages_1_0_mgmt_reset`` (release 1.0's rule, fail) and ``messages_register`` (pass); bench run ``test=mgmt_ratio`` at 5 ns and 40 ns, ``rst_mgmt_n`` in each phase with an access in the first cycle after
    * - E2
      - A request is held through a core reset at a 40 ns core. After the clear the core performs the read again. The host lowers the request, the synchronized done is already low, so ``mgmt_ack`` falls at once and the next write is raised 8 ns later. The core misses the low phase and the write is answered with the read's result.

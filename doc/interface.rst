@@ -496,10 +496,12 @@ fall.
      - Loaded when the core finishes an access. Not cleared by the core reset.
 
 The core lowers its done at the third ``clk_core`` edge after the edge that samples
-the request low, and ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after that.
-At the specified clocks, ``mgmt_ack`` therefore falls at the third ``clk_mgmt`` edge
-after the one that samples ``mgmt_req`` low, two edges later than in release 1.0.
-With ``clk_core`` at 40 ns it falls 23 to 33 ``clk_mgmt`` edges after it. A request
+the request low, or at the fourth when the clock of the core's register logic had
+stopped, and ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after that. At the
+specified clocks, ``mgmt_ack`` therefore falls at the third ``clk_mgmt`` edge after the
+one that samples ``mgmt_req`` low, two edges later than in release 1.0. With
+``clk_core`` at 5 ns it falls at the fifth to eighth edge, and at 40 ns at the 23rd to
+43rd. A request
 raised before the echo has fallen, or after a register-port reset while the core
 still works on an earlier access, waits in the block until the core is ready for it.
 
@@ -541,14 +543,19 @@ acknowledge it with that result and still perform it once more after the clear, 
 write can take effect twice with the same data.
 A header offered in the first cycle after ``ready`` rises is accepted normally.
 
-**Register-port reset.** ``rst_mgmt_n`` is synchronized in the same way, so it takes
-hold at the second ``clk_mgmt`` edge after it falls. From then until it releases,
-``mgmt_ack``, ``mgmt_rdata`` and ``mgmt_err`` are low and ``mgmt_req`` is ignored. Lower
-``mgmt_req`` when you assert the reset, and ``mgmt_ack`` is low by the time a reset of
-two cycles ends. An access already started in the core completes (a write takes effect) but
-is not acknowledged. The first request after the reset, even one raised in the first
-cycle after ``rst_mgmt_n`` rises, is answered with its own result, within the rule
-below. Lookups and the crossbar are not affected.
+**Register-port reset.** ``rst_mgmt_n`` is synchronized in the same way. The
+synchronized reset rises at the second ``clk_mgmt`` edge after the pin falls, and the
+register port's registers clear at the edge after it. From that third edge until the
+synchronized reset falls, two edges after the pin rises, ``mgmt_ack``, ``mgmt_rdata``
+and ``mgmt_err`` are low and ``mgmt_req`` is ignored. Lower ``mgmt_req`` when you
+assert the reset. Because ``mgmt_ack`` now waits for the core to see the request fall,
+after a reset of two edges the last access's ``mgmt_ack`` can still be high in the
+first cycle after ``rst_mgmt_n`` rises (in release 1.0 it had fallen by then). Raise the
+next request, as always, once ``mgmt_ack`` is low. An access already started in the
+core completes (a write takes effect) but is not acknowledged. The first request after
+the reset, even one raised in the first cycle after ``rst_mgmt_n`` rises in which
+``mgmt_ack`` is low, is answered with its own result, within the rule below. Lookups and
+the crossbar are not affected.
 
 A request that the reset abandons before the core has seen it fall can still start an
 access in the core after the reset ends, because the core's synchronizer may hold its
