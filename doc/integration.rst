@@ -9,12 +9,14 @@ towards the crossbar and its south edge towards the bank's four port controllers
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed layout in ``build/final`` into
-``build/handoff``, together with ``MANIFEST.txt``, which names the layout, the
-checksum of its database and the commit, and holds a checksum of each file.
+Release 1.1 is release 1.0's routed layout with ECO 1 applied (the register port at
+any clock ratio). ``make handoff`` writes the views from that layout in
+``build/eco1/final`` into ``build/handoff``, together with ``MANIFEST.txt``, which names
+the layout, the checksum of its database and the commit, and holds a checksum of each
+file. The pins, the abstract's outline and the clock tree are those of release 1.0.
 
 To hand off another routed layout, you name its folder with ``HANDOFF_SOURCE``, for
-example ``make handoff HANDOFF_SOURCE=build/eco1/final``. The folder must hold
+example ``make handoff HANDOFF_SOURCE=build/final`` for release 1.0. The folder must hold
 ``didim_pbr.odb``, ``.def``, ``.gds`` and ``.v``, and every view, the clock report
 included, is then made from it. The clock report writes its own files into that
 folder. The hand-off never builds or rebuilds a layout, so you route the block first.
@@ -471,12 +473,15 @@ pin.
 ~~~~~~~~~~~~
 
 ``clk_mgmt`` (250 MHz) is asynchronous to ``clk_core``. The register port crosses
-through a four-phase handshake whose request and done signals pass two-flop
+through a four-phase handshake whose request, done and echo signals pass two-flop
 synchronizers (*Didim-PBR specification*, section Clocks and resets), and no path
 between the two clocks leaves the block. Declare the two clocks asynchronous at the
-top and do not balance them in functional mode. Keep ``clk_core`` at least as fast as
-``clk_mgmt``, also at bring-up with slow clocks, or back-to-back register accesses can
-stall (*Didim-PBR interface*, section Register-port protocol). The register-port budget counts from
+top and do not balance them in functional mode. Since release 1.1 the handshake works
+at any ratio of the two clocks, so the tables can be programmed while ``clk_core``
+still runs from a reference or bypass clock. The low phase of each access then lasts
+longer: ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after the core's done, which
+falls 3 to 4 ``clk_core`` edges after the request (*Didim-PBR interface*, section
+Register-port protocol). The register-port budget counts from
 the ``clk_mgmt`` register nearest the mean arrival of that tree. The block delays its
 ``clk_mgmt`` tree to the core registers' mean arrival (303.7 ps at SS on estimated
 wires in run r09), so that the two trees match when both pins carry ``clk_scan``.
@@ -585,11 +590,17 @@ reset falls is performed again from the start.
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_mgmt_n`` takes hold at the second ``clk_mgmt`` edge after it falls and must be
-held for at least two ``clk_mgmt`` cycles. Lower ``mgmt_req`` when you assert it.
-While it is held, ``mgmt_ack``, ``mgmt_rdata`` and ``mgmt_err`` are low and
-``mgmt_req`` is ignored. An access already started in the core completes but is not
-acknowledged. Lookups, the tables and the crossbar are not affected.
+``rst_mgmt_n`` must be held for at least two ``clk_mgmt`` cycles. Lower ``mgmt_req``
+when you assert it. The register port's registers clear at the third ``clk_mgmt`` edge
+after the pin falls, and from then until the reset releases ``mgmt_ack``,
+``mgmt_rdata`` and ``mgmt_err`` are low and ``mgmt_req`` is ignored. After a reset of
+two cycles the last access's ``mgmt_ack`` can still be high in the first cycle after
+the pin rises, so raise the next request once ``mgmt_ack`` is low, as the handshake
+always asks. An access already started in the core completes but is not acknowledged.
+If the reset abandoned a request that the core had not yet seen fall, hold that
+access's ``mgmt_addr``, ``mgmt_we`` and ``mgmt_wdata`` and keep ``mgmt_req`` low for
+three ``clk_core`` cycles after the pin rises, which a two-cycle reset covers at the
+specified clocks. Lookups, the tables and the crossbar are not affected.
 
 Order after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,8 +637,8 @@ and the link).
    * - ``rst_mgmt_n``
      - Not affected
      - Not affected
-     - The first request, even one raised in the first ``clk_mgmt`` cycle after
-       ``rst_mgmt_n`` rises, is answered with its own result
+     - The first request, raised in the first ``clk_mgmt`` cycle after ``rst_mgmt_n``
+       rises in which ``mgmt_ack`` is low, is answered with its own result
 
 Power
 -----
