@@ -127,17 +127,17 @@ run that covers the case, and says where it does not pass yet.
      - ``clk_core`` at 40 ns, ``clk_mgmt`` at 4 ns. After an acknowledged read the host lowers the request, holds ``rst_mgmt_n`` for two edges and raises a write in the first cycle after. The request is low for 16 ns and the core misses it, so its done stays high and the write is never acknowledged. With the reset during a running read, the core finishes it with done high and the write is answered with the read's result.
      - high
      - The core's synchronized request returns to ``clk_mgmt`` through a second two-flop synchronizer as an echo. The request register rises only while the echo and the synchronized done are low, and ``mgmt_ack`` falls only when the request, the done and the echo are all low. The design differs from the plan's estimate in two points, and the interface page follows the design: the low phase grows by 2 ``clk_mgmt`` edges and 3 to 4 ``clk_core`` edges (4 when the core's register logic has stopped its clock), and after a ``rst_mgmt_n`` of two edges the last access's ``mgmt_ack`` can still be high for one cycle, so the host waits for it to fall as usual.
-     - Message model runs ``messages_1_0_stall`` and ``messages_1_0_mgmt_reset`` (release 1.0's rule, fail) and ``messages_register`` (pass); bench run ``test=mgmt_ratio`` at 5 ns and 40 ns, ``rst_mgmt_n`` in each phase with an access in the first cycle after
+     - Message model runs ``messages_1_0_stall`` and ``messages_1_0_mgmt_reset`` (release 1.0's rule, fail) and ``messages_register`` (pass); bench run ``test=mgmt_reset``, ratio phases at 5 ns and 40 ns, ``rst_mgmt_n`` in each phase with an access in the first allowed cycle after
    * - E2
      - A request is held through a core reset at a 40 ns core. After the clear the core performs the read again. The host lowers the request, the synchronized done is already low, so ``mgmt_ack`` falls at once and the next write is raised 8 ns later. The core misses the low phase and the write is answered with the read's result.
      - high
      - The echo of E1, for which the acknowledge waits.
-     - Message model run ``messages_1_0_core_reset`` (fails); bench run ``test=mgmt_ratio`` at 5 ns and 40 ns, request held through a core reset
+     - Message model run ``messages_1_0_core_reset`` (fails); bench run ``test=mgmt_reset``, ratio phases at 5 ns and 40 ns, request held through a core reset
    * - E3
      - The data and error registers sit behind clock gates whose enable reads ``mgmt_ack`` and the request. Splicing only their next-state nets leaves the gates open while the acknowledge is held, so the 33 registers reload each edge, and a core reset in that window zeroes ``mgmt_rdata`` while ``mgmt_ack`` is high.
      - medium
      - The ECO takes the changed cones from the resynthesized RTL at both the registers' data pins and their clock gates' enables (two gates on the register-port side, two on the core's result).
-     - Equivalence of the ECO netlist with the patched RTL (sign-off checks ``equiv`` and ``rtl``); bench run ``test=mgmt_ratio``, core reset while the acknowledge is held
+     - Equivalence of the ECO netlist with the patched RTL (sign-off checks ``equiv`` and ``rtl``); bench run ``test=mgmt_reset``, ratio phases, core reset while the acknowledge is held
    * - E4
      - The message model moved the request as ordered messages that the core always took, and already lowered the acknowledge on the done level, so it could not show release 1.0's stall. A ``clk_mgmt`` reset there waited for the core.
      - medium
@@ -147,4 +147,4 @@ run that covers the case, and says where it does not pass yet.
      - A core reset takes hold in the cycle after the core's done rises. The ``clk_mgmt`` synchronizer can still catch the done, and ``mgmt_ack`` rises with the result registers already cleared, so a read returns 0 (about one time in five at 888 ps).
      - high
      - The core's result registers have no reset, so a done raised before a core reset is answered with its own result.
-     - Message model run ``messages_result_reset`` (a reset that clears the result, fails); bench run ``test=mgmt_ratio`` at 0.888, 5 and 40 ns, core reset swept around the done
+     - Message model run ``messages_result_reset`` (a reset that clears the result, fails); bench run ``test=mgmt_reset``, ratio phases at 0.888, 5 and 40 ns, core reset swept around the done

@@ -554,7 +554,7 @@ first cycle after ``rst_mgmt_n`` rises (in release 1.0 it had fallen by then). R
 next request, as always, once ``mgmt_ack`` is low. An access already started in the
 core completes (a write takes effect) but is not acknowledged. The first request after
 the reset, even one raised in the first cycle after ``rst_mgmt_n`` rises in which
-``mgmt_ack`` is low, is answered with its own result, within the rule below. Lookups and
+``mgmt_ack`` is low, is answered with its own result, within the rule for an abandoned request below. Lookups and
 the crossbar are not affected.
 
 A request that the reset abandons before the core has seen it fall can still start an

@@ -72,10 +72,7 @@
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=link",
-      "+test=shared_counter",
-      "+test=mgmt_ratio +core_ns=0.888",
-      "+test=mgmt_ratio +core_ns=5",
-      "+test=mgmt_ratio +core_ns=40"
+      "+test=shared_counter"
     ]
   },
   "spec": "doc/specification.rst",
