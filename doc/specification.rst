@@ -255,7 +255,9 @@ did not, and an output to a neighbour could go metastable. Every other flop has 
 synchronous reset, since no ASAP7 scan flop has an asynchronous one.
 
 The register port crosses between ``clk_mgmt`` and ``clk_core`` through a four-phase
-handshake. The request and the done signal each pass through a two-flop synchronizer.
+handshake. The request and the done signal each pass through a two-flop synchronizer,
+and since release 1.1 the core's synchronized request returns to ``clk_mgmt`` through
+a third as an echo, so that the handshake works at any ratio of the two clocks.
 Address, direction and write data are held by the protocol while the request is
 high, and the result is held while done is high, so they cross as qualified data.
 

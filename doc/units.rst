@@ -295,6 +295,13 @@ core captures them only after it has seen the synchronized request; ``mgmt_rdata
 and ``mgmt_err`` load from the core's held result once the synchronized ``done`` is
 high. During ``mgmt_reset`` the request register is low.
 
+Release 1.1 (ECO 1, ``eco/rtl.patch``) adds a third ``pbr_sync``, ``u_echo_sync``, which
+brings the core's synchronized request back into ``clk_mgmt``. The request register
+then rises only while the echo and the synchronized ``done`` are low, and ``mgmt_ack``
+falls only once the request, the synchronized ``done`` and the echo are all low, with
+``mgmt_rdata`` and ``mgmt_err`` held until then. In ``pbr_core_regs`` the result
+registers ``result_rdata_q`` and ``result_err_q`` lose their reset.
+
 ``pbr_core_regs`` runs on ``clk_vc`` with ``regs_busy`` in its enable. It decodes the
 address, drives the single-cycle configuration writes and the DRT request, collects
 the read data and holds the status counters. It starts an access when it sees the
