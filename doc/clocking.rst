@@ -101,7 +101,7 @@ added latency moves nothing there.
 ECO 1 (release 1.1) adds the echo synchronizer's two ``clk_mgmt`` registers. They hang
 on ``clknet_leaf_0_clk_mgmt``, the leaf of the done synchronizer beside them, and no
 other clock cell or sink changed. The clock report of the ECO layout reads the same
-insertion, skew, gate arrivals and enable slack as release 1.0's to 0.1 ps (run r11).
+insertion, skew, gate arrivals and enable slack as release 1.0's within 0.2 ps (run r11).
 
 SRAM clocks
 -----------
