@@ -14,6 +14,10 @@ any clock ratio). ``make handoff`` writes the views from that layout in
 ``build/eco1/final`` into ``build/handoff``, together with ``MANIFEST.txt``, which names
 the layout, the checksum of its database and the commit, and holds a checksum of each
 file. The pins, the abstract's outline and the clock tree are those of release 1.0.
+Figures on this page that name run r09 or r10 are release 1.0's. Run r11 measured both
+layouts side by side: release 1.1's functional timing lies within 0.3 ps of them
+except hold at SS (+25.4 against +27.7 ps), and its shift hold at FF is +7.2 ps
+against +12.0 ps.
 
 To hand off another routed layout, you name its folder with ``HANDOFF_SOURCE``, for
 example ``make handoff HANDOFF_SOURCE=build/final`` for release 1.0. The folder must hold

@@ -127,3 +127,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 10,206
      - r10-release.rst
+   * - r11
+     - f24e103 (v1.1)
+     - clean checkout: release 1.0 to GDS, ECO 1 on it, own checks on both, hand-off of the ECO, sign-off of both, recorded, then ``--release`` of the ECO
+     - +11.6
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 10,206
+     - r11-eco1.rst

@@ -17,3 +17,21 @@ didim_pbr,setup_slack_ns,0.011838
 didim_pbr,synth_cells,56424
 didim_pbr,timed_endpoints,47770
 didim_pbr,wire_length_um,557690
+didim_pbr_eco1,bench_headers_per_cycle,4
+didim_pbr_eco1,bench_latency_cycles,11
+didim_pbr_eco1,bench_reservation_lost_credits,1
+didim_pbr_eco1,bench_reservation_share_min,0.5
+didim_pbr_eco1,bench_xbar_slot_lost_credits,2
+didim_pbr_eco1,cell_area_um2,10206.3
+didim_pbr_eco1,core_area_um2,29635.8
+didim_pbr_eco1,die_area_um2,31183.1
+didim_pbr_eco1,excepted_endpoints,178
+didim_pbr_eco1,exceptions,10
+didim_pbr_eco1,hold_slack_ns,0.00717
+didim_pbr_eco1,max_delays_ns,5.888
+didim_pbr_eco1,period_ns,0.888
+didim_pbr_eco1,power_mw,71.3805
+didim_pbr_eco1,setup_slack_ns,0.01164
+didim_pbr_eco1,synth_cells,56881
+didim_pbr_eco1,timed_endpoints,47774
+didim_pbr_eco1,wire_length_um,558459
