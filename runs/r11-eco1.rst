@@ -111,7 +111,14 @@ the ECO layout with its fault. Both sign-off runs ended in SIGNOFF PASS and reco
    SIGNOFF PASS didim_pbr_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 ``signoff run signoff/didim_pbr_eco1.toml --release`` then ran once on the same build
-(RELEASE_RESULT).
+in 1,689 s: SIGNOFF PASS, 30 passed, with no line reported open, and its record check
+passed on all 20 items against the figures that ``make signoff`` had just recorded.
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS didim_pbr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 CI (``.ci/run``) on a clean clone of ``f24e103`` with an empty ``HOME`` passed in 786 s,
 while the ``make signoff`` above ran beside it on the same machine.
@@ -201,8 +208,9 @@ tolerances, the shift models too (``make handoff``, ``compare.txt``).
 What was not run
 ----------------
 
-* ``make model`` ran in the working tree only, with 12 of 13 runs as expected and
-  ``messages_address`` failing as the listed miss.
+* ``make model`` is outside ``make signoff``. It ran in the working tree at the commit
+  of this record (2 min 40 s): 12 of 13 runs as expected, and ``messages_address``
+  failing as the listed miss.
 * The equivalence checker did not run on the ECO netlist (see above).
 * The spare gates that the ECO leaves were not counted again: the 90 spares less the
   3 taken stand, and the 30 removed gates were not kept as spares.

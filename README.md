@@ -54,7 +54,7 @@ Release 1.1 is **signed off**: `make signoff RECORD=1` on a clean checkout of co
 `f24e103` (run r11) built release 1.0 and the ECO, passed every own check and
 failing case on both layouts, and ended in SIGNOFF PASS for both `didim_pbr` (release
 1.0) and `didim_pbr_eco1` (release 1.1). `signoff run signoff/didim_pbr_eco1.toml
---release` then passed with nothing open. Every figure below comes from run r11.
+--release` then passed with nothing open (30 passed, the record check on all 20 items). Every figure below comes from run r11.
 Later commits change only documents and run records. The open items below are the
 project's own and stand in `signoff/pending`.
 
