@@ -19,8 +19,9 @@ clock regions in their own colours and the clock trunk in yellow
 
 ![Floorplan of the final layout](doc/floorplan.png)
 
-The routed layout with its wires is in [doc/layout.png](doc/layout.png), and the ECO's
-cells and rerouted nets are in [doc/eco1.png](doc/eco1.png).
+The routed layout of release 1.0 with its wires is in [doc/layout.png](doc/layout.png)
+(the ECO is too small to show at that scale), and the ECO's cells and rerouted nets are
+in [doc/eco1.png](doc/eco1.png).
 
 ## What changed since release 1.0
 
@@ -54,7 +55,8 @@ Release 1.1 is **signed off**: `make signoff RECORD=1` on a clean checkout of co
 `f24e103` (run r11) built release 1.0 and the ECO, passed every own check and
 failing case on both layouts, and ended in SIGNOFF PASS for both `didim_pbr` (release
 1.0) and `didim_pbr_eco1` (release 1.1). `signoff run signoff/didim_pbr_eco1.toml
---release` then passed with nothing open (30 passed, the record check on all 20 items). Every figure below comes from run r11.
+--release` then passed with nothing open (30 passed, the record check on all 20
+items). Every figure below comes from run r11.
 Later commits change only documents and run records. The open items below are the
 project's own and stand in `signoff/pending`.
 
