@@ -1,43 +1,50 @@
-# Didim-PBR ECO 1: the register port at any clock ratio
+# Didim-PBR functional ECO on the routed layout
 #
-# Release 1.0's routed layout is rebuilt by the frozen flow, then changed here: the patched RTL is
-# synthesized, its changed cones are found in the routed netlist, and the layout script applies them with
-# every other cell locked.
+# The layout is rebuilt by the flow, then changed here: the patched RTL is synthesized, its changed cones
+# are found in the routed netlist, and the layout script applies them with every other cell locked.
+# An ECO named N keeps its RTL and testbench patches in eco/N/*.patch, its settings in eco/N/settings.mk
+# and its sign-off configuration in signoff/didim_pbr_N.toml (with a [frozen] table against the routed
+# DEF, build/final/didim_pbr.def). Its settings give:
+#   ECO_REGISTERS        registers whose next state or clock enable the change reaches (patterns)
+#   ECO_CLOCK_NEIGHBOUR  a register whose clock leaf the ECO's new registers join
+#   ECO_SPARE_TARGETS    gates that may take spare cells, within ECO_SPARE_RADIUS um of their place
+#   ECO_EXCEPT_FAULT     one name under the configuration's [frozen] except, dropped by eco-except-fault
+# ECO 1 (release 1.1, the register port at any clock ratio) was made this way on release 1.0; its patches
+# are part of the RTL, testbench and reference model since release 1.2.
 
-ECO1_NAME = eco1
-ECO1_DIR = $(BUILD)/$(ECO1_NAME)
+ECO_NAME ?= eco2
+ECO_HOME = eco/$(ECO_NAME)
+-include $(ECO_HOME)/settings.mk
+ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
+ECO1_DIR = $(BUILD)/$(ECO_NAME)
 ECO1_SRC = $(ECO1_DIR)/src
-ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES = $(sort $(wildcard $(ECO_HOME)/*.patch))
 ECO1_BASE_FILES = $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv))
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
 ECO1_FINAL_DIR = $(ECO1_DIR)/final
-ECO1_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/$(ECO1_NAME)
-ECO1_LOGS = $(BUILD)/orfs/logs/asap7/$(DESIGN_NAME)/$(ECO1_NAME)
-ECO1_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk FLOW_VARIANT=$(ECO1_NAME)
-
-# Registers whose next state or clock enable the change reaches
-ECO1_REGISTERS = u_mgmt.request_q* u_mgmt.mgmt_ack* u_mgmt.mgmt_rdata* u_mgmt.mgmt_err* u_mgmt.done_armed_q* \
-    u_mgmt.u_echo_sync.* u_regs.result_*
-# The echo's registers join the clock leaf of the done synchronizer beside them
-ECO1_CLOCK_NEIGHBOUR = u_mgmt.u_done_sync.meta_q$$_DFF_P_
-# Spares serve the register port's own gates, which have most of the 4 ns of clk_mgmt to spare, and are
-# taken within this distance (um) of the gate's place. The core's cones at 888 ps keep new cells in place.
-ECO1_SPARE_TARGETS = u_mgmt.clockgate* u_mgmt.request_q* u_mgmt.mgmt_ack*
-ECO1_SPARE_RADIUS = 120
+ECO1_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/$(ECO_NAME)
+ECO1_LOGS = $(BUILD)/orfs/logs/asap7/$(DESIGN_NAME)/$(ECO_NAME)
+ECO1_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk FLOW_VARIANT=$(ECO_NAME)
+ECO1_REGISTERS = $(ECO_REGISTERS)
+ECO1_CLOCK_NEIGHBOUR = $(ECO_CLOCK_NEIGHBOUR)
+ECO1_SPARE_TARGETS = $(ECO_SPARE_TARGETS)
+ECO1_SPARE_RADIUS = $(or $(ECO_SPARE_RADIUS),120)
+ECO1_PREFIX = $(ECO_NAME)_
 ECO1_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
-.PHONY: eco-src eco-synth eco-patch eco1
+.PHONY: eco-src eco-synth eco-patch eco-layout
 eco-src: $(ECO1_SRC)/applied
 eco-synth: $(ECO1_DIR)/synth.done
 eco-patch: $(ECO1_DIR)/edits.json
-eco1: $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def
+eco-layout: $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def
 
 # Apply the patches to a copy of the RTL, testbench and reference model
 $(ECO1_DIR)/src.sha: FORCE
 	@flow/stamp.sh $@ "" $(ECO1_BASE_FILES) $(ECO1_PATCHES)
 
 $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sha
+	@test -n "$(ECO1_PATCHES)" || { echo "eco-src: no patch in $(ECO_HOME)"; exit 1; }
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model $(ECO1_SRC)/
@@ -47,7 +54,7 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sha
 	done
 	touch $@
 
-# Synthesize the patched RTL with release 1.0's settings
+# Synthesize the patched RTL with the layout's settings
 $(ECO1_DIR)/synth.done: $(ECO1_SRC)/applied FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)"
 	@cmp -s $(ECO1_SYNTH_DIR)/inputs.sha $@ || cp $(ECO1_SYNTH_DIR)/inputs.sha $@
@@ -61,25 +68,25 @@ $(ECO1_DIR)/patch.sha: FORCE $(ECO1_DIR)/synth.done $(FINAL_DIR)/$(DESIGN_NAME).
 $(ECO1_DIR)/edits.json: $(ECO1_DIR)/patch.sha
 	python3 eco/netlist_patch.py --new $(ECO1_SYNTH_DIR)/$(DESIGN_NAME).v --old $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    --def $(FINAL_DIR)/$(DESIGN_NAME).def \
-	    $(addprefix --lib ,$(ECO1_LIBS)) $(addprefix --register ,$(ECO1_REGISTERS)) --out $@ \
+	    $(addprefix --lib ,$(ECO1_LIBS)) $(addprefix --register ,$(ECO1_REGISTERS)) --prefix $(ECO1_PREFIX) --out $@ \
 	    > $(ECO1_DIR)/patch.log 2>&1 || { tail -20 $(ECO1_DIR)/patch.log; exit 1; }
 	@grep -v "^patch:   " $(ECO1_DIR)/patch.log
 
-# Apply the patch to release 1.0's repaired route, then fill, report and stream GDS as the flow does
+# Apply the patch to the repaired route, then fill, report and stream GDS as the flow does
 $(ECO1_DIR)/layout.sha: FORCE $(ECO1_DIR)/edits.json $(ECO_DIR)/$(DESIGN_NAME).odb
 	@flow/stamp.sh $@ "$(ECO1_CLOCK_NEIGHBOUR) $(ECO1_SPARE_TARGETS) $(ECO1_SPARE_RADIUS) $(FLOW_TOOL_VARS)" \
-	    $(ECO1_DIR)/edits.json $(ECO_DIR)/inputs.sha eco/eco1.tcl flow/corner_repair.tcl flow/layout.mk
+	    $(ECO1_DIR)/edits.json $(ECO_DIR)/inputs.sha eco/eco_layout.tcl flow/corner_repair.tcl flow/layout.mk
 
 $(ECO1_DIR)/route.odb: $(ECO1_DIR)/layout.sha
 	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS)
 	mkdir -p $(ECO1_RESULTS)
 	cp $(ECO_DIR)/$(DESIGN_NAME).odb $(ECO1_RESULTS)/5_2_route.odb
 	cp $(LAYOUT_RESULTS)/*.sdc $(ECO1_RESULTS)/
-	ECO_EDITS=$(abspath $(ECO1_DIR)/edits.tcl) ECO_LOG=$(abspath $(ECO1_DIR)/eco1.log) \
+	ECO_EDITS=$(abspath $(ECO1_DIR)/edits.tcl) ECO_LOG=$(abspath $(ECO1_DIR)/layout.log) \
 	    ECO_NETS=$(abspath $(ECO1_DIR)/nets.txt) ECO_CLOCK_NEIGHBOUR='$(ECO1_CLOCK_NEIGHBOUR)' \
 	    ECO_SPARE_RADIUS=$(ECO1_SPARE_RADIUS) ECO_SPARE_TARGETS='$(ECO1_SPARE_TARGETS)' \
-	    $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_2_eco1 > /dev/null
-	@grep -h "^eco1" $(ECO1_LOGS)/5_2_eco1.log
+	    $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_2_$(ECO_NAME) > /dev/null
+	@grep -h "^eco" $(ECO1_LOGS)/5_2_$(ECO_NAME).log
 	cp $(ECO1_RESULTS)/5_2_route.odb $@
 
 $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/route.odb
@@ -99,8 +106,8 @@ ECO1_CHECKS_BUILD = $(ECO1_DIR)/checks
 ECO1_CHECK_TARGETS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
     utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown \
     cell-breakdown-fault check-floorplan check-floorplan-fault
-# The ECO layout keeps release 1.0's synthesized netlist, with the patch's cells on top, so the checks that
-# compare with synthesis read release 1.0's. The floorplan check reads a placed view of the ECO layout,
+# The ECO layout keeps the layout's synthesized netlist, with the patch's cells on top, so the checks that
+# compare with synthesis read that one. The floorplan check reads a placed view of the ECO layout,
 # without fill, decap and signal wires.
 ECO1_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO1_CHECKS_BUILD) FINAL_DIR=$(ECO1_FINAL_DIR) \
     SYNTH_DIR=$(SYNTH_DIR) NETLIST=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).v PLACE_DIR=$(ECO1_CHECKS_BUILD)/place \
@@ -110,7 +117,7 @@ ECO1_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO1_CHECKS_BUILD) FINAL_DIR=$
 
 .PHONY: eco-checks
 eco-checks:
-	@test -f $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def || { echo "eco-checks: no ECO layout, run make eco1 first"; exit 1; }
+	@test -f $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def || { echo "eco-checks: no ECO layout, run make eco-layout first"; exit 1; }
 	mkdir -p $(ECO1_CHECKS_BUILD)/place
 	ROUTED_DB=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).odb PLACED_VIEW=$(ECO1_CHECKS_BUILD)/place/$(DESIGN_NAME).def \
 	    $(PNR) eco/placed_view.tcl > $(ECO1_CHECKS_BUILD)/placed_view.log 2>&1 \
@@ -129,21 +136,21 @@ eco-checks:
 # The frozen table's exceptions name exactly the registers that the patch adds and the gates it removes
 .PHONY: eco-except eco-except-fault
 eco-except: $(ECO1_DIR)/edits.json
-	python3 eco/check_except.py --edits $< --config signoff/didim_pbr_eco1.toml
+	python3 eco/check_except.py --edits $< --config $(ECO_CONFIG)
 
 eco-except-fault: $(ECO1_DIR)/edits.json
 	mkdir -p $(ECO1_DIR)/fault
-	sed -f tests/cases/eco/except_missing.sed signoff/didim_pbr_eco1.toml > $(ECO1_DIR)/fault/except_missing.toml
-	! cmp -s signoff/didim_pbr_eco1.toml $(ECO1_DIR)/fault/except_missing.toml
+	sed '/"$(ECO_EXCEPT_FAULT)", /s/"$(ECO_EXCEPT_FAULT)", //' $(ECO_CONFIG) > $(ECO1_DIR)/fault/except_missing.toml
+	! cmp -s $(ECO_CONFIG) $(ECO1_DIR)/fault/except_missing.toml
 	python3 eco/check_except.py --edits $< --config $(ECO1_DIR)/fault/except_missing.toml \
 	    > $(ECO1_DIR)/fault/except_missing.log 2>&1; test $$? -eq 1
-	grep "^eco-except: FAIL rebuffer3162 is changed by the patch but not listed" $(ECO1_DIR)/fault/except_missing.log
+	grep "^eco-except: FAIL $(ECO_EXCEPT_FAULT) is changed by the patch but not listed" $(ECO1_DIR)/fault/except_missing.log
 	@echo "eco-except-fault: the check failed on the shortened list, as it must"
 
 # Picture of the patch on the ECO layout
 .PHONY: eco-picture
-eco-picture: doc/eco1.png
+eco-picture: doc/$(ECO_NAME).png
 
-doc/eco1.png: $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def eco/eco_picture.tcl
-	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< ECO_LOG=$(ECO1_DIR)/eco1.log ECO_NETS=$(ECO1_DIR)/nets.txt PICTURE=$@ \
+doc/$(ECO_NAME).png: $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def eco/eco_picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< ECO_LOG=$(ECO1_DIR)/layout.log ECO_NETS=$(ECO1_DIR)/nets.txt PICTURE=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit eco/eco_picture.tcl

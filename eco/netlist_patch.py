@@ -277,7 +277,7 @@ def main():
     parser.add_argument("--register", action="append", required=True, help="changed registers, glob patterns")
     parser.add_argument("--def", dest="defin", help="routed DEF, for the places of the cells")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 

@@ -55,6 +55,11 @@ package pbr_model_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5042_5201;
 
+  // register-port timing
+  localparam real MGMT_PERIOD_NS = 4.0;
+  localparam int RESET_SYNC_CYCLES = 3;
+  localparam int MGMT_ACCESS_CYCLES = 24;
+
   // codeword positions of data bits 0 to 25
   localparam int DATA_POSITION [26] = '{
     3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18,
@@ -104,6 +109,35 @@ package pbr_model_pkg;
 
   function automatic int drt_bank(input logic [11:0] dpid);
     return int'(dpid[2:0]);
+  endfunction
+
+  // register-port handshake
+
+  // clk_mgmt edges that hold a number of clk_core cycles
+  function automatic int mgmt_edges(input real core_ns, input real core_cycles);
+    return int'($ceil(core_cycles * core_ns / MGMT_PERIOD_NS));
+  endfunction
+
+  // The core lowers its done at the third clk_core edge after the clk_mgmt edge that samples
+  // mgmt_req low, or at the fourth when its register clock had stopped, so 2P to 4P later.
+  // mgmt_ack falls at the third clk_mgmt edge after that.
+  function automatic int ack_fall_min(input real core_ns);
+    return int'($floor(2.0 * core_ns / MGMT_PERIOD_NS)) + 3;
+  endfunction
+
+  function automatic int ack_fall_max(input real core_ns);
+    return int'($floor(4.0 * core_ns / MGMT_PERIOD_NS)) + 3;
+  endfunction
+
+  // Request register, three clk_core edges into the core, the access (a read-modify-write whose
+  // two bank cycles each wait at most 8 cycles), then the done synchronizer and mgmt_ack.
+  function automatic int ack_rise_max(input real core_ns);
+    return 1 + mgmt_edges(core_ns, 3 + MGMT_ACCESS_CYCLES) + 3;
+  endfunction
+
+  // A core reset from its pin to the end of the clear.
+  function automatic int core_reset_edges(input real core_ns, input int pin_cycles);
+    return mgmt_edges(core_ns, pin_cycles + 2 * RESET_SYNC_CYCLES + CLEAR_CYCLES);
   endfunction
 
   // DRT entries
@@ -290,6 +324,52 @@ package pbr_model_pkg;
     endfunction
 
     function void finish_write();
+      pending = 1'b0;
+    endfunction
+
+    // What a read returns after a write, without applying it.
+    function logic [31:0] written_value(input int addr, input logic [31:0] data);
+      logic [31:0] value;
+      if (!writable(addr)) begin
+        void'(read(addr, value));
+        return value;
+      end
+      if (addr == REG_ECC_DIAG) return data;
+      if (addr < REG_DROP_HBR) return {20'b0, data[11:0]};
+      if (addr <= REG_ECC_CORRECTED) return '0;
+      if (addr < REG_RGT_COUNT) return {19'b0, data[12:0]};
+      if (addr < REG_RGT_MEMBER) return {28'b0, data[3:0] > 8 ? 4'd8 : data[3:0]};
+      if (addr < REG_DRT) return {27'b0, data[4:0]};
+      return secded_encode(data[25:0]) ^ ecc_diag;
+    endfunction
+
+    // Set a register to a value read back from the block. A DRT entry takes the codeword as read.
+    function void store(input int addr, input logic [31:0] value);
+      if (!writable(addr)) return;
+      if (addr == REG_ECC_DIAG) ecc_diag = value;
+      else if (addr < REG_DROP_HBR) port_pid[addr - REG_PORT_PID] = value[11:0];
+      else if (addr < REG_DROP_FIRST) drop_count[addr - REG_DROP_HBR + 1] = value[15:0];
+      else if (addr == REG_DROP_FIRST) drop_first = value;
+      else if (addr == REG_ECC_CORRECTED) ecc_corrected = value[15:0];
+      else if (addr < REG_RGT_COUNT) begin
+        int index;
+        index = addr - REG_HBR_MAP;
+        hbr_map[index / HBR_KEYS][index % HBR_KEYS] = value[12:0];
+      end
+      else if (addr < REG_RGT_MEMBER) rgt_count[addr - REG_RGT_COUNT] = value[3:0];
+      else if (addr < REG_DRT) begin
+        int index;
+        index = addr - REG_RGT_MEMBER;
+        rgt_member[index / GROUP_MEMBERS][index % GROUP_MEMBERS] = value[4:0];
+      end
+      else drt[addr - REG_DRT] = value;
+    endfunction
+
+    // Take back a pending write that the block did not perform. A DRT write that used
+    // ECC_DIAG does not get its mask back.
+    function void revert_write();
+      if (!pending) return;
+      store(pending_addr, pending_old);
       pending = 1'b0;
     endfunction
 

@@ -413,11 +413,10 @@ module pbr_core_regs #(
   end
 
   // Result, held while done is high
+  // No reset, so that a done raised just before a core reset is still
+  // answered with its own result.
   always @(posedge clk_vc) begin
-    if (reset) begin
-      result_rdata_q <= 32'd0;
-      result_err_q   <= 1'b0;
-    end else if (capture_step && (!sel_drt_q || error_q || drt_done)) begin
+    if (capture_step && (!sel_drt_q || error_q || drt_done)) begin
       result_err_q <= error_q;
       if (write_q || error_q)
         result_rdata_q <= 32'd0;

@@ -44,6 +44,11 @@ from = ["u_mgmt.request_q", "u_regs.done_q"]
 reason = "four-phase request and done of the register port"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.u_request_sync.sync_q"]
+reason = "the core's synchronized request, echoed back into the register-port clock"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_mgmt.request_we_q", "u_mgmt.request_addr_q", "u_mgmt.request_wdata_q", "u_regs.result_rdata_q", "u_regs.result_err_q"]
 reason = "held by the four-phase protocol while the synchronized request or done is high"

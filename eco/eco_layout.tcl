@@ -14,7 +14,7 @@ set fanout_limit 20
 source $::env(ECO_EDITS)
 set log [open $::env(ECO_LOG) w]
 proc note {message} {
-    puts "eco1: $message"
+    puts "eco: $message"
     puts $::log $message
 }
 
@@ -22,7 +22,7 @@ proc note {message} {
 proc find_inst {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco1: instance $name is missing"
+        error "eco: instance $name is missing"
     }
     return $inst
 }
@@ -30,7 +30,7 @@ proc find_inst {name} {
 proc find_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
-        error "eco1: net $name is missing"
+        error "eco: net $name is missing"
     }
     return $net
 }
@@ -53,7 +53,7 @@ global_route -start_incremental
 set touched [dict create]
 foreach name [dict get $edits nets] {
     if {[$block findNet $name] ne "NULL"} {
-        error "eco1: net $name exists already"
+        error "eco: net $name exists already"
     }
     odb::dbNet_create $block $name
     dict set touched $name 1
@@ -120,7 +120,7 @@ proc connect_pins {inst pins} {
     dict for {pin name} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
-            error "eco1: [$inst getName] has no pin $pin"
+            error "eco: [$inst getName] has no pin $pin"
         }
         set net [net_of $name]
         $iterm connect $net
@@ -147,7 +147,7 @@ foreach cell [dict get $edits cells] {
     if {[dict exists $cell reuse]} {
         set inst [find_inst [dict get $cell reuse]]
         if {[[$inst getMaster] getName] ne $master_name} {
-            error "eco1: [dict get $cell reuse] is not a $master_name"
+            error "eco: [dict get $cell reuse] is not a $master_name"
         }
         connect_pins $inst $pins
         note "rewired [$inst getName] ($master_name) as [dict get $cell from]"
@@ -165,7 +165,7 @@ for {set pass 0} {$pass < 3 && [llength $pending]} {incr pass} {
         set master_name [dict get $cell master]
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
-            error "eco1: no cell $master_name"
+            error "eco: no cell $master_name"
         }
         set place {}
         if {[dict size $pins]} {
@@ -229,7 +229,7 @@ for {set pass 0} {$pass < 3 && [llength $pending]} {incr pass} {
     set pending $later
 }
 if {[llength $pending]} {
-    error "eco1: [llength $pending] new cells have no place"
+    error "eco: [llength $pending] new cells have no place"
 }
 
 # Move the changed pins to their new cones
@@ -238,7 +238,7 @@ foreach move [dict get $edits connect] {
     set iterm [$inst findITerm [dict get $move pin]]
     set old [$iterm getNet]
     if {$old eq "NULL" || [$old getName] ne [dict get $move old]} {
-        error "eco1: [dict get $move inst]/[dict get $move pin] is not on [dict get $move old]"
+        error "eco: [dict get $move inst]/[dict get $move pin] is not on [dict get $move old]"
     }
     dict set touched [$old getName] 1
     $iterm disconnect
@@ -302,7 +302,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$moved} {
-    error "eco1: $moved start cells moved"
+    error "eco: $moved start cells moved"
 }
 foreach inst $new_cells {
     note "placed [$inst getName] at [format "%.2f %.2f" {*}[lmap v [$inst getLocation] {ord::dbu_to_microns $v}]]"
@@ -325,7 +325,7 @@ note "routed: [dict size $touched] nets"
 
 # Report both corners on extracted wires
 {*}$extract
-report_corners eco1 $extract func
+report_corners eco_layout $extract func
 note "cells: [llength $new_cells] new, [llength $spares_used] spares, [llength [dict get $edits remove]] removed"
 close $log
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
