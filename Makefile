@@ -21,7 +21,8 @@ HANDOFF_SOURCE ?= $(BUILD)/final
 
 # The project's own checks of the layout, each with the failing case it must catch
 LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
-    utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown cell-breakdown-fault
+    utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown cell-breakdown-fault \
+    breakdown-hold-fault
 
 # what CI runs: the function checks, the flow through global placement with its checks, equivalence of the
 # placed netlist and the early sign-off; routing and the layout checks run in make signoff
@@ -69,4 +70,6 @@ coverage:
 -include flow/flow.mk
 -include protocol/model.mk
 -include scripts/scripts.mk
+-include scripts/causes.mk
+-include scripts/recovery.mk
 -include eco/eco.mk

@@ -19,6 +19,16 @@ proc area {master} {
 if {[info exists ::env(BREAKDOWN_CSV)]} {
     file delete $::env(BREAKDOWN_CSV)
 }
+if {[info exists ::env(BREAKDOWN_INSTANCES)]} {
+    file delete $::env(BREAKDOWN_INSTANCES)
+}
+set hold_limit ""
+if {[info exists ::env(BREAKDOWN_HOLD_LIMIT)]} {
+    set hold_limit $::env(BREAKDOWN_HOLD_LIMIT)
+    if {![string is integer -strict $hold_limit] || $hold_limit < 0} {
+        fail "hold cell limit $hold_limit is not a count"
+    }
+}
 
 # Read the layout
 puts "breakdown: reading $layout"
@@ -523,6 +533,10 @@ if {$missing_pct > $missing_limit_pct} {
     puts [format "breakdown: FAIL %.2f%% of the synthesized cells are missing from the layout" $missing_pct]
     set status 1
 }
+if {$hold_limit ne "" && $count(hold) > $hold_limit} {
+    puts "breakdown: FAIL $count(hold) hold cells, over the limit of $hold_limit"
+    set status 1
+}
 if {$status} {
     exit 1
 }
@@ -537,5 +551,19 @@ if {[info exists ::env(BREAKDOWN_CSV)]} {
     puts $csv [format "total,%d,%.3f" $class_cells $class_sum]
     close $csv
     puts "breakdown: wrote $::env(BREAKDOWN_CSV)"
+}
+
+# Write the class of every cell
+if {[info exists ::env(BREAKDOWN_INSTANCES)]} {
+    set listing [open $::env(BREAKDOWN_INSTANCES) w]
+    puts $listing "instance\tmaster\tclass\tarea_um2"
+    foreach {class label} $classes {
+        foreach inst $members($class) {
+            set master [$inst getMaster]
+            puts $listing [format "%s\t%s\t%s\t%.4f" [$inst getName] [$master getName] $class [area $master]]
+        }
+    }
+    close $listing
+    puts "breakdown: wrote $::env(BREAKDOWN_INSTANCES)"
 }
 puts [format "breakdown: PASS in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]

@@ -69,12 +69,17 @@ BREAKDOWN_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 BREAKDOWN = FLOW_LEFS="$(FLOW_LEFS)" BREAKDOWN_NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v \
     BREAKDOWN_LAYOUT=$(BREAKDOWN_LAYOUT) $(PNR) scripts/cell_breakdown.tcl
 
-.PHONY: cell-breakdown cell-breakdown-fault
+# Hold cells allowed in the layout, and the lower limit that the failing case sets
+HOLD_CELL_LIMIT = 4000
+HOLD_FAULT_LIMIT = 100
+
+.PHONY: cell-breakdown cell-breakdown-fault breakdown-hold-fault
 
 # cells of each class against the synthesized netlist, with the hold and setup repair analysis in the log
 cell-breakdown: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
 	@mkdir -p $(CHECKS_DIR); \
-	BREAKDOWN_CSV=$(CHECKS_DIR)/cell_breakdown.csv $(BREAKDOWN) > $(CHECKS_DIR)/cell_breakdown.log 2>&1; status=$$?; \
+	BREAKDOWN_CSV=$(CHECKS_DIR)/cell_breakdown.csv BREAKDOWN_HOLD_LIMIT=$(HOLD_CELL_LIMIT) $(BREAKDOWN) \
+	    > $(CHECKS_DIR)/cell_breakdown.log 2>&1; status=$$?; \
 	grep "^breakdown:" $(CHECKS_DIR)/cell_breakdown.log; \
 	if [ $$status -ne 0 ] && ! grep -q "^breakdown: FAIL" $(CHECKS_DIR)/cell_breakdown.log; then \
 	    tail -5 $(CHECKS_DIR)/cell_breakdown.log; echo "breakdown: FAIL the script stopped early"; fi; \
@@ -88,3 +93,11 @@ cell-breakdown-fault: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
 	    > $(CHECKS_DIR)/cell_breakdown_fault.log 2>&1; test $$? -eq 1
 	grep "^breakdown: FAIL .* of the synthesized cells are missing from the layout" $(CHECKS_DIR)/cell_breakdown_fault.log
 	@echo "cell-breakdown-fault: the check failed on the removed cells, as it must"
+
+# the same check must fail with a hold cell limit below the layout's count
+breakdown-hold-fault: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
+	@echo "breakdown-hold-fault: the check must fail with a limit of $(HOLD_FAULT_LIMIT) hold cells"
+	mkdir -p $(CHECKS_DIR)
+	BREAKDOWN_HOLD_LIMIT=$(HOLD_FAULT_LIMIT) $(BREAKDOWN) > $(CHECKS_DIR)/hold_limit_fault.log 2>&1; test $$? -eq 1
+	grep "^breakdown: FAIL [0-9]* hold cells, over the limit of $(HOLD_FAULT_LIMIT)$$" $(CHECKS_DIR)/hold_limit_fault.log
+	@echo "breakdown-hold-fault: the check failed over the hold cell limit, as it must"
