@@ -23,6 +23,8 @@ PNR = $(PNR_TOOL) -no_init -threads $(THREADS) -exit
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
 # Repair on the routed layout, with the area price of its setup moves (share of area per share of period)
 export ROUTED_REPAIR_TCL = $(CURDIR)/tools/routed_repair.tcl
+# Hold repair that pads only the ends under the margin
+export HOLD_REPAIR_TCL = $(CURDIR)/tools/hold_repair.tcl
 export REPAIR_AREA_PER_PERIOD = 20
 
 export FLOW_HOME ?= /opt/orfs/flow
