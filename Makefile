@@ -35,11 +35,15 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 
-# Every result from a clean checkout: the layout to GDS, the project's own checks on it, the hand-off views
-# and the whole sign-off. Every step runs even where an earlier one fails; the target fails if any did.
+# Every result from a clean checkout: the layout to GDS, the project's own checks on it, the hand-off views,
+# the whole sign-off and the analyses of its figures. Every step runs even where an earlier one fails; the target fails if any did.
 # RECORD=1 records the run's figures in runs/signoff.csv.
 RELEASE_CHECKS = views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence early $(LAYOUT_CHECKS) \
     handoff handoff-fault
+
+# Hold cells, SRAM clocks, scan hops and the own timing against the sign-off's, and area and power by
+# cell class, from the sign-off's figures
+SIGNOFF_ANALYSES = hold-causes hold-causes-fault power-by-class
 
 signoff:
 	$(MAKE) check-tools
@@ -53,6 +57,13 @@ signoff:
 	    fi; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/full || status=1; \
+	for target in $(SIGNOFF_ANALYSES); do \
+	    if $(MAKE) --no-print-directory $$target > $(BUILD)/make_$$target.log 2>&1; then \
+	        echo "signoff: $$target passed"; \
+	    else \
+	        echo "signoff: $$target FAILED, see $(BUILD)/make_$$target.log"; status=1; \
+	    fi; \
+	done; \
 	exit $$status
 
 # run the testbench through the sign-off command

@@ -73,14 +73,14 @@ $(ECO1_DIR)/edits.json: $(ECO1_DIR)/patch.sha
 	@grep -v "^patch:   " $(ECO1_DIR)/patch.log
 
 # Apply the patch to the repaired route, then fill, report and stream GDS as the flow does
-$(ECO1_DIR)/layout.sha: FORCE $(ECO1_DIR)/edits.json $(ECO_DIR)/$(DESIGN_NAME).odb
+$(ECO1_DIR)/layout.sha: FORCE $(ECO1_DIR)/edits.json $(ROUTED_DB)
 	@flow/stamp.sh $@ "$(ECO1_CLOCK_NEIGHBOUR) $(ECO1_SPARE_TARGETS) $(ECO1_SPARE_RADIUS) $(FLOW_TOOL_VARS)" \
-	    $(ECO1_DIR)/edits.json $(ECO_DIR)/inputs.sha eco/eco_layout.tcl flow/corner_repair.tcl flow/layout.mk
+	    $(ECO1_DIR)/edits.json $(RECOVER_DIR)/inputs.sha eco/eco_layout.tcl flow/corner_repair.tcl flow/layout.mk
 
 $(ECO1_DIR)/route.odb: $(ECO1_DIR)/layout.sha
 	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS)
 	mkdir -p $(ECO1_RESULTS)
-	cp $(ECO_DIR)/$(DESIGN_NAME).odb $(ECO1_RESULTS)/5_2_route.odb
+	cp $(ROUTED_DB) $(ECO1_RESULTS)/5_2_route.odb
 	cp $(LAYOUT_RESULTS)/*.sdc $(ECO1_RESULTS)/
 	ECO_EDITS=$(abspath $(ECO1_DIR)/edits.tcl) ECO_LOG=$(abspath $(ECO1_DIR)/layout.log) \
 	    ECO_NETS=$(abspath $(ECO1_DIR)/nets.txt) ECO_CLOCK_NEIGHBOUR='$(ECO1_CLOCK_NEIGHBOUR)' \

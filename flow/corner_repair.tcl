@@ -1,5 +1,7 @@
 # Timing repair by corner
 
+source $::env(HOLD_REPAIR_TCL)
+
 # Read the flow's constraints with the tree in place, for one corner
 # mean_clock_arrival needs a corner once two are loaded. Each copy names its own, so that the ports
 # count from that corner's mean clock arrival, as at sign-off, which times one corner at a time.
@@ -54,14 +56,26 @@ proc sram_hold_margin {on} {
     }
 }
 
-# Repair setup under the slow corner's constraints, then hold with the ports moved
-proc repair_by_corner {parasitics} {
+# Let hold repair use the delay cells, which the flow bars elsewhere. Each gives more delay for its area
+# than a buffer and draws a small share of a buffer's power.
+proc delay_cells {allowed} {
+    set cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    if {$allowed} {
+        unset_dont_use $cells
+    } else {
+        set_dont_use $cells
+    }
+}
+
+# Repair setup under the slow corner's constraints, then hold down to the given margin
+proc repair_by_corner {parasitics hold_margin} {
     read_corner_constraints slow $parasitics
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
     # Repair hold with the SRAM margin
     sram_hold_margin 1
-    repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    delay_cells 1
+    repair_hold $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN)
 
     # Repair hold in the shift mode as well, where one scan clock drives both trees, so that the
     # crossings between the core and register-port trees are timed for hold there. Its clock takes
@@ -71,7 +85,8 @@ proc repair_by_corner {parasitics} {
     {*}$parasitics
     sram_hold_margin 1
     puts "repair: shift mode constraints"
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_hold $hold_margin
+    delay_cells 0
     sram_hold_margin 0
     read_corner_constraints slow $parasitics
 

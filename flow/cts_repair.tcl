@@ -33,15 +33,28 @@ proc leaf_nets {net} {
 }
 
 # Give each SRAM a clock buffer of its own beside its clock pins, fed like the nearest leaf of its
-# own gate's tree. The SRAM is then clocked with the registers, and no leaf drives a long wire to it.
+# own gate's tree, so that no leaf drives a long wire to it. The pins that take the planned offset get a
+# buffer of their own, which moves up the tree below.
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set offset [ord::microns_to_dbu 2.5]
-set pins_by_sram {}
+proc on_time {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    foreach pattern $::env(SRAM_CLOCK_ON_TIME) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+set groups {}
 foreach entry $::sram_clock_pins {
-    dict lappend pins_by_sram [[lindex $entry 0] getInst] $entry
+    set iterm [lindex $entry 0]
+    dict lappend groups [list [$iterm getInst] [expr {[on_time $iterm] ? "on_time" : "early"}]] $entry
 }
 set count 0
-dict for {sram entries} $pins_by_sram {
+set early_buffers {}
+dict for {group entries} $groups {
+    lassign $group sram timing
     lassign [lindex $entries 0] iterm root
     lassign [$iterm getAvgXY] found x y
     set best NULL
@@ -64,6 +77,9 @@ dict for {sram entries} $pins_by_sram {
     foreach entry $entries {
         [lindex $entry 0] connect $net
     }
+    if {$timing eq "early"} {
+        lappend early_buffers [list $buffer $best]
+    }
 
     # Place the buffer just outside the SRAM's pin edge
     set box [$sram getBBox]
@@ -74,18 +90,89 @@ dict for {sram entries} $pins_by_sram {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked by clkbuf_sram_%d from %s, like %s" [$sram getName] $count \
-        [$parent getName] [$best getName]]
+    puts [format "cts: %s %s pins (%d) clocked by clkbuf_sram_%d from %s, like %s" [$sram getName] $timing \
+        [llength $entries] $count [$parent getName] [$best getName]]
 }
 global_connect
 detailed_placement
 
+# Clock arrival at a pin at the slow corner, midway between early and late, in ps
+proc slow_arrival {pin} {
+    set head "(clk_core ^) r "
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "cts: no clk_core arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Move each early buffer up its branch to the earliest net that leaves the SRAM pins no more than the
+# offset and 5 ps ahead of the registers on the nearest leaf. The SRAM read and write paths have the
+# setup to spare.
+estimate_parasitics -placement
+foreach entry $early_buffers {
+    lassign $entry buffer leaf
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    set registers {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set target [expr {[tcl::mathop::+ {*}[lmap pin $registers {slow_arrival $pin}]] / [llength $registers] \
+        - $::env(SRAM_CLOCK_OFFSET)}]
+    set now [slow_arrival [get_pins $sram_pin]]
+    set feed [[$buffer findITerm A] getNet]
+    set up [$feed getFirstOutput]
+    set feed_at [slow_arrival [get_pins [[$up getInst] getName]/[[$up getMTerm] getName]]]
+    set chosen $feed
+    set chosen_at $now
+    set net $feed
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set up [$net getFirstOutput]
+        set predicted [expr {$now - $feed_at + [slow_arrival [get_pins [[$up getInst] getName]/[[$up getMTerm] getName]]]}]
+        if {$predicted >= $target - 5.0 && $predicted < $chosen_at} {
+            set chosen $net
+            set chosen_at $predicted
+        }
+    }
+    if {$chosen ne $feed} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $chosen
+    }
+    puts [format "cts: %s at %.1f ps for registers at %.1f ps, fed from %s, expected %.1f ps" $sram_pin $now \
+        [expr {$target + $::env(SRAM_CLOCK_OFFSET)}] [$chosen getName] $chosen_at]
+}
+estimate_parasitics -placement
+foreach entry $early_buffers {
+    set buffer [lindex $entry 0]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            puts [format "cts: %s/%s clock at %.1f ps at SS" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                [slow_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]]
+        }
+    }
+}
+
 # Replace the tree builder's top with the planned trunk
 source $::env(FLOW_DIR)/trunk.tcl
 
-# Repair setup and hold with the tree in place, then legalize
+# Reorder the scan hops that the tree left beyond the hold bound
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# Repair setup with the tree in place, and hold where it misses by far, then legalize
 source $::env(FLOW_DIR)/corner_repair.tcl
-repair_by_corner {estimate_parasitics -placement}
+repair_by_corner {estimate_parasitics -placement} $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement
 report_corners cts {estimate_parasitics -placement}

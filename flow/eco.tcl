@@ -16,6 +16,7 @@ report_corners eco_before $extract func
 
 # Repair setup and hold in the functional mode on extracted wires, with scan_en held at 0
 read_corner_constraints slow $extract func
+delay_cells 1
 routed_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules $route_args
 
 # Repair hold in the shift mode, where one scan clock drives both trees
@@ -24,6 +25,7 @@ set_propagated_clock [all_clocks]
 {*}$extract
 puts "eco: shift mode constraints"
 routed_repair 0 $::env(ECO_HOLD_MARGIN) $rules $route_args
+delay_cells 0
 
 # Report again and save the repaired layout for the fill cells
 report_corners eco_after $extract func

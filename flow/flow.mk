@@ -106,10 +106,11 @@ CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 CTS_SCRIPTS = flow/layout.mk flow/pin_access.tcl flow/cts.tcl flow/trunk.tcl flow/cts_repair.tcl flow/corner_repair.tcl \
-    constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
+    flow/scan_reorder.tcl $(HOLD_REPAIR_TCL) constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
 ROUTE_SCRIPTS = flow/route.tcl flow/route_report.tcl
 ECO_DIR = $(BUILD)/eco
-ECO_SCRIPTS = flow/eco.tcl flow/corner_repair.tcl flow/final.tcl constraints/func.sdc constraints/shift.sdc $(ROUTED_REPAIR_TCL)
+ECO_SCRIPTS = flow/eco.tcl flow/corner_repair.tcl flow/final.tcl constraints/func.sdc constraints/shift.sdc $(ROUTED_REPAIR_TCL) \
+    $(HOLD_REPAIR_TCL)
 
 # Clock tree: gates placed, SRAM clocks off the tree, trees built, SRAM clocks on the register tree, repair
 .PHONY: cts
@@ -162,11 +163,32 @@ $(ECO_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/inputs.sha
 	mkdir -p $(ECO_DIR)
 	cp $(LAYOUT_RESULTS)/5_2_route.odb $@
 
+# Power recovery, hold recovery and the routed hold repair after them, from the repaired route
+RECOVER_DIR = $(BUILD)/recover
+RECOVER_SCRIPTS = flow/recover.tcl flow/recover.mk flow/corner_repair.tcl flow/layout.mk constraints/func.sdc constraints/shift.sdc \
+    $(ROUTED_REPAIR_TCL) $(HOLD_REPAIR_TCL)
+ROUTED_DB = $(RECOVER_DIR)/$(DESIGN_NAME).odb
+
+.PHONY: recover
+recover: $(ROUTED_DB)
+
+$(RECOVER_DIR)/inputs.sha: FORCE $(ECO_DIR)/$(DESIGN_NAME).odb
+	@flow/stamp.sh $@ "$(SYNTH_DONT_USE) $(FLOW_TOOL_VARS) $(REPAIR_AREA_PER_PERIOD)" $(ECO_DIR)/inputs.sha $(RECOVER_SCRIPTS)
+
+$(ROUTED_DB): $(RECOVER_DIR)/inputs.sha
+	rm -f $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route* $(LAYOUT_RESULTS)/6_*
+	cp $(ECO_DIR)/$(DESIGN_NAME).odb $(LAYOUT_RESULTS)/5_2_route.odb
+	mkdir -p $(RECOVER_DIR)
+	RECOVER_LOG=$(abspath $(RECOVER_DIR))/recover.log \
+	    $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl RUN_LOG_NAME_STEM=5_2_recover > /dev/null
+	@grep -h "^recover" $(LAYOUT_LOGS)/5_2_recover.log
+	cp $(LAYOUT_RESULTS)/5_2_route.odb $@
+
 # Fill cells, final report and GDS merge
 .PHONY: final
 final: $(FINAL_DIR)/$(DESIGN_NAME).def
 
-$(FINAL_DIR)/$(DESIGN_NAME).def: $(ECO_DIR)/$(DESIGN_NAME).odb
+$(FINAL_DIR)/$(DESIGN_NAME).def: $(ROUTED_DB)
 	cp $< $(LAYOUT_RESULTS)/5_2_route.odb
 	$(LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

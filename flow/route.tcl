@@ -11,5 +11,5 @@ foreach layer {M2 M4 M6} {
 # Replace the flow's repair step after global routing with the repair by corner, because the flow's
 # single copy of the constraints would pad the output ports for hold against the slow clock arrival.
 proc ::repair_timing_helper {args} {
-    repair_by_corner {estimate_parasitics -global_routing}
+    repair_by_corner {estimate_parasitics -global_routing} $::env(HOLD_SLACK_MARGIN)
 }

@@ -52,3 +52,30 @@ reason = "the core's synchronized request, echoed back into the register-port cl
 scheme = "qualified"
 from = ["u_mgmt.request_we_q", "u_mgmt.request_addr_q", "u_mgmt.request_wdata_q", "u_regs.result_rdata_q", "u_regs.result_err_q"]
 reason = "held by the four-phase protocol while the synchronized request or done is high"
+
+# Release 1.2's own targets: hold and repair cell recovery keeps the margins and brings cell area and
+# workload power below release 1.1's (10,206.3 um2 and 71.38 mW on the same bench run). The hold cell
+# count is held by the cell breakdown (make cell-breakdown, at most 4,000).
+[[goal]]
+figure = "cell_area_um2"
+max = 9800
+
+[[goal]]
+figure = "power_mw"
+max = 70.68
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005

@@ -1,0 +1,20 @@
+# Didim-PBR settings of power and hold recovery on the routed layout
+
+# Power recovery on the repaired route keeps this floor of own SS setup slack at every endpoint (ps), or
+# the own worst slack if that is lower: above it the recovery first repairs setup and then takes every
+# change back. The own setup timing read 2 to 9 ps below sign-off at SS on the recovered layouts.
+export POWER_RECOVERY_FLOOR = 12
+# Delay cells that hold recovery puts in place of a chain of hold cells, with their delay at FF under a
+# light load (ps, the kit's Liberty less about 10%), and the own SS setup slack (ps) through a chain that
+# lets hold recovery do so
+export HOLD_DELAY_STEPS = HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 33
+export HOLD_SWAP_SETUP = 80
+# Hold recovery keeps the repair margin and this guard band of own FF hold slack (ps). The own timing
+# read up to 8.6 ps more hold slack than sign-off at an endpoint of release 1.1; the rest allows for
+# coupling, which neither timer models.
+export HOLD_RECOVERY_GUARD = 10
+# The routed hold repair after it keeps the margin and a narrower band: at the endpoints with under 30 ps
+# of own slack, whose paths are short, the own timing read at most 3.7 ps more than sign-off.
+export HOLD_REPAIR_GUARD = 5
+# Room (ps) that hold recovery leaves on top of each removed cell's delay, for the routing that follows
+export HOLD_RECOVERY_ROOM = 1
