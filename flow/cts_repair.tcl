@@ -108,8 +108,8 @@ proc slow_arrival {pin} {
 }
 
 # Move each early buffer up its branch to the earliest net that leaves the SRAM pins no more than the
-# offset and 5 ps ahead of the registers on the nearest leaf. The SRAM read and write paths have the
-# setup to spare.
+# offset ahead of the registers on the nearest leaf. The SRAM read and write paths have the setup to
+# spare, and a pin further ahead takes the skew within clk_core toward its limit.
 estimate_parasitics -placement
 foreach entry $early_buffers {
     lassign $entry buffer leaf
@@ -141,7 +141,7 @@ foreach entry $early_buffers {
         set net [[$driver findITerm A] getNet]
         set up [$net getFirstOutput]
         set predicted [expr {$now - $feed_at + [slow_arrival [get_pins [[$up getInst] getName]/[[$up getMTerm] getName]]]}]
-        if {$predicted >= $target - 5.0 && $predicted < $chosen_at} {
+        if {$predicted >= $target && $predicted < $chosen_at} {
             set chosen $net
             set chosen_at $predicted
         }
