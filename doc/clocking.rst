@@ -98,19 +98,58 @@ arrival (eight cells in run r08). In functional mode the two clocks are asynchro
 and the register port's pins are timed from the mean ``clk_mgmt`` arrival, so the
 added latency moves nothing there.
 
-ECO 1 (release 1.1) adds the echo synchronizer's two ``clk_mgmt`` registers. They hang
-on ``clknet_leaf_0_clk_mgmt``, the leaf of the done synchronizer beside them, and no
-other clock cell or sink changed. The clock report of the ECO layout reads the same
-insertion, skew, gate arrivals and enable slack as release 1.0's within 0.2 ps (run r11).
+The register port's echo synchronizer (release 1.1) has two ``clk_mgmt`` registers,
+which hang on the leaf of the done synchronizer beside them.
 
 SRAM clocks
 -----------
 
 The tree builder would give the SRAM clock pins a tree of their own, which clocks
-them early. Their pins are taken off the clock net before the tree is built. Afterwards
-each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own, placed 2.5 um outside its pin
-edge and fed from the same net as the nearest leaf buffer of its own gate's tree, so
-that the SRAM is clocked with the registers and no leaf drives a long wire to it.
+them early by an amount nobody chose. Their pins are taken off the clock net before
+the tree is built. Afterwards each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own
+for each group of clock pins, placed 2.5 um outside its pin edge and first fed from
+the same net as the nearest leaf buffer of its own gate's tree.
+
+The SRAM model asks 50 ps of hold at every input, and a macro clock pin that arrives
+with or after the registers launching into it needs hold cells on most of its inputs.
+In release 1.1 the queue macros' clock pins arrived 12 to 20 ps after those
+registers at FF and held 1,922 hold cells (run r12). Every SRAM clock pin is therefore
+clocked early by a planned offset, except the read clocks of the four upper header
+queues (``SRAM_CLOCK_ON_TIME`` in ``flow/layout.mk``), whose read address comes from
+the credit loop's reservation registers and had 11.6 ps of setup slack at SS.
+
+The offset is 39 ps at SS ahead of the registers on the nearest leaf, which is about
+22 ps at FF. It is derived as follows:
+
+* Hold. It takes about 22 ps at FF off the 50 ps that each input needs, which is what
+  one or two of release 1.1's hold cells on a queue input gave.
+* Input setup. An early capture clock costs the SRAM inputs the same 39 ps of setup at
+  SS. The least setup slack at SS on the early pins was 87 ps (table address), 245 ps
+  (queue write address) and 414 ps (lower queue read address) in release 1.1.
+* Skew. The latest sinks of release 1.1 arrived at 336.4 ps at SS and the earliest
+  register at 294.9 ps, so an SRAM clock pin 39 ps ahead of its registers lands near
+  260 ps and keeps the spread within the 80 ps limit.
+* Insertion. Moving a pin earlier never adds insertion delay.
+
+After the tree is built, each early buffer moves up its branch to the earliest net
+that leaves its pins no more than the offset ahead of the registers on the nearest
+leaf, with arrivals estimated at SS. The steps of the branch are 15 to 25 ps apart at
+SS, so the offset is met in steps, and ``make clock-report`` measures what the routed
+layout gives. A tolerance of 5 ps beyond the offset let one table bank's pin run 44 ps
+ahead, which took the skew at SS to 78.4 ps (run r14).
+
+Scan hops
+---------
+
+Each ``SI`` pin sits on the previous flop's functional ``QN`` net, and the chains are
+stitched by location before the tree exists. A hop needs no hold cell at FF until its
+capture clock arrives about 24 ps after its launch (SDFHx1's ``SI`` hold, the 8 ps
+uncertainty, 5% OCV and the 5 ps margin). After the trunk, ``flow/scan_reorder.tcl``
+measures every hop at FF. A hop beyond the bound swaps its late flop with the next one
+in the chain, where all three new hops keep the bound, run straight from ``QN`` to
+``SI`` and are no longer than 15 um, since a long hop costs functional setup on the
+``QN`` net. Chain count, scan pins and chain lengths stay, and no buffer is added.
+Release 1.1 had no hop beyond the bound (run r12).
 
 Timing repair
 -------------
@@ -126,6 +165,14 @@ the ports is then repaired against the FF mean and SS setup against the SS mean 
 one session. Hold is then repaired in shift mode as well, where one scan clock
 drives both trees, and the slew of the new hold cells' wires is mended.
 
+Hold repair pads only the endpoints under its margin, and may use the delay cells
+HB1xp67 to HB4xp67, which give more delay for their area than a buffer and draw a
+small share of its power. After the tree it takes only the endpoints that miss by more
+than 20 ps, because placement wires read hold short: repaired to 5 ps there, release
+1.1 took 5,128 hold cells at that step and its routed layout kept a median of 31.6 ps
+of FF hold slack through its hold cells (run r12). On global routes hold is repaired to
+5 ps.
+
 The SRAM inputs need 50 ps of hold. Hold repair before routing takes a hold
 uncertainty of 12 ps at the SRAM clock pins in place of 8 ps. A wider one (48 ps)
 put four or five hold cells into SRAM read-address cones that are also
@@ -138,6 +185,33 @@ routing and extracting again after each round, then repairs hold in shift mode. 
 constraints are read after extraction, because ports count from a mean clock arrival
 that is only right once the clock wires are extracted.
 
+Power and hold recovery
+-----------------------
+
+After the repair on the routed layout, ``flow/recover.tcl`` (``make recover``) takes
+back what the layout no longer needs, in this order:
+
+1. Power recovery gives setup slack above a floor of 12 ps of own slack at SS back for
+   power and area, and the changed cells are legalized with every other cell locked
+   and routed again.
+2. Hold recovery removes a hold cell only where the FF hold slack in both modes, at
+   every endpoint behind it, stays at or above the 5 ps margin, a 10 ps guard band and
+   1 ps after the cell's delay and a tenth more are taken out. The cells with the most
+   room go first, and each removal is charged to every endpoint behind the cell.
+3. Each chain of hold cells in a row becomes as few delay cells as give at least its
+   delay at FF, where the own setup slack at SS through it is 80 ps or more.
+4. The changed nets are routed again, and the routed hold repair runs in both modes to
+   the margin and a 5 ps band, padding only the endpoints under it.
+
+The guard bands come from release 1.1, where the own timing was compared with the
+sign-off's endpoint by endpoint at FF (run r12). It read up to 8.6 ps more hold slack
+than sign-off, at endpoints with long paths and over 30 ps of slack, and at most 3.7 ps
+more at the endpoints with under 30 ps. A hold cell removed from a long path leaves its
+wires and their error in place, so removal keeps the wider band; the endpoints that the
+last repair pads have short paths and take the narrower one. Both leave about 1.3 ps
+for coupling, which neither timer models. Every figure is then taken from the
+sign-off.
+
 Before the tree, ``flow/pin_access.tcl`` checks the queue macros' pin access rule
 (``doc/floorplan.rst``, section Macro pairs) against the supply straps as built.
 It moves a macro only where the straps differ from what the floorplan expected, and
@@ -149,45 +223,45 @@ Results
 -------
 
 Measured by ``make clock-report`` on the routed layout with extracted parasitics, in
-run r09 (the clean sign-off of commit ``2be5cd7``) against run r07, which used the
-tree builder's whole tree and the gate balance. The sinks include the twelve spare
-flops.
+run r14 (the release run of release 1.2, commit ``4629f49``) against run r11 (release
+1.1). The sinks include the twelve spare flops and the 24 SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - r07 SS
-     - r09 SS
-     - r09 FF
+     - r11 SS
+     - r14 SS
+     - r14 FF
    * - Insertion delay (ps)
      - at most 350
-     - 295.6 to 345.9
      - 294.9 to 336.4
-     - 166.0 to 195.4
+     - 278.3 to 320.4
+     - 157.6 to 187.8
    * - Skew within ``clk_core`` (ps)
      - at most 80
-     - 50.3
-     - 41.5
-     - 29.4
+     - 41.6
+     - 42.1
+     - 30.2
    * - Spread of the regional gates' arrivals (ps)
      - at most 20
-     - 9.9
      - 3.4
-     - 3.2
+     - 7.4
+     - 7.4
    * - Mean arrival at the registers (ps)
      -
-     - not reported
-     - 309.5
-     - 175.4
+     - 309.4
+     - 303.1
+     - 171.7
 
-The latest sink is the clock pin of ``u_queue1.u_upper``, 13.6 ps under the limit at
-SS, against 4.1 ps in run r07. The regional gates arrive at 79.5 to 82.8 ps at SS.
-The enable setup slack at SS is 181.4 to 225.6 ps at the port gates, 141.4 ps at the
-table gate and 109.6 ps at the VC gate.
+The earliest sink at SS is now the clock pin of ``u_lookup.banks[0]``, which the SRAM
+offset puts ahead of its registers, and the latest is the read clock of
+``u_queue0.u_upper``, which stays with its registers. The regional gates arrive at 77.9
+to 85.3 ps at SS. The enable setup slack at SS is 176.3 to 279.8 ps at the port gates,
+92.0 ps at the table gate and 80.3 ps at the VC gate.
 
-.. list-table:: Registers behind the ports against the mean arrival (run r09)
+.. list-table:: Registers behind the ports against the mean arrival (run r14)
    :header-rows: 1
 
    * - Ports
@@ -196,24 +270,24 @@ table gate and 109.6 ps at the VC gate.
      - FF (ps)
    * - ``pc0_*``
      - 141
-     - -13.6 to +5.4
-     - -8.4 to +2.0
+     - -9.8 to +4.1
+     - -2.6 to +5.0
    * - ``pc1_*``
      - 141
-     - -13.7 to +2.9
-     - -8.4 to +6.1
+     - -15.6 to +4.5
+     - -7.3 to +1.4
    * - ``pc2_*``
      - 141
-     - -14.1 to -3.3
-     - -9.3 to +1.8
+     - -14.8 to +3.1
+     - -6.5 to +4.7
    * - ``pc3_*``
      - 141
-     - -14.5 to -2.8
-     - -8.4 to +2.9
+     - -11.2 to +3.0
+     - -3.6 to +0.5
    * - ``xb_*``
      - 677
-     - -11.2 to +11.3
-     - -9.0 to +9.5
+     - -19.1 to +9.2
+     - -14.2 to +6.2
 
 ``make clock-report`` writes the arrival and enable slack of each gate, the mean and
 the port registers' range into ``build/final/clock_latency.csv``.
@@ -233,9 +307,18 @@ Running the steps
    * - ``make grt``
      - Global route and repair
      - ``build/route/didim_pbr_global.odb``
+   * - ``make droute``
+     - Detailed route
+     - ``build/route/didim_pbr.odb``
+   * - ``make eco``
+     - Repair on the extracted routed layout
+     - ``build/eco/didim_pbr.odb``
+   * - ``make recover``
+     - Power and hold recovery and the routed hold repair
+     - ``build/recover/didim_pbr.odb`` and ``build/recover/recover.log``
    * - ``make route``
-     - Detailed route, fill, final report, GDS merge
-     - ``build/route/didim_pbr.odb`` and ``build/final``
+     - All of the above, fill, final report, GDS merge
+     - ``build/final``
    * - ``make views``
      - Routed timing of each mode at each corner
      - ``build/final/timing_*.rpt``

@@ -3,8 +3,9 @@ Didim-PBR design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-review of the plan later added cases S1 to S6, and the review of the change after
-release 1.0 added E1 to E5. Every finding below was checked
+review of the plan later added cases S1 to S6, the review of the change after
+release 1.0 added E1 to E5, and the review of the hold and repair cell recovery
+(release 1.2) added F1 to F5. Every finding below was checked
 against the plan and the kit's views, and the plan was changed as the Fix column
 says. No requirement was eased. The last column names the bench run, model or flow
 run that covers the case, and says where it does not pass yet.
@@ -148,3 +149,28 @@ run that covers the case, and says where it does not pass yet.
      - high
      - The core's result registers have no reset, so a done raised before a core reset is answered with its own result.
      - Message model run ``messages_result_reset`` (a reset that clears the result, fails); bench run ``test=mgmt_reset``, ratio phases at 0.888, 5 and 40 ns, core reset swept around the done
+   * - F1
+     - Hold recovery removes cells down to the routed repair's 5 ps at FF, which is also the floor. Rerouting, power recovery, fill and the sign-off's extraction then move hold again (one added load in ECO 1 took shift hold at FF from +12.0 to +7.2 ps), and the flow's own timing has differed from the sign-off's by 5 to 7.8 ps in setup. Thousands of endpoints at 5 to 6 ps fail together on a 1 ps shift, with no allowance left for coupling.
+     - high
+     - Power recovery runs before hold recovery. The own timing was compared with the sign-off's endpoint by endpoint on release 1.1: it read up to 8.6 ps more hold slack at FF, and at most 3.7 ps more at the endpoints with under 30 ps. Hold recovery removes a cell only where FF hold in both modes stays at or above the 5 ps margin plus a 10 ps band (the 8.6 ps and an allowance for coupling) plus 1 ps, each cell charged its delay and a tenth more. The routed hold repair runs after the last change, to the margin plus a 5 ps band, and pads only the endpoints under it. Each stage was accepted on the sign-off's figures.
+     - Own against sign-off hold per endpoint on release 1.1 (run r12, ``make hold-causes``); sign-off timing of the recovered layout at SS, TT and FF in both modes, with goals on hold at FF (runs r13 and r14)
+   * - F2
+     - Restitching every chain in clock-arrival order makes a chain visit about 110 leaves in arrival order rather than place order, with hops of about 45 um. Each SI pin sits on the flop's functional QN net, and a 45 um hop adds about 50 ps to an SDFHx1 at SS, against a setup floor 1.6 ps below release 1.1's slack. At FF a hop needs no hold cell below about 24 ps of capture-minus-launch arrival, while the FF skew over all sinks is 29.4 ps.
+     - medium
+     - The stitch by location stays. After the tree, only a hop beyond 24 ps at FF is reordered, by swapping its late flop with the next, where the three new hops keep the bound, run straight from QN to SI and are at most 15 um long. No buffer is added. Release 1.1 had no hop beyond the bound; its scan-input hold cells were padding from repair on estimated wires.
+     - Scan hops at FF on release 1.1 (run r12); the reorder's count in the clock tree log; scan flush through every chain (``make scan-flush``); shift hold and functional setup at sign-off; hold cells by class (``make cell-breakdown``, run r14)
+   * - F3
+     - Register copies in the RTL become scan flops that must join a chain, so chain lengths cannot stay fixed. The equivalence checker pairs registers one to one and cannot prove copies equal to release 1.1's RTL. At 0.365 um2 per SDFHx1, 142 copies use up the area room.
+     - medium
+     - Placement and buffering came first and were enough: the setup-repair cells were traced to their drivers (run r12), and power recovery on the routed layout takes back the slack that they no longer need. No RTL change was made, so the RTL is release 1.1's and no register was copied.
+     - Setup-repair cells by unit, driver and path class (``make power-by-class``, run r12); sign-off checks ``equiv`` and ``rtl`` against release 1.1's RTL; cell breakdown (run r14)
+   * - F4
+     - Removing 4,278 hold cells frees about 355 um2, against the 406 um2 that 9,800 um2 needs. Runs r07 to r09 saved 0.7 mW in all while removing 4,938 hold cells, 485 setup-repair cells and most of the ``scan_en`` tree, so hold cells alone give at most about 0.54 mW of the 0.7 mW target.
+     - medium
+     - Each target was budgeted by lever from release 1.1's area and workload power by cell class, with a reserve for the cells that the plan adds (run r12). The targets stand.
+     - The budget in run r12; cell breakdown and power by class on the recovered layout (run r14)
+   * - F5
+     - Hold recovery asks only that setup stays met, and power recovery works on paths with setup slack. One LVT-to-RVT swap of a BUFx2 at SS adds 8.4 ps, so a path at +14 ps ends at +5.6 ps, below the +10 ps floor, while "having slack".
+     - medium
+     - Power recovery gives back only slack above a floor of 20 ps of own setup slack at SS, delay cells replace hold buffers only on paths with 80 ps of own setup slack, and the routed repair after the last change keeps setup. The sign-off configuration has goals on setup at SS and hold at FF in both modes.
+     - Sign-off timing of the recovered layout; goals ``setup_slack_*_SS_ns`` at least 0.010 and ``hold_slack_*_FF_ns`` at least 0.005 (runs r13 and r14)

@@ -198,6 +198,11 @@ west half of its strip and back north up the east half, so that both ends lie ne
 the scan pins. SDFH has only an inverted output, so every chain inverts at each
 flop. No synchronizer flop is on a chain.
 
+The order by place stays through the clock tree. Afterwards only a hop whose capture
+clock arrives more than 24 ps after its launch at FF swaps its late flop with the next
+one, and only where the new hops are no longer than 15 um (``doc/clocking.rst``,
+section Scan hops). Chain count, scan pins and chain lengths do not change.
+
 Spare cells
 -----------
 

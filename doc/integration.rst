@@ -9,18 +9,19 @@ towards the crossbar and its south edge towards the bank's four port controllers
 Hand-off views
 --------------
 
-Release 1.1 is release 1.0's routed layout with ECO 1 applied (the register port at
-any clock ratio). ``make handoff`` writes the views from that layout in
-``build/eco1/final`` into ``build/handoff``, together with ``MANIFEST.txt``, which names
-the layout, the checksum of its database and the commit, and holds a checksum of each
-file. The pins, the abstract's outline and the clock tree are those of release 1.0.
-Figures on this page that name run r09 or r10 are release 1.0's. Run r11 measured both
-layouts side by side: release 1.1's functional timing lies within 0.3 ps of them
-except hold at SS (+25.4 against +27.7 ps), and its shift hold at FF is +7.2 ps
-against +12.0 ps.
+Release 1.2 is a new layout of release 1.1's RTL with the same outline, pins, pin
+order, macro places, clock regions and trunk, and fewer hold and repair cells.
+``make handoff`` writes the views from the routed layout in ``build/final`` into
+``build/handoff``, together with ``MANIFEST.txt``, which names the layout, the
+checksum of its database and the commit, and holds a checksum of each file. Nothing
+changed at the ports, so a top that takes release 1.1's views takes release 1.2's
+with their new timing. The SRAM clock pins now run ahead of their registers
+(``doc/clocking.rst``), which the clock latency table shows. Release 1.1's views come
+from its own commit (see the README). Figures on this page that name run r09 or r10
+are release 1.0's, and release 1.2's sign-off figures are in the README.
 
 To hand off another routed layout, you name its folder with ``HANDOFF_SOURCE``, for
-example ``make handoff HANDOFF_SOURCE=build/final`` for release 1.0. The folder must hold
+example ``make handoff HANDOFF_SOURCE=build/eco2/final`` for an ECO layout. The folder must hold
 ``didim_pbr.odb``, ``.def``, ``.gds`` and ``.v``, and every view, the clock report
 included, is then made from it. The clock report writes its own files into that
 folder. The hand-off never builds or rebuilds a layout, so you route the block first.

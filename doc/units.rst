@@ -295,7 +295,7 @@ core captures them only after it has seen the synchronized request; ``mgmt_rdata
 and ``mgmt_err`` load from the core's held result once the synchronized ``done`` is
 high. During ``mgmt_reset`` the request register is low.
 
-Release 1.1 (ECO 1, ``eco/rtl.patch``) adds a third ``pbr_sync``, ``u_echo_sync``, which
+Since release 1.1 a third ``pbr_sync``, ``u_echo_sync``,
 brings the core's synchronized request back into ``clk_mgmt``. The request register
 then rises only while the echo and the synchronized ``done`` are low, and ``mgmt_ack``
 falls only once the request, the synchronized ``done`` and the echo are all low, with

@@ -42,7 +42,7 @@ away, while the core's result cones at 888 ps and the synchronizer stages keep n
 cells beside their loads. The other 30 are new cells, the two echo registers among
 them, which hang on the register port's ``clk_mgmt`` leaf beside the done
 synchronizer. 30 dead gates are removed and listed under ``[frozen] except`` (``make
-eco-except`` holds that list to the patch). ``doc/eco1.png`` shows the patch.
+eco-except`` holds that list to the patch). ``doc/eco1.png`` of commit ``f24e103`` shows the patch.
 
 What the development runs found
 -------------------------------

@@ -137,3 +137,33 @@ in functional mode unless the row says otherwise.
      - 0
      - 10,206
      - r11-eco1.rst
+   * - r12
+     - ef38afc to 8bc0f2a
+     - analysis of release 1.1's layout (run r11's build): hold cells, SRAM clocks, scan hops, own against sign-off hold, area and power by class
+     - +11.6 (r11)
+     - 0
+     - +7.2 (FF, r11)
+     - 0
+     - 0
+     - 10,206
+     - r12-causes.rst
+   * - r13
+     - working tree on 8bc0f2a to 5c20da2
+     - routed, recovery stage; sign-off timing and power only
+     - +14.1 to +20.0
+     - 0
+     - +16.6 to +6.9 (FF)
+     - 0
+     - not run
+     - 10,105 to 9,711
+     - r13-recovery.rst
+   * - r14
+     - 5c20da2, then 4629f49 (v1.2)
+     - clean checkouts to GDS, own checks, hand-off views, full sign-off, recorded, cause and power analyses; the first failed ``gatesim`` seed 2 on the bench's reset monitor
+     - +25.1
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 9,505
+     - r14-release.rst

@@ -4,19 +4,19 @@ didim_pbr,bench_latency_cycles,11
 didim_pbr,bench_reservation_lost_credits,1
 didim_pbr,bench_reservation_share_min,0.5
 didim_pbr,bench_xbar_slot_lost_credits,2
-didim_pbr,cell_area_um2,10205.9
+didim_pbr,cell_area_um2,9504.79
 didim_pbr,core_area_um2,29635.8
 didim_pbr,die_area_um2,31183.1
-didim_pbr,excepted_endpoints,176
+didim_pbr,excepted_endpoints,178
 didim_pbr,exceptions,10
-didim_pbr,hold_slack_ns,0.007514
+didim_pbr,hold_slack_ns,0.006491
 didim_pbr,max_delays_ns,5.888
 didim_pbr,period_ns,0.888
-didim_pbr,power_mw,76.1899
-didim_pbr,setup_slack_ns,0.011838
-didim_pbr,synth_cells,56424
-didim_pbr,timed_endpoints,47770
-didim_pbr,wire_length_um,557690
+didim_pbr,power_mw,70.2349
+didim_pbr,setup_slack_ns,0.025148
+didim_pbr,synth_cells,56881
+didim_pbr,timed_endpoints,47774
+didim_pbr,wire_length_um,553505
 didim_pbr_eco1,bench_headers_per_cycle,4
 didim_pbr_eco1,bench_latency_cycles,11
 didim_pbr_eco1,bench_reservation_lost_credits,1

@@ -6,87 +6,96 @@ destination in a 4,096-entry routing table, picks an egress port (directly or
 through a route group by congestion or source hash), assigns an up/down virtual
 channel, spends one egress credit per header in a single-cycle credit loop, and
 sends up to four headers per cycle to the central crossbar. It is one flat level,
-`didim_pbr`, in ASAP7 at 1.125 GHz, with 16 SRAM macros and 56,440 cells at
+`didim_pbr`, in ASAP7 at 1.125 GHz, with 16 SRAM macros and 56,881 cells at
 synthesis.
 
-This is **release 1.1**: commit `f24e103`, tagged `v1.1`. It is release 1.0
-(commit `abba638`, tag `v1.0`) with one functional change, ECO 1, made on release
-1.0's routed database: the register port now works at any ratio of `clk_core` to
-`clk_mgmt`, so the tables can be programmed while the core still runs from a
-reference or bypass clock. The floorplan picture shows the layout: the macros, the six
-clock regions in their own colours and the clock trunk in yellow
-(`make floorplan-picture`, `doc/floorplan.rst`).
+This is **release 1.2**: commit `4629f49`, tagged `v1.2`. It is a new layout of release 1.1's RTL
+with the same function, outline, pins, macros, clock regions and trunk, and with far
+fewer hold and setup-repair cells: 2,917 hold cells against release 1.1's 8,278,
+9,504.8 um2 of cells without taps against 10,206.3, and 70.23 mW of workload power at TT
+against 71.38. The floorplan picture shows the layout: the macros, the six clock
+regions in their own colours and the clock trunk in yellow (`make floorplan-picture`,
+`doc/floorplan.rst`).
 
 ![Floorplan of the final layout](doc/floorplan.png)
 
-The routed layout of release 1.0 with its wires is in [doc/layout.png](doc/layout.png)
-(the ECO is too small to show at that scale), and the ECO's cells and rerouted nets are
-in [doc/eco1.png](doc/eco1.png).
+The routed layout with its wires is in [doc/layout.png](doc/layout.png) (`make picture`).
 
-## What changed since release 1.0
+## Earlier releases
 
-- The register port's handshake (review rows E1 to E5, `doc/design_review.rst`). The
-  core's synchronized request returns to `clk_mgmt` as an echo through a third two-flop
-  synchronizer. The request register rises only while the echo and the synchronized
-  done are low, `mgmt_ack` falls only once the request, the done and the echo are all
-  low, and the core's result registers keep their value through a core reset. The low
-  phase of each access is 2 `clk_mgmt` edges longer at the specified clocks. After a
-  `rst_mgmt_n` of two cycles the last `mgmt_ack` can still be high for one cycle, and
-  the host waits for it as usual (`doc/interface.rst`, section Register-port protocol).
-- The change is a patch: the frozen RTL, flow and scripts are unchanged and still
-  rebuild release 1.0's routed database bit for bit. `eco/rtl.patch` and
-  `eco/tb.patch` apply to a copy in `build/eco1/src` (`make eco-src`), `make eco1`
-  makes the ECO on the routed database, and `signoff/didim_pbr_eco1.toml` signs it off
-  with the same locked limits and a `[frozen]` table against release 1.0's layout.
-- The ECO adds 30 cells (the echo's two registers among them), takes 3 spare gates,
-  rewires 65 gates that the change left dead and removes 30 more. No other cell moved
-  or changed size, and 361 nets were rerouted (run r11, `runs/r11-eco1.rst`).
-- The message model samples the request as a level. Release 1.0's rule fails in it
-  (a stall, and answers from an older access after either reset), and the new rule
-  passes (`protocol/`, `make model`).
-- The bench's `mgmt_reset` run also runs the register port with `clk_core` at 0.888,
-  5 and 40 ns against `clk_mgmt` at 4 ns (`tb/README.rst`).
-- The hand-off comes from the ECO layout and adds timing models for shift mode at SS
-  and FF, compared with flat timing like the functional ones (`doc/integration.rst`).
+| Release | Commit | What it is | How to rebuild it |
+|---|---|---|---|
+| 1.0 | `abba638` (`v1.0`) | The first signed-off layout | `git checkout abba638 && make signoff` |
+| 1.1 | `f24e103` (`v1.1`) | Release 1.0 with ECO 1 on its routed layout: the register port at any clock ratio | `git checkout f24e103 && make signoff` (builds release 1.0, then the ECO) |
+| 1.2 | `4629f49` | A new layout of release 1.1's RTL with the hold and repair cells recovered | `make signoff` on this line |
+
+Each release builds from its own commit in an empty `build/`. The tags exist where
+the repository takes tags; the commits are named in any case.
+
+## What changed since release 1.1
+
+- The RTL, testbench and reference model are release 1.1's: ECO 1's patches are folded
+  into `rtl/`, `tb/` and `model/`, which equal the locked testbench files. No RTL
+  changed, so no register was copied and the bench runs the same twelve runs.
+- The causes of release 1.1's hold and setup-repair cells were measured first (run
+  r12, `runs/r12-causes.rst`, `make hold-causes`, `make power-by-class`). Most hold
+  cells came from the hold repair itself, which by default also keeps slack in hand at
+  endpoints that meet its margin. The flow's hold repair now pads only the endpoints
+  under the margin (`tools/hold_repair.tcl`).
+- SRAM clock pins run 39 ps at SS ahead of the registers on their nearest leaf, except
+  the upper queues' read clocks, which the credit loop's read address needs on time
+  (`doc/clocking.rst`, section SRAM clocks).
+- After the clock tree, only scan hops whose capture clock arrives more than 24 ps
+  after the launch at FF are reordered, within a 15 um hop (section Scan hops).
+- Hold repair may use the delay cells, and after the tree it takes only the endpoints
+  that miss by more than 20 ps, since placement wires read hold short.
+- A recovery stage follows the repair on the routed layout (`make recover`): power
+  recovery above a floor of own setup slack, hold recovery that removes a hold cell
+  only where FF hold in both modes keeps the 5 ps margin, a 10 ps guard band and 1 ps,
+  delay cells in place of chains of hold cells, and the routed hold repair to the
+  margin and a 5 ps band (section Power and hold recovery; review rows F1 to F5 in
+  `doc/design_review.rst`).
+- The sign-off configuration has goals on cell area, workload power, setup at SS and
+  hold at FF in both modes, and the cell breakdown fails over 4,000 hold cells.
+- `eco/` now serves the next ECO on release 1.2's routed database by name
+  (`ECO_NAME`, `eco/<name>/`), and the hand-off comes from `build/final`.
 
 ## Status
 
-Release 1.1 is **signed off**: `make signoff RECORD=1` on a clean checkout of commit
-`f24e103` (run r11) built release 1.0 and the ECO, passed every own check and
-failing case on both layouts, and ended in SIGNOFF PASS for both `didim_pbr` (release
-1.0) and `didim_pbr_eco1` (release 1.1). `signoff run signoff/didim_pbr_eco1.toml
---release` then passed with nothing open (30 passed, the record check on all 20
-items). Every figure below comes from run r11.
-Later commits change only documents and run records. The open items below are the
-project's own and stand in `signoff/pending`.
+Release 1.2 is **signed off**: `make signoff RECORD=1` on a clean checkout of commit
+`4629f49` (run r14, 44 minutes) built the layout, passed every own check and
+failing case, and ended in SIGNOFF PASS (28 passed, `goals` among them). {RELEASE_LINE} Every figure below comes from run
+r14 unless it names another run. Later commits change only documents and run records.
+The open items below are the project's own and stand in `signoff/pending`.
 
-The RTL of release 1.0 stays frozen at commit `82e3866`, with a frozen outline of
-217.78 x 136.08 um of core in a die of 222.10 x 140.40 um (53.85% starting utilization,
-`flow/outline.mk`); release 1.1's RTL is that RTL with `eco/rtl.patch`.
-
-| Target (specification) | Limit | Release 1.1 (ECO layout) | Release 1.0 (run r09) |
+| Target (specification) | Limit | Release 1.2 (run r14) | Release 1.1 (run r11) |
 |---|---|---|---|
 | Throughput, four ports in different banks | 4.0 headers/cycle | 4.00 | 4.00 |
 | Latency, acceptance to crossbar capture | at most 12 cycles | 11 | 11 |
-| Setup, both modes, with 5% OCV | met | func +11.6 ps at SS, +121.2 at TT, +165.7 at FF; shift +2,603.6 ps at SS | func +11.8 / +121.2 / +165.7; shift +2,604 |
-| Hold, SS, TT and FF | met | func +25.4 ps at SS, +13.3 at TT, +7.2 at FF; shift +7.2 ps at FF | func +27.7 / +13.1 / +7.5; shift +12.0 |
-| Insertion delay to every `clk_core` sink | at most 350 ps | 294.9 to 336.4 ps at SS, 165.9 to 195.4 ps at FF | the same |
-| Skew within `clk_core` | at most 80 ps | 41.6 ps at SS, 29.4 ps at FF | 41.5 and 29.4 ps |
-| Arrivals at the regional gates | within 20 ps | 3.4 ps at SS, 3.2 ps at FF | the same |
-| Regional-gate enable setup against own gate | met | +109.8 ps worst at SS (vc) | +109.6 ps |
-| Flops behind a gate whose enable can fall | at least 85% | 98.4% (10,628 of 10,806) | 98.4% (10,628 of 10,804) |
+| Setup, both modes, with 5% OCV | met | func +25.1 ps at SS, +122.1 at TT, +167.0 at FF; shift +2,593.6 ps at SS | func +11.6 / +121.2 / +165.7; shift +2,603.6 |
+| Hold, SS, TT and FF | met | func +23.7 ps at SS, +16.6 at TT, +6.5 at FF; shift +6.5 ps at FF | func +25.4 / +13.3 / +7.2; shift +7.2 |
+| Insertion delay to every `clk_core` sink | at most 350 ps | 278.3 to 320.4 ps at SS, 157.6 to 187.8 ps at FF | 294.9 to 336.4 at SS, 165.9 to 195.4 at FF |
+| Skew within `clk_core` | at most 80 ps | 42.1 ps at SS, 30.2 ps at FF | 41.6 and 29.4 ps |
+| Arrivals at the regional gates | within 20 ps | 7.4 ps at SS, 7.4 ps at FF | 3.4 and 3.2 ps |
+| Regional-gate enable setup against own gate | met | +80.3 ps worst at SS (vc) | +109.8 ps |
+| Flops behind a gate whose enable can fall | at least 85% | 98.4% (10,628 of 10,806) | 98.4% (10,628 of 10,806) |
 | SLVT share of cells | at most 32% | 0% (LVT and RVT only) | 0% |
-| Static IR drop per rail | at most 3% | 1.23% | 1.31% |
+| Static IR drop per rail | at most 3% | 1.21% | 1.23% |
 | Die area (frozen outline) | at most 31,200 um2 | 31,183.1 um2 | 31,183.1 um2 |
-| Coverage of lines and branches | 90% | 99.75% and 99.37% | 99.75% and 99.38% |
-| Mutants caught, overall and control | 85% and 70% | 100% and 95% | 100% and 95% (run r10) |
-| DRC and LVS | clean | no marker, no open or short | the same |
+| Coverage of lines and branches | 90% | 99.75% and 99.37% | 99.75% and 99.37% |
+| Mutants caught, overall and control | 85% and 70% | 100% and 95% | 100% and 95% |
+| DRC and LVS | clean | no marker, no open or short | no marker, no open or short |
 
-The workload power at TT is 71.4 mW, 57.6 mW of it in the SRAM macros (an estimate,
-since the SRAM views are typical only). It reads 4.8 mW below release 1.0 because the
-workload run is 784 ns longer, its table writes waiting for the longer low phase; the
-energy of the run is 5% higher. `runs/signoff.csv` holds the recorded
-figures of both configurations from run r11, and `runs/` holds a record of each run.
+| Target of release 1.2 | Limit | Release 1.2 (run r14) | Release 1.1 (run r11) |
+|---|---|---|---|
+| Hold cells | at most 4,000 | 2,917 (195.1 um2) | 8,278 (686.4 um2) |
+| Cell area without taps | at most 9,800 um2 | 9,504.8 um2 | 10,206.3 um2 |
+| Workload power at TT, same bench run | at most 70.68 mW | 70.23 mW | 71.38 mW |
+| Setup at SS, both modes | at least +10 ps | func +25.1 ps, shift +2,593.6 ps | +11.6 and +2,603.6 ps |
+| Hold at FF, both modes | at least +5 ps | func +6.5 ps, shift +6.5 ps | +7.2 and +7.2 ps |
+
+The workload power at TT is 70.23 mW, 57.66 mW of it in the SRAM macros (an estimate, since the SRAM views are typical only). The standard cells draw 12.57 mW against 13.75 mW in release 1.1, 1.08 mW of it less in the hold cells, and the workload run takes 496.7 nJ against 504.8 nJ. `runs/signoff.csv` holds the recorded figures of run r14, and
+`runs/r14-release.rst` the before-and-after table by cell class with power by class.
 
 ## What is closed and what is open
 
@@ -94,29 +103,31 @@ Closed:
 - Specification (`doc/specification.rst`, `doc/interface.rst`, `doc/units.rst`), the
   floorplan, clock and integration guides (`doc/floorplan.rst`, `doc/clocking.rst`,
   `doc/integration.rst`), and the design review table (`doc/design_review.rst`, R1 to
-  R14, S1 to S7 and E1 to E5).
+  R14, S1 to S7, E1 to E5 and F1 to F5).
 - Protocol models of the messages, with the register port sampled as a level, and of
   the lane pipeline (`protocol/`, `make model`).
-- Release 1.0's RTL (`rtl/`), frozen, and the ECO's RTL patch (`eco/rtl.patch`); the
-  reference model (`model/`) and the self-checking testbench (`tb/`), twelve runs, with
-  the ECO's bench patch (`eco/tb.patch`).
+- Release 1.1's RTL (`rtl/`), the reference model (`model/`) and the self-checking
+  testbench (`tb/`), twelve runs, equal to the locked files.
 - Constraints for the `func` and `shift` modes, and the flow's own, which times
   `scan_en` as a shift-mode input (`constraints/`).
 - Synthesis, floorplan, power grid, scan swap and stitching, spare cells, placement,
-  the trees below the clock gates with the planned trunk above them, global and
-  detailed routing, the repair on the extracted routed layout, fill and GDS
-  (`flow/`, `tools/`), and ECO 1 on the routed layout (`eco/`).
-- Hand-off views from the ECO layout: GDS, LEF abstract, Liberty at SS, TT and FF and
+  the trees below the clock gates with the planned trunk above them, the SRAM clock
+  offset and the scan hop reorder, global and detailed routing, the repair on the
+  extracted routed layout, power and hold recovery, fill and GDS (`flow/`, `tools/`).
+- Hand-off views of the routed layout: GDS, LEF abstract, Liberty at SS, TT and FF and
   in shift mode at SS and FF (one corner a session, constraints without
   `set_driving_cell`), netlist, SPEF, the SDC of each mode and the clock latency table
   (`make handoff`), with a comparison of the abstract against the layout and of each
   model against flat timing, port by port.
-- The project's own checks, each run on both routed layouts and each seen to fail on
+- The project's own checks, each run on the routed layout and each seen to fail on
   its committed bad input: clock report, scan flush, four-state reset check of the
-  RTL and of the routed netlist, utilization, SLVT share, gated share, cell
-  breakdown, the hand-off comparison, the floorplan check and the ECO's exception list.
+  RTL and of the routed netlist, utilization, SLVT share, gated share, cell breakdown
+  with the hold cell limit, the hand-off comparison, the floorplan check and the
+  cause analysis.
+- The functional ECO scripts for the next change on release 1.2's routed database
+  (`eco/`, `make eco-layout`).
 
-Open (see `signoff/pending` and `runs/`), known limits of release 1.1:
+Open (see `signoff/pending` and `runs/`), known limits of release 1.2:
 - A request abandoned by `rst_mgmt_n` can still start an access in a slow core after
   the reset, while the address, direction and data registers load the next request's
   pins, so the core could capture a mix of both. The message model finds it under
@@ -137,29 +148,40 @@ Open (see `signoff/pending` and `runs/`), known limits of release 1.1:
   variants still end in BENCH FAIL; beyond those conditions the design has no remedy.
 
 Weaknesses seen:
-- Hold at FF is +7.2 ps in both modes, from +7.5 ps (functional) and +12.0 ps (shift)
-  in release 1.0. The worst
-  path is the scan path from `u_regs.drop_first_q[15]` through the hold buffer
-  `hold12472` to `u_lookup.u_writer.codeword_q[24]`. The patch took two inputs of a
-  rewired gate from that buffer's output, because it ranks only `HB` cells as hold
-  buffers and `hold12472` is a `BUFx4`, and the added load moved the path.
-- The own timing reads setup at SS a few picoseconds below the sign-off (+3.8 ps
-  against +11.6 ps for the ECO layout).
-- Setup repair adds 3,864 cells, most of them in the credit counters and the
-  route-group masks. They were not traced further than their units.
+- The locked testbench's register-port reset monitor keeps a two-edge history of
+  `rst_mgmt_n` that starts without a value. Under the sign-off's gate-level runs with
+  random initial state it can start at 0 and check the port at the second `clk_mgmt`
+  edge, one edge before the specified clear, so whether a seed fails depends on how the
+  netlist orders the random draws. The first release candidate (`5c20da2`) failed seed 2
+  of all twelve runs that way (`runs/r14-release.rst`).
+- Hold at FF is +6.5 ps against the 5 ps target. On this layout the own timing read up
+  to 9.5 ps more hold slack than sign-off at one register endpoint, 0.9 ps beyond the
+  release 1.1 figure on which the 10 ps guard band was set (`runs/r14-release.rst`).
+- Power recovery works only while the own worst setup slack at SS lies above its
+  floor: below it, the router's recovery repairs setup toward the floor and takes every
+  change back. On the release layout it sized 11,224 cells and took 186 um2 off the
+  logic; on the layouts of run r13, with the worst slack at the floor, it changed no
+  cell. Threshold swaps by slack were tried and dropped (run r13).
+- The setup-repair cells (3,767, 305.7 um2) are traced to their drivers
+  (run r12) and only thinned by power recovery: without the repair at placement the
+  later repairs added more.
+- The scan hop reorder found 2 hops over 24 ps at FF and swapped 1; the other had no
+  neighbour within the bound and the 15 um cap. The sign-off's timing has no hop over
+  the bound.
+- The own timing reads setup at SS several picoseconds below the sign-off (+13.0 ps
+  against +25.1 ps on this layout).
 - One mutant of the control draw survives (`rtl/pbr_ingress.v:101`, the S1 registers
   loading when nothing was accepted). They are read only with `s1_valid`, so no port
   shows it (`tb/README.rst`, section Limits of the checks).
-- The equivalence checker was not run on the ECO layout's netlist: on a routed netlist
-  it found no partner for 5,288 registers. The sign-off's `equiv` and `rtl` checks
-  prove the ECO netlist equal to the resynthesized patched RTL and to the patched RTL.
+- The equivalence checker is run on the placed netlist only: on a routed netlist it
+  found no partner for 5,288 registers (run r11). The sign-off's `equiv` and `rtl`
+  checks prove the routed netlist equal to the synthesized netlist and to the RTL.
 - Timed with ideal input edges, as in the hand-off models' sessions, the register-port
   inputs `mgmt_addr[8]` and `mgmt_wdata[4]` read -0.7 and -0.1 ps of hold at FF in
   release 1.0. With the `BUFx4_ASAP7_75t_R` drivers of the specification's
   constraints they meet it. A sharper driver at the top must be timed against the
-  models' hold constraints (`doc/integration.rst`, section Timing).
-- Release 1.0 (`v1.0`) needs `clk_core` at least as fast as `clk_mgmt`, and its
-  `mgmt_reset` run fails the new ratio phases (`tb/README.rst`, Known misses).
+  models' hold constraints (`doc/integration.rst`, section Timing). Release 1.2's
+  models were not timed that way.
 
 `didim_pbr` is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -171,28 +193,27 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants) for release 1.0 and for the ECO's patched RTL, the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off (786 s for `.ci/run` on a clean clone of `f24e103` with an empty `HOME`, beside the `make signoff` of run r11) |
-| `make signoff` | Every result from a clean checkout: release 1.0's layout to GDS, ECO 1 on it, the hand-off views of the ECO layout, every own check with its failing case on both layouts and the full sign-off of both configurations (70 minutes in run r11); `RECORD=1` records the figures |
-| `make eco1` | ECO 1 on release 1.0's routed layout into `build/eco1/final` (`make eco-src`, `eco-synth` and `eco-patch` run its steps alone) |
-| `make eco-checks`, `make eco-except` | The own layout checks on the ECO layout, and the `[frozen]` exceptions against the patch |
-| `make eco-picture` | The ECO's cells and rerouted nets (`doc/eco1.png`) |
+| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off ({CI_TIME}) |
+| `make signoff` | Every result from a clean checkout: the layout to GDS, every own check with its failing case, the hand-off views, the full sign-off and the cause and power analyses of its figures (44 minutes in run r14); `RECORD=1` records the figures |
 | `make function` | The bench through the sign-off command |
 | `make model` | Protocol models (outside CI) |
 | `make place` | Synthesis, floorplan and global placement |
-| `make route` | Clock tree, routing, repair on the extracted layout, fill and GDS into `build/final` |
-| `make handoff` | Hand-off views of the ECO layout into `build/handoff` (`HANDOFF_SOURCE=build/final` for release 1.0's) |
+| `make cts`, `grt`, `droute`, `eco`, `recover` | The layout's stages after placement, each saved in its own folder of `build/` |
+| `make route` | All layout stages, fill and GDS into `build/final` |
+| `make handoff` | Hand-off views of the routed layout into `build/handoff` |
 | `make views` | Routed timing of each mode at SS and FF, one corner a session |
 | `make clock-report` | Insertion delay, skew, regional-gate arrivals and enable slack, and the port registers against the mean arrival, on the routed layout |
 | `make scan-flush` | Shift through every scan chain of the routed netlist |
 | `make xcheck`, `make xcheck-netlist` | Four-state reset check of the RTL and of the routed netlist |
 | `make utilization`, `make slvt-share`, `make gated-share` | Utilization, SLVT share and gated share |
-| `make cell-breakdown` | Routed cells by class against the synthesized netlist |
+| `make cell-breakdown` | Routed cells by class against the synthesized netlist, with the hold cell limit |
+| `make hold-causes`, `make power-by-class` | Hold cells, SRAM clocks, scan hops and own against sign-off hold; area and power by cell class and the setup-repair cells' causes, from a sign-off run's figures |
 | `make picture`, `make floorplan-picture` | The routed layout, and the floorplan with the clock regions and the trunk |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make equivalence` | Placed netlist against the RTL |
 | `make early` | Early sign-off on the placed DEF |
-| `signoff run signoff/didim_pbr.toml` | The full sign-off of release 1.0 alone (about 30 minutes) |
-| `signoff run signoff/didim_pbr_eco1.toml` | The full sign-off of release 1.1, the ECO layout, alone (about 30 minutes) |
+| `make eco-layout ECO_NAME=<name>` | A functional ECO on the recovered route, from `eco/<name>/` (`eco-src`, `eco-synth`, `eco-patch`, `eco-checks`, `eco-except` run its steps) |
+| `signoff run signoff/didim_pbr.toml` | The full sign-off alone (about 35 minutes) |
 
 Each own check has a `-fault` target that must fail on its committed bad input.
 The test command is `make test`. `build/` may be a link to a folder of your choice;
@@ -207,12 +228,12 @@ every result is rebuilt from the committed files.
 | `sim/` | Simulation file list and the project's own models of the macros and the clock-gate cell |
 | `model/` | Reference model used by the testbench |
 | `tb/` | Self-checking testbench |
-| `eco/` | ECO 1: the RTL and testbench patches, the patch finder and the layout script |
+| `eco/` | The functional ECO flow: the patch finder and the layout script |
 | `protocol/` | Murphi models of the messages and the lane pipeline |
 | `constraints/` | SDC for each mode and for the flow |
-| `flow/` | Floorplan, pins, macros, power grid, scan, placement, clock tree, routing, repair and hand-off scripts |
+| `flow/` | Floorplan, pins, macros, power grid, scan, placement, clock tree, routing, repair, recovery and hand-off scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of release 1.0 and of ECO 1, locked limits and the pending list |
+| `scripts/` | The project's own checks and analyses |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/` | Inputs of the project's own checks, and their failing cases |
