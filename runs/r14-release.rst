@@ -60,6 +60,17 @@ and the hand-off with its failing case), and ended in:
    signoff: hold-causes-fault passed
    signoff: power-by-class passed
 
+``signoff run signoff/didim_pbr.toml --release`` on the same checkout, with the
+recorded ``runs/signoff.csv``, then passed with nothing open in 1,811 s:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS didim_pbr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) on another clean clone of ``4629f49`` with an empty ``HOME`` passed in
+576 s, beside the release check.
+
 The recovery stage's log:
 
 .. code-block:: text

@@ -159,7 +159,7 @@ in functional mode unless the row says otherwise.
      - r13-recovery.rst
    * - r14
      - 5c20da2, then 4629f49 (v1.2)
-     - clean checkouts to GDS, own checks, hand-off views, full sign-off, recorded, cause and power analyses; the first failed ``gatesim`` seed 2 on the bench's reset monitor
+     - clean checkouts to GDS, own checks, hand-off views, full sign-off, recorded, cause and power analyses, then ``--release``; the first failed ``gatesim`` seed 2 on the bench's reset monitor
      - +25.1
      - 0
      - +6.5 (FF)

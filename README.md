@@ -64,7 +64,7 @@ the repository takes tags; the commits are named in any case.
 
 Release 1.2 is **signed off**: `make signoff RECORD=1` on a clean checkout of commit
 `4629f49` (run r14, 44 minutes) built the layout, passed every own check and
-failing case, and ended in SIGNOFF PASS (28 passed, `goals` among them). {RELEASE_LINE} Every figure below comes from run
+failing case, and ended in SIGNOFF PASS (28 passed, `goals` among them). `signoff run signoff/didim_pbr.toml --release` then passed with nothing open (29 passed, the record check on all 20 items, 1,811 s). Every figure below comes from run
 r14 unless it names another run. Later commits change only documents and run records.
 The open items below are the project's own and stand in `signoff/pending`.
 
@@ -193,7 +193,7 @@ kit, Verilator, Yosys, and the `signoff` command, which is the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off ({CI_TIME}) |
+| `make test` | What CI runs: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis through placement, the floorplan check, equivalence of the placed netlist and the early sign-off (576 s for `.ci/run` on a clean clone of `4629f49` with an empty `HOME`, beside the release check of run r14) |
 | `make signoff` | Every result from a clean checkout: the layout to GDS, every own check with its failing case, the hand-off views, the full sign-off and the cause and power analyses of its figures (44 minutes in run r14); `RECORD=1` records the figures |
 | `make function` | The bench through the sign-off command |
 | `make model` | Protocol models (outside CI) |
