@@ -138,7 +138,7 @@ in functional mode unless the row says otherwise.
      - 10,206
      - r11-eco1.rst
    * - r12
-     - ef38afc to 8bc0f2a
+     - ef38afc to 25f739c
      - analysis of release 1.1's layout (run r11's build): hold cells, SRAM clocks, scan hops, own against sign-off hold, area and power by class
      - +11.6 (r11)
      - 0
@@ -148,7 +148,7 @@ in functional mode unless the row says otherwise.
      - 10,206
      - r12-causes.rst
    * - r13
-     - working tree on 8bc0f2a to 5c20da2
+     - working tree on 25f739c to 5c20da2
      - routed, recovery stage; sign-off timing and power only
      - +14.1 to +20.0
      - 0
