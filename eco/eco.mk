@@ -16,141 +16,186 @@ ECO_NAME ?= eco2
 ECO_HOME = eco/$(ECO_NAME)
 -include $(ECO_HOME)/settings.mk
 ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
-ECO1_DIR = $(BUILD)/$(ECO_NAME)
-ECO1_SRC = $(ECO1_DIR)/src
-ECO1_PATCHES = $(sort $(wildcard $(ECO_HOME)/*.patch))
-ECO1_BASE_FILES = $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv))
-ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
-ECO1_FINAL_DIR = $(ECO1_DIR)/final
-ECO1_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/$(ECO_NAME)
-ECO1_LOGS = $(BUILD)/orfs/logs/asap7/$(DESIGN_NAME)/$(ECO_NAME)
-ECO1_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk FLOW_VARIANT=$(ECO_NAME)
-ECO1_REGISTERS = $(ECO_REGISTERS)
-ECO1_CLOCK_NEIGHBOUR = $(ECO_CLOCK_NEIGHBOUR)
-ECO1_SPARE_TARGETS = $(ECO_SPARE_TARGETS)
-ECO1_SPARE_RADIUS = $(or $(ECO_SPARE_RADIUS),120)
-ECO1_PREFIX = $(ECO_NAME)_
-ECO1_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+ECO_BUILD = $(BUILD)/$(ECO_NAME)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard $(ECO_HOME)/*.patch))
+ECO_BASE_FILES = $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_FINAL_DIR = $(ECO_BUILD)/final
+ECO_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/$(ECO_NAME)
+ECO_LOGS = $(BUILD)/orfs/logs/asap7/$(DESIGN_NAME)/$(ECO_NAME)
+ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk FLOW_VARIANT=$(ECO_NAME)
+ECO_SPARE_RADIUS ?= 120
+ECO_PREFIX = $(ECO_NAME)_
+ECO_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
 .PHONY: eco-src eco-synth eco-patch eco-layout
-eco-src: $(ECO1_SRC)/applied
-eco-synth: $(ECO1_DIR)/synth.done
-eco-patch: $(ECO1_DIR)/edits.json
-eco-layout: $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO_BUILD)/synth.done
+eco-patch: $(ECO_BUILD)/edits.json
+eco-layout: $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
 
 # Apply the patches to a copy of the RTL, testbench and reference model
-$(ECO1_DIR)/src.sha: FORCE
-	@flow/stamp.sh $@ "" $(ECO1_BASE_FILES) $(ECO1_PATCHES)
+$(ECO_BUILD)/src.sha: FORCE
+	@flow/stamp.sh $@ "" $(ECO_BASE_FILES) $(ECO_PATCHES)
 
-$(ECO1_SRC)/applied: $(ECO1_DIR)/src.sha
-	@test -n "$(ECO1_PATCHES)" || { echo "eco-src: no patch in $(ECO_HOME)"; exit 1; }
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no patch in $(ECO_HOME)"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
 	    echo "eco-src: applying $$patch"; \
-	    patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
 
 # Synthesize the patched RTL with the layout's settings
-$(ECO1_DIR)/synth.done: $(ECO1_SRC)/applied FORCE
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)"
-	@cmp -s $(ECO1_SYNTH_DIR)/inputs.sha $@ || cp $(ECO1_SYNTH_DIR)/inputs.sha $@
+$(ECO_BUILD)/synth.done: $(ECO_SRC)/applied FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+	@cmp -s $(ECO_SYNTH_DIR)/inputs.sha $@ || cp $(ECO_SYNTH_DIR)/inputs.sha $@
 
 # Find the changed cones and the routed nets that already carry their inputs
-$(ECO1_DIR)/patch.sha: FORCE $(ECO1_DIR)/synth.done $(FINAL_DIR)/$(DESIGN_NAME).def
-	@flow/stamp.sh $@ "$(ECO1_LIBS) $(ECO1_REGISTERS)" $(ECO1_SYNTH_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).v \
+$(ECO_BUILD)/patch.sha: FORCE $(ECO_BUILD)/synth.done $(FINAL_DIR)/$(DESIGN_NAME).def
+	@flow/stamp.sh $@ "$(ECO_LIBS) $(ECO_REGISTERS)" $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    $(FINAL_DIR)/$(DESIGN_NAME).def \
 	    eco/netlist_patch.py
 
-$(ECO1_DIR)/edits.json: $(ECO1_DIR)/patch.sha
-	python3 eco/netlist_patch.py --new $(ECO1_SYNTH_DIR)/$(DESIGN_NAME).v --old $(FINAL_DIR)/$(DESIGN_NAME).v \
+$(ECO_BUILD)/edits.json: $(ECO_BUILD)/patch.sha
+	python3 eco/netlist_patch.py --new $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v --old $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    --def $(FINAL_DIR)/$(DESIGN_NAME).def \
-	    $(addprefix --lib ,$(ECO1_LIBS)) $(addprefix --register ,$(ECO1_REGISTERS)) --prefix $(ECO1_PREFIX) --out $@ \
-	    > $(ECO1_DIR)/patch.log 2>&1 || { tail -20 $(ECO1_DIR)/patch.log; exit 1; }
-	@grep -v "^patch:   " $(ECO1_DIR)/patch.log
+	    $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --register ,$(ECO_REGISTERS)) --prefix $(ECO_PREFIX) --out $@ \
+	    > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
+	@grep -v "^patch:   " $(ECO_BUILD)/patch.log
 
+ifeq ($(ECO_METAL),1)
+# A metal-only ECO (ECO_METAL = 1) rewires spare cells and the dead gates of the changed cones on the filled
+# layout, as its edits file lists them. Every cell keeps its master and place, fill included, and only the
+# touched nets are routed again. The feasibility run makes the same edits on placement estimates and routes
+# nothing, so that the nets' spans and transitions are known before the layout changes.
+ECO_EDITS = $(ECO_HOME)/edits.tcl
+ECO_METAL_RUN = ECO_START=6_0_start.odb ECO_EDITS=$(abspath $(ECO_EDITS)) \
+    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl
+
+$(ECO_BUILD)/metal.sha: FORCE $(FINAL_DIR)/$(DESIGN_NAME).def
+	@flow/stamp.sh $@ "$(FLOW_TOOL_VARS)" $(ECO_EDITS) $(FINAL_DIR)/$(DESIGN_NAME).odb eco/metal_eco.tcl \
+	    flow/corner_repair.tcl flow/layout.mk constraints/func.sdc constraints/flow.sdc
+
+.PHONY: eco-feasibility
+eco-feasibility: $(ECO_BUILD)/feasibility.log
+
+$(ECO_BUILD)/feasibility.log: $(ECO_BUILD)/metal.sha
+	rm -rf $(ECO_RESULTS)_feasibility $(ECO_LOGS)_feasibility
+	mkdir -p $(ECO_RESULTS)_feasibility
+	cp $(FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_RESULTS)_feasibility/6_0_start.odb
+	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)_feasibility/
+	ECO_ROUTE=0 ECO_LOG=$(abspath $@).tmp ECO_NETS=$(abspath $(ECO_BUILD))/feasibility_nets.txt \
+	    $(ECO_METAL_RUN) FLOW_VARIANT=$(ECO_NAME)_feasibility RUN_LOG_NAME_STEM=feasibility > /dev/null
+	mv $@.tmp $@
+	@grep "^net " $@
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/metal.sha
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	ECO_ROUTE=1 ECO_LOG=$(abspath $(ECO_BUILD))/layout.log ECO_NETS=$(abspath $(ECO_BUILD))/nets.txt \
+	    $(ECO_METAL_RUN) RUN_LOG_NAME_STEM=6_0_$(ECO_NAME) > /dev/null
+	@grep -h "^eco" $(ECO_LOGS)/6_0_$(ECO_NAME).log
+	cp $(ECO_RESULTS)/6_1_fill.odb $@
+
+$(ECO_FINAL_DIR)/$(DESIGN_NAME).def: $(ECO_BUILD)/route.odb
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+else
 # Apply the patch to the repaired route, then fill, report and stream GDS as the flow does
-$(ECO1_DIR)/layout.sha: FORCE $(ECO1_DIR)/edits.json $(ROUTED_DB)
-	@flow/stamp.sh $@ "$(ECO1_CLOCK_NEIGHBOUR) $(ECO1_SPARE_TARGETS) $(ECO1_SPARE_RADIUS) $(FLOW_TOOL_VARS)" \
-	    $(ECO1_DIR)/edits.json $(RECOVER_DIR)/inputs.sha eco/eco_layout.tcl flow/corner_repair.tcl flow/layout.mk
+$(ECO_BUILD)/layout.sha: FORCE $(ECO_BUILD)/edits.json $(ROUTED_DB)
+	@flow/stamp.sh $@ "$(ECO_CLOCK_NEIGHBOUR) $(ECO_SPARE_TARGETS) $(ECO_SPARE_RADIUS) $(FLOW_TOOL_VARS)" \
+	    $(ECO_BUILD)/edits.json $(RECOVER_DIR)/inputs.sha eco/eco_layout.tcl flow/corner_repair.tcl flow/layout.mk
 
-$(ECO1_DIR)/route.odb: $(ECO1_DIR)/layout.sha
-	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS)
-	mkdir -p $(ECO1_RESULTS)
-	cp $(ROUTED_DB) $(ECO1_RESULTS)/5_2_route.odb
-	cp $(LAYOUT_RESULTS)/*.sdc $(ECO1_RESULTS)/
-	ECO_EDITS=$(abspath $(ECO1_DIR)/edits.tcl) ECO_LOG=$(abspath $(ECO1_DIR)/layout.log) \
-	    ECO_NETS=$(abspath $(ECO1_DIR)/nets.txt) ECO_CLOCK_NEIGHBOUR='$(ECO1_CLOCK_NEIGHBOUR)' \
-	    ECO_SPARE_RADIUS=$(ECO1_SPARE_RADIUS) ECO_SPARE_TARGETS='$(ECO1_SPARE_TARGETS)' \
-	    $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_2_$(ECO_NAME) > /dev/null
-	@grep -h "^eco" $(ECO1_LOGS)/5_2_$(ECO_NAME).log
-	cp $(ECO1_RESULTS)/5_2_route.odb $@
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/layout.sha
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ROUTED_DB) $(ECO_RESULTS)/5_2_route.odb
+	cp $(LAYOUT_RESULTS)/*.sdc $(ECO_RESULTS)/
+	ECO_EDITS=$(abspath $(ECO_BUILD)/edits.tcl) ECO_LOG=$(abspath $(ECO_BUILD)/layout.log) \
+	    ECO_NETS=$(abspath $(ECO_BUILD)/nets.txt) ECO_CLOCK_NEIGHBOUR='$(ECO_CLOCK_NEIGHBOUR)' \
+	    ECO_SPARE_RADIUS=$(ECO_SPARE_RADIUS) ECO_SPARE_TARGETS='$(ECO_SPARE_TARGETS)' \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_2_$(ECO_NAME) > /dev/null
+	@grep -h "^eco" $(ECO_LOGS)/5_2_$(ECO_NAME).log
+	cp $(ECO_RESULTS)/5_2_route.odb $@
 
-$(ECO1_FINAL_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/route.odb
-	cp $< $(ECO1_RESULTS)/5_2_route.odb
-	$(ECO1_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	mkdir -p $(ECO1_FINAL_DIR)
-	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/$(DESIGN_NAME).gds
-	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL_DIR)/$(DESIGN_NAME).v
-	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_FINAL_DIR)/$(DESIGN_NAME).odb
-	cp $(ECO1_RESULTS)/6_final.def $@
+$(ECO_FINAL_DIR)/$(DESIGN_NAME).def: $(ECO_BUILD)/route.odb
+	cp $< $(ECO_RESULTS)/5_2_route.odb
+	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+endif
 
 # The project's own checks on the ECO layout, each with its failing case, in a build folder of their own.
 # The layout and netlist files are marked old, so that no stage of either flow runs for them. The synthesis
 # stamp holds the thread count, so the checks never ask for the ECO layout as a prerequisite.
-ECO1_CHECKS_BUILD = $(ECO1_DIR)/checks
-ECO1_CHECK_TARGETS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
+ECO_CHECKS_BUILD = $(ECO_BUILD)/checks
+ECO_CHECK_TARGETS = clock-report clock-report-fault scan-flush scan-flush-fault xcheck-netlist xcheck-netlist-fault \
     utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown \
     cell-breakdown-fault check-floorplan check-floorplan-fault
 # The ECO layout keeps the layout's synthesized netlist, with the patch's cells on top, so the checks that
 # compare with synthesis read that one. The floorplan check reads a placed view of the ECO layout,
 # without fill, decap and signal wires.
-ECO1_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO1_CHECKS_BUILD) FINAL_DIR=$(ECO1_FINAL_DIR) \
-    SYNTH_DIR=$(SYNTH_DIR) NETLIST=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).v PLACE_DIR=$(ECO1_CHECKS_BUILD)/place \
+ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO_CHECKS_BUILD) FINAL_DIR=$(ECO_FINAL_DIR) \
+    SYNTH_DIR=$(SYNTH_DIR) NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v PLACE_DIR=$(ECO_CHECKS_BUILD)/place \
     SYNTH_INSTANCES=$(abspath $(SYNTH_DIR))/instances.tsv \
-    -o $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def -o $(SYNTH_DIR)/$(DESIGN_NAME).v \
-    -o $(ECO1_CHECKS_BUILD)/place/$(DESIGN_NAME).def
+    -o $(ECO_FINAL_DIR)/$(DESIGN_NAME).def -o $(SYNTH_DIR)/$(DESIGN_NAME).v \
+    -o $(ECO_CHECKS_BUILD)/place/$(DESIGN_NAME).def
 
 .PHONY: eco-checks
 eco-checks:
-	@test -f $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def || { echo "eco-checks: no ECO layout, run make eco-layout first"; exit 1; }
-	mkdir -p $(ECO1_CHECKS_BUILD)/place
-	ROUTED_DB=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).odb PLACED_VIEW=$(ECO1_CHECKS_BUILD)/place/$(DESIGN_NAME).def \
-	    $(PNR) eco/placed_view.tcl > $(ECO1_CHECKS_BUILD)/placed_view.log 2>&1 \
-	    || { tail -20 $(ECO1_CHECKS_BUILD)/placed_view.log; exit 1; }
-	@grep "^placed-view:" $(ECO1_CHECKS_BUILD)/placed_view.log
+	@test -f $(ECO_FINAL_DIR)/$(DESIGN_NAME).def || { echo "eco-checks: no ECO layout, run make eco-layout first"; exit 1; }
+	mkdir -p $(ECO_CHECKS_BUILD)/place
+	ROUTED_DB=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb PLACED_VIEW=$(ECO_CHECKS_BUILD)/place/$(DESIGN_NAME).def \
+	    $(PNR) eco/placed_view.tcl > $(ECO_CHECKS_BUILD)/placed_view.log 2>&1 \
+	    || { tail -20 $(ECO_CHECKS_BUILD)/placed_view.log; exit 1; }
+	@grep "^placed-view:" $(ECO_CHECKS_BUILD)/placed_view.log
 	@status=0; \
-	for target in $(ECO1_CHECK_TARGETS); do \
-	    if $(ECO1_CHECK) $$target > $(ECO1_CHECKS_BUILD)/make_$$target.log 2>&1; then \
+	for target in $(ECO_CHECK_TARGETS); do \
+	    if $(ECO_CHECK) $$target > $(ECO_CHECKS_BUILD)/make_$$target.log 2>&1; then \
 	        echo "eco-checks: $$target passed"; \
 	    else \
-	        echo "eco-checks: $$target FAILED, see $(ECO1_CHECKS_BUILD)/make_$$target.log"; status=1; \
+	        echo "eco-checks: $$target FAILED, see $(ECO_CHECKS_BUILD)/make_$$target.log"; status=1; \
 	    fi; \
 	done; \
 	exit $$status
 
 # The frozen table's exceptions name exactly the registers that the patch adds and the gates it removes
 .PHONY: eco-except eco-except-fault
-eco-except: $(ECO1_DIR)/edits.json
+eco-except: $(ECO_BUILD)/edits.json
 	python3 eco/check_except.py --edits $< --config $(ECO_CONFIG)
 
-eco-except-fault: $(ECO1_DIR)/edits.json
-	mkdir -p $(ECO1_DIR)/fault
-	sed '/"$(ECO_EXCEPT_FAULT)", /s/"$(ECO_EXCEPT_FAULT)", //' $(ECO_CONFIG) > $(ECO1_DIR)/fault/except_missing.toml
-	! cmp -s $(ECO_CONFIG) $(ECO1_DIR)/fault/except_missing.toml
-	python3 eco/check_except.py --edits $< --config $(ECO1_DIR)/fault/except_missing.toml \
-	    > $(ECO1_DIR)/fault/except_missing.log 2>&1; test $$? -eq 1
-	grep "^eco-except: FAIL $(ECO_EXCEPT_FAULT) is changed by the patch but not listed" $(ECO1_DIR)/fault/except_missing.log
+eco-except-fault: $(ECO_BUILD)/edits.json
+	mkdir -p $(ECO_BUILD)/fault
+	sed '/"$(ECO_EXCEPT_FAULT)", /s/"$(ECO_EXCEPT_FAULT)", //' $(ECO_CONFIG) > $(ECO_BUILD)/fault/except_missing.toml
+	! cmp -s $(ECO_CONFIG) $(ECO_BUILD)/fault/except_missing.toml
+	python3 eco/check_except.py --edits $< --config $(ECO_BUILD)/fault/except_missing.toml \
+	    > $(ECO_BUILD)/fault/except_missing.log 2>&1; test $$? -eq 1
+	grep "^eco-except: FAIL $(ECO_EXCEPT_FAULT) is changed by the patch but not listed" $(ECO_BUILD)/fault/except_missing.log
 	@echo "eco-except-fault: the check failed on the shortened list, as it must"
 
 # Picture of the patch on the ECO layout
 .PHONY: eco-picture
 eco-picture: doc/$(ECO_NAME).png
 
-doc/$(ECO_NAME).png: $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def eco/eco_picture.tcl
-	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< ECO_LOG=$(ECO1_DIR)/layout.log ECO_NETS=$(ECO1_DIR)/nets.txt PICTURE=$@ \
+doc/$(ECO_NAME).png: $(ECO_FINAL_DIR)/$(DESIGN_NAME).def eco/eco_picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" LAYOUT_DEF=$< ECO_LOG=$(ECO_BUILD)/layout.log ECO_NETS=$(ECO_BUILD)/nets.txt PICTURE=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit eco/eco_picture.tcl

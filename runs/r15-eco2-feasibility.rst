@@ -1,0 +1,157 @@
+Run r15: ECO 2 feasibility on release 1.2's layout
+===================================================
+
+ECO 2 changes the register port's rule after ``rst_mgmt_n`` (see the interface page,
+section Register-port protocol) and is to be made in metal only on release 1.2's
+routed database. This record counts, before any wire of the layout changes, whether
+the changed cones fit the spare cells and the gates that the change leaves dead, and
+whether every new net meets the transition limit at SS (320 ps). The edits are
+``eco/eco2/edits.tcl``. ``make eco-feasibility`` makes them on a copy of
+``build/final/didim_pbr.odb``, routes nothing, and reports each touched net on the
+placer's wire estimate at SS (``build/eco2/feasibility.log``). The figures below come
+from that target on release 1.2's layout (commit 2fd3204's build, whose DEF equals
+run r14's).
+
+Changed cones
+-------------
+
+The change adds three ``clk_mgmt`` registers (the abandoned flag and two stages that
+synchronize the core's reset) and changes the next state of ``request_q``, the load
+enable of the address, direction and data registers, and ``done_armed_q``. The ack
+logic and the result registers keep their gates, since the done stays disarmed while
+a request is abandoned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Where
+   * - idle = no request, echo or done
+     - OA211x2 ``u_mgmt._229_``, release 1.2's request gate, left dead by the change
+     - register port
+   * - request copy for the far end
+     - INVx1 ``u_mgmt._209_``, the reset inverter, left dead
+     - register port
+   * - hold = reset or abandoned, its inverse, and a buffer back to ``done_armed_q``
+     - NAND2x1, INVx1 (port2 group), BUFx2
+     - port3 group
+   * - request held through the reset, request taken, next request and its buffer
+     - INVx1, NAND2x1, NOR2x1, OA21x2, AO22x1, BUFx2
+     - port3 group
+   * - reset found the request; abandoned and busy; next abandoned
+     - NOR2x1 (port3), NOR2x1 and OA21x2 (port2)
+     - port3, port2
+   * - abandoned flag
+     - SDFHx1 ``spare_port3_13``
+     - port3 group
+   * - core-reset synchronizer, its inverter, its clock buffer and the scan return
+     - SDFHx1 ``spare_port2_13`` and ``spare_port2_14``, INVx1, BUFx2, BUFx2
+     - port2 group
+
+Nineteen spare cells are taken: eleven of the port3 group and eight of the port2
+group, which lies 33 um to its west. The register port's own gates sit near
+(207, 102) um, the port3 group near (190, 23) and the port2 group near (157, 25).
+The table group, near (113, 66), lies 130 um away, and its gates are not used.
+
+Nets at SS, placement estimate
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Span (um)
+     - Load (fF)
+     - Transition (ps)
+     - Driver
+   * - ``eco2_request_n`` (request to port3)
+     - 96.5
+     - 19.6
+     - 313
+     - INVx1, dead gate
+   * - ``_0002_`` (``mgmt_reset`` to port3)
+     - 100.9
+     - 18.6
+     - 304
+     - DFFHQNx1
+   * - ``u_mgmt.u_echo_sync._01_`` (echo to port3)
+     - 95.4
+     - 18.8
+     - 297
+     - DFFHQNx1
+   * - ``eco2_idle`` (to the two clock gates, port3 and port2)
+     - 140.6
+     - 27.0
+     - 261
+     - OA211x2, dead gate
+   * - ``eco2_scan_return`` (chain 8 back to ``mgmt_ack``)
+     - 128.1
+     - 22.8
+     - 223
+     - BUFx2
+   * - ``net5418`` (chain 8 to the synchronizer)
+     - 138.7
+     - 25.4
+     - 209
+     - BUFx2 already on the hop
+   * - ``eco2_request_d`` (next request to ``request_q``)
+     - 96.9
+     - 17.4
+     - 158
+     - BUFx2
+   * - ``eco2_hold_buf`` (hold to ``done_armed_q``)
+     - 94.9
+     - 17.2
+     - 157
+     - BUFx2
+   * - ``mgmt_req`` (pin to port3)
+     - 112.1
+     - 25.4
+     - 143
+     - the pin's driver
+   * - ``eco2_clk_mgmt`` (three flops' clocks)
+     - 36.8
+     - 8.1
+     - 66
+     - BUFx2
+   * - ``clknet_0_clk_mgmt`` (root, with the branch to port2)
+     - 138.3
+     - 33.8
+     - 62
+     - BUFx12f
+
+Every other touched net is shorter than 40 um and under 165 ps. Nine nets run 95 um
+or more between the register port and the groups. Four BUFx2 are in reach (two in
+each group): three drive the nets that run back to the register port, and one
+clocks the three flops. Of the nets that run out to the groups, two have a strong
+driver already (the dead OA211x2 and the BUFx2 on chain 8's hop), ``mgmt_req`` is
+taken at the pin, and three are driven by x1 cells with nothing else on them. Those
+three reach 297 to 313 ps on this estimate, so an x1 driver reaches about 100 um here.
+
+The first mapping took the request from ``request_q``'s own output and chain 8's hop
+from ``mgmt_rdata[9]``. On the same estimate those nets reached 371 ps (24.0 fF) and
+330 ps (21.3 fF), because the drivers already carried 4 to 8 fF of local load, and
+the flops' clocks, taken straight from the ``clk_mgmt`` leaf, reached 117 ps. The
+mapping above moves the request onto the dead reset inverter, starts the hop at the
+BUFx2 that already drives it, and clocks the flops from a spare BUFx2 beside them,
+fed from the ``clk_mgmt`` root.
+
+Clocks and scan
+---------------
+
+The three flops leave their ``clk_core`` chains, which are closed around them by
+metal, and join chain 8 between ``mgmt_rdata[2]`` and ``mgmt_ack``: the hop runs to
+the synchronizer's first stage, then its second stage, then the abandoned flag and
+back. The first stage feeds only the second. The root branch is 138 um long, and the
+spare buffer adds its own delay, so the three flops are clocked later than the
+register port's leaf. In shift mode the hop into the synchronizer starts from a
+leaf flop through 139 um of wire, which more than covers that lag.
+
+Verdict
+-------
+
+On the estimate, every net meets the 320 ps limit at SS with the spares in reach, no
+cell is added, moved or resized, and the flops' clocks stay under 70 ps at SS. The
+three x1 nets leave 7 to 23 ps of the limit on the estimate, so the routed layout and
+the sign-off's extraction decide them.
