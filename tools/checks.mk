@@ -5,17 +5,21 @@ XCHECK_TB = tests/xcheck/reset_xcheck_tb.v
 
 .PHONY: xcheck xcheck-fault
 
+# Folder that holds the RTL and simulation models to check, the project's own unless an ECO names its copy
+XCHECK_ROOT ?= .
+
 # four-state reset check on the RTL
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	$(SIM_TOOL) sim -f sim/didim_pbr.f $(XCHECK_TB) --top reset_xcheck_tb --seed 1 > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -20 $(XCHECK_DIR)/rtl.log; exit 1; }
+	cd $(XCHECK_ROOT) && $(SIM_TOOL) sim -f sim/didim_pbr.f $(CURDIR)/$(XCHECK_TB) --top reset_xcheck_tb --seed 1 \
+	    > $(abspath $(XCHECK_DIR))/rtl.log 2>&1 || { tail -20 $(XCHECK_DIR)/rtl.log; exit 1; }
 	grep "XCHECK" $(XCHECK_DIR)/rtl.log
 
 # the same check must fail on a copy with a control output that loses its reset
 xcheck-fault:
 	rm -rf $(XCHECK_DIR)/fault
 	mkdir -p $(XCHECK_DIR)/fault
-	cp -r rtl sim $(XCHECK_DIR)/fault/
+	cp -r $(XCHECK_ROOT)/rtl $(XCHECK_ROOT)/sim $(XCHECK_DIR)/fault/
 	patch -s -d $(XCHECK_DIR)/fault -p1 < tests/cases/xcheck/xb_req_valid_without_reset.patch
 	cd $(XCHECK_DIR)/fault && if $(SIM_TOOL) sim -f sim/didim_pbr.f $(CURDIR)/$(XCHECK_TB) --top reset_xcheck_tb --seed 1 > run.log 2>&1; then \
 	    echo "xcheck-fault: the check passed on the faulty copy"; exit 1; fi
