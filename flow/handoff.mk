@@ -218,3 +218,23 @@ handoff-fault: $(HANDOFF_VIEWS) $(filter %.txt,$(HANDOFF_SLACKS))
 	grep "^handoff: FAIL pin pc0_valid is at" $(HANDOFF_WORK)/compare_abstract_fault.log
 	grep -q "^handoff: faults found: 1, FAIL" $(HANDOFF_WORK)/compare_abstract_fault.log
 	@echo "handoff-fault: the comparison failed on each bad view, as it must"
+
+# Register-port inputs with ideal edges at SS and FF, on the hand-off's parasitics, and the failing case
+# with 200 ps more hold required at the register-port clock
+PORT_EDGES_SESSION = $(HANDOFF_SESSION) $(PNR) flow/port_edges.tcl
+
+.PHONY: port-edges port-edges-fault
+port-edges: $(HANDOFF_DIR)/$(DESIGN_NAME).spef flow/port_edges.tcl
+	FLOW_LIBS="$(HANDOFF_LIBS_ss)" HANDOFF_CORNER=ss $(PORT_EDGES_SESSION) > $(HANDOFF_WORK)/port_edges_ss.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/port_edges_ss.log; exit 1; }
+	@grep "^port-edges:" $(HANDOFF_WORK)/port_edges_ss.log
+	FLOW_LIBS="$(HANDOFF_LIBS_ff)" HANDOFF_CORNER=ff $(PORT_EDGES_SESSION) > $(HANDOFF_WORK)/port_edges_ff.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/port_edges_ff.log; exit 1; }
+	@grep "^port-edges:" $(HANDOFF_WORK)/port_edges_ff.log
+
+port-edges-fault: $(HANDOFF_DIR)/$(DESIGN_NAME).spef flow/port_edges.tcl
+	if FLOW_LIBS="$(HANDOFF_LIBS_ff)" HANDOFF_CORNER=ff PORT_EDGES_EXTRA_HOLD=200 $(PORT_EDGES_SESSION) \
+	    > $(HANDOFF_WORK)/port_edges_fault.log 2>&1; then \
+	    echo "port-edges-fault: the check passed with 200 ps more hold"; exit 1; fi
+	grep "^port-edges: FAIL" $(HANDOFF_WORK)/port_edges_fault.log
+	@echo "port-edges-fault: the check failed with 200 ps more hold, as it must"
