@@ -20,7 +20,7 @@ diff -ru a/rtl/pbr_mgmt_port.v b/rtl/pbr_mgmt_port.v
  
    input  wire        mgmt_req,
    input  wire        mgmt_we,
-@@ -22,24 +23,49 @@
+@@ -22,24 +23,52 @@
  );
  
    reg  request_q;
@@ -38,10 +38,12 @@ diff -ru a/rtl/pbr_mgmt_port.v b/rtl/pbr_mgmt_port.v
 +  // echo and the done have both fallen.
 +  wire port_idle = !request_q && !echo_sync && !done_sync;
 +
-+  // A reset, or an abandoned request still in its handshake, holds the request
-+  // pin register: a request already registered stays high until the echo shows
-+  // that the core has seen it, and then falls. No new request is taken.
-+  wire hold_request = mgmt_reset || abandoned_q;
++  // A reset, an abandoned request still in its handshake, or a request that the
++  // host lowers holds the request pin register: a request already registered
++  // stays high until the echo shows that the core has seen it, and then falls.
++  // No new request is taken, and the done is disarmed. The host lowers mgmt_req
++  // with rst_mgmt_n, two edges before the reset acts.
++  wire hold_request = mgmt_reset || abandoned_q || (request_q && !mgmt_req);
  
    // Request pin register
    // A request is taken only while the echo and the done are both low, so that
@@ -58,12 +60,13 @@ diff -ru a/rtl/pbr_mgmt_port.v b/rtl/pbr_mgmt_port.v
 -  // Address, direction and data load only while the request is low, so they
 -  // stay fixed from the edge at which the request rises until it falls.
 +  // Abandoned request
-+  // Set when the reset finds a request registered. Cleared only at an edge that
-+  // sees the request, the echo and the synchronized done all low; the request
-+  // is still held at that edge, so that a done that reaches this clock one edge
-+  // after the echo's fall blocks the next request. A core in reset drops it.
++  // Set when the reset finds the port busy: the request, the echo or the done is
++  // high. Cleared only at an edge that sees the request, the echo and the
++  // synchronized done all low; the request is still held at that edge, so that
++  // a done that reaches this clock one edge after the echo's fall blocks the
++  // next request. A core in reset drops it.
 +  always @(posedge clk_mgmt) begin
-+    abandoned_q <= core_running && ((mgmt_reset && request_q) || (abandoned_q && !port_idle));
++    abandoned_q <= core_running && (mgmt_reset || abandoned_q) && !port_idle;
 +  end
 +
 +  // Address, direction and data load only while the port is idle, which
@@ -75,7 +78,7 @@ diff -ru a/rtl/pbr_mgmt_port.v b/rtl/pbr_mgmt_port.v
        request_we_q    <= mgmt_we;
        request_addr_q  <= mgmt_addr;
        request_wdata_q <= mgmt_wdata;
-@@ -67,18 +93,27 @@
+@@ -67,18 +96,27 @@
      .data_out (echo_sync)
    );
  
