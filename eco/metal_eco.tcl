@@ -122,6 +122,12 @@ foreach edit $eco_connections {
     connect_pin $inst_name $pin $net_name
 }
 note "[llength $eco_connections] pins connected"
+foreach name $eco_spares {
+    note "spare $name ([[[find_inst $name] getMaster] getName])"
+}
+foreach name $eco_dead_gates {
+    note "rewired $name ([[[find_inst $name] getMaster] getName])"
+}
 
 # Drop the nets left with no pins
 foreach name [dict keys $touched] {
