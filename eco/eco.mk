@@ -19,7 +19,7 @@ ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
 ECO_BUILD = $(BUILD)/$(ECO_NAME)
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard $(ECO_HOME)/*.patch))
-ECO_BASE_FILES = $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv))
+ECO_BASE_FILES = $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv sim/*.f sim/models/*.v))
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_FINAL_DIR = $(ECO_BUILD)/final
@@ -44,7 +44,7 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.sha
 	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no patch in $(ECO_HOME)"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r rtl tb model sim $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    echo "eco-src: applying $$patch"; \
 	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -177,6 +177,19 @@ eco-checks:
 	    fi; \
 	done; \
 	exit $$status
+
+# The four-state reset check on the patched RTL, with its failing case, and the hand-off views of the
+# ECO layout, each in a folder of their own
+.PHONY: eco-xcheck eco-handoff eco-port-edges
+eco-xcheck: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory xcheck xcheck-fault XCHECK_ROOT=$(ECO_SRC) XCHECK_DIR=$(ECO_BUILD)/xcheck
+
+eco-handoff:
+	@test -f $(ECO_FINAL_DIR)/$(DESIGN_NAME).def || { echo "eco-handoff: no ECO layout, run make eco-layout first"; exit 1; }
+	$(MAKE) --no-print-directory handoff handoff-fault HANDOFF_SOURCE=$(ECO_FINAL_DIR) HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+eco-port-edges:
+	$(MAKE) --no-print-directory port-edges port-edges-fault HANDOFF_SOURCE=$(ECO_FINAL_DIR) HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 # The frozen table's exceptions name exactly the registers that the patch adds and the gates it removes
 .PHONY: eco-except eco-except-fault
