@@ -557,6 +557,15 @@ the reset, even one raised in the first cycle after ``rst_mgmt_n`` rises in whic
 ``mgmt_ack`` is low, is answered with its own result, within the rule for an abandoned request below. Lookups and
 the crossbar are not affected.
 
+From release 1.3 a request that the block has registered completes its handshake
+with the core through ``rst_mgmt_n``. The block keeps it until the core has seen it,
+and keeps its address, direction and data until the core has seen it fall. Such an
+abandoned access is performed once with its own address, direction and data, or not
+at all, and is never acknowledged. A request that you raise after the reset, in any
+cycle and with any pins, waits in the block until the core has seen the abandoned
+one fall, and is answered with its own result. You may change ``mgmt_addr``,
+``mgmt_we`` and ``mgmt_wdata`` in the first ``clk_mgmt`` cycle after the reset.
+
 A request that the reset abandons before the core has seen it fall can still start an
 access in the core after the reset ends, because the core's synchronizer may hold its
 level. That access captures the address, direction and data registers, which load

@@ -261,6 +261,30 @@ a third as an echo, so that the handshake works at any ratio of the two clocks.
 Address, direction and write data are held by the protocol while the request is
 high, and the result is held while done is high, so they cross as qualified data.
 
+Since release 1.3 a request, once registered, completes its handshake with the core
+through a ``clk_mgmt`` reset. The host lowers ``mgmt_req`` with ``rst_mgmt_n``, two
+edges before the synchronized reset acts, so a registered request that the host
+lowers is held in the same way as one that the reset finds: it stays high until the
+echo shows that the core has seen it, then falls, and meanwhile no request is taken
+and the done is disarmed. A reset that finds the port busy (the request, the echo or
+the synchronized done high) marks the access abandoned. The address, direction and
+data registers load only while the request, the echo and the synchronized done are
+all low, so they hold until the core has seen the request fall. An abandoned access
+is performed once with its own address, direction and data, or not at all, and is
+never acknowledged. The abandoned mark clears only at an edge that sees the request,
+the echo and the synchronized done all low, and that edge takes no request. The core raises its done at the edge at which it sees the
+request fall, so the done can reach ``clk_mgmt`` one edge after the echo falls, and
+the extra edge lets it block the next request. The first request after the reset
+therefore waits in the block until the core has seen the abandoned one fall, and is
+answered with its own result.
+
+A request that waits for its echo cannot be resolved from unknown start values, so
+a third ``clk_mgmt`` synchronizer takes the core's synchronized reset, straight from
+its synchronizer's register through the reset's buffers. While the register port
+sees the core in reset, the reset drops the request and the abandoned mark. A core
+in reset cannot start an access and clears the table for 256 cycles after it, so
+the drop is safe at any clock ratio.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -302,7 +326,11 @@ Scan
 
 Nine chains are stitched by location after global placement: eight in ``clk_core``
 and one in ``clk_mgmt``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. The synchronizer
-flops stay out of the chains, and no chain ends on a synchronizer's first stage. In
+flops stay out of the chains, and no chain ends on a synchronizer's first stage.
+Release 1.3 makes one exception: the two stages of the core-reset synchronizer in
+``clk_mgmt`` are spare scan flops, the only flops that a change in metal can add, so
+they sit on chain 8, the first stage feeding only the second. In capture they are
+masked like any crossing. In
 shift mode the chip's clock controller drives ``clk_scan`` on both clock pins, so the
 block has no clock mux. ``scan_en`` is held at 1 by case analysis in shift mode and
 at 0 in functional mode. The flow's own constraints leave it free, so that shift
