@@ -25,12 +25,15 @@ LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xche
     utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown cell-breakdown-fault \
     breakdown-hold-fault
 
-# what CI runs: the function checks, the flow through global placement with its checks, equivalence of the
-# placed netlist and the early sign-off; routing and the layout checks run in make signoff
+# what CI runs: the function checks of release 1.2 and of release 1.3's patched sources, the flow through global
+# placement with its checks, equivalence of the placed netlist and the early sign-off; routing and the layout
+# checks run in make signoff
 ci:
 	$(MAKE) check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) xcheck xcheck-fault
+	$(MAKE) eco-src eco-xcheck ECO_NAME=$(RELEASE_ECO)
+	signoff run $(RELEASE_ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci-$(RELEASE_ECO)
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) equivalence
