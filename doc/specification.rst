@@ -155,8 +155,12 @@ The models fixed these rules:
 * The squash is needed: without it the next entry of a withdrawn head launches
   first and the sub-queue frees out of order.
 * The link stays low for at least 4 cycles, so that no return still in flight is
-  advertised again, and ``rst_mgmt_n`` is held for at least two ``clk_mgmt``
-  cycles, so that the core sees the request fall.
+  advertised again. Up to release 1.2, ``rst_mgmt_n`` is held for at least two
+  ``clk_mgmt`` cycles, so that the core sees the request fall. From release 1.3 the
+  block holds a registered request through the reset until the core has seen it.
+* The abandoned flag clears only at an edge that sees the request, the echo and the
+  synchronized done all low. A flag that cleared on the request and the echo alone
+  let a done that reached ``clk_mgmt`` one edge late answer the next request.
 * The core starts a register access whenever it sees the request high after the
   clear, so that a request held through a core reset is still performed.
 * The reservation timeout must exceed the egress return interval plus two trips of
@@ -165,6 +169,14 @@ The models fixed these rules:
 * The crossbar must give each lane at least two slots. With one, the second of two
   back-to-back headers always misses and the holder loses its reservation by
   timeout.
+
+The register port's power-up drop, by which a reset drops a held request while the
+port's synchronizer shows the core in reset, fails in the message model. The port's
+view lags the core's reset, so it can drop a request that the core's synchronizer has
+already taken, and the stale echo of that request then confuses the next one. With
+the drop left out, the same rule passes the model, but a request that waits for its
+own echo then never resolves in four-state simulation. Release 1.3 keeps the drop,
+and the model's runs of its rule are listed as open.
 
 The design applies reservation changes one edge after the check that caused them.
 With that timing the model shows that a holder can spend twice before the

@@ -36,10 +36,43 @@ const
   RESETS_STOP : true;
 
   -- Set to true to check that the core never captures the address and data
-  -- registers in a clk_mgmt cycle in which they change. It is off in the
-  -- other register runs because it fails on the current load rule, and the
-  -- checker stops at the first error.
+  -- registers in a clk_mgmt cycle in which they change. It is off in some
+  -- register runs because the checker stops at the first error, and each of
+  -- those runs is meant to show another one.
   ADDRESS_CHECK : false;
+
+  -- Register-port reset rule. Release 1.2's reset clears the request at
+  -- once. Under the other two, a reset that finds the port busy sets the
+  -- abandoned flag, and a held request falls once the echo shows it or the
+  -- port sees the core in reset. The abandon rule counts the request, the
+  -- echo and the done as busy, clears the flag at an edge that sees all three
+  -- low and takes no request at that edge. The first draft looks only at the
+  -- request and the echo, and can take a request at the edge that clears the
+  -- flag. Both release 1.2's rule and the first draft must fail.
+  RESET_RULE : 2;
+  RELEASE_1_2_RESET : 0;
+  FIRST_DRAFT_RESET : 1;
+  ABANDON_RESET : 2;
+
+  -- The register port drops a held request, and clears the abandoned flag,
+  -- while its clk_mgmt synchronizer of the core reset shows the core in
+  -- reset. Set to false to leave out that synchronizer's term, so that a
+  -- broken variant fails for its own reason.
+  POWER_UP_DROP : true;
+
+  -- The clear lasts CLEAR_EDGES core edges after the register port's
+  -- synchronizer stops showing the core reset, or after the release of the
+  -- core reset when CLEAR_FROM_PORT is false.
+  CLEAR_EDGES : 2;
+  CLEAR_FROM_PORT : true;
+
+  -- Set to true to hold every core reset of an abandon rule until the
+  -- register port has seen it at RESET_MGMT_EDGES clk_mgmt edges and
+  -- RESET_CORE_EDGES clk_core edges have followed the last of them. The
+  -- shipped rule still fails with it, so it is off by default.
+  CORE_RESET_MIN : false;
+  RESET_MGMT_EDGES : 1;
+  RESET_CORE_EDGES : 2;
 
 type
   SubQueue : 0..1;
@@ -67,7 +100,10 @@ type
     count : 0..CHANNEL_DEPTH;
   end;
 
-  CorePhase : enum {CORE_RUN, CORE_CLEAR};
+  CorePhase : enum {CORE_RUN, CORE_RESET, CORE_CLEAR};
+  ClearCount : 0..CLEAR_EDGES;
+  ResetMgmtCount : 0..RESET_MGMT_EDGES;
+  ResetCoreCount : 0..RESET_CORE_EDGES;
   HostPhase : enum {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_RELEASE, HOST_IN_RESET};
   ResetStage : 0..5;
 
@@ -79,6 +115,9 @@ var
 
   -- block, port side
   core_phase : CorePhase;
+  clear_edges : ClearCount;
+  reset_mgmt_edges : ResetMgmtCount;
+  reset_core_edges : ResetCoreCount;
   block_link_up : boolean;
   occupied : array [SubQueue] of EntryCount;
   owed : array [SubQueue] of EntryCount;
@@ -111,6 +150,9 @@ var
   echo_sync : boolean;
   done_armed : boolean;
   mgmt_ack : boolean;
+  abandoned : boolean;
+  core_reset_meta : boolean;
+  core_reset_sync : boolean;
 
   -- register port, clk_core side
   request_meta : boolean;
@@ -120,6 +162,10 @@ var
   reg_done : boolean;
   reg_op_tag : Tag;
   reg_result : Result;
+
+  -- levels before the last clk_core edge, for a clk_mgmt edge that coincides
+  done_before : boolean;
+  echo_before : boolean;
 
   -- wires, in order of arrival
   pc_to_block : Channel;
@@ -214,6 +260,21 @@ begin
   return Ready() & block_link_up;
 end;
 
+function AbandonRule() : boolean;
+begin
+  return !RELEASE_1_0_ACK & RESET_RULE != RELEASE_1_2_RESET;
+end;
+
+-- whether the next clk_mgmt edge loads the pins into the address registers
+function AddressLoads() : boolean;
+begin
+  if AbandonRule() then
+    return !request_q & !echo_sync & !done_sync;
+  else
+    return !request_q;
+  end;
+end;
+
 -- free a queue entry at launch or drop
 
 procedure FreeEntry(sub_queue : SubQueue);
@@ -227,6 +288,13 @@ begin
   end;
 end;
 
+-- Under the abandon rules the register port's request and flag are not
+-- reset, so power-up starts with both resets asserted and the request, the
+-- flag and the handshake synchronizers at either value. The core reset has
+-- been asserted since power-on, and the register port's own reset
+-- synchronizer has taken two clk_mgmt edges, so the port's synchronizer of
+-- the core reset already shows it.
+ruleset request_x : boolean; abandoned_x : boolean; sync_x : boolean do
 startstate "power-up"
 begin
   pc_link_up := false;
@@ -238,6 +306,9 @@ begin
   end;
 
   core_phase := CORE_CLEAR;
+  clear_edges := 0;
+  reset_mgmt_edges := 0;
+  reset_core_edges := 0;
   block_link_up := false;
   undefine lane0_header;
   egress_credits := 0;
@@ -265,6 +336,9 @@ begin
   echo_sync := false;
   done_armed := false;
   mgmt_ack := false;
+  abandoned := false;
+  core_reset_meta := false;
+  core_reset_sync := false;
 
   request_meta := false;
   request_sync := false;
@@ -273,6 +347,26 @@ begin
   reg_done := false;
   undefine reg_op_tag;
   reg_result := NO_RESULT;
+  done_before := false;
+  echo_before := false;
+
+  -- hold both resets with stale register-port levels
+  if SCOPE = REGISTER & AbandonRule() then
+    core_phase := CORE_RESET;
+    host_phase := HOST_IN_RESET;
+    mgmt_reset_stage := 3;
+    request_q := request_x;
+    abandoned := abandoned_x;
+    request_meta := sync_x;
+    request_sync := sync_x;
+    echo_meta := sync_x;
+    echo_sync := sync_x;
+    done_meta := sync_x;
+    done_sync := sync_x;
+    echo_before := sync_x;
+    core_reset_meta := true;
+    core_reset_sync := true;
+  end;
 
   undefine pc_to_block;
   pc_to_block.count := 0;
@@ -284,6 +378,7 @@ begin
   xb_to_block.count := 0;
 
   quiet := false;
+end;
 end;
 
 ------------------------------------------------------------------------
@@ -505,7 +600,13 @@ rule "core reset"
   !quiet & Ready() & (SCOPE != REGISTER | CORE_RESETS)
 ==>
 begin
-  core_phase := CORE_CLEAR;
+  if SCOPE = REGISTER then
+    core_phase := CORE_RESET;
+    reset_mgmt_edges := 0;
+    reset_core_edges := 0;
+  else
+    core_phase := CORE_CLEAR;
+  end;
   for s : SubQueue do
     occupied[s] := 0;
     owed[s] := 0;
@@ -516,6 +617,7 @@ begin
     lane_busy[l] := false;
     slots[l] := 0;
   end;
+  done_before := reg_done;
   reg_active := false;
   reg_fell := false;
   reg_done := false;
@@ -531,13 +633,27 @@ begin
   end;
 end;
 
+-- The register scope separates the reset from the clear, so that the
+-- register port can see the core in reset.
+rule "core reset releases"
+  core_phase = CORE_RESET
+  & (!CORE_RESET_MIN | !AbandonRule()
+     | (reset_mgmt_edges = RESET_MGMT_EDGES & reset_core_edges = RESET_CORE_EDGES))
+==>
+begin
+  core_phase := CORE_CLEAR;
+  clear_edges := 0;
+end;
+
 -- The clear takes 256 cycles, far longer than a round trip to either
 -- neighbour, so ready rises only after both neighbours have seen it fall and
--- every header, credit and grant driven before that has arrived. The request
--- synchronizer is given no such time, because the request can change in the
--- last cycles of the clear.
+-- every header, credit and grant driven before that has arrived. The
+-- register scope keeps only two core edges after the register port's
+-- synchronizer stops showing the core reset. That synchronizer lags by at
+-- most two clk_mgmt edges (8 ns), while 256 core cycles take at least 227 ns.
 rule "clear ends"
   core_phase = CORE_CLEAR
+  & (SCOPE != REGISTER | clear_edges = CLEAR_EDGES)
   & CountKind(block_to_pc, READY_DOWN) = 0
   & CountKind(block_to_xb, READY_DOWN) = 0
   & CountKind(pc_to_block, HEADER) = 0
@@ -699,16 +815,51 @@ end;
 
 -- Each edge updates every clk_mgmt register from the values before it. The
 -- two clock domains interleave freely, so any ratio and phase of clk_core
--- to clk_mgmt is covered, and a synchronizer that samples a changing level
--- gets either value.
+-- to clk_mgmt is covered. An edge that coincides with the last clk_core edge
+-- lets the done and echo synchronizers each take the level from before or
+-- after that edge.
+ruleset done_old : boolean; echo_old : boolean do
 rule "clk_mgmt edge"
   SCOPE = REGISTER
+  & (!done_old | done_before != reg_done)
+  & (!echo_old | echo_before != request_sync)
 ==>
 var
   in_reset : boolean;
+  port_idle : boolean;
+  flag_idle : boolean;
+  core_running : boolean;
+  still_abandoned : boolean;
+  hold : boolean;
   ack_next : boolean;
 begin
   in_reset := mgmt_reset_stage >= 3;
+  port_idle := !request_q & !echo_sync & !done_sync;
+  core_running := !(POWER_UP_DROP & core_reset_sync);
+
+  -- count the port's view of the core reset
+  if CORE_RESET_MIN & core_phase = CORE_RESET & core_reset_sync
+     & reset_mgmt_edges < RESET_MGMT_EDGES then
+    reset_mgmt_edges := reset_mgmt_edges + 1;
+  end;
+
+  -- decide the abandoned flag and the hold
+  if AbandonRule() then
+    if RESET_RULE = FIRST_DRAFT_RESET then
+      flag_idle := !request_q & !echo_sync;
+    else
+      flag_idle := port_idle;
+    end;
+    still_abandoned := core_running & (in_reset | abandoned) & !flag_idle;
+    if RESET_RULE = FIRST_DRAFT_RESET then
+      hold := in_reset | still_abandoned | (request_q & !mgmt_req);
+    else
+      hold := in_reset | abandoned | (request_q & !mgmt_req);
+    end;
+  else
+    still_abandoned := false;
+    hold := in_reset;
+  end;
 
   -- decide the acknowledge
   if in_reset then
@@ -738,21 +889,27 @@ begin
   end;
 
   -- arm on done low
-  if in_reset then
+  if hold then
     done_armed := false;
   elsif !done_sync then
     done_armed := true;
-  elsif ack_next & !mgmt_ack then
+  elsif done_armed & request_q & !mgmt_ack then
     done_armed := false;
   end;
 
-  -- load address and data while the request is low
-  if !request_q then
+  -- load address and data
+  if AddressLoads() then
     request_tag := host_tag;
   end;
 
   -- register the request
-  if in_reset then
+  if AbandonRule() then
+    if hold then
+      request_q := request_q & !echo_sync & core_running;
+    else
+      request_q := mgmt_req & (request_q | (!echo_sync & !done_sync));
+    end;
+  elsif in_reset then
     request_q := false;
   elsif RELEASE_1_0_ACK then
     request_q := mgmt_req;
@@ -760,18 +917,34 @@ begin
     request_q := mgmt_req & (request_q | (!echo_sync & !done_sync));
   end;
 
+  abandoned := still_abandoned;
   mgmt_ack := ack_next;
 
-  -- step the done and echo synchronizers
+  -- step the synchronizers
   done_sync := done_meta;
-  done_meta := reg_done;
+  if done_old then
+    done_meta := done_before;
+  else
+    done_meta := reg_done;
+  end;
   echo_sync := echo_meta;
-  echo_meta := request_sync;
+  if echo_old then
+    echo_meta := echo_before;
+  else
+    echo_meta := request_sync;
+  end;
+  done_before := reg_done;
+  echo_before := request_sync;
+  if AbandonRule() then
+    core_reset_sync := core_reset_meta;
+    core_reset_meta := core_phase = CORE_RESET;
+  end;
 
   -- step the reset stage
   if mgmt_reset_stage > 0 & mgmt_reset_stage < 5 then
     mgmt_reset_stage := mgmt_reset_stage + 1;
   end;
+end;
 end;
 
 ------------------------------------------------------------------------
@@ -784,11 +957,25 @@ ruleset finish : boolean do
     SCOPE = REGISTER & (!finish | reg_active)
   ==>
   begin
+    done_before := reg_done;
+    echo_before := request_sync;
+
+    -- count the reset after the port has seen it
+    if CORE_RESET_MIN & core_phase = CORE_RESET & reset_mgmt_edges = RESET_MGMT_EDGES
+       & reset_core_edges < RESET_CORE_EDGES then
+      reset_core_edges := reset_core_edges + 1;
+    end;
+
+    -- count the clear
+    if core_phase = CORE_CLEAR & clear_edges < CLEAR_EDGES
+       & (!CLEAR_FROM_PORT | (!core_reset_meta & !core_reset_sync)) then
+      clear_edges := clear_edges + 1;
+    end;
+
     -- start, run or finish an access
     if request_sync & Ready() & !reg_active & !reg_done then
-      -- The next clk_mgmt edge loads the pins into the address registers,
-      -- and it can coincide with this capture.
-      if ADDRESS_CHECK & !request_q & request_tag != host_tag then
+      -- The next clk_mgmt edge can coincide with this capture.
+      if ADDRESS_CHECK & AddressLoads() & request_tag != host_tag then
         error "core captures the address while it changes";
       end;
       reg_active := true;

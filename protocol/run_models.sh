@@ -95,16 +95,25 @@ older="request answered with an older operation's result"
 run messages_port            messages pass SCOPE=0
 run messages_crossbar        messages pass SCOPE=1
 run messages_register        messages pass SCOPE=2
-run messages_broken          messages "$older" SCOPE=2 BROKEN_DONE=true
+run messages_address         messages pass SCOPE=2 ADDRESS_CHECK=true
+
+# broken variants leave out the power-up drop, which fails on its own
+run messages_no_drop         messages pass SCOPE=2 ADDRESS_CHECK=true POWER_UP_DROP=false
+run messages_broken          messages "$older" SCOPE=2 BROKEN_DONE=true POWER_UP_DROP=false
+run messages_result_reset    messages "request answered with a cleared result" \
+    SCOPE=2 RESET_CLEARS_RESULT=true POWER_UP_DROP=false
+run messages_first_draft     messages "$older" \
+    SCOPE=2 ADDRESS_CHECK=true RESET_RULE=1 POWER_UP_DROP=false
+
 run messages_1_0_stall       messages deadlock \
     SCOPE=2 RELEASE_1_0_ACK=true MGMT_RESETS=false CORE_RESETS=false
 run messages_1_0_mgmt_reset  messages "$older" \
     SCOPE=2 RELEASE_1_0_ACK=true CORE_RESETS=false RESETS_STOP=false
 run messages_1_0_core_reset  messages "$older" \
     SCOPE=2 RELEASE_1_0_ACK=true MGMT_RESETS=false RESETS_STOP=false
-run messages_result_reset    messages "request answered with a cleared result" \
-    SCOPE=2 RESET_CLEARS_RESULT=true
-run messages_address         messages pass SCOPE=2 ADDRESS_CHECK=true
+run messages_address_1_2     messages "core captures the address while it changes" \
+    SCOPE=2 ADDRESS_CHECK=true RESET_RULE=0
+run messages_register_1_2    messages "$older" SCOPE=2 RESET_RULE=0
 
 run lane_pipeline            lane pass SCOPE=0
 run lane_credit              lane pass SCOPE=1
