@@ -101,6 +101,18 @@ added latency moves nothing there.
 The register port's echo synchronizer (release 1.1) has two ``clk_mgmt`` registers,
 which hang on the leaf of the done synchronizer beside them.
 
+Release 1.3 adds three ``clk_mgmt`` registers in metal: the abandoned flag and the two
+stages of the core-reset synchronizer. They are spare scan flops of the port3 and
+port2 groups (``spare_port3_13``, ``spare_port2_13`` and ``spare_port2_14``), whose
+clock pins moved from their regions' gated ``clk_core`` leaves to the ``clk_mgmt``
+root net, about 140 um away, which also drives the register port's four clock gates.
+The leaf's flops sit behind one more BUFx12f, so the three flops are clocked ahead of
+them, by 56 ps at SS, 39 ps at TT and 29 ps at FF on the ECO layout, and their clock
+pins see 54 ps of slew at TT against the sign-off's 60 ps. Every path into them from a register
+on the later clock runs through at least 95 um of wire, the hop of chain 8 into the
+synchronizer through 139 um, so the early clock costs no hold. The two
+``clk_core`` leaves that lost them keep their other sinks.
+
 SRAM clocks
 -----------
 

@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 review of the plan later added cases S1 to S6, the review of the change after
 release 1.0 added E1 to E5, and the review of the hold and repair cell recovery
-(release 1.2) added F1 to F5. Every finding below was checked
+(release 1.2) added F1 to F5, and the review of the register port's change after its
+own reset (release 1.3) added G1 to G4. Every finding below was checked
 against the plan and the kit's views, and the plan was changed as the Fix column
 says. No requirement was eased. The last column names the bench run, model or flow
 run that covers the case, and says where it does not pass yet.
@@ -174,3 +175,23 @@ run that covers the case, and says where it does not pass yet.
      - medium
      - Power recovery gives back only slack above a floor of 20 ps of own setup slack at SS, delay cells replace hold buffers only on paths with 80 ps of own setup slack, and the routed repair after the last change keeps setup. The sign-off configuration has goals on setup at SS and hold at FF in both modes.
      - Sign-off timing of the recovered layout; goals ``setup_slack_*_SS_ns`` at least 0.010 and ``hold_slack_*_FF_ns`` at least 0.005 (runs r13 and r14)
+   * - G1
+     - ``clk_core`` at 40 ns, ``clk_mgmt`` at 4 ns. A one-edge ``rst_mgmt_n`` takes hold while the core finishes a write, with the request and echo high, so the request falls and a flag that clears on the request and echo alone clears at once. The core raises ``done_q`` at the edge at which ``request_sync`` falls. The echo synchronizer takes the fall one edge before the done synchronizer takes the rise, a read registers in that edge, and ``mgmt_ack`` rises with the write's result. The same holds at 5 ns.
+     - high
+     - The abandoned flag clears only at an edge that sees the request, the echo and the synchronized done all low, and that edge takes no request, since the flag still holds the request register there.
+     - Message model with the done and echo synchronizers resolving independently: the first draft fails with the older result (``messages_first_draft``) and the shipped rule without its power-up drop passes (``messages_no_drop``); the shipped rule with the drop fails for another cause (G4, open); bench run ``test=mgmt_reset`` of ECO 2's patch, one-edge resets next to the acknowledge at 5 and 40 ns with a read in the first cycle after (the simulation resolves both synchronizers at the same edge, so the late done itself is shown by the model only)
+   * - G2
+     - The spare flops sit on ``clk_core`` chains. Moved to ``clk_mgmt`` in place, the floorplan check reports a chain holding a flop clocked from ``clk_mgmt``, and about 100 um of clock wire (about 37 ps) breaks shift hold against the hop's 24 ps. Closed out of their chains, both the floorplan check and the scan flush fail on scan flops on no chain. The specification keeps synchronizer flops out of every chain.
+     - high
+     - Each reclocked flop leaves its ``clk_core`` chain, which is closed around it by metal, and joins chain 8 by metal. The three flops hang on the ``clk_mgmt`` root net beside the register port's clock gates, one BUFx12f ahead of the leaf's flops (56 ps at SS, 29 ps at FF), and the hop into them starts through 139 um of wire, so no spare buffer is needed on the clock. The two synchronizer stages sit on chain 8 as a stated exception to the scan rule, the first feeding only the second. Every clock-tree change is listed under the ECO configuration's ``except``.
+     - Floorplan check and scan flush on the ECO layout (``make eco-checks``); shift hold at FF and the frozen clock tree in the ECO sign-off (``didim_pbr_eco2``)
+   * - G3
+     - An INVx1, NOR2x1 or SDFHx1 output reaches the 320 ps transition limit at SS near 22 fF, about 80 um of wire with pin loads. The table and port3 groups lie about 95 to 105 um from the register-port logic, and a second x1 gate fed by such a slew goes over. Together they hold four BUFx2, against about eight nets of that length.
+     - medium
+     - The nets and their transitions were counted before any layout change, on placement estimates (run r15). An x1 driver with nothing else on it reached about 100 um there (297 to 313 ps), so the request copy comes from a dead inverter, chain 8's hop from the BUFx2 already on it, idle from the dead OA211x2, and the three nets back to the register port from the four BUFx2 of the port3 and port2 groups. Routed and extracted, the worst touched net is 219 ps.
+     - Feasibility record (run r15, ``make eco-feasibility``); the sign-off's slew, capacitance and fanout checks on the ECO layout
+   * - G4
+     - The message model lets the table clear end at any step. With the new power-up rule it finds a core starting on a stale ``request_sync`` after a clear shorter than two core edges, which the 256-cycle clear rules out. One core-edge rule also moves ``done`` and ``request_sync`` together, so no ``clk_mgmt`` edge can see one without the other, and G1 cannot be shown.
+     - medium
+     - The model's clear ends no earlier than two core edges after the register port has seen the core leave reset, and the done and echo synchronizers each take the old or the new value at an edge that coincides with a core edge.
+     - ``make model``: release 1.2's rule fails with the mixed capture (``messages_address_1_2``), the first draft with G1's older result, and the rule without the power-up drop passes. With the drop, the shipped rule fails ``messages_register`` and ``messages_address``: the port's view of the core reset lags, so it can drop a request that the core already holds, and no bound on the reset's length removed that in the model. Open (``signoff/pending``, register-port-power-up-drop).

@@ -300,8 +300,27 @@ clock sinks and count in the gated share. With their clocks tied off instead, th
 early sign-off reports the next chain flop's SI as an unconstrained endpoint.
 
 To use a spare gate, you disconnect its inputs from ``spare_<region>_tielo`` and
-connect them and its output to the changed logic. A spare flop keeps its CLK, SE
-and SI connections, so it remains on the chain.
+connect them and its output to the changed logic. A spare flop keeps its SE
+connection. One that joins another clock leaves its chain, which is closed around it
+by metal, and joins the chain of its new clock.
+
+Release 1.3 (ECO 2) took twenty spares of the port3 and port2 groups, the groups
+nearest the register port, about 95 and 130 um from its logic
+(``eco/eco2/edits.tcl``, run r15). Three spare flops moved to ``clk_mgmt`` and chain 8.
+The other four groups are untouched.
+
+.. list-table:: Spares left after release 1.3
+   :header-rows: 1
+
+   * - Group
+     - Left
+   * - ``port0``, ``port1``, ``table``, ``vc``
+     - All fourteen cells of each group
+   * - ``port3``
+     - XOR2x1 ``spare_port3_10`` and SDFHx1 ``spare_port3_14``, still on its ``clk_core`` chain
+   * - ``port2``
+     - NAND2x1 ``spare_port2_2``, NOR2x1 ``spare_port2_4``, AO21x1 ``spare_port2_7``,
+       OA21x2 ``spare_port2_8``, AO22x1 ``spare_port2_9`` and XOR2x1 ``spare_port2_10``
 
 Checks
 ------

@@ -595,17 +595,26 @@ reset falls is performed again from the start.
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_mgmt_n`` must be held for at least two ``clk_mgmt`` cycles. Lower ``mgmt_req``
-when you assert it. The register port's registers clear at the third ``clk_mgmt`` edge
+Hold ``rst_mgmt_n`` low across at least one ``clk_mgmt`` edge, and lower ``mgmt_req``
+when you assert it. The register port's outputs clear at the third ``clk_mgmt`` edge
 after the pin falls, and from then until the reset releases ``mgmt_ack``,
-``mgmt_rdata`` and ``mgmt_err`` are low and ``mgmt_req`` is ignored. After a reset of
-two cycles the last access's ``mgmt_ack`` can still be high in the first cycle after
-the pin rises, so raise the next request once ``mgmt_ack`` is low, as the handshake
-always asks. An access already started in the core completes but is not acknowledged.
-If the reset abandoned a request that the core had not yet seen fall, hold that
-access's ``mgmt_addr``, ``mgmt_we`` and ``mgmt_wdata`` and keep ``mgmt_req`` low for
-three ``clk_core`` cycles after the pin rises, which a two-cycle reset covers at the
-specified clocks. Lookups, the tables and the crossbar are not affected.
+``mgmt_rdata`` and ``mgmt_err`` are low and ``mgmt_req`` is ignored. After a short
+reset the last access's ``mgmt_ack`` can still be high in the first cycle after the
+pin rises, so raise the next request once ``mgmt_ack`` is low, as the handshake always
+asks.
+
+Since release 1.3 the block keeps a request that it had registered until the core
+has seen it, with its own address, direction and data, so you may drive the next
+access's pins, and raise its request, in the first ``clk_mgmt`` cycle after the pin
+rises. The abandoned access is performed once or not at all and is never
+acknowledged. The next request waits in the block until the core has seen the
+abandoned one fall, which at a 40 ns bypass clock can take about 40 ``clk_mgmt``
+cycles, and is answered with its own result. Lookups, the tables and the crossbar are
+not affected.
+
+Release 1.2 asked you to hold the abandoned access's ``mgmt_addr``, ``mgmt_we`` and
+``mgmt_wdata``, and ``mgmt_req`` low, for three ``clk_core`` cycles after the pin rises,
+and to hold the pin for two ``clk_mgmt`` cycles. Release 1.3 needs neither.
 
 Order after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -484,8 +484,11 @@ fall.
    * - Register
      - Rule
    * - Request (``clk_mgmt``)
-     - Falls at the edge that samples ``mgmt_req`` low. Rises at an edge that samples
-       ``mgmt_req`` high only while the echo and the synchronized done are both low.
+     - Falls at the edge that samples ``mgmt_req`` low, or from release 1.3 at the
+       first edge after that which sees the echo high, so that the core has seen every
+       request that was registered. Rises at an edge that samples ``mgmt_req`` high only
+       while the echo and the synchronized done are both low, and no request is
+       abandoned.
    * - ``mgmt_ack``
      - Rises on a synchronized done while the request is registered high, once per
        done. Falls at the edge after the request, the synchronized done and the echo
@@ -566,11 +569,10 @@ cycle and with any pins, waits in the block until the core has seen the abandone
 one fall, and is answered with its own result. You may change ``mgmt_addr``,
 ``mgmt_we`` and ``mgmt_wdata`` in the first ``clk_mgmt`` cycle after the reset.
 
-A request that the reset abandons before the core has seen it fall can still start an
-access in the core after the reset ends, because the core's synchronizer may hold its
-level. That access captures the address, direction and data registers, which load
-from the pins while the request is low. Keep ``mgmt_addr``, ``mgmt_we`` and
-``mgmt_wdata`` of the abandoned access, and ``mgmt_req`` low, for three ``clk_core``
-cycles after ``rst_mgmt_n`` rises, so that the capture never sees them change. At the
-specified clocks the two-cycle reset already covers this. The protocol guide shows the
-case (run ``messages_address``).
+In release 1.2 a request that the reset abandoned before the core had seen it fall
+could still start an access in the core after the reset ended, and that access
+captured the address, direction and data registers, which then loaded from the pins
+while the request was low. Release 1.2 therefore asked you to keep the abandoned
+access's pins, and ``mgmt_req`` low, for three ``clk_core`` cycles after ``rst_mgmt_n``
+rose (protocol guide, run ``messages_address_1_2``). Release 1.3 holds the request
+and those registers itself, so no such hold is needed.
