@@ -15,11 +15,11 @@ foreach kind $kinds {
 }
 set channel [open $::env(ECO_LOG)]
 while {[gets $channel line] >= 0} {
-    if {[regexp {^new (\S+) } $line -> name]} {
+    if {[regexp {^new (\S+) \(} $line -> name]} {
         lappend cells(new) $name
-    } elseif {[regexp {^rewired (\S+) } $line -> name]} {
+    } elseif {[regexp {^rewired (\S+) \(} $line -> name]} {
         lappend cells(rewired) $name
-    } elseif {[regexp {^spare (\S+) } $line -> name]} {
+    } elseif {[regexp {^spare (\S+) \(} $line -> name]} {
         lappend cells(spare) $name
     }
 }
@@ -56,8 +56,10 @@ foreach kind $kinds {
     }
     puts "picture: [llength $cells($kind)] $kind cells"
 }
+# A net left with only its driver has no wire to draw
 foreach name $nets {
-    if {[$block findNet $name] ne "NULL"} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         gui::highlight_net $name $group(nets)
     }
 }

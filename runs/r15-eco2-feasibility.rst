@@ -157,8 +157,8 @@ metal, and join chain 8 between ``mgmt_rdata[2]`` and ``mgmt_ack``: the hop runs
 the synchronizer's first stage, then its second stage, then the abandoned flag and
 back. The first stage feeds only the second. The root branch to them is about 140 um
 long. The register port's leaf sinks sit behind one more BUFx12f, so the three flops
-are clocked at about the same time as them. In shift mode the hop into the
-synchronizer starts from a leaf flop through 139 um of wire.
+are clocked ahead of them. In shift mode the hop into the synchronizer starts from a
+gated register-port flop through 139 um of wire.
 
 Verdict
 -------
