@@ -167,3 +167,23 @@ in functional mode unless the row says otherwise.
      - 0
      - 9,505
      - r14-release.rst
+   * - r15
+     - working tree on 2fd3204 (release 1.2's layout)
+     - ECO 2 feasibility on placement estimates, no wire changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,505 (unchanged)
+     - r15-eco2-feasibility.rst
+   * - r16
+     - working tree on 7ca8c1d to 144a807
+     - ECO 2 in metal on release 1.2's layout, own checks, hand-off, full ECO sign-off (record not yet written)
+     - +25.1
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 9,505
+     - r16-eco2.rst

@@ -70,8 +70,8 @@ except = [
 reason = "a functional change made in metal on the released layout: three spare scan flops leave clk_core for clk_mgmt"
 
 # The change's own targets: no cell added, removed, moved or resized, and release 1.2's goals. The router
-# redraws only the nets whose pins the edits move (build/eco2/nets.txt) and the neighbours it must move
-# to reach them.
+# redraws the 38 nets whose pins the edits move (build/eco2/nets.txt) and the neighbours it must move to
+# reach them: 49 nets in all on the development layout (run r16).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -90,7 +90,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 55
 
 [[goal]]
 figure = "cell_area_um2"
