@@ -43,17 +43,18 @@ ci:
 # the whole sign-off and the analyses of its figures. Every step runs even where an earlier one fails; the target fails if any did.
 # RECORD=1 records the run's figures in runs/signoff.csv.
 RELEASE_CHECKS = views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence early $(LAYOUT_CHECKS) \
-    handoff handoff-fault
+    handoff handoff-fault port-edges port-edges-fault
 
 # Hold cells, SRAM clocks, scan hops and the own timing against the sign-off's, and area and power by
 # cell class, from the sign-off's figures
 SIGNOFF_ANALYSES = hold-causes hold-causes-fault power-by-class
 
-# Release 1.3 is ECO 2, made in metal on the routed layout of release 1.2: its layout, the own checks on it,
+# Release 1.3 is ECO 2, made in metal on the routed layout of release 1.2: the patched RTL's synthesis, which
+# its sign-off compares the layout with, its layout, the own checks on it,
 # its patched RTL's four-state check and its hand-off views
 RELEASE_ECO = eco2
 RELEASE_ECO_CONFIG = signoff/$(DESIGN_NAME)_$(RELEASE_ECO).toml
-RELEASE_ECO_CHECKS = eco-layout eco-checks eco-xcheck eco-handoff eco-port-edges
+RELEASE_ECO_CHECKS = eco-synth eco-layout eco-checks eco-xcheck eco-handoff eco-port-edges
 
 # The two sign-offs run side by side, seven jobs each on the fifteen cores
 SIGNOFF_JOBS ?= 7
