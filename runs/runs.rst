@@ -187,3 +187,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 9,505
      - r16-eco2.rst
+   * - r17
+     - 3cf6900 (v1.3)
+     - clean checkout: release 1.2's layout and ECO 2's to GDS, own checks on both, hand-offs, both sign-offs recorded, analyses, then ``--release`` on ECO 2
+     - +25.1
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 9,505
+     - r17-release.rst

@@ -35,3 +35,21 @@ didim_pbr_eco1,setup_slack_ns,0.01164
 didim_pbr_eco1,synth_cells,56881
 didim_pbr_eco1,timed_endpoints,47774
 didim_pbr_eco1,wire_length_um,558459
+didim_pbr_eco2,bench_headers_per_cycle,4
+didim_pbr_eco2,bench_latency_cycles,11
+didim_pbr_eco2,bench_reservation_lost_credits,1
+didim_pbr_eco2,bench_reservation_share_min,0.5
+didim_pbr_eco2,bench_xbar_slot_lost_credits,2
+didim_pbr_eco2,cell_area_um2,9504.79
+didim_pbr_eco2,core_area_um2,29635.8
+didim_pbr_eco2,die_area_um2,31183.1
+didim_pbr_eco2,excepted_endpoints,180
+didim_pbr_eco2,exceptions,10
+didim_pbr_eco2,hold_slack_ns,0.006491
+didim_pbr_eco2,max_delays_ns,5.888
+didim_pbr_eco2,period_ns,0.888
+didim_pbr_eco2,power_mw,70.2349
+didim_pbr_eco2,setup_slack_ns,0.025148
+didim_pbr_eco2,synth_cells,56383
+didim_pbr_eco2,timed_endpoints,47780
+didim_pbr_eco2,wire_length_um,554868
