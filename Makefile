@@ -12,8 +12,8 @@ help:
 	@echo "make place     synthesis, floorplan and global placement"
 	@echo "make route     clock tree, routing, repair, fill and GDS"
 	@echo "make handoff   hand-off views of the routed layout"
-	@echo "make signoff   release 1.2's layout and release 1.3's ECO on it, from a clean checkout to GDS, both sign-offs, the own checks and the hand-offs"
-	@echo "make eco-layout  the metal-only ECO of release 1.3 on release 1.2's layout (ECO_NAME, default eco2)"
+	@echo "make signoff   from a clean checkout to GDS, the sign-off, the own checks and the hand-off"
+	@echo "make eco-layout  a functional ECO on the routed layout (ECO_NAME names its folder in eco/)"
 
 test: ci
 
@@ -25,15 +25,12 @@ LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xche
     utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown cell-breakdown-fault \
     breakdown-hold-fault
 
-# what CI runs: the function checks of release 1.2 and of release 1.3's patched sources, the flow through global
-# placement with its checks, equivalence of the placed netlist and the early sign-off; routing and the layout
-# checks run in make signoff
+# what CI runs: the function checks, the flow through global placement with its checks, equivalence of the
+# placed netlist and the early sign-off; routing and the layout checks run in make signoff
 ci:
 	$(MAKE) check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) xcheck xcheck-fault
-	$(MAKE) eco-src eco-xcheck ECO_NAME=$(RELEASE_ECO)
-	signoff run $(RELEASE_ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci-$(RELEASE_ECO)
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) equivalence
@@ -49,15 +46,8 @@ RELEASE_CHECKS = views xcheck xcheck-fault check-floorplan check-floorplan-fault
 # cell class, from the sign-off's figures
 SIGNOFF_ANALYSES = hold-causes hold-causes-fault power-by-class
 
-# Release 1.3 is ECO 2, made in metal on the routed layout of release 1.2: the patched RTL's synthesis, which
-# its sign-off compares the layout with, its layout, the own checks on it,
-# its patched RTL's four-state check and its hand-off views
-RELEASE_ECO = eco2
-RELEASE_ECO_CONFIG = signoff/$(DESIGN_NAME)_$(RELEASE_ECO).toml
-RELEASE_ECO_CHECKS = eco-synth eco-layout eco-checks eco-xcheck eco-handoff eco-port-edges
-
-# The two sign-offs run side by side, seven jobs each on the fifteen cores
-SIGNOFF_JOBS ?= 7
+# The sign-off's jobs on the fifteen cores
+SIGNOFF_JOBS ?= 14
 
 signoff:
 	$(MAKE) check-tools
@@ -70,19 +60,9 @@ signoff:
 	        echo "signoff: $$target FAILED, see $(BUILD)/make_$$target.log"; status=1; \
 	    fi; \
 	done; \
-	for target in $(RELEASE_ECO_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$target ECO_NAME=$(RELEASE_ECO) > $(BUILD)/make_$(RELEASE_ECO)_$$target.log 2>&1; then \
-	        echo "signoff: $(RELEASE_ECO) $$target passed"; \
-	    else \
-	        echo "signoff: $(RELEASE_ECO) $$target FAILED, see $(BUILD)/make_$(RELEASE_ECO)_$$target.log"; status=1; \
-	    fi; \
-	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(BUILD)/signoff/full \
-	    > $(BUILD)/signoff_full.log 2>&1 & base=$$!; \
-	signoff run $(RELEASE_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(RELEASE_ECO) \
-	    > $(BUILD)/signoff_$(RELEASE_ECO).log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	cat $(BUILD)/signoff_full.log $(BUILD)/signoff_$(RELEASE_ECO).log; \
+	    > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff_full.log; \
 	for target in $(SIGNOFF_ANALYSES); do \
 	    if $(MAKE) --no-print-directory $$target > $(BUILD)/make_$$target.log 2>&1; then \
 	        echo "signoff: $$target passed"; \

@@ -12,7 +12,7 @@
 # ECO 1 (release 1.1, the register port at any clock ratio) was made this way on release 1.0; its patches
 # are part of the RTL, testbench and reference model since release 1.2.
 
-ECO_NAME ?= eco2
+ECO_NAME ?=
 ECO_HOME = eco/$(ECO_NAME)
 -include $(ECO_HOME)/settings.mk
 ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml

@@ -574,6 +574,7 @@ module didim_pbr #(
     .clk_mgmt        (clk_mgmt),
     .mgmt_reset      (mgmt_reset),
     .clk_always      (clk_always),
+    .core_reset      (reset),
     .mgmt_req        (mgmt_req),
     .mgmt_we         (mgmt_we),
     .mgmt_addr       (mgmt_addr),

@@ -3,6 +3,7 @@ module pbr_mgmt_port (
   input  wire        clk_mgmt,
   input  wire        mgmt_reset,
   input  wire        clk_always,
+  input  wire        core_reset,
 
   input  wire        mgmt_req,
   input  wire        mgmt_we,
@@ -22,24 +23,52 @@ module pbr_mgmt_port (
 );
 
   reg  request_q;
+  reg  abandoned_q;
   reg  done_armed_q;
   wire done_sync;
   wire echo_sync;
+  wire core_reset_seen;
+
+  // The core's reset as the register-port clock sees it. The core cannot start
+  // an access while in reset, and clears the table for 256 cycles after it.
+  wire core_running = !core_reset_seen;
+
+  // The port is idle once the request is low and the core has seen it low: the
+  // echo and the done have both fallen.
+  wire port_idle = !request_q && !echo_sync && !done_sync;
+
+  // A reset, an abandoned request still in its handshake, or a request that the
+  // host lowers holds the request pin register: a request already registered
+  // stays high until the echo shows that the core has seen it, and then falls.
+  // No new request is taken, and the done is disarmed. The host lowers mgmt_req
+  // with rst_mgmt_n, two edges before the reset acts.
+  wire hold_request = mgmt_reset || abandoned_q || (request_q && !mgmt_req);
 
   // Request pin register
   // A request is taken only while the echo and the done are both low, so that
   // the core has seen the last request fall, however slow its clock.
   always @(posedge clk_mgmt) begin
-    if (mgmt_reset)
-      request_q <= 1'b0;
+    if (hold_request)
+      request_q <= request_q && !echo_sync && core_running;
     else
       request_q <= mgmt_req && (request_q || (!echo_sync && !done_sync));
   end
 
-  // Address, direction and data load only while the request is low, so they
-  // stay fixed from the edge at which the request rises until it falls.
+  // Abandoned request
+  // Set when the reset finds the port busy: the request, the echo or the done is
+  // high. Cleared only at an edge that sees the request, the echo and the
+  // synchronized done all low; the request is still held at that edge, so that
+  // a done that reaches this clock one edge after the echo's fall blocks the
+  // next request. A core in reset drops it.
   always @(posedge clk_mgmt) begin
-    if (!request_q) begin
+    abandoned_q <= core_running && (mgmt_reset || abandoned_q) && !port_idle;
+  end
+
+  // Address, direction and data load only while the port is idle, which
+  // includes the edge at which the request rises. They stay fixed until the
+  // core has seen the request fall, through a reset too.
+  always @(posedge clk_mgmt) begin
+    if (port_idle) begin
       request_we_q    <= mgmt_we;
       request_addr_q  <= mgmt_addr;
       request_wdata_q <= mgmt_wdata;
@@ -67,18 +96,27 @@ module pbr_mgmt_port (
     .data_out (echo_sync)
   );
 
+  // Core reset, taken straight from the core's reset synchronizer
+  pbr_sync u_core_reset_seen (
+    .clk      (clk_mgmt),
+    .data_in  (core_reset),
+    .data_out (core_reset_seen)
+  );
+
   // Acknowledge and result
   // The acknowledge rises on a done that arrives while the request is registered
   // high. It falls once the request, the done and the echo are all low, so the
   // host's next request finds the core ready for it. Each done answers one
   // request: once taken, the next acknowledge waits until done has been seen
   // low, which also keeps a done still high from before a reset from answering
-  // the next access.
+  // the next access. While a request is abandoned, the done is disarmed, so
+  // that the abandoned access is never acknowledged and its done, however late,
+  // answers no later request.
   wire ack_next = mgmt_ack ? (request_q || done_sync || echo_sync)
                            : (done_sync && done_armed_q && request_q);
 
   always @(posedge clk_mgmt) begin
-    if (mgmt_reset)
+    if (hold_request)
       done_armed_q <= 1'b0;
     else if (!done_sync)
       done_armed_q <= 1'b1;
