@@ -269,19 +269,22 @@ When four lanes compete for one counter in one cycle, they are served in rotatin
 priority. The first lane to miss on a counter that no lane has reserved reserves it,
 with one reservation per lane for each class. A lane that misses on a counter that
 another lane has reserved waits for it, again one per lane and class. While a counter
-is reserved, other lanes may spend only the credits above one. When the holder
-spends, or after 256 cycles without a spend, the reservation passes to a waiting
-lane, in rotation after the holder, or is released. The 256 cycles count from the
-edge at which the current holder took the reservation. A lane that misses only for
-want of a crossbar slot reserves nothing.
+is reserved, other lanes may spend only the credits above one. A reservation passes
+to the next waiting lane, in rotation after the holder, or is released:
 
-The reservations bound the credits that a waiting lane can lose only while the
-crossbar returns a spent credit to its counter within 200 cycles. With longer return
-intervals a reservation can time out between two returns, and one of two lanes
-competing for the counter can take every credit (seen with returns 300 to 400 cycles
-apart). The bound also assumes that a lane gets a used crossbar slot back within one
-cycle, as the lane model does. With slots granted in a quarter of cycles, a lane that carries two classes
-lost 3 to 4 credits in a row to another lane.
+* when the holder spends,
+* when the holder has no crossbar slot for its header while another lane waits (the
+  holder then waits behind it),
+* after 256 cycles in which the holder neither missed its credit nor, with no lane
+  waiting, missed its slot, or
+* 768 to 1,024 cycles after the holder took it, whatever the holder does.
+
+A reservation takes effect at the next check after the miss that made it.
+
+While a lane waits for a counter, each other lane takes that counter's last credit at
+most once before the waiting lane holds it. Credits above one may go to any lane.
+The bound holds at any return interval of egress credits, at any rate of crossbar
+slots and with several credits returned to one counter in one cycle.
 
 Routing
 -------
@@ -500,11 +503,27 @@ fall.
 
 The core lowers its done at the third ``clk_core`` edge after the edge that samples
 the request low, or at the fourth when the clock of the core's register logic had
-stopped, and ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after that. At the
-specified clocks, ``mgmt_ack`` therefore falls at the third ``clk_mgmt`` edge after the
-one that samples ``mgmt_req`` low, two edges later than in release 1.0. With
-``clk_core`` at 5 ns it falls at the fifth to eighth edge, and at 40 ns at the 23rd to
-43rd. A request
+stopped, and ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after that. A
+synchronizer whose input changes close to an edge can take one edge more, and the
+counts below allow one extra edge of its own clock for each synchronizer on the path.
+
+.. list-table:: Acknowledge timing in ``clk_mgmt`` edges (``clk_mgmt`` at 4 ns)
+   :header-rows: 1
+
+   * - ``clk_core`` period
+     - ``mgmt_ack`` rises after the core's done
+     - ``mgmt_ack`` falls after the edge that samples ``mgmt_req`` low
+   * - 0.888 ns
+     - 3rd or 4th edge
+     - 3rd to 5th edge
+   * - 5 ns
+     - 3rd or 4th edge
+     - 5th to 11th edge
+   * - 40 ns
+     - 3rd or 4th edge
+     - 23rd to 54th edge
+
+ A request
 raised before the echo has fallen, or after a register-port reset while the core
 still works on an earlier access, waits in the block until the core is ready for it.
 
@@ -513,6 +532,12 @@ request high, and answers the next request only after the core has seen the prev
 one fall, so a result never answers a later request. Lower ``mgmt_req`` after
 ``mgmt_ack`` rises. A request held through a core reset is performed again after the
 clear, and ``mgmt_ack`` stays high until the request falls.
+
+A core reset shorter than a ``clk_mgmt`` cycle can end before the register port sees
+it. If you lower ``mgmt_req`` after ``mgmt_ack`` rises and such a reset clears the
+core's view of the request before the core has seen it fall, the block holds the
+request through the table clear, the core performs the access once more, and
+``mgmt_ack`` falls about 60 ``clk_mgmt`` edges after ``mgmt_req`` at 0.888 ns.
 
 A write has taken effect when ``mgmt_ack`` rises. HBR map, port ID and RGT writes
 take effect at one edge of ``clk_core``. A header resolved through a group uses the
@@ -539,7 +564,8 @@ the reset releases, the block writes all 2,048 DRT rows to zero (256 cycles), th
 raises ``pcN_ready`` and ``xb_ready`` together and advertises upstream credits to each
 port whose link is up. Both neighbours drop their credit state for this block when
 ``ready`` falls and start again only after it rises. A register access that arrives
-during the reset or the clear is acknowledged after the clear. An access already
+during the reset or the clear is acknowledged after the clear, because the core does
+not take a request until the clear has ended. An access already
 under way when ``rst_core_n`` falls is performed again from the start after the clear.
 If the core finished the access just before its reset took hold, the block may
 acknowledge it with that result and still perform it once more after the clear, so a

@@ -128,12 +128,40 @@ Queue entries are freed, and upstream credits returned, only at launch or drop, 
 withdrawal loses nothing and keeps the order of each sub-queue.
 
 Reservations keep a lane that keeps missing from being starved by one that streams.
-Each lane has one reservation slot for each class. The first lane to miss on a
-counter that nobody holds reserves it. A lane that misses on a counter that another
-lane holds waits for it. While a counter is reserved, other lanes may spend only the
-credits above one. When the holder spends, or 256 cycles pass without a spend, the
-reservation passes to a waiting lane in rotation after the holder, or is released.
-Slots per class keep a stalled class from using up the reservation of another class.
+Each lane has one reservation slot for each class, which is free, holds a counter or
+waits for one. Other lanes may spend only the credits above one of a counter that a
+lane holds. The slots change on the events of a check:
+
+* The first lane in rotation to miss its credit on a counter that nobody holds
+  reserves it, if its slot for the class is free. A lane that misses on a counter
+  that another lane holds waits for it, if its slot is free.
+* When the holder spends, the reservation passes to the next waiting lane in
+  rotation after the holder, or is released.
+* A holder that misses its credit restarts its timer, so that the reservation lasts
+  while its holder keeps asking, at any egress return interval.
+* A holder that has no crossbar slot for its header passes the reservation to the
+  next waiting lane and waits behind it. With no lane waiting it restarts its timer.
+* A reservation passes on, or is released, after 256 cycles without a restart, so
+  that a holder that stops asking (its sub-queue drained or its header dropped)
+  gives it up. It also passes on at the fourth tick of a free-running 256-cycle
+  count after it was taken (768 to 1,024 cycles), whatever the holder does, so that
+  a holder whose egress port is down cannot keep the lane's other sub-queues of its
+  class from reserving.
+
+The events of a check are registered and applied at the next edge. The next check
+already sees them, because the registered events are forwarded into its holder
+select, as spends are forwarded into the counters' values through ``lane_pending``.
+The forward starts at registers and runs beside the counter read, so nothing is
+added after the grant. Slots per class keep a stalled class from using up the
+reservation of another class, and the 768-cycle age keeps a stalled sub-queue from
+using up the reservation of its class.
+
+The reservations bound the starvation of a waiting lane. While a lane waits for a
+counter, each other lane takes that counter's last credit at most once before the
+waiting lane holds it, so a waiting lane loses at most three last credits. Credits
+above one may go to any lane, and the crossbar may return several credits to one
+counter in one cycle. The bound holds at any egress return interval, at any slot
+grant rate and with burst returns.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -163,26 +191,15 @@ The models fixed these rules:
   let a done that reached ``clk_mgmt`` one edge late answer the next request.
 * The core starts a register access whenever it sees the request high after the
   clear, so that a request held through a core reset is still performed.
-* The reservation timeout must exceed the egress return interval plus two trips of
-  the holder's header through back-off and the lane. 256 cycles covers return
-  intervals up to about 200 cycles.
+* A reservation that expires only by its timer fails at return intervals longer
+  than the timer, so a holder's credit miss restarts it. A holder that misses its
+  crossbar slot must pass the reservation on when another lane waits, since a
+  restart alone keeps a credit idle for it without limit.
 * The crossbar must give each lane at least two slots. With one, the second of two
-  back-to-back headers always misses and the holder loses its reservation by
-  timeout.
-
-The register port's power-up drop, by which a reset drops a held request while the
-port's synchronizer shows the core in reset, fails in the message model. The port's
-view lags the core's reset, so it can drop a request that the core's synchronizer has
-already taken, and the stale echo of that request then confuses the next one. With
-the drop left out, the same rule passes the model, but a request that waits for its
-own echo then never resolves in four-state simulation. Release 1.3 keeps the drop,
-and the model's runs of its rule are listed as open.
-
-The design applies reservation changes one edge after the check that caused them.
-With that timing the model shows that a holder can spend twice before the
-reservation passes, so a waiting lane can lose 2 credits to one other lane and 5 to
-two others, against 1 and 2 with changes applied at the check. Four lanes were not
-run to the end. This bound is listed as open.
+  back-to-back headers always misses.
+* The core's request synchronizer stays clear through the table clear. A register
+  port that dropped a request while the core's synchronizer could still take it
+  answered or captured the next request wrongly.
 
 Upstream credits
 ~~~~~~~~~~~~~~~~
@@ -293,9 +310,25 @@ answered with its own result.
 A request that waits for its echo cannot be resolved from unknown start values, so
 a third ``clk_mgmt`` synchronizer takes the core's synchronized reset, straight from
 its synchronizer's register through the reset's buffers. While the register port
-sees the core in reset, the reset drops the request and the abandoned mark. A core
-in reset cannot start an access and clears the table for 256 cycles after it, so
-the drop is safe at any clock ratio.
+sees the core in reset, the reset drops the request and the abandoned mark.
+
+The drop is safe because the core cannot take a request until its table clear has
+ended. The second stage of the core's request synchronizer is held clear while the
+core is in reset and until the clear ends, so the echo and the done stay low through
+both. The first stage keeps sampling, so no logic sits ahead of a synchronizer. The
+register port sees the core running within three ``clk_mgmt`` edges of the core's
+reset release (12 ns), while the clear takes 256 ``clk_core`` cycles (227 ns at
+0.888 ns). Every drop therefore happens while the core cannot sample the request.
+This margin is the rule's condition: the clear must outlast three ``clk_mgmt``
+cycles, which holds at every ``clk_core`` period above 47 ps. After the clear the
+core starts an access whenever it sees the request high, so a request held through
+a core reset is still performed.
+
+A core reset shorter than a ``clk_mgmt`` cycle can end before the register port sees
+it. A registered request that the host lowers then is held through the whole clear
+until the core has seen it, so the access is performed again, and ``mgmt_ack`` falls
+about 60 ``clk_mgmt`` edges after the request at 0.888 ns, against 3 when no reset
+intervenes.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -338,11 +371,7 @@ Scan
 
 Nine chains are stitched by location after global placement: eight in ``clk_core``
 and one in ``clk_mgmt``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. The synchronizer
-flops stay out of the chains, and no chain ends on a synchronizer's first stage.
-Release 1.3 makes one exception: the two stages of the core-reset synchronizer in
-``clk_mgmt`` are spare scan flops, the only flops that a change in metal can add, so
-they sit on chain 8, the first stage feeding only the second. In capture they are
-masked like any crossing. In
+flops stay out of the chains, and no chain ends on a synchronizer's first stage. In
 shift mode the chip's clock controller drives ``clk_scan`` on both clock pins, so the
 block has no clock mux. ``scan_en`` is held at 1 by case analysis in shift mode and
 at 0 in functional mode. The flow's own constraints leave it free, so that shift
