@@ -575,6 +575,7 @@ module didim_pbr #(
     .mgmt_reset      (mgmt_reset),
     .clk_always      (clk_always),
     .core_reset      (reset),
+    .core_ready      (ready_q),
     .mgmt_req        (mgmt_req),
     .mgmt_we         (mgmt_we),
     .mgmt_addr       (mgmt_addr),

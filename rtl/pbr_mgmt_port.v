@@ -4,6 +4,7 @@ module pbr_mgmt_port (
   input  wire        mgmt_reset,
   input  wire        clk_always,
   input  wire        core_reset,
+  input  wire        core_ready,
 
   input  wire        mgmt_req,
   input  wire        mgmt_we,
@@ -76,8 +77,11 @@ module pbr_mgmt_port (
   end
 
   // Request into the core
+  // The core takes no request until its table clear has ended, so that a request
+  // that the port drops while it still sees the core in reset was never taken.
   pbr_sync u_request_sync (
     .clk      (clk_always),
+    .clear    (!core_ready),
     .data_in  (request_q),
     .data_out (request_sync)
   );
@@ -85,6 +89,7 @@ module pbr_mgmt_port (
   // Done back from the core
   pbr_sync u_done_sync (
     .clk      (clk_mgmt),
+    .clear    (1'b0),
     .data_in  (done_q),
     .data_out (done_sync)
   );
@@ -92,6 +97,7 @@ module pbr_mgmt_port (
   // Request echoed back from the core
   pbr_sync u_echo_sync (
     .clk      (clk_mgmt),
+    .clear    (1'b0),
     .data_in  (request_sync),
     .data_out (echo_sync)
   );
@@ -99,6 +105,7 @@ module pbr_mgmt_port (
   // Core reset, taken straight from the core's reset synchronizer
   pbr_sync u_core_reset_seen (
     .clk      (clk_mgmt),
+    .clear    (1'b0),
     .data_in  (core_reset),
     .data_out (core_reset_seen)
   );

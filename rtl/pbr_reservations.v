@@ -7,6 +7,7 @@ module pbr_reservations (
     input  wire [1:0]   first_lane,
     input  wire [3:0]   lane_request,
     input  wire [3:0]   lane_grant,
+    input  wire [3:0]   lane_slot_miss,
     input  wire [31:0]  event_counter,
     output wire [15:0]  lane_holder,
     output wire         busy
@@ -19,12 +20,14 @@ reg [15:0] hold_q;
 reg [15:0] wait_q;
 reg [95:0] target_q;
 reg [127:0] timer_q;
+reg [31:0] age_q;
+reg [7:0] tick_q;
 
 // events of the last check
-// The check runs on the slots as they were before the previous check's
-// events, because applying them in the same cycle would lengthen the credit
-// loop. A reservation therefore takes effect one cycle late.
+// The events are applied at the next edge, which keeps the slot update off the
+// credit loop. The next check sees them through the forward below.
 reg [3:0] miss_q;
+reg [3:0] slot_miss_q;
 reg [3:0] holder_spend_q;
 reg [15:0] event_share_q;
 reg [1:0] event_first_q;
@@ -34,6 +37,10 @@ wire [23:0] event_target;
 wire [15:0] lane_class;
 wire [23:0] lane_target;
 wire [15:0] event_holder;
+
+// slots after the last check's events
+reg [15:0] hold_next;
+reg [15:0] taken;
 
 genvar lane;
 genvar other;
@@ -47,15 +54,20 @@ generate
         assign event_target[6*lane +: 6] = {event_counter[8*lane + 3 +: 5], event_counter[8*lane]};
 
         // slots of every lane that hold this lane's counter
+        // The check compares its counter with each slot's stored target and with the
+        // target that the last check's events write, and the forwarded slot state
+        // picks between them, so the forward runs beside the compare.
         for (other = 0; other < 4; other = other + 1) begin : others
             wire [3:0] held_now;
             wire [3:0] held_at_event;
+            wire event_match = event_target[6*other +: 6] == lane_target[6*lane +: 6];
 
             for (class_id = 0; class_id < 4; class_id = class_id + 1) begin : classes
                 localparam integer SLOT = 4*other + class_id;
+                wire stored_match = target_q[6*SLOT +: 6] == lane_target[6*lane +: 6];
 
-                assign held_now[class_id] = lane_class[4*lane + class_id] & hold_q[SLOT]
-                                          & (target_q[6*SLOT +: 6] == lane_target[6*lane +: 6]);
+                assign held_now[class_id] = lane_class[4*lane + class_id] & hold_next[SLOT]
+                                          & (taken[SLOT] ? event_match : stored_match);
                 assign held_at_event[class_id] = event_class[4*lane + class_id] & hold_q[SLOT]
                                                & (target_q[6*SLOT +: 6] == event_target[6*lane +: 6]);
             end
@@ -70,9 +82,11 @@ endgenerate
 always @(posedge clk_vc) begin
     if (reset) begin
         miss_q <= 4'd0;
+        slot_miss_q <= 4'd0;
         holder_spend_q <= 4'd0;
     end else begin
         miss_q <= lane_request & ~lane_grant;
+        slot_miss_q <= lane_slot_miss;
         holder_spend_q <= lane_grant & {lane_holder[15], lane_holder[10], lane_holder[5], lane_holder[0]};
     end
 end
@@ -120,12 +134,21 @@ always @* begin
     end
 end
 
-// release on the holder's spend or after 256 cycles, pass to the next waiter
+// release, pass and restart
+// A reservation is released on the holder's spend, after 256 cycles without a
+// restart, or at the fourth tick after it was taken. It passes to the next
+// waiter in rotation, if any. A holder that misses its slot while a lane waits
+// passes it on and waits behind it; a holder's credit miss, or a slot miss with
+// nobody waiting, restarts its timer.
+wire tick = tick_q == 8'd255;
 reg [15:0] release_slot;
 reg [15:0] passed;
+reg [15:0] restart;
+reg [15:0] requeue;
 reg [5:0] held_target;
 reg candidate;
 reg found;
+reg slot_missed;
 integer holder;
 integer held_class;
 integer step;
@@ -136,8 +159,27 @@ always @* begin
     for (holder = 0; holder < 4; holder = holder + 1) begin
         for (held_class = 0; held_class < 4; held_class = held_class + 1) begin
             held_target = target_q[6*(4*holder + held_class) +: 6];
+
+            found = 1'b0;
+            for (step = 1; step < 4; step = step + 1) begin
+                waiter = (holder + step) % 4;
+                candidate = (wait_q[4*waiter + held_class]
+                             & (target_q[6*(4*waiter + held_class) +: 6] == held_target))
+                          | (new_wait[waiter] & event_class[4*waiter + held_class]
+                             & event_holder[4*waiter + holder]);
+                found = found | candidate;
+            end
+
+            slot_missed = hold_q[4*holder + held_class] & slot_miss_q[holder]
+                        & event_class[4*holder + held_class] & event_holder[5*holder];
+            restart[4*holder + held_class] = hold_q[4*holder + held_class]
+                & ((miss_q[holder] & event_class[4*holder + held_class] & event_holder[5*holder])
+                   | (slot_missed & !found));
+            requeue[4*holder + held_class] = slot_missed & found;
             release_slot[4*holder + held_class] = hold_q[4*holder + held_class]
                 & ((timer_q[8*(4*holder + held_class) +: 8] == 8'd255)
+                   | (tick & (age_q[2*(4*holder + held_class) +: 2] == 2'd3))
+                   | requeue[4*holder + held_class]
                    | (holder_spend_q[holder] & event_class[4*holder + held_class]
                       & event_holder[5*holder]));
 
@@ -156,6 +198,17 @@ always @* begin
     end
 end
 
+// forwarded slot state
+integer next_slot;
+
+always @* begin
+    for (next_slot = 0; next_slot < 16; next_slot = next_slot + 1) begin
+        taken[next_slot] = event_class[next_slot] & (new_hold[next_slot / 4] | new_wait[next_slot / 4]);
+        hold_next[next_slot] = (hold_q[next_slot] & ~release_slot[next_slot]) | passed[next_slot]
+                             | (event_class[next_slot] & new_hold[next_slot / 4]);
+    end
+end
+
 // slot state
 integer slot;
 
@@ -165,9 +218,9 @@ always @(posedge clk_vc) begin
         wait_q <= 16'd0;
     end else begin
         for (slot = 0; slot < 16; slot = slot + 1) begin
-            hold_q[slot] <= (hold_q[slot] & ~release_slot[slot]) | passed[slot]
-                          | (event_class[slot] & new_hold[slot / 4]);
-            wait_q[slot] <= (wait_q[slot] | (event_class[slot] & new_wait[slot / 4])) & ~passed[slot];
+            hold_q[slot] <= hold_next[slot];
+            wait_q[slot] <= (wait_q[slot] | (event_class[slot] & new_wait[slot / 4]) | requeue[slot])
+                          & ~passed[slot];
         end
     end
 end
@@ -178,14 +231,26 @@ always @(posedge clk_vc) begin
     for (entry = 0; entry < 16; entry = entry + 1) begin
         if (event_class[entry] && (new_hold[entry / 4] || new_wait[entry / 4]))
             target_q[6*entry +: 6] <= event_target[6*(entry / 4) +: 6];
-        if (hold_q[entry] && !release_slot[entry])
+        if (hold_q[entry] && !release_slot[entry] && !restart[entry])
             timer_q[8*entry +: 8] <= timer_q[8*entry +: 8] + 8'd1;
         else
             timer_q[8*entry +: 8] <= 8'd0;
+        if (!hold_q[entry] || release_slot[entry])
+            age_q[2*entry +: 2] <= 2'd0;
+        else if (tick)
+            age_q[2*entry +: 2] <= age_q[2*entry +: 2] + 2'd1;
     end
 end
 
+// free-running tick of the reservation age
+always @(posedge clk_vc) begin
+    if (reset)
+        tick_q <= 8'd0;
+    else
+        tick_q <= tick_q + 8'd1;
+end
+
 // Held slots keep the region clocked, so that their timers run.
-assign busy = |hold_q | |miss_q;
+assign busy = |hold_q | |miss_q | |slot_miss_q;
 
 endmodule

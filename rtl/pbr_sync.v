@@ -1,18 +1,31 @@
 // Two-flop synchronizer
-module pbr_sync #(
-  parameter WIDTH = 1
-) (
-  input  wire             clk,
-  input  wire [WIDTH-1:0] data_in,
-  output wire [WIDTH-1:0] data_out
+module pbr_sync (
+  input  wire clk,
+  input  wire clear,
+  input  wire data_in,
+  output wire data_out
 );
 
-  reg [WIDTH-1:0] meta_q;
-  reg [WIDTH-1:0] sync_q;
+  reg meta_q;
+  reg sync_q;
 
+`ifdef PBR_SYNC_MODEL
+  // Simulation model: the testbench may give a transition one edge more, as a
+  // first stage that resolves late can in silicon, but never two in a row.
+  reg delayed_q;
+  reg late;
+`endif
+
+  // The clear acts on the second stage only, so that no logic sits ahead of the
+  // first stage.
   always @(posedge clk) begin
+`ifdef PBR_SYNC_MODEL
+    late = !delayed_q && data_in != meta_q && didim_pbr_tb.sync_late();
+    delayed_q <= late;
+    if (!late)
+`endif
     meta_q <= data_in;
-    sync_q <= meta_q;
+    sync_q <= !clear && meta_q;
   end
 
   assign data_out = sync_q;

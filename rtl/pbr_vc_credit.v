@@ -34,6 +34,7 @@ wire [31:0] counter;
 wire [255:0] port_select;
 wire [31:0] channel_select;
 wire [3:0] request;
+wire [3:0] slot_miss;
 wire [3:0] v0_valid;
 wire [23:0] count;
 wire [15:0] pending;
@@ -68,6 +69,7 @@ generate
             .port_select_q    (port_select[64*lane +: 64]),
             .channel_select_q (channel_select[8*lane +: 8]),
             .request          (request[lane]),
+            .slot_miss        (slot_miss[lane]),
             .grant            (grant[lane]),
             .v0_valid         (v0_valid[lane]),
             .res_valid        (res_valid[lane]),
@@ -127,6 +129,7 @@ pbr_reservations u_reservations (
     .first_lane    (first_lane),
     .lane_request  (request),
     .lane_grant    (grant),
+    .lane_slot_miss (slot_miss),
     .event_counter (checked_counter),
     .lane_holder   (holder),
     .busy          (reservations_busy)

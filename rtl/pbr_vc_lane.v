@@ -18,6 +18,7 @@ module pbr_vc_lane (
     output reg  [63:0]  port_select_q,
     output reg  [7:0]   channel_select_q,
     output wire         request,
+    output wire         slot_miss,
     input  wire         grant,
     output reg          v0_valid,
     output reg          res_valid,
@@ -134,6 +135,7 @@ wire drop = live & v0_drop;
 wire slot_ready = v1_valid ? (slots_q > 4'd1) : (slots_q != 4'd0);
 
 assign request = live & ~v0_drop & slot_ready;
+assign slot_miss = live & ~v0_drop & ~slot_ready;
 
 // outcome at edge 9
 always @(posedge clk_vc) begin

@@ -32,6 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# Release 2.0 is a new layout of new RTL, but the top level takes it in release 1.3's place, so its ports,
+# pin shapes, pin order and outline stay those of release 1.3's floorplan (make baseline).
+[frozen]
+start = "build/baseline/didim_pbr_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top level's wiring to the block is release 1.3's"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_mgmt_n"]
@@ -42,6 +49,7 @@ reason = "each reset pin passes through a two-flop synchronizer in its own domai
 scheme = "synchroniser"
 from = ["u_mgmt.request_q", "u_regs.done_q"]
 reason = "four-phase request and done of the register port"
+gated_by = ["u_regs.ready_q"]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -229,6 +229,15 @@ module didim_pbr_tb;
                      mgmt_rdata, mgmt_err));
   end
 
+  // Extra synchronizer edge
+  // With +sync_extra_edge, the synchronizer model asks here at each edge that sees
+  // its input change, and takes one edge more when the answer is 1.
+  bit sync_extra_edge = $test$plusargs("sync_extra_edge");
+
+  function automatic bit sync_late();
+    return sync_extra_edge && $urandom_range(1, 0) == 1;
+  endfunction
+
   function automatic void idle_inputs();
     pc_valid = '0;
     pc_vc = '0;
