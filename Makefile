@@ -26,7 +26,8 @@ LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xche
     breakdown-hold-fault
 
 # what CI runs: the function checks, the flow through global placement with its checks, equivalence of the
-# placed netlist and the early sign-off; routing and the layout checks run in make signoff
+# placed netlist and the early sign-off; routing, the layout checks and the frozen pins and outline against
+# release 1.3's floorplan run in make signoff
 ci:
 	$(MAKE) check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -40,7 +41,7 @@ ci:
 # the whole sign-off and the analyses of its figures. Every step runs even where an earlier one fails; the target fails if any did.
 # RECORD=1 records the run's figures in runs/signoff.csv.
 RELEASE_CHECKS = views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence early $(LAYOUT_CHECKS) \
-    handoff handoff-fault port-edges port-edges-fault
+    handoff handoff-fault port-edges port-edges-fault frozen-fault
 
 # Hold cells, SRAM clocks, scan hops and the own timing against the sign-off's, and area and power by
 # cell class, from the sign-off's figures
@@ -49,8 +50,10 @@ SIGNOFF_ANALYSES = hold-causes hold-causes-fault power-by-class
 # The sign-off's jobs on the fifteen cores
 SIGNOFF_JOBS ?= 14
 
+# The sign-off's [frozen] table compares the layout with release 1.3's floorplan, which make baseline builds.
 signoff:
 	$(MAKE) check-tools
+	$(MAKE) baseline
 	$(MAKE) route
 	@status=0; \
 	for target in $(RELEASE_CHECKS); do \

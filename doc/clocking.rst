@@ -98,20 +98,25 @@ arrival (eight cells in run r08). In functional mode the two clocks are asynchro
 and the register port's pins are timed from the mean ``clk_mgmt`` arrival, so the
 added latency moves nothing there.
 
-The register port's echo synchronizer (release 1.1) has two ``clk_mgmt`` registers,
-which hang on the leaf of the done synchronizer beside them.
+The register port's synchronizers of the done, the echo and the core reset are
+``pbr_sync`` instances of two ``clk_mgmt`` registers each. The scan swap leaves every
+``pbr_sync`` and ``pbr_reset_sync`` instance alone, so none of their stages is a scan
+flop or on a chain. After the clock tree of release 2.0's RTL their six registers
+hang on two leaves of the ``clk_mgmt`` tree.
 
-Release 1.3 adds three ``clk_mgmt`` registers in metal: the abandoned flag and the two
-stages of the core-reset synchronizer. They are spare scan flops of the port3 and
-port2 groups (``spare_port3_13``, ``spare_port2_13`` and ``spare_port2_14``), whose
-clock pins moved from their regions' gated ``clk_core`` leaves to the ``clk_mgmt``
-root net, about 140 um away, which also drives the register port's four clock gates.
-The leaf's flops sit behind one more BUFx12f, so the three flops are clocked ahead of
-them, by 56 ps at SS, 39 ps at TT and 29 ps at FF on the ECO layout, and their clock
-pins see 54 ps of slew at TT against the sign-off's 60 ps. Every path into them from a register
-on the later clock runs through at least 95 um of wire, the hop of chain 8 into the
-synchronizer through 139 um, so the early clock costs no hold. The two
-``clk_core`` leaves that lost them keep their other sinks.
+The register port's spare group holds two spare scan flops, ``spare_mgmt_16`` and
+``spare_mgmt_17``, with D tied low. ``flow/spares.tcl`` connects their clock pins to
+the ``clk_mgmt`` root net after placement, before the tree is built, beside the
+port's ungated registers and ahead of its clock gates. The tree builder therefore
+places them as leaves like any other ``clk_mgmt`` register, and the delay cells after
+the pin count them in the register port's mean arrival. Both are on chain 8, just
+ahead of the chained register-port flop nearest the port's register centroid, and
+take its scan enable. A change that needs a ``clk_mgmt`` register takes one of them
+with no clock rewiring. After the clock tree of release 2.0's RTL (``make cts``), with
+wires estimated from the placement, both hang on a leaf BUFx12f of the ``clk_mgmt``
+tree and arrive at 329.9 ps at SS, within the 329.6 to 337.1 ps of the 96
+``clk_mgmt`` registers. ``make clock-report`` measures ``clk_core`` only, and the
+flops' arrival on a routed layout has not been measured yet.
 
 SRAM clocks
 -----------

@@ -148,6 +148,16 @@ Pins
      - None
      -
 
+Release 2.0 keeps release 1.3's ports, pin shapes, pin order and outline, so the
+top level takes it in release 1.3's place. The sign-off's frozen check compares the
+final layout with release 1.3's floorplan, which ``make baseline`` builds from commit
+``3cf6900`` into ``build/baseline/didim_pbr_floorplan.def`` with that commit's own
+``make floorplan`` (44 s with four threads). The target needs the commit in your
+clone's history, and stops with a message in a shallow clone. ``make signoff`` builds
+it before the sign-off. ``make frozen`` runs the frozen check alone on the routed DEF,
+or on the layout that ``FROZEN_LAYOUT`` names, and ``make frozen-fault`` must see the
+check fail on a start whose ``mgmt_req`` pin is moved 0.192 um north.
+
 Power grid
 ----------
 
@@ -198,6 +208,10 @@ west half of its strip and back north up the east half, so that both ends lie ne
 the scan pins. SDFH has only an inverted output, so every chain inverts at each
 flop. No synchronizer flop is on a chain.
 
+The spare flops join the chains after stitching (section Spare cells). On the
+placement of release 2.0's RTL, chains 0 to 7 hold 1,342 to 1,345 flops and chain 8
+holds 88, two of them the register port's spares.
+
 The order by place stays through the clock tree. Afterwards only a hop whose capture
 clock arrives more than 24 ps after its launch at FF swaps its late flop with the next
 one, and only where the new hops are no longer than 15 um (``doc/clocking.rst``,
@@ -206,121 +220,179 @@ section Scan hops). Chain count, scan pins and chain lengths do not change.
 Spare cells
 -----------
 
-Each of the six clock regions holds a group of spare cells for metal-only changes
-after release. ``flow/spares.tcl`` adds the groups after the timing-driven global
-placement, before repair and legalization. Each group starts at the centroid of the
-registers below the region's clock gate ``u_gate_<region>.u_icg``, and legalization
-gives the cells their sites. Where the centroid falls on a macro or its keep-out, as
-for port2 and table, the group starts at the chained scan flop nearest to it.
+Seven groups of spare cells are kept for metal-only changes after release: one in each
+of the six clock regions and one beside the register port. ``flow/spares.tcl`` adds
+them at every layout, after the timing-driven global placement and before repair and
+legalization. A region's group starts at the centroid of the registers below its
+clock gate ``u_gate_<region>.u_icg``, and the register port's group at the centroid of
+the ``u_mgmt`` registers on ``clk_mgmt``. Legalization gives the cells their sites.
+Where a centroid falls on a macro or its keep-out, as for port2, table and vc, the
+group starts at the chained scan flop nearest to it.
 
-.. list-table:: Spare cell groups (legalized centres from ``make place``)
+.. list-table:: Spare cell groups (legalized centres from ``make place`` on release 2.0's RTL)
    :header-rows: 1
 
-   * - Region
+   * - Group
+     - Clock of its flops
      - Location (um)
      - Register centroid (um)
      - Cells
    * - port0
-     - (65.9, 21.3)
-     - (67.3, 21.1)
+     - ``u_gate_port0``
+     - (59.8, 24.3)
+     - (60.6, 24.3)
      - ``spare_port0_0`` to ``spare_port0_14``
    * - port1
-     - (83.9, 19.0)
-     - (84.5, 19.1)
+     - ``u_gate_port1``
+     - (85.2, 15.5)
+     - (86.8, 15.5)
      - ``spare_port1_0`` to ``spare_port1_14``
    * - port2
-     - (156.4, 27.1)
-     - (151.3, 26.7)
+     - ``u_gate_port2``
+     - (155.1, 26.8)
+     - (151.1, 26.1)
      - ``spare_port2_0`` to ``spare_port2_14``
    * - port3
-     - (191.2, 23.6)
-     - (189.8, 23.5)
+     - ``u_gate_port3``
+     - (190.4, 22.4)
+     - (189.7, 22.2)
      - ``spare_port3_0`` to ``spare_port3_14``
    * - table
-     - (138.2, 66.7)
-     - (127.4, 67.1)
+     - ``u_gate_table``
+     - (138.3, 66.2)
+     - (129.5, 66.8)
      - ``spare_table_0`` to ``spare_table_14``
    * - vc
-     - (89.2, 94.6)
-     - (90.9, 94.1)
+     - ``u_gate_vc``
+     - (87.9, 93.8)
+     - (91.0, 92.6)
      - ``spare_vc_0`` to ``spare_vc_14``
+   * - mgmt
+     - ``clk_mgmt`` root
+     - (199.3, 101.4)
+     - (200.7, 101.4)
+     - ``spare_mgmt_0`` to ``spare_mgmt_17``
 
-Every group holds the same RVT cells. Synthesis maps most logic to inverters and
-and-or cells, and the SECDED code adds XOR trees, so the group follows that mix.
+Every group holds RVT cells. Synthesis maps most logic to inverters and and-or cells,
+and the SECDED code adds XOR trees, so the groups follow that mix. The register port's
+group adds three strong buffers for the long nets to the east pins.
 
 .. list-table:: Cells of a group
    :header-rows: 1
 
    * - Cell
-     - Count
+     - Region group
+     - Register-port group
      - Instances
      - Use
    * - TIELOx1
      - 1
+     - 1
      - 0
-     - Drives every spare input low (net ``spare_<region>_tielo``)
+     - Drives every spare input low (net ``spare_<group>_tielo``)
    * - NAND2x1, NOR2x1
+     - 2 each
      - 2 each
      - 1 to 4
      - Any function in two levels
    * - INVx1
      - 2
+     - 2
      - 5, 6
      - Polarity
    * - AO21x1, OA21x2
+     - 1 each
      - 1 each
      - 7, 8
      - And-or logic of the kind synthesis uses most
    * - AO22x1
      - 1
+     - 1
      - 9
      - Two-input multiplexer with a spare inverter
    * - XOR2x1
+     - 1
      - 1
      - 10
      - Parity and check-bit changes
    * - BUFx2
      - 2
+     - 2
      - 11, 12
      - Slew or hold repair after a change
-   * - SDFHx1
+   * - BUFx4f
+     -
      - 2
      - 13, 14
+     - A net to the east pins, or one of up to about 130 um
+   * - BUFx8
+     -
+     - 1
+     - 15
+     - The same reach with a heavier load
+   * - SDFHx1
+     - 2
+     - 2
+     - 13, 14 in a region, 16, 17 at the register port
      - A register stage or a state bit
 
-A group takes 1.85 um2, and the six groups add 90 cells and 11.11 um2.
+A region's group takes 1.85 um2 and the register port's 2.26 um2. The seven groups
+add 108 cells and 13.37 um2.
+
+The register port's group lies next to the ``u_mgmt`` registers in the north-east,
+23 to 57 um from the ``mgmt_`` pins on the east edge (``mgmt_rdata[31]`` is the
+farthest). Release 1.3's change had to reach the register port from the port3 and
+port2 groups, about 95 and 130 um away, and its BUFx2 spares drove those nets with up
+to 313 ps of transition at SS against the 320 ps limit. The table below gives the
+transition at SS with wires estimated from the placement and the port loads of the
+constraints (5 fF, 10 fF on ``xb_`` pins), for a spare buffer of the group inserted in front of an output pin.
+The same estimate gives 328 ps for a BUFx2 of the port3 group on ``mgmt_rdata[31]``
+(146 um), in line with what release 1.3's change saw. Routed figures have not been
+taken.
+
+.. list-table:: Reach of the register port's spare buffers (placement of release 2.0's RTL)
+   :header-rows: 1
+
+   * - Load
+     - Distance (um)
+     - BUFx2 (ps)
+     - BUFx4f (ps)
+     - BUFx8 (ps)
+   * - ``mgmt_rdata[31]``, east edge
+     - 57
+     - 133
+     - 82
+     - 62
+   * - ``pc3_ready``, south edge
+     - 120
+     - 263
+     - 187
+     - 156
+   * - ``xb_ready``, north edge (10 fF)
+     - 128
+     - 348
+     - 260
+     - 230
 
 The gates, the tie cell and the tie net are marked dont_touch, so repair, the clock
 tree and routing leave them in place. The spare flops are not, because the tree
-builder does not drive a sink that it may not touch. Each spare flop is clocked by
-its region's gated clock with D tied low. It is stitched into the scan chain just
-ahead of the chained flop nearest the centroid and takes that flop's scan enable,
-because every scan flop must be on a chain. The spare flops are therefore ordinary
-clock sinks and count in the gated share. With their clocks tied off instead, the
-early sign-off reports the next chain flop's SI as an unconstrained endpoint.
+builder does not drive a sink that it may not touch. Each spare flop of a region is
+clocked by its region's gated clock with D tied low, and each of the register port's
+by the ``clk_mgmt`` root net (``doc/clocking.rst``, section ``clk_mgmt``). A spare flop
+is stitched into the scan chain just ahead of the chained flop nearest the centroid and
+takes that flop's scan enable, because every scan flop must be on a chain. The register
+port's two therefore join chain 8. The spare flops are ordinary clock sinks and count
+in the gated share. With their clocks tied off instead, the early sign-off reports the
+next chain flop's SI as an unconstrained endpoint.
 
-To use a spare gate, you disconnect its inputs from ``spare_<region>_tielo`` and
+To use a spare gate, you disconnect its inputs from ``spare_<group>_tielo`` and
 connect them and its output to the changed logic. A spare flop keeps its SE
 connection. One that joins another clock leaves its chain, which is closed around it
-by metal, and joins the chain of its new clock.
+by metal, and joins the chain of its new clock. A change in the register port takes
+the register port's group, which is already on ``clk_mgmt`` and chain 8.
 
-Release 1.3 (ECO 2) took twenty spares of the port3 and port2 groups, the groups
-nearest the register port, about 95 and 130 um from its logic
-(``eco/eco2/edits.tcl``, run r15). Three spare flops moved to ``clk_mgmt`` and chain 8.
-The other four groups are untouched.
-
-.. list-table:: Spares left after release 1.3
-   :header-rows: 1
-
-   * - Group
-     - Left
-   * - ``port0``, ``port1``, ``table``, ``vc``
-     - All fourteen cells of each group
-   * - ``port3``
-     - XOR2x1 ``spare_port3_10`` and SDFHx1 ``spare_port3_14``, still on its ``clk_core`` chain
-   * - ``port2``
-     - NAND2x1 ``spare_port2_2``, NOR2x1 ``spare_port2_4``, AO21x1 ``spare_port2_7``,
-       OA21x2 ``spare_port2_8``, AO22x1 ``spare_port2_9`` and XOR2x1 ``spare_port2_10``
+Release 2.0 is laid out anew, so every group is complete. The spares that release 1.3
+used are ordinary RTL registers and logic now.
 
 Checks
 ------

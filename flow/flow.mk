@@ -262,3 +262,6 @@ doc/floorplan.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/floorplan_picture.tcl
 
 # Hand-off views of the routed layout
 include flow/handoff.mk
+
+# Release 1.3's floorplan for the frozen check
+include flow/baseline.mk

@@ -1,13 +1,9 @@
 # Spare cells
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
 
 # Group of each region, gates first and scan flops last
-set spare_group {
+set region_group {
     NAND2x1_ASAP7_75t_R 2
     NOR2x1_ASAP7_75t_R 2
     INVx1_ASAP7_75t_R 2
@@ -18,7 +14,21 @@ set spare_group {
     BUFx2_ASAP7_75t_R 2
     SDFHx1_ASAP7_75t_R 2
 }
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+
+# Group of the register port, with buffers that drive the east pins from it
+set mgmt_group {
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    INVx1_ASAP7_75t_R 2
+    AO21x1_ASAP7_75t_R 1
+    OA21x2_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R 1
+    BUFx2_ASAP7_75t_R 2
+    BUFx4f_ASAP7_75t_R 2
+    BUFx8_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 2
+}
 
 # Follow a gated clock down through clock gates to its registers
 proc register_sinks {net} {
@@ -60,20 +70,18 @@ proc um {dbu} {
     return [format %.1f [ord::dbu_to_microns $dbu]]
 }
 
-set total_cells 0
-set total_area 0
-foreach region {port0 port1 port2 port3 table vc} {
-    set gate [$block findInst u_gate_$region.u_icg]
-    if {$gate eq "NULL"} {
-        error "spares: clock gate u_gate_$region.u_icg is missing"
-    }
-    set clock_net [[$gate findITerm GCLK] getNet]
-    set sinks [register_sinks $clock_net]
+# Add one group beside the registers of a clock net, tied low and joined to the scan chain
+proc add_group {name clock_net sinks group} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
     if {![llength $sinks]} {
-        error "spares: u_gate_$region.u_icg drives no register"
+        error "spares: the $name clock drives no register"
     }
 
-    # Find the centroid of the region's registers
+    # Find the centroid of the registers
     set sum_x 0
     set sum_y 0
     foreach inst $sinks {
@@ -99,7 +107,7 @@ foreach region {port0 port1 port2 port3 table vc} {
         }
     }
     if {$anchor eq "NULL"} {
-        error "spares: no chained scan flop below u_gate_$region.u_icg"
+        error "spares: no chained scan flop on the $name clock"
     }
 
     # Start from the centroid, or from the anchor flop where the centroid falls on a macro or its keep-out
@@ -113,21 +121,21 @@ foreach region {port0 port1 port2 port3 table vc} {
 
     # Tie every spare input low from one tie cell of the group
     set number 0
-    set tie [odb::dbInst_create $block $tie_master spare_${region}_$number]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${name}_$number]
     incr number
-    set tie_net [odb::dbNet_create $block spare_${region}_tielo]
+    set tie_net [odb::dbNet_create $block spare_${name}_tielo]
     [$tie findITerm L] connect $tie_net
     set cells [list $tie]
 
     # Add the gates and flops
     set flops {}
-    foreach {master_name count} $spare_group {
+    foreach {master_name count} $group {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no cell $master_name"
         }
         for {set copy 0} {$copy < $count} {incr copy} {
-            set inst [odb::dbInst_create $block $master spare_${region}_$number]
+            set inst [odb::dbInst_create $block $master spare_${name}_$number]
             incr number
             lappend cells $inst
             if {[$master findMTerm CLK] ne "NULL"} {
@@ -185,10 +193,62 @@ foreach region {port0 port1 port2 port3 table vc} {
         incr area [expr {[$master getWidth] * [$master getHeight]}]
     }
     set area [expr {$area / double([$db getDbuPerMicron]) ** 2}]
-    incr total_cells [llength $cells]
-    set total_area [expr {$total_area + $area}]
     puts [format "spares: %-5s %5d registers, centroid %s %s um, group at %s %s um, scan chain ahead of %s, %d cells, %.2f um2" \
-        $region [llength $sinks] [um $centroid_x] [um $centroid_y] [um $x] [um $y] [$anchor getName] \
+        $name [llength $sinks] [um $centroid_x] [um $centroid_y] [um $x] [um $y] [$anchor getName] \
         [llength $cells] $area]
+    return [list [llength $cells] $area $x $y]
 }
-puts [format "spares: %d cells, %.2f um2 in six groups" $total_cells $total_area]
+
+# One group for each regional clock gate, on its gated clock
+set total_cells 0
+set total_area 0
+foreach region {port0 port1 port2 port3 table vc} {
+    set gate [$block findInst u_gate_$region.u_icg]
+    if {$gate eq "NULL"} {
+        error "spares: clock gate u_gate_$region.u_icg is missing"
+    }
+    set clock_net [[$gate findITerm GCLK] getNet]
+    lassign [add_group $region $clock_net [register_sinks $clock_net] $region_group] cells area
+    incr total_cells $cells
+    set total_area [expr {$total_area + $area}]
+}
+
+# One group beside the register port, clocked from the clk_mgmt root ahead of the port's own clock gates, so
+# that the tree builder balances its flops with the port's ungated registers
+set mgmt_port [$block findBTerm clk_mgmt]
+if {$mgmt_port eq "NULL" || [$mgmt_port getNet] eq "NULL"} {
+    error "spares: no clk_mgmt net"
+}
+set clock_net [$mgmt_port getNet]
+set sinks {}
+foreach inst [register_sinks $clock_net] {
+    if {[string first u_mgmt. [$inst getName]] == 0} {
+        lappend sinks $inst
+    }
+}
+lassign [add_group mgmt $clock_net $sinks $mgmt_group] cells area x y
+incr total_cells $cells
+set total_area [expr {$total_area + $area}]
+
+# Reach from the group to the register port's pins on the east edge
+set nearest ""
+set farthest ""
+foreach bterm [$block getBTerms] {
+    if {![string match mgmt_* [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+    }
+    if {$farthest eq "" || $distance > $farthest} {
+        set farthest $distance
+        set farthest_pin [$bterm getName]
+    }
+}
+if {$farthest eq ""} {
+    error "spares: no mgmt_ port"
+}
+puts "spares: mgmt  group [um $nearest] to [um $farthest] um from the mgmt_ pins, farthest $farthest_pin"
+puts [format "spares: %d cells, %.2f um2 in seven groups" $total_cells $total_area]
