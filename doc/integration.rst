@@ -590,7 +590,17 @@ register port.
 The crossbar and the port controllers must drop their credit state for the block
 when ``ready`` falls and start again only after it rises. A register access during
 the reset or the clear is acknowledged after the clear, and one under way when the
-reset falls is performed again from the start.
+reset falls is performed again from the start. From release 2.0 the core takes no
+request before the clear ends, so a request that the register port drops at the
+same time, because you reset it or lower ``mgmt_req``, was never taken and confuses
+no later access.
+
+A core reset shorter than one ``clk_mgmt`` cycle (4 cycles at 0.888 ns) can end before
+the register port sees it. If it clears the core's view of an acknowledged request
+that you have just lowered, the block holds the request through the table clear,
+the core performs the access once more, and ``mgmt_ack`` falls about 60 ``clk_mgmt``
+cycles after ``mgmt_req`` (3 without the reset). A write then takes effect twice with
+the same data.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,7 +613,7 @@ reset the last access's ``mgmt_ack`` can still be high in the first cycle after 
 pin rises, so raise the next request once ``mgmt_ack`` is low, as the handshake always
 asks.
 
-Since release 1.3 the block keeps a request that it had registered until the core
+From release 1.3 the block keeps a request that it had registered until the core
 has seen it, with its own address, direction and data, so you may drive the next
 access's pins, and raise its request, in the first ``clk_mgmt`` cycle after the pin
 rises. The abandoned access is performed once or not at all and is never
@@ -625,7 +635,13 @@ Order after a core reset
 #. The crossbar advertises its slots (``xb_gnt``) and egress credits
    (``xb_crd_valid``). The block counts them only at edges where ``xb_ready`` is
    high, and each lane must get at least two slots (*Didim-PBR specification*,
-   section Protocol models).
+   section Protocol models). From release 2.0 the rate at which you grant slots and
+   the interval at which you return egress credits are free: the reservations keep
+   a waiting lane's losses within the interface page's bound at any slot rate, any
+   return interval and with several credits returned to one counter in one cycle
+   (*Didim-PBR interface*, section Crossbar requests, slots and egress credits).
+   Release 1.3 bounded them only with returns within 200 cycles and a used slot back
+   within one cycle.
 #. For each port whose ``pcN_link_up`` is high, the block returns 16 credits for
    each sub-queue, one per cycle on each bit of ``pcN_crd_rtn``. A link that comes up
    later gets its credits from 2 cycles after the edge at which the block first sees
