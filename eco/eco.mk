@@ -9,8 +9,10 @@
 #   ECO_CLOCK_NEIGHBOUR  a register whose clock leaf the ECO's new registers join
 #   ECO_SPARE_TARGETS    gates that may take spare cells, within ECO_SPARE_RADIUS um of their place
 #   ECO_EXCEPT_FAULT     one name under the configuration's [frozen] except, dropped by eco-except-fault
-# ECO 1 (release 1.1, the register port at any clock ratio) was made this way on release 1.0; its patches
-# are part of the RTL, testbench and reference model since release 1.2.
+# A metal-only ECO sets ECO_METAL = 1 and gives its edits in eco/N/edits.tcl, made on the filled layout.
+# ECO 1 (release 1.1) was made with new cells on release 1.0, and ECO 2 (release 1.3) in metal on release
+# 1.2. Their patches are part of the RTL, testbench and reference model since releases 1.2 and 2.0. Name the ECO on
+# the command line: make eco-layout ECO_NAME=N.
 
 ECO_NAME ?=
 ECO_HOME = eco/$(ECO_NAME)
