@@ -277,7 +277,10 @@ to the next waiting lane, in rotation after the holder, or is released:
   holder then waits behind it),
 * after 256 cycles in which the holder neither missed its credit nor, with no lane
   waiting, missed its slot, or
-* 768 to 1,024 cycles after the holder took it, whatever the holder does.
+* 768 to 1,024 cycles after the holder took it, whatever the holder does. If no
+  lane waits, the holder's lane cannot reserve that counter again in the class for up
+  to 256 cycles, so that another sub-queue of the lane and class can reserve its own
+  counter first.
 
 A reservation takes effect at the next check after the miss that made it.
 

@@ -146,7 +146,9 @@ lane holds. The slots change on the events of a check:
   gives it up. It also passes on at the fourth tick of a free-running 256-cycle
   count after it was taken (768 to 1,024 cycles), whatever the holder does, so that
   a holder whose egress port is down cannot keep the lane's other sub-queues of its
-  class from reserving.
+  class from reserving. When nobody waits for it, the slot is then barred from that
+  counter until the next tick of the count, so that a miss of another sub-queue of
+  the lane and class reserves first.
 
 The events of a check are registered and applied at the next edge. The next check
 already sees them, because the registered events are forwarded into its holder

@@ -29,6 +29,7 @@ reg [7:0] tick_q;
 reg [3:0] miss_q;
 reg [3:0] slot_miss_q;
 reg [3:0] holder_spend_q;
+reg [15:0] event_holder_q;
 reg [15:0] event_share_q;
 reg [1:0] event_first_q;
 wire [15:0] event_class;
@@ -36,7 +37,11 @@ wire [23:0] event_target;
 
 wire [15:0] lane_class;
 wire [23:0] lane_target;
-wire [15:0] event_holder;
+
+// The lanes that held each lane's counter at the check are the holders of the
+// event's counter now, since the check's counter is the event's and the slots
+// have since taken the forwarded state.
+wire [15:0] event_holder = event_holder_q;
 
 // slots after the last check's events
 reg [15:0] hold_next;
@@ -59,7 +64,6 @@ generate
         // picks between them, so the forward runs beside the compare.
         for (other = 0; other < 4; other = other + 1) begin : others
             wire [3:0] held_now;
-            wire [3:0] held_at_event;
             wire event_match = event_target[6*other +: 6] == lane_target[6*lane +: 6];
 
             for (class_id = 0; class_id < 4; class_id = class_id + 1) begin : classes
@@ -68,12 +72,9 @@ generate
 
                 assign held_now[class_id] = lane_class[4*lane + class_id] & hold_next[SLOT]
                                           & (taken[SLOT] ? event_match : stored_match);
-                assign held_at_event[class_id] = event_class[4*lane + class_id] & hold_q[SLOT]
-                                               & (target_q[6*SLOT +: 6] == event_target[6*lane +: 6]);
             end
 
             assign lane_holder[4*lane + other] = |held_now;
-            assign event_holder[4*lane + other] = |held_at_event;
         end
     end
 endgenerate
@@ -84,7 +85,9 @@ always @(posedge clk_vc) begin
         miss_q <= 4'd0;
         slot_miss_q <= 4'd0;
         holder_spend_q <= 4'd0;
+        event_holder_q <= 16'd0;
     end else begin
+        event_holder_q <= lane_holder;
         miss_q <= lane_request & ~lane_grant;
         slot_miss_q <= lane_slot_miss;
         holder_spend_q <= lane_grant & {lane_holder[15], lane_holder[10], lane_holder[5], lane_holder[0]};
@@ -112,6 +115,7 @@ endfunction
 
 // first lane to miss on a free counter reserves it, the others wait
 reg [3:0] free_slot;
+reg [3:0] barred;
 reg [3:0] new_hold;
 reg [3:0] new_wait;
 reg contested;
@@ -120,7 +124,12 @@ integer contender;
 
 always @* begin
     for (missing = 0; missing < 4; missing = missing + 1)
-        free_slot[missing] = ~|(event_class[4*missing +: 4] & (hold_q[4*missing +: 4] | wait_q[4*missing +: 4]));
+        barred[missing] = 1'b0;
+        for (contender = 0; contender < 4; contender = contender + 1)
+            barred[missing] = barred[missing] | (event_class[4*missing + contender] & barred_q[4*missing + contender]
+                & (target_q[6*(4*missing + contender) +: 6] == event_target[6*missing +: 6]));
+        free_slot[missing] = ~|(event_class[4*missing +: 4] & (hold_q[4*missing +: 4] | wait_q[4*missing +: 4]))
+                           & ~barred[missing];
 
     for (missing = 0; missing < 4; missing = missing + 1) begin
         contested = 1'b0;
@@ -141,6 +150,10 @@ end
 // passes it on and waits behind it; a holder's credit miss, or a slot miss with
 // nobody waiting, restarts its timer.
 wire tick = tick_q == 8'd255;
+reg [15:0] expire_q;
+reg [15:0] aged_q;
+reg [15:0] barred_q;
+reg [15:0] vacated;
 reg [15:0] release_slot;
 reg [15:0] passed;
 reg [15:0] restart;
@@ -177,8 +190,7 @@ always @* begin
                    | (slot_missed & !found));
             requeue[4*holder + held_class] = slot_missed & found;
             release_slot[4*holder + held_class] = hold_q[4*holder + held_class]
-                & ((timer_q[8*(4*holder + held_class) +: 8] == 8'd255)
-                   | (tick & (age_q[2*(4*holder + held_class) +: 2] == 2'd3))
+                & (expire_q[4*holder + held_class] | aged_q[4*holder + held_class]
                    | requeue[4*holder + held_class]
                    | (holder_spend_q[holder] & event_class[4*holder + held_class]
                       & event_holder[5*holder]));
@@ -194,6 +206,7 @@ always @* begin
                     passed[4*waiter + held_class] = 1'b1;
                 found = found | candidate;
             end
+            vacated[4*holder + held_class] = aged_q[4*holder + held_class] & release_slot[4*holder + held_class] & !found;
         end
     end
 end
@@ -239,6 +252,34 @@ always @(posedge clk_vc) begin
             age_q[2*entry +: 2] <= 2'd0;
         else if (tick)
             age_q[2*entry +: 2] <= age_q[2*entry +: 2] + 2'd1;
+    end
+end
+
+// timer and age at their limits in the next cycle
+// Taken a cycle ahead, so that the release does not wait for the compares.
+always @(posedge clk_vc) begin
+    for (entry = 0; entry < 16; entry = entry + 1) begin
+        expire_q[entry] <= hold_q[entry] && !release_slot[entry] && !restart[entry]
+                         && timer_q[8*entry +: 8] == 8'd254;
+        aged_q[entry] <= hold_q[entry] && !release_slot[entry] && tick_q == 8'd254
+                       && age_q[2*entry +: 2] == 2'd3;
+    end
+end
+
+// slots barred from their aged counter
+// A reservation that ages out with no lane waiting bars its slot from that
+// counter until the next tick, so that the lane's other sub-queues of the class
+// can reserve before the old head takes the slot again.
+integer bar_slot;
+
+always @(posedge clk_vc) begin
+    for (bar_slot = 0; bar_slot < 16; bar_slot = bar_slot + 1) begin
+        if (reset)
+            barred_q[bar_slot] <= 1'b0;
+        else if (vacated[bar_slot])
+            barred_q[bar_slot] <= 1'b1;
+        else if (tick || taken[bar_slot])
+            barred_q[bar_slot] <= 1'b0;
     end
 end
 
