@@ -114,6 +114,7 @@ function ahead;
 endfunction
 
 // first lane to miss on a free counter reserves it, the others wait
+reg [15:0] barred_q;
 reg [3:0] free_slot;
 reg [3:0] barred;
 reg [3:0] new_hold;
@@ -123,13 +124,14 @@ integer missing;
 integer contender;
 
 always @* begin
-    for (missing = 0; missing < 4; missing = missing + 1)
+    for (missing = 0; missing < 4; missing = missing + 1) begin
         barred[missing] = 1'b0;
         for (contender = 0; contender < 4; contender = contender + 1)
             barred[missing] = barred[missing] | (event_class[4*missing + contender] & barred_q[4*missing + contender]
                 & (target_q[6*(4*missing + contender) +: 6] == event_target[6*missing +: 6]));
         free_slot[missing] = ~|(event_class[4*missing +: 4] & (hold_q[4*missing +: 4] | wait_q[4*missing +: 4]))
                            & ~barred[missing];
+    end
 
     for (missing = 0; missing < 4; missing = missing + 1) begin
         contested = 1'b0;
@@ -152,7 +154,6 @@ end
 wire tick = tick_q == 8'd255;
 reg [15:0] expire_q;
 reg [15:0] aged_q;
-reg [15:0] barred_q;
 reg [15:0] vacated;
 reg [15:0] release_slot;
 reg [15:0] passed;
