@@ -34,7 +34,7 @@ proc scan_next {net {depth 0}} {
                 ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
             return $iterm
         }
-        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             lappend buffers $inst
         }
     }
