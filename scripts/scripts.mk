@@ -26,7 +26,8 @@ SLVT_SHARE = FLOW_LEFS="$(FLOW_LEFS)" SLVT_LAYOUT=$(SLVT_LAYOUT) $(PNR) scripts/
 
 .PHONY: utilization utilization-fault slvt-share slvt-share-fault
 
-# starting utilization of the synthesized netlist on the floorplan's outline, final of the layout
+# the frozen outline against the rule at RTL freeze, the synthesized netlist's starting utilization in it, and
+# the final utilization of the layout
 utilization: $(SYNTH_DIR)/$(DESIGN_NAME).v $(UTILIZATION_LAYOUT)
 	@mkdir -p $(CHECKS_DIR); status=0; \
 	for stage in starting final; do \
@@ -44,7 +45,7 @@ utilization-fault: $(SYNTH_DIR)/$(DESIGN_NAME).v
 	mkdir -p $(CHECKS_DIR)
 	UTILIZATION_STAGE=starting UTILIZATION_OUTLINE=tests/cases/utilization/outline.mk $(UTILIZATION) \
 	    > $(CHECKS_DIR)/utilization_fault.log 2>&1; test $$? -eq 1
-	grep "^utilization: FAIL starting utilization .* is under the" $(CHECKS_DIR)/utilization_fault.log
+	grep "^utilization: FAIL the core .* is not the frozen outline that the rule gives" $(CHECKS_DIR)/utilization_fault.log
 	@echo "utilization-fault: the check failed on the oversized outline, as it must"
 
 # share of SLVT cells among the standard cells

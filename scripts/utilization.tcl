@@ -68,23 +68,28 @@ if {$stage eq "starting"} {
         fail "the netlist has no cells or no macros"
     }
 
-    # The outline rounds the height up to a row pair and the width up to a site, so the
-    # figure may fall short of the target by that rounding and may never exceed it.
+    # The outline was sized by the rule at RTL freeze and has been frozen since (specification, section RTL
+    # freeze), so the rule is checked with that RTL's synthesized cell area. A later RTL in the same outline
+    # starts wherever its synthesis lands, and its figure is reported beside the rule's.
+    set freeze_cell_area 8093.0
+    set freeze_used [expr {$freeze_cell_area + $macro_area}]
+    set rule_height [expr {ceil(sqrt($freeze_used / ($target_pct / 100.0) / $aspect) / $row_pair) * $row_pair}]
+    set rule_width [expr {ceil($rule_height * $aspect / $site_width) * $site_width}]
+    set freeze_pct [expr {100.0 * $freeze_used / $core_area}]
     set used [expr {$cell_area + $macro_area}]
-    set exact_height [expr {sqrt($used / ($target_pct / 100.0) / $aspect)}]
-    set rounded_height [expr {$exact_height + $row_pair}]
-    set least_pct [expr {100.0 * $used / ($rounded_height * ($aspect * $rounded_height + $site_width))}]
     set starting_pct [expr {100.0 * $used / $core_area}]
     puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
         $cell_area $macro_area $width $height]
-    puts [format "utilization: starting %.2f%%, target %.0f%% less at most %.2f points of rounding" \
-        $starting_pct $target_pct [expr {$target_pct - $least_pct}]]
-    if {$starting_pct > $target_pct + 0.005} {
-        fail [format "starting utilization %.2f%% is over the %.0f%% target" $starting_pct $target_pct]
+    puts [format "utilization: rule at RTL freeze: %.1f um2 of cells at %.0f%% gives a core of %.3f x %.3f um, %.2f%%" \
+        $freeze_cell_area $target_pct $rule_width $rule_height $freeze_pct]
+    if {abs($rule_width - $width) > 0.001 || abs($rule_height - $height) > 0.001} {
+        fail [format "the core %.3f x %.3f um is not the frozen outline that the rule gives, %.3f x %.3f um" \
+            $width $height $rule_width $rule_height]
     }
-    if {$starting_pct < $least_pct - 0.005} {
-        fail [format "starting utilization %.2f%% is under the %.2f%% that the outline's rounding allows" \
-            $starting_pct $least_pct]
+    puts [format "utilization: starting %.2f%% for this netlist in the frozen outline (%+.1f um2 of cells against RTL freeze), not judged against the %.0f%% that sized it" \
+        $starting_pct [expr {$cell_area - $freeze_cell_area}] $target_pct]
+    if {$starting_pct >= 100.0} {
+        fail [format "the netlist needs %.2f%% of the core" $starting_pct]
     }
     puts "utilization: starting PASS"
 } elseif {$stage eq "final"} {
