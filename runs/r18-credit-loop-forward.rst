@@ -80,3 +80,67 @@ long path needed a change.
    loop: any-to-counter     slack   47.5 ps, 38 pins from u_xbar.crd_valid_q[1]$_DFF_P_/QN
 
 The placement slack is by ideal clocks. The routed figures are in the release run.
+
+Area of the forward
+-------------------
+
+The first layout of this RTL (``make signoff`` on a clone of 83db5e9) came to 9,887.1 um2 of cells
+without taps, over the 9,800 um2 goal, and its synthesized netlist to 54.36% of the frozen core, over the
+54% that sized the outline. Synthesis was then run on variants of the reservations, each with four threads
+and the layout's settings, and the synthesized cell area summed by unit from the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Cells
+     - Area (um2)
+     - Counters
+     - Route groups
+     - Reservations
+   * - Forward as first committed
+     - 58,998
+     - 8,244.7
+     - 2,502.6
+     - 1,442.5
+     - 364.9
+   * - Event holders registered from the check's holder select, timer and age limits a cycle ahead
+     - 58,954
+     - 8,208.3
+     - 2,507.4
+     - 1,448.5
+     - 318.6
+   * - The same, and the waiters behind each slot compared a cycle ahead
+     - 59,016
+     - 8,247.9
+     - 2,506.5
+     - 1,441.1
+     - 352.6
+   * - Registered event holders and the aged-out bar (committed, 3b4bd34)
+     - 59,022
+     - 8,224.5
+     - 2,507.4
+     - 1,438.2
+     - 346.7
+   * - The same with the forward taken out of the holder select
+     - 56,574
+     - 8,120.5
+     - 2,460.3
+     - 1,417.6
+     - 320.2
+   * - The committed RTL, best of four synthesis seeds
+     - 58,970
+     - 8,224.2
+     - 2,505.1
+     - 1,451.0
+     - not compared
+
+Taking the forward out of the holder select alone brings the counters and the route groups back to their
+size without it, so about 100 um2 of the growth is the price that synthesis pays to meet the credit loop with
+the forward in it, and not the forward's own cells. Registering the event holders made the forward shorter
+and the reservations smaller, but the loop stayed in synthesis's worst paths. Four synthesis seeds gave
+the same area within 0.1%. The forward stays, since the fairness bound needs it, and the committed RTL
+starts at 54.29% of the frozen core. The utilization check now holds the outline to the 54% rule at RTL
+freeze and reports the current figure (see the commit that changed it). The first layout of the committed RTL
+(``make route`` with eight threads, commit 3b4bd34 and the hop reorder fix) came to 9,684.6 um2 without taps,
+within the goal, with 13.2 ps of own setup slack at SS after power recovery.
