@@ -8,15 +8,30 @@ const
   CREDIT : 1;
 
   -- Lane 0 carries the whole pipeline. The other lanes show only their V0
-  -- headers, which they may present in any cycle. With three lanes the
-  -- other two present DRS headers only, to keep the run short.
+  -- headers, which they may present in any cycle.
   LANES : 2;
   NO_LANE : LANES;
 
-  -- sub-queue, class and egress counter share one index
+  -- Lane 0's sub-queue s feeds egress counter s. Lane 0 has a DRS
+  -- sub-queue on counter X, a Req sub-queue on counter Y ahead of it if
+  -- REQ_QUEUE is set, and a second DRS sub-queue on counter Z after it if
+  -- DEAD_QUEUE is set. Counter Z never returns a credit.
+  REQ_QUEUE : true;
+  DEAD_QUEUE : false;
+  SUB_QUEUES : (REQ_QUEUE ? 1 : 0) + 1 + (DEAD_QUEUE ? 1 : 0);
+  Y : 0;
+  X : REQ_QUEUE ? 1 : 0;
+  Z : X + 1;
   REQ : 0;
   DRS : 1;
-  CLASSES : 2;
+
+  -- Counter Y returns no credit unless REQ_RETURNS is set. With the
+  -- liveness check, a second start state makes it silent as well.
+  REQ_RETURNS : true;
+
+  -- The other lanes present headers for counter X, with or without a
+  -- crossbar slot unless OTHER_SLOT_MISS is false.
+  OTHER_SLOT_MISS : true;
 
   SKID_PLACES : 4;
   SLOTS : 2;
@@ -27,46 +42,76 @@ const
   ENTRIES : SCOPE = PIPELINE ? 2 : 1;
   LOOKUP_STAGES : SCOPE = PIPELINE ? 3 : 1;
 
-  -- Scaled from 16 and 256 cycles. Reservation timers step once per turn
-  -- of the V0 priority, that is every LANES cycles.
+  -- Scaled from 16 and 256 cycles. Reservation timers step once every
+  -- STEP_CYCLES cycles, a multiple of the V0 priority's turn, to keep their
+  -- states few. The age ticks once every TIMEOUT_STEPS steps, and a
+  -- reservation passes on at the AGE_TICKS-th tick after it was taken.
   BACKOFF : SCOPE = PIPELINE ? 4 : 2;
   TIMEOUT_CYCLES : 16;
-  TIMEOUT_STEPS : (TIMEOUT_CYCLES + LANES - 1) / LANES;
+  STEP_CYCLES : LANES = 2 ? 4 : LANES;
+  TIMEOUT_STEPS : (TIMEOUT_CYCLES + STEP_CYCLES - 1) / STEP_CYCLES;
+  AGE_TICKS : 4;
 
-  -- A reserved live counter returns a credit within RETURN_STEPS timer
-  -- steps of the reservation, and the crossbar grants a used slot of
-  -- lane 0 again within GRANT_DEADLINE cycles.
-  RETURN_STEPS : 1;
-  GRANT_DEADLINE : 1;
+  -- A reservation that ages out with nobody waiting bars its lane from
+  -- reserving that counter until the next tick. Set to false to leave the
+  -- bar out.
+  AGE_BAR : true;
 
-  -- Before its turn a waiting lane can see each other lane take the last
-  -- credit of the counter once.
-  STARVATION_BOUND : LANES - 1;
-
-  -- Set to true to apply each check's misses and spends to the
-  -- reservations one cycle later, after the next check.
-  LATE_RESERVATION : false;
-
-  -- Set to true to give each lane one reservation for all classes.
-  -- The checker must then fail.
+  -- Reservation slots: one per class in each lane (the design), one per
+  -- sub-queue, or one for the whole lane, which the checker must reject.
+  SLOT_PER_SUB_QUEUE : false;
   ONE_RESERVATION_PER_LANE : false;
 
-  ARRIVAL_CHOICES : 1 + CLASSES * 2;
-  OTHER_CHOICES : LANES = 3 ? 2 : 1 + CLASSES;
-  SECOND_OTHER_CHOICES : LANES = 3 ? OTHER_CHOICES : 1;
+  -- Older rules, each of which the checker must reject. Late reservations
+  -- apply a check's events after the next check, and without the restart a
+  -- holder's timer counts from the edge at which it took the reservation,
+  -- both as in release 1.3. Without the pass, a holder that misses its
+  -- crossbar slot restarts its timer even while another lane waits.
+  LATE_RESERVATION : false;
+  TIMER_RESTART : true;
+  SLOT_MISS_PASS : true;
+
+  -- While lane 0 waits for a counter, the other lanes take its last credit
+  -- at most STARVATION_BOUND times before lane 0 holds it. FAIRNESS 2 also
+  -- counts those takes until lane 0 launches, and restarts the count only
+  -- when lane 0 gives the reservation up through its own slot miss or, with
+  -- AGE_ENDS_WAIT, through its age and the bar that follows.
+  STARVATION_BOUND : LANES - 1;
+  FAIRNESS : 2;
+  AGE_ENDS_WAIT : true;
+
+  -- Lane 0 waits from a credit miss on a counter that it does not hold.
+  -- Set to true to count only a miss that makes it a holder or a waiter,
+  -- which leaves out a miss while its reservation slot serves another
+  -- counter.
+  REGISTERED_WAIT : false;
+
+  -- Liveness takes longer to check than the whole state space, so larger
+  -- runs leave it out. The credit returns are free, so a counter that never
+  -- returns a credit is then covered without a start state of its own.
+  LIVENESS_CHECK : true;
+
+  ARRIVAL_CHOICES : 1 + SUB_QUEUES * 2;
+  OTHER_CHOICES : OTHER_SLOT_MISS ? 3 : 2;
+  SECOND_OTHER_CHOICES : LANES >= 3 ? OTHER_CHOICES : 1;
+  THIRD_OTHER_CHOICES : LANES >= 4 ? OTHER_CHOICES : 1;
+  SECOND_RETURNS : SUB_QUEUES >= 2 ? EGRESS_SPACE : 0;
+  THIRD_RETURNS : SUB_QUEUES >= 3 ? EGRESS_SPACE : 0;
 
 type
   Lane : 0..LANES - 1;
   LaneOrNone : 0..LANES;
-  Class : 0..CLASSES - 1;
+  SubQueue : 0..SUB_QUEUES - 1;
   Entry : 0..ENTRIES - 1;
   Arrival : 0..ARRIVAL_CHOICES - 1;
   OtherChoice : 0..OTHER_CHOICES - 1;
   SkidIndex : 0..SKID_PLACES - 1;
   Stage : 0..LOOKUP_STAGES - 1;
+  Credits : 0..EGRESS_SPACE;
+  LossCount : 0..STARVATION_BOUND + 1;
 
   Header : record
-    sub_queue : Class;
+    sub_queue : SubQueue;
     entry : Entry;
     drop : boolean;
     overwritten : boolean;
@@ -82,23 +127,30 @@ type
   end;
 
   CounterState : record
-    credits : 0..EGRESS_SPACE;
-    outstanding : 0..EGRESS_SPACE;
+    credits : Credits;
+    outstanding : Credits;
     silent : boolean;
     holder : LaneOrNone;
     waiters : array [Lane] of boolean;
-    timer : 0..TIMEOUT_STEPS;
+    timer : 0..TIMEOUT_STEPS - 1;
+    age : 0..AGE_TICKS - 1;
+    barred : LaneOrNone;
+    idle : 0..TIMEOUT_STEPS + 1;
   end;
 
   Outcome : enum {IDLE, SQUASH, LAUNCH, DROP, WITHDRAW};
 
-  -- 0 none, 1 + class for a launch, 1 + CLASSES + class for a miss
-  Event : 0..2 * CLASSES;
+  -- what a lane's header did at the check, and on which counter
+  EventKind : enum {NO_EVENT, SPEND, MISS, SLOT_MISS};
+  Event : record
+    kind : EventKind;
+    counter : SubQueue;
+  end;
 
 var
   -- lane 0 pipeline
-  queue : array [Class] of SubQueueState;
-  round_robin : Class;
+  queue : array [SubQueue] of SubQueueState;
+  round_robin : SubQueue;
   read_out : Header;
   skid : array [SkidIndex] of Header;
   skid_count : 0..SKID_PLACES;
@@ -110,34 +162,48 @@ var
   -- lane 0 crossbar slots
   crossbar_slots : 0..SLOTS;
   grant_owed : 0..SLOTS;
-  grant_wait : 0..GRANT_DEADLINE;
 
-  -- egress counters and V0 priority
-  counters : array [Class] of CounterState;
+  -- egress counters, V0 priority and the free-running age count
+  counters : array [SubQueue] of CounterState;
   v0_priority : Lane;
+  step_phase : 0..STEP_CYCLES - 1;
+  tick_phase : 0..TIMEOUT_STEPS - 1;
   late_events : array [Lane] of Event;
 
-  -- lane 0 misses, and last credits that other lanes took since
-  missed_on : array [Class] of boolean;
-  taken_by_others : array [Class] of 0..STARVATION_BOUND + 1;
+  -- lane 0's waits and misses, and last credits that other lanes took since
+  waiting : array [SubQueue] of boolean;
+  missed_on : array [SubQueue] of boolean;
+  lost_waiting : array [SubQueue] of LossCount;
+  lost_since_launch : array [SubQueue] of LossCount;
 
 function Empty(header : Header) : boolean;
 begin
   return isundefined(header.sub_queue);
 end;
 
-function ReservationSlot(class : Class) : Class;
+function ClassOf(counter : SubQueue) : 0..1;
+begin
+  if REQ_QUEUE & counter = Y then
+    return REQ;
+  end;
+  return DRS;
+end;
+
+function ReservationSlot(counter : SubQueue) : 0..2;
 begin
   if ONE_RESERVATION_PER_LANE then
     return 0;
   end;
-  return class;
+  if SLOT_PER_SUB_QUEUE then
+    return counter;
+  end;
+  return ClassOf(counter);
 end;
 
 -- a reservation slot is taken while its lane holds or waits on a counter
-function ReservationSlotFree(lane : Lane; counter : Class) : boolean;
+function ReservationSlotFree(lane : Lane; counter : SubQueue) : boolean;
 begin
-  for c : Class do
+  for c : SubQueue do
     if ReservationSlot(c) = ReservationSlot(counter) & (counters[c].holder = lane | counters[c].waiters[lane]) then
       return false;
     end;
@@ -145,8 +211,13 @@ begin
   return true;
 end;
 
+function AnyWaiter(counter : SubQueue) : boolean;
+begin
+  return exists l : Lane do counters[counter].waiters[l] end;
+end;
+
 -- hand the reservation to the next waiting lane after the holder
-procedure PassReservation(counter : Class);
+procedure PassReservation(counter : SubQueue);
 var
   holder : Lane;
   candidate : Lane;
@@ -154,6 +225,7 @@ begin
   holder := counters[counter].holder;
   counters[counter].holder := NO_LANE;
   counters[counter].timer := 0;
+  counters[counter].age := 0;
   for step : 1..LANES - 1 do
     candidate := (holder + step) % LANES;
     if counters[counter].holder = NO_LANE & counters[counter].waiters[candidate] then
@@ -165,7 +237,7 @@ end;
 
 procedure FreeEntry(header : Header);
 var
-  s : Class;
+  s : SubQueue;
 begin
   s := header.sub_queue;
   if isundefined(queue[s].drop[header.entry]) then
@@ -185,11 +257,13 @@ begin
   queue[s].count := queue[s].count - 1;
   queue[s].read := queue[s].read - 1;
   queue[s].expected := (header.entry + 1) % ENTRIES;
+  waiting[s] := false;
   missed_on[s] := false;
-  taken_by_others[s] := 0;
+  lost_waiting[s] := 0;
+  lost_since_launch[s] := 0;
 end;
 
-procedure MarkOverwritten(var header : Header; s : Class; e : Entry);
+procedure MarkOverwritten(var header : Header; s : SubQueue; e : Entry);
 begin
   if !Empty(header) & header.sub_queue = s & header.entry = e then
     header.overwritten := true;
@@ -199,7 +273,7 @@ end;
 -- arrival is 0 for none, else 1 + 2 * sub-queue + drop
 procedure Arrive(arrival : Arrival);
 var
-  s : Class;
+  s : SubQueue;
   e : Entry;
 begin
   s := (arrival - 1) / 2;
@@ -233,72 +307,72 @@ begin
   return queue[(arrival - 1) / 2].count < ENTRIES;
 end;
 
-function ReturnAllowed(counter : Class; returned : boolean) : boolean;
+-- any number of the spent credits may come back in a cycle, or none
+function ReturnAllowed(counter : SubQueue; returned : Credits) : boolean;
 begin
-  if returned then
-    return !counters[counter].silent & counters[counter].outstanding > 0;
-  end;
-  return counters[counter].silent | counters[counter].outstanding = 0
-    | counters[counter].credits > 0 | counters[counter].holder = NO_LANE
-    | counters[counter].timer < RETURN_STEPS;
+  return returned = 0
+    | (!counters[counter].silent & returned <= counters[counter].outstanding);
 end;
 
-function GrantAllowed(granted : boolean) : boolean;
+-- a reserved counter's credit that no lane spends while another lane waits
+function Idle(counter : SubQueue) : boolean;
 begin
-  if granted then
-    return grant_owed > 0;
-  end;
-  return grant_owed = 0 | grant_wait < GRANT_DEADLINE;
+  return counters[counter].holder != NO_LANE & counters[counter].credits > 0 & AnyWaiter(counter);
 end;
 
--- choice is 0 for no V0 header, else 1 + class
-function OtherTarget(choice : OtherChoice) : 0..CLASSES;
-begin
-  if choice = 0 then
-    return 0;
-  end;
-  if LANES = 3 then
-    return 1 + DRS;
-  end;
-  return choice;
-end;
-
-procedure Cycle(arrival : Arrival; returns : 0..3; granted : boolean;
-                other1 : OtherChoice; other2 : OtherChoice;
+procedure Cycle(arrival : Arrival; returns0 : Credits; returns1 : Credits; returns2 : Credits;
+                granted : boolean; other1 : OtherChoice; other2 : OtherChoice; other3 : OtherChoice;
                 v0_launch : boolean; bank_won : boolean);
 var
-  registered : array [Class] of SubQueueState;
-  credits : array [Class] of 0..EGRESS_SPACE;
-  holder_before : array [Class] of LaneOrNone;
-  target : array [Lane] of 0..CLASSES;
+  registered : array [SubQueue] of SubQueueState;
+  credits : array [SubQueue] of Credits;
+  holder_before : array [SubQueue] of LaneOrNone;
+  choice : array [Lane] of OtherChoice;
+  target : array [Lane] of 0..SUB_QUEUES;
+  has_slot : array [Lane] of boolean;
   outcome : array [Lane] of Outcome;
-  missed : array [Lane] of boolean;
+  events : array [Lane] of Event;
+  restarted : array [SubQueue] of boolean;
+  slot_passed : array [SubQueue] of boolean;
+  returned : Credits;
   lane : Lane;
   header : Header;
-  c : Class;
-  s : Class;
+  c : SubQueue;
+  s : SubQueue;
   spendable : boolean;
   popped : boolean;
   picked : boolean;
-  pick : Class;
+  pick : SubQueue;
   entry : Entry;
-  withdrawn : 0..CLASSES;
-  events : array [Lane] of Event;
+  withdrawn : 0..SUB_QUEUES;
   late : Event;
   order : Lane;
+  tick : boolean;
 begin
   registered := queue;
-  for k : Class do
+  for k : SubQueue do
     credits[k] := counters[k].credits;
     holder_before[k] := counters[k].holder;
+    restarted[k] := false;
+    slot_passed[k] := false;
+
+    -- lane 0 no longer waits once it holds the counter
+    -- This is done at the next check, so that the takes of the cycle in
+    -- which the reservation reaches lane 0 still show in the count.
+    if holder_before[k] = 0 then
+      waiting[k] := false;
+      lost_waiting[k] := 0;
+    end;
   end;
 
   -- collect V0 targets, 0 for none or 1 + counter
   header := v0;
   for l : Lane do
     target[l] := 0;
+    has_slot[l] := true;
     outcome[l] := IDLE;
-    missed[l] := false;
+    events[l].kind := NO_EVENT;
+    undefine events[l].counter;
   end;
   if !Empty(header) then
     if header.entry != queue[header.sub_queue].expected then
@@ -309,39 +383,62 @@ begin
       outcome[0] := v0_launch ? LAUNCH : WITHDRAW;
     else
       target[0] := header.sub_queue + 1;
+      has_slot[0] := crossbar_slots > 0;
     end;
   end;
   if SCOPE = CREDIT then
-    target[1] := OtherTarget(other1);
-    if LANES = 3 then
-      target[LANES - 1] := OtherTarget(other2);
+    choice[0] := 0;
+    choice[1] := other1;
+    if LANES >= 3 then
+      choice[2] := other2;
+    end;
+    if LANES >= 4 then
+      choice[3] := other3;
+    end;
+    -- choice is 0 for no V0 header, 1 for a header to X and 2 for one
+    -- without a crossbar slot
+    for l : Lane do
+      if l != 0 & choice[l] != 0 then
+        target[l] := X + 1;
+        has_slot[l] := choice[l] = 1;
+      end;
     end;
   end;
 
   -- check and spend credits in rotating lane order
+  -- A header without a crossbar slot asks for no credit.
   for step : 0..LANES - 1 do
     lane := (v0_priority + step) % LANES;
     if target[lane] != 0 then
       c := target[lane] - 1;
+      events[lane].counter := c;
       if holder_before[c] = NO_LANE | holder_before[c] = lane then
         spendable := credits[c] >= 1;
       else
         spendable := credits[c] >= 2;
       end;
-      -- another lane without a slot is the same as one without a header
-      if spendable & (lane != 0 | crossbar_slots > 0) then
+      if !has_slot[lane] then
+        outcome[lane] := WITHDRAW;
+        events[lane].kind := SLOT_MISS;
+      elsif spendable then
         outcome[lane] := LAUNCH;
+        events[lane].kind := SPEND;
         credits[c] := credits[c] - 1;
         counters[c].outstanding := counters[c].outstanding + 1;
         if lane = 0 then
           crossbar_slots := crossbar_slots - 1;
           grant_owed := grant_owed + 1;
-        elsif missed_on[c] & credits[c] = 0 then
-          taken_by_others[c] := taken_by_others[c] + 1;
+        elsif credits[c] = 0 then
+          if waiting[c] then
+            lost_waiting[c] := lost_waiting[c] + 1;
+          end;
+          if missed_on[c] & FAIRNESS = 2 then
+            lost_since_launch[c] := lost_since_launch[c] + 1;
+          end;
         end;
       else
         outcome[lane] := WITHDRAW;
-        missed[lane] := !spendable;
+        events[lane].kind := MISS;
       end;
     end;
   end;
@@ -356,21 +453,18 @@ begin
     queue[s].read := 0;
     queue[s].backoff := BACKOFF;
     withdrawn := s + 1;
-    if missed[0] then
+    -- A lane barred after its own age does not wait until the bar ends.
+    if events[0].kind = MISS & (counters[s].barred != 0 | !AGE_ENDS_WAIT) then
       missed_on[s] := true;
+    end;
+    if events[0].kind = MISS & counters[s].barred != 0 then
+      waiting[s] := holder_before[s] != 0
+        & (!REGISTERED_WAIT | counters[s].waiters[0] | ReservationSlotFree(0, s));
     end;
   else
   end;
 
-  -- collect this check's events, and swap in last check's if they apply late
-  for l : Lane do
-    events[l] := 0;
-    if outcome[l] = LAUNCH & target[l] != 0 then
-      events[l] := target[l];
-    elsif missed[l] then
-      events[l] := CLASSES + target[l];
-    end;
-  end;
+  -- swap in last check's events if they apply late
   order := v0_priority;
   if LATE_RESERVATION then
     order := (v0_priority + LANES - 1) % LANES;
@@ -381,11 +475,11 @@ begin
     end;
   end;
 
-  -- pass reservations on spends, then take or wait on misses
+  -- pass reservations on spends
   for step : 0..LANES - 1 do
     lane := (order + step) % LANES;
-    if events[lane] != 0 & events[lane] <= CLASSES then
-      c := events[lane] - 1;
+    if events[lane].kind = SPEND then
+      c := events[lane].counter;
       if counters[c].holder = lane then
         PassReservation(c);
       elsif counters[c].waiters[lane] then
@@ -393,16 +487,24 @@ begin
       end;
     end;
   end;
+
+  -- take, wait on or restart on credit misses
   for step : 0..LANES - 1 do
     lane := (order + step) % LANES;
-    if events[lane] > CLASSES then
-      c := events[lane] - CLASSES - 1;
+    if events[lane].kind = MISS then
+      c := events[lane].counter;
       if counters[c].holder = NO_LANE then
-        if ReservationSlotFree(lane, c) then
+        if ReservationSlotFree(lane, c) & counters[c].barred != lane then
           counters[c].holder := lane;
           counters[c].timer := 0;
+          counters[c].age := 0;
         end;
-      elsif counters[c].holder != lane & !counters[c].waiters[lane] then
+      elsif counters[c].holder = lane then
+        if TIMER_RESTART then
+          counters[c].timer := 0;
+          restarted[c] := true;
+        end;
+      elsif !counters[c].waiters[lane] then
         if ReservationSlotFree(lane, c) then
           counters[c].waiters[lane] := true;
         end;
@@ -410,15 +512,63 @@ begin
     end;
   end;
 
-  -- step the timers of reservations held since before this cycle
+  -- a holder without a slot passes the reservation on and waits behind it
+  -- A lane that the pass has just made holder did not hold the counter at
+  -- the check, so its own slot miss leaves the reservation alone.
+  for step : 0..LANES - 1 do
+    lane := (order + step) % LANES;
+    if events[lane].kind = SLOT_MISS then
+      c := events[lane].counter;
+      if counters[c].holder = lane & !slot_passed[c] then
+        if SLOT_MISS_PASS & AnyWaiter(c) then
+          PassReservation(c);
+          counters[c].waiters[lane] := true;
+          slot_passed[c] := true;
+          if lane = 0 then
+            waiting[c] := true;
+            lost_since_launch[c] := 0;
+          end;
+        elsif TIMER_RESTART then
+          counters[c].timer := 0;
+          restarted[c] := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- step the timers and the age of reservations held since before this cycle
   if SCOPE = CREDIT then
     v0_priority := (v0_priority + 1) % LANES;
-    for k : Class do
-      if v0_priority = 0 & counters[k].holder != NO_LANE & counters[k].holder = holder_before[k] then
-        if counters[k].timer = TIMEOUT_STEPS - 1 then
+    step_phase := (step_phase + 1) % STEP_CYCLES;
+    tick := false;
+    if step_phase = 0 then
+      tick := tick_phase = TIMEOUT_STEPS - 1;
+      tick_phase := (tick_phase + 1) % TIMEOUT_STEPS;
+    end;
+    for k : SubQueue do
+      if tick then
+        counters[k].barred := NO_LANE;
+      end;
+      if step_phase = 0 & counters[k].holder != NO_LANE & counters[k].holder = holder_before[k] then
+        if tick & counters[k].age = AGE_TICKS - 1 then
+          -- lane 0 loses its place here and counts again from its next miss
+          if counters[k].holder = 0 & AGE_ENDS_WAIT then
+            missed_on[k] := false;
+            lost_since_launch[k] := 0;
+          end;
+          if AGE_BAR & !AnyWaiter(k) then
+            counters[k].barred := counters[k].holder;
+          end;
+          PassReservation(k);
+        elsif !restarted[k] & counters[k].timer = TIMEOUT_STEPS - 1 then
           PassReservation(k);
         else
-          counters[k].timer := counters[k].timer + 1;
+          if !restarted[k] then
+            counters[k].timer := counters[k].timer + 1;
+          end;
+          if tick then
+            counters[k].age := counters[k].age + 1;
+          end;
         end;
       end;
     end;
@@ -441,8 +591,8 @@ begin
 
   -- pick a sub-queue from registered state, since V0 has no bypass to it
   picked := false;
-  for step : 0..CLASSES - 1 do
-    s := (round_robin + step) % CLASSES;
+  for step : 0..SUB_QUEUES - 1 do
+    s := (round_robin + step) % SUB_QUEUES;
     if !picked & skid_free > 0 & registered[s].backoff = 0 & registered[s].read < registered[s].count then
       picked := true;
       pick := s;
@@ -479,7 +629,7 @@ begin
     read_out.entry := entry;
     read_out.drop := registered[pick].drop[entry];
     read_out.overwritten := false;
-    round_robin := (pick + 1) % CLASSES;
+    round_robin := (pick + 1) % SUB_QUEUES;
     skid_free := skid_free - 1;
     -- a rewind in the same cycle wins over the read pointer step
     if withdrawn != pick + 1 then
@@ -488,7 +638,7 @@ begin
   end;
 
   -- count down the backoff
-  for q : Class do
+  for q : SubQueue do
     if queue[q].backoff > 0 & withdrawn != q + 1 then
       queue[q].backoff := queue[q].backoff - 1;
     end;
@@ -496,19 +646,31 @@ begin
 
   -- add credit returns and grants in the same cycle as the spends
   if SCOPE = CREDIT then
-    for k : Class do
-      if (k = 0 & returns % 2 = 1) | (k = 1 & returns / 2 = 1) then
-        credits[k] := credits[k] + 1;
-        counters[k].outstanding := counters[k].outstanding - 1;
+    for k : SubQueue do
+      if k = 0 then
+        returned := returns0;
+      elsif k = 1 then
+        returned := returns1;
+      else
+        returned := returns2;
       end;
+      credits[k] := credits[k] + returned;
+      counters[k].outstanding := counters[k].outstanding - returned;
       counters[k].credits := credits[k];
     end;
     if granted then
       crossbar_slots := crossbar_slots + 1;
       grant_owed := grant_owed - 1;
-      grant_wait := 0;
-    elsif grant_owed > 0 then
-      grant_wait := grant_wait + 1;
+    end;
+
+    -- count how long a reserved credit idles under one holder
+    for k : SubQueue do
+      if !Idle(k) | counters[k].holder != holder_before[k] then
+        counters[k].idle := 0;
+      elsif step_phase = 0 & counters[k].idle <= TIMEOUT_STEPS then
+        counters[k].idle := counters[k].idle + 1;
+      end;
+
     end;
   end;
 
@@ -518,11 +680,11 @@ begin
   end;
 end;
 
-ruleset silent_req : boolean do
+ruleset silent_req : 0..(LIVENESS_CHECK & REQ_QUEUE ? 1 : 0) do
   startstate "reset"
   begin
     undefine queue;
-    for s : Class do
+    for s : SubQueue do
       queue[s].head := 0;
       queue[s].count := 0;
       queue[s].read := 0;
@@ -540,24 +702,33 @@ ruleset silent_req : boolean do
 
     crossbar_slots := 0;
     grant_owed := SLOTS;
-    grant_wait := 0;
 
-    for c : Class do
+    for c : SubQueue do
       counters[c].credits := 0;
       counters[c].outstanding := EGRESS_SPACE;
-      counters[c].silent := false;
+      counters[c].silent := SCOPE = CREDIT & DEAD_QUEUE & c = Z;
       counters[c].holder := NO_LANE;
       counters[c].timer := 0;
+      counters[c].age := 0;
+      counters[c].barred := NO_LANE;
+      counters[c].idle := 0;
       for l : Lane do
         counters[c].waiters[l] := false;
       end;
+      waiting[c] := false;
       missed_on[c] := false;
-      taken_by_others[c] := 0;
+      lost_waiting[c] := 0;
+      lost_since_launch[c] := 0;
     end;
-    counters[REQ].silent := SCOPE = CREDIT & silent_req;
+    if REQ_QUEUE then
+      counters[Y].silent := SCOPE = CREDIT & (silent_req = 1 | !REQ_RETURNS);
+    end;
     v0_priority := 0;
+    step_phase := 0;
+    tick_phase := 0;
     for l : Lane do
-      late_events[l] := 0;
+      late_events[l].kind := NO_EVENT;
+      undefine late_events[l].counter;
     end;
   end;
 end;
@@ -567,24 +738,27 @@ ruleset arrival : Arrival; v0_launch : boolean; bank_won : boolean do
     SCOPE = PIPELINE & ArrivalAllowed(arrival)
   ==>
   begin
-    Cycle(arrival, 0, false, 0, 0, v0_launch, bank_won);
+    Cycle(arrival, 0, 0, 0, false, 0, 0, 0, v0_launch, bank_won);
   end;
 end;
 
-ruleset arrival : Arrival; returns : 0..3; granted : boolean;
-        other1 : OtherChoice; other2 : 0..SECOND_OTHER_CHOICES - 1 do
+ruleset arrival : Arrival; returns0 : Credits; returns1 : 0..SECOND_RETURNS; returns2 : 0..THIRD_RETURNS;
+        granted : boolean; other1 : OtherChoice; other2 : 0..SECOND_OTHER_CHOICES - 1;
+        other3 : 0..THIRD_OTHER_CHOICES - 1 do
   rule "clock cycle"
     SCOPE = CREDIT & ArrivalAllowed(arrival)
-    & ReturnAllowed(0, returns % 2 = 1) & ReturnAllowed(1, returns / 2 = 1)
-    & GrantAllowed(granted)
+    & ReturnAllowed(0, returns0)
+    & (SUB_QUEUES < 2 | ReturnAllowed(1, returns1))
+    & (SUB_QUEUES < 3 | ReturnAllowed(2, returns2))
+    & (!granted | grant_owed > 0)
   ==>
   begin
-    Cycle(arrival, returns, granted, other1, other2, false, false);
+    Cycle(arrival, returns0, returns1, returns2, granted, other1, other2, other3, false, false);
   end;
 end;
 
 invariant "egress credits conserved"
-  forall c : Class do
+  forall c : SubQueue do
     counters[c].credits + counters[c].outstanding = EGRESS_SPACE
   end;
 
@@ -592,14 +766,14 @@ invariant "skid free count matches the skid"
   skid_free + skid_count + (Empty(read_out) ? 0 : 1) + (skid_pop ? 1 : 0) = SKID_PLACES;
 
 invariant "a holder is never its own waiter"
-  forall c : Class do
+  forall c : SubQueue do
     counters[c].holder = NO_LANE | !counters[c].waiters[counters[c].holder]
   end;
 
 invariant "a reservation slot serves one counter"
   forall l : Lane do
-    forall c : Class do
-      forall d : Class do
+    forall c : SubQueue do
+      forall d : SubQueue do
         c = d | ReservationSlot(c) != ReservationSlot(d)
         | !((counters[c].holder = l | counters[c].waiters[l])
             & (counters[d].holder = l | counters[d].waiters[l]))
@@ -608,11 +782,23 @@ invariant "a reservation slot serves one counter"
   end;
 
 invariant "a lane that keeps missing is not starved"
-  forall c : Class do
-    taken_by_others[c] <= STARVATION_BOUND
+  forall c : SubQueue do
+    lost_waiting[c] <= STARVATION_BOUND
   end;
 
-liveness "a class with credits drains"
-  forall s : Class do
+invariant "a lane keeps its turn until it launches"
+  FAIRNESS < 2
+  | forall c : SubQueue do
+      lost_since_launch[c] <= STARVATION_BOUND
+    end;
+
+invariant "a reserved credit idles at most the timeout"
+  forall c : SubQueue do
+    counters[c].idle <= TIMEOUT_STEPS
+  end;
+
+liveness "a sub-queue with credits drains"
+  !LIVENESS_CHECK
+  | forall s : SubQueue do
     counters[s].silent | queue[s].count = 0
   end;

@@ -56,20 +56,30 @@ const
 
   -- The register port drops a held request, and clears the abandoned flag,
   -- while its clk_mgmt synchronizer of the core reset shows the core in
-  -- reset. Set to false to leave out that synchronizer's term, so that a
-  -- broken variant fails for its own reason.
+  -- reset. Set to false to leave out that synchronizer's term.
   POWER_UP_DROP : true;
 
   -- The clear lasts CLEAR_EDGES core edges after the register port's
   -- synchronizer stops showing the core reset, or after the release of the
-  -- core reset when CLEAR_FROM_PORT is false.
+  -- core reset when CLEAR_FROM_PORT is false. Those edges also wait for
+  -- CLEAR_MGMT_EDGES clk_mgmt edges after the release, which stands for the
+  -- 256-cycle clear outlasting three clk_mgmt cycles. A core reset too short
+  -- for the port to see needs this margin, because the port's view then
+  -- never shows it.
   CLEAR_EDGES : 2;
   CLEAR_FROM_PORT : true;
+  CLEAR_MGMT_EDGES : 3;
+
+  -- Release 2.0 holds the second stage of the core's request synchronizer
+  -- clear while the core is in reset and until the clear ends. Set to false
+  -- for the core of release 1.3 and earlier, which lets the power-up drop
+  -- fail.
+  REQUEST_SYNC_CLEAR : true;
 
   -- Set to true to hold every core reset of an abandon rule until the
   -- register port has seen it at RESET_MGMT_EDGES clk_mgmt edges and
-  -- RESET_CORE_EDGES clk_core edges have followed the last of them. The
-  -- shipped rule still fails with it, so it is off by default.
+  -- RESET_CORE_EDGES clk_core edges have followed the last of them. It did
+  -- not mend release 1.3's core, and it is off by default.
   CORE_RESET_MIN : false;
   RESET_MGMT_EDGES : 1;
   RESET_CORE_EDGES : 2;
@@ -104,6 +114,7 @@ type
   ClearCount : 0..CLEAR_EDGES;
   ResetMgmtCount : 0..RESET_MGMT_EDGES;
   ResetCoreCount : 0..RESET_CORE_EDGES;
+  ReleaseCount : 0..CLEAR_MGMT_EDGES;
   HostPhase : enum {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_RELEASE, HOST_IN_RESET};
   ResetStage : 0..5;
 
@@ -116,6 +127,7 @@ var
   -- block, port side
   core_phase : CorePhase;
   clear_edges : ClearCount;
+  release_edges : ReleaseCount;
   reset_mgmt_edges : ResetMgmtCount;
   reset_core_edges : ResetCoreCount;
   block_link_up : boolean;
@@ -175,6 +187,11 @@ var
 
   -- resets stop for good once this is set
   quiet : boolean;
+
+  -- a core reset that the register port has not sampled yet, and a clear
+  -- after one that it never sampled
+  reset_unseen : boolean;
+  short_reset : boolean;
 
 -- channel access
 
@@ -307,6 +324,7 @@ begin
 
   core_phase := CORE_CLEAR;
   clear_edges := 0;
+  release_edges := 0;
   reset_mgmt_edges := 0;
   reset_core_edges := 0;
   block_link_up := false;
@@ -378,6 +396,8 @@ begin
   xb_to_block.count := 0;
 
   quiet := false;
+  reset_unseen := false;
+  short_reset := false;
 end;
 end;
 
@@ -604,6 +624,12 @@ begin
     core_phase := CORE_RESET;
     reset_mgmt_edges := 0;
     reset_core_edges := 0;
+    reset_unseen := true;
+    short_reset := false;
+    if REQUEST_SYNC_CLEAR then
+      echo_before := request_sync;
+      request_sync := false;
+    end;
   else
     core_phase := CORE_CLEAR;
   end;
@@ -643,14 +669,16 @@ rule "core reset releases"
 begin
   core_phase := CORE_CLEAR;
   clear_edges := 0;
+  release_edges := 0;
+  short_reset := reset_unseen;
+  reset_unseen := false;
 end;
 
 -- The clear takes 256 cycles, far longer than a round trip to either
 -- neighbour, so ready rises only after both neighbours have seen it fall and
 -- every header, credit and grant driven before that has arrived. The
--- register scope keeps only two core edges after the register port's
--- synchronizer stops showing the core reset. That synchronizer lags by at
--- most two clk_mgmt edges (8 ns), while 256 core cycles take at least 227 ns.
+-- register scope keeps only two core edges once the margin has passed (see
+-- CLEAR_MGMT_EDGES), while 256 core cycles take at least 227 ns.
 rule "clear ends"
   core_phase = CORE_CLEAR
   & (SCOPE != REGISTER | clear_edges = CLEAR_EDGES)
@@ -837,6 +865,11 @@ begin
   port_idle := !request_q & !echo_sync & !done_sync;
   core_running := !(POWER_UP_DROP & core_reset_sync);
 
+  -- count the edges since the core's reset release
+  if core_phase = CORE_CLEAR & release_edges < CLEAR_MGMT_EDGES then
+    release_edges := release_edges + 1;
+  end;
+
   -- count the port's view of the core reset
   if CORE_RESET_MIN & core_phase = CORE_RESET & core_reset_sync
      & reset_mgmt_edges < RESET_MGMT_EDGES then
@@ -939,6 +972,9 @@ begin
     core_reset_sync := core_reset_meta;
     core_reset_meta := core_phase = CORE_RESET;
   end;
+  if core_phase = CORE_RESET then
+    reset_unseen := false;
+  end;
 
   -- step the reset stage
   if mgmt_reset_stage > 0 & mgmt_reset_stage < 5 then
@@ -968,6 +1004,7 @@ ruleset finish : boolean do
 
     -- count the clear
     if core_phase = CORE_CLEAR & clear_edges < CLEAR_EDGES
+       & release_edges = CLEAR_MGMT_EDGES
        & (!CLEAR_FROM_PORT | (!core_reset_meta & !core_reset_sync)) then
       clear_edges := clear_edges + 1;
     end;
@@ -996,7 +1033,7 @@ ruleset finish : boolean do
     end;
 
     -- step the request synchronizer
-    request_sync := request_meta;
+    request_sync := request_meta & (!REQUEST_SYNC_CLEAR | Ready());
     request_meta := request_q;
   end;
 end;
@@ -1065,3 +1102,15 @@ liveness "every register request is answered"
 
 liveness "every acknowledge falls again"
   SCOPE != REGISTER | !quiet | host_phase != HOST_WAIT_RELEASE;
+
+-- the short core reset of the interface page
+cover "a core reset ends before the register port sees it"
+  SCOPE != REGISTER | !CORE_RESETS | short_reset;
+
+cover "a lowered request is held through the clear of a short core reset"
+  SCOPE != REGISTER | !CORE_RESETS | !AbandonRule()
+  | (short_reset & core_phase = CORE_CLEAR & request_q & !mgmt_req);
+
+cover "the core performs a held request again after a short core reset"
+  SCOPE != REGISTER | !CORE_RESETS | !AbandonRule()
+  | (short_reset & reg_active & host_phase = HOST_WAIT_RELEASE);

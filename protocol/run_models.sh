@@ -5,6 +5,7 @@ set -u
 
 build=${1:-build/protocol}
 threads=${2:-4}
+pattern=${3:-}
 limit_seconds=300
 source_dir=$(dirname "$0")
 passed=0
@@ -33,6 +34,9 @@ report() {
 run() {
   local name=$1 model=$2 expect=$3
   shift 3
+  if [ -n "$pattern" ] && ! [[ $name =~ $pattern ]]; then
+    return
+  fi
   local source="$build/$name.m"
   local log="$build/$name.log"
 
@@ -91,35 +95,56 @@ run() {
 }
 
 older="request answered with an older operation's result"
+address="core captures the address while it changes"
 
 run messages_port            messages pass SCOPE=0
 run messages_crossbar        messages pass SCOPE=1
 run messages_register        messages pass SCOPE=2
 run messages_address         messages pass SCOPE=2 ADDRESS_CHECK=true
-
-# broken variants leave out the power-up drop, which fails on its own
 run messages_no_drop         messages pass SCOPE=2 ADDRESS_CHECK=true POWER_UP_DROP=false
-run messages_broken          messages "$older" SCOPE=2 BROKEN_DONE=true POWER_UP_DROP=false
-run messages_result_reset    messages "request answered with a cleared result" \
-    SCOPE=2 RESET_CLEARS_RESULT=true POWER_UP_DROP=false
-run messages_first_draft     messages "$older" \
-    SCOPE=2 ADDRESS_CHECK=true RESET_RULE=1 POWER_UP_DROP=false
 
+# broken variants of release 2.0's rule
+run messages_broken          messages "$older" SCOPE=2 BROKEN_DONE=true
+run messages_result_reset    messages "request answered with a cleared result" \
+    SCOPE=2 RESET_CLEARS_RESULT=true
+run messages_first_draft     messages "$older" SCOPE=2 ADDRESS_CHECK=true RESET_RULE=1
+run messages_clear_margin_2  messages "$older" SCOPE=2 CLEAR_MGMT_EDGES=2
+
+# older releases, whose core does not hold its request synchronizer clear
 run messages_1_0_stall       messages deadlock \
-    SCOPE=2 RELEASE_1_0_ACK=true MGMT_RESETS=false CORE_RESETS=false
+    SCOPE=2 REQUEST_SYNC_CLEAR=false RELEASE_1_0_ACK=true MGMT_RESETS=false CORE_RESETS=false
 run messages_1_0_mgmt_reset  messages "$older" \
-    SCOPE=2 RELEASE_1_0_ACK=true CORE_RESETS=false RESETS_STOP=false
+    SCOPE=2 REQUEST_SYNC_CLEAR=false RELEASE_1_0_ACK=true CORE_RESETS=false RESETS_STOP=false
 run messages_1_0_core_reset  messages "$older" \
-    SCOPE=2 RELEASE_1_0_ACK=true MGMT_RESETS=false RESETS_STOP=false
-run messages_address_1_2     messages "core captures the address while it changes" \
-    SCOPE=2 ADDRESS_CHECK=true RESET_RULE=0
-run messages_register_1_2    messages "$older" SCOPE=2 RESET_RULE=0
+    SCOPE=2 REQUEST_SYNC_CLEAR=false RELEASE_1_0_ACK=true MGMT_RESETS=false RESETS_STOP=false
+run messages_address_1_2     messages "$address" \
+    SCOPE=2 REQUEST_SYNC_CLEAR=false ADDRESS_CHECK=true RESET_RULE=0
+run messages_register_1_2    messages "$older" SCOPE=2 REQUEST_SYNC_CLEAR=false RESET_RULE=0
+run messages_register_1_3    messages "$older" SCOPE=2 REQUEST_SYNC_CLEAR=false
+run messages_address_1_3     messages "$address" SCOPE=2 REQUEST_SYNC_CLEAR=false ADDRESS_CHECK=true
 
 run lane_pipeline            lane pass SCOPE=0
-run lane_credit              lane pass SCOPE=1
-run lane_three_lanes         lane pass SCOPE=1 LANES=3
-run lane_broken              lane 'invariant "a lane that keeps missing is not starved" failed' \
-    SCOPE=1 ONE_RESERVATION_PER_LANE=true
+
+# credit runs without liveness
+credit="SCOPE=1 LIVENESS_CHECK=false"
+starved='invariant "a lane that keeps missing is not starved" failed'
+turn='invariant "a lane keeps its turn until it launches" failed'
+idle='invariant "a reserved credit idles at most the timeout" failed'
+
+run lane_credit              lane pass $credit REQ_RETURNS=false
+run lane_two_classes         lane pass $credit SLOTS=1 OTHER_SLOT_MISS=false AGE_BAR=false
+run lane_three_lanes         lane pass $credit LANES=3 REQ_QUEUE=false
+run lane_four_lanes          lane pass $credit LANES=4 REQ_QUEUE=false OTHER_SLOT_MISS=false
+run lane_stalled_sub_queue   lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true
+run lane_sub_queue_slots     lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true SLOT_PER_SUB_QUEUE=true
+run lane_registered_wait     lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true REGISTERED_WAIT=true FAIRNESS=1
+run lane_broken              lane "$starved" $credit REQ_RETURNS=false ONE_RESERVATION_PER_LANE=true
+run lane_slow_egress_age     lane "$turn" $credit REQ_RETURNS=false AGE_ENDS_WAIT=false
+
+# release 1.3's reservation rules
+run lane_late_1_3            lane "$starved" $credit REQ_RETURNS=false LATE_RESERVATION=true FAIRNESS=1
+run lane_timer_1_3           lane "$turn" $credit REQ_RETURNS=false TIMER_RESTART=false
+run lane_slot_miss_1_3       lane "$idle" $credit REQ_RETURNS=false SLOT_MISS_PASS=false
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
