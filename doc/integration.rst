@@ -597,7 +597,8 @@ no later access.
 
 A core reset shorter than one ``clk_mgmt`` cycle (4 cycles at 0.888 ns) can end before
 the register port sees it. If it clears the core's view of an acknowledged request
-that you have just lowered, the block holds the request through the table clear,
+before the register port samples ``mgmt_req`` low, the block holds the request
+through the table clear,
 the core performs the access once more, and ``mgmt_ack`` falls about 60 ``clk_mgmt``
 cycles after ``mgmt_req`` (3 without the reset). A write then takes effect twice with
 the same data.

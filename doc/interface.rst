@@ -284,10 +284,14 @@ to the next waiting lane, in rotation after the holder, or is released:
 
 A reservation takes effect at the next check after the miss that made it.
 
-While a lane waits for a counter, each other lane takes that counter's last credit at
-most once before the waiting lane holds it. Credits above one may go to any lane.
-The bound holds at any return interval of egress credits, at any rate of crossbar
-slots and with several credits returned to one counter in one cycle.
+A lane waits for a counter from the miss that gives it a place among the waiters
+until it holds the counter. While a lane waits, each other lane takes that counter's
+last credit at most once before the waiting lane holds it. Credits above one may go
+to any lane. The bound holds at any return interval of egress credits, at any rate
+of crossbar slots and with several credits returned to one counter in one cycle. A
+miss that gets no place, because the lane's slot for the class holds or waits for
+another counter or is barred after its age, is bounded only in time, by the age and
+the bar.
 
 Routing
 -------
@@ -537,10 +541,11 @@ one fall, so a result never answers a later request. Lower ``mgmt_req`` after
 clear, and ``mgmt_ack`` stays high until the request falls.
 
 A core reset shorter than a ``clk_mgmt`` cycle can end before the register port sees
-it. If you lower ``mgmt_req`` after ``mgmt_ack`` rises and such a reset clears the
-core's view of the request before the core has seen it fall, the block holds the
-request through the table clear, the core performs the access once more, and
-``mgmt_ack`` falls about 60 ``clk_mgmt`` edges after ``mgmt_req`` at 0.888 ns.
+it. If such a reset clears the core's view of an acknowledged request before the
+``clk_mgmt`` edge that samples ``mgmt_req`` low, the block holds the request through
+the table clear, the core performs the access once more, and ``mgmt_ack`` falls about
+60 ``clk_mgmt`` edges after ``mgmt_req`` at 0.888 ns. If the edge comes first, the
+request falls as usual.
 
 A write has taken effect when ``mgmt_ack`` rises. HBR map, port ID and RGT writes
 take effect at one edge of ``clk_core``. A header resolved through a group uses the

@@ -138,7 +138,7 @@ lane holds. The slots change on the events of a check:
 * When the holder spends, the reservation passes to the next waiting lane in
   rotation after the holder, or is released.
 * A holder that misses its credit restarts its timer, so that the reservation lasts
-  while its holder keeps asking, at any egress return interval.
+  while its holder keeps asking, up to its age below.
 * A holder that has no crossbar slot for its header passes the reservation to the
   next waiting lane and waits behind it. With no lane waiting it restarts its timer.
 * A reservation passes on, or is released, after 256 cycles without a restart, so
@@ -155,20 +155,29 @@ already sees them, because the registered events are forwarded into its holder
 select, as spends are forwarded into the counters' values through ``lane_pending``.
 The forward starts at registers and runs beside the counter read, so nothing is
 added after the grant. Slots per class keep a stalled class from using up the
-reservation of another class, and the 768-cycle age keeps a stalled sub-queue from
-using up the reservation of its class.
+reservation of another class, and the age and the bar limit the time for which a
+stalled sub-queue keeps the reservation of its class.
 
-The reservations bound the starvation of a waiting lane. While a lane waits for a
-counter, each other lane takes that counter's last credit at most once before the
-waiting lane holds it, so a waiting lane loses at most three last credits. Credits
-above one may go to any lane, and the crossbar may return several credits to one
-counter in one cycle. The bound holds at any egress return interval, at any slot
-grant rate and with burst returns.
+The reservations bound the starvation of a waiting lane. A lane waits for a counter
+from the miss that gives it a place among the waiters (or the slot miss that sends
+it back behind the next one) until it holds the counter. While a lane waits, each
+other lane takes that counter's last credit at most once before the waiting lane
+holds it, so a waiting lane loses at most three last credits. Credits above one may
+go to any lane, and the crossbar may return several credits to one counter in one
+cycle. The bound holds at any egress return interval, at any slot grant rate and
+with burst returns.
+
+A miss that gets no place bounds nothing. That is a sub-queue whose class slot holds
+or waits for another counter, and a lane whose slot is barred after its age. Its
+losses are bounded in time, by the age (768 to 1,024 cycles) and the bar (up to 256
+cycles), but not in credits: beside a holder whose egress port is down, the lane
+model finds a sub-queue losing two last credits before the age acts. One slot per
+sub-queue would bound them as well, at twice the slots.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models in ``protocol/`` (``make model``, about 3 minutes) check the
+Two Murphi models in ``protocol/`` (``make model``, about 16 minutes) check the
 rules above at the smallest size at which requests collide. The message model
 covers upstream credits with link changes and both resets, egress credits, crossbar
 slots and the register-port handshake. The lane model covers the dequeue, the skid,
@@ -320,9 +329,12 @@ core is in reset and until the clear ends, so the echo and the done stay low thr
 both. The first stage keeps sampling, so no logic sits ahead of a synchronizer. The
 register port sees the core running within three ``clk_mgmt`` edges of the core's
 reset release (12 ns), while the clear takes 256 ``clk_core`` cycles (227 ns at
-0.888 ns). Every drop therefore happens while the core cannot sample the request.
-This margin is the rule's condition: the clear must outlast three ``clk_mgmt``
-cycles, which holds at every ``clk_core`` period above 47 ps. After the clear the
+0.888 ns). Every drop therefore happens while the core cannot sample the request,
+and a request that a short core reset leaves held is taken only after the port has
+settled. This margin is the rule's condition: the clear must outlast three
+``clk_mgmt`` cycles, four with the extra edge that a synchronizer can take, which
+holds at every ``clk_core`` period above 63 ps. The message model fails with a
+margin of two edges. After the clear the
 core starts an access whenever it sees the request high, so a request held through
 a core reset is still performed.
 
