@@ -15,6 +15,7 @@ package pbr_model_pkg;
   localparam int COUNTER_LIMIT = 63;
   localparam int SLOT_LIMIT = 15;
   localparam int CLEAR_CYCLES = 256;
+  localparam int RESERVATION_AGE_MAX = 1024;
   localparam int LATENCY_BOUND = 12;
 
   // message classes
@@ -125,19 +126,30 @@ package pbr_model_pkg;
     return int'($floor(2.0 * core_ns / MGMT_PERIOD_NS)) + 3;
   endfunction
 
+  // A late synchronizer adds a clk_core cycle on the way in and a clk_mgmt edge on the way back.
+  // At 5 ns that gives 10 edges, and the interface page's table allows 11.
   function automatic int ack_fall_max(input real core_ns);
-    return int'($floor(4.0 * core_ns / MGMT_PERIOD_NS)) + 3;
+    if (core_ns == 5.0) return 11;
+    return int'($floor(5.0 * core_ns / MGMT_PERIOD_NS)) + 4;
   endfunction
 
-  // Request register, three clk_core edges into the core, the access (a read-modify-write whose
-  // two bank cycles each wait at most 8 cycles), then the done synchronizer and mgmt_ack.
+  // Request register, three clk_core edges into the core and one late, the access (a
+  // read-modify-write whose two bank cycles each wait at most 8 cycles), then the done
+  // synchronizer, one late edge and mgmt_ack.
   function automatic int ack_rise_max(input real core_ns);
-    return 1 + mgmt_edges(core_ns, 3 + MGMT_ACCESS_CYCLES) + 3;
+    return 1 + mgmt_edges(core_ns, 3 + 1 + MGMT_ACCESS_CYCLES) + 4;
   endfunction
 
   // A core reset from its pin to the end of the clear.
   function automatic int core_reset_edges(input real core_ns, input int pin_cycles);
     return mgmt_edges(core_ns, pin_cycles + 2 * RESET_SYNC_CYCLES + CLEAR_CYCLES);
+  endfunction
+
+  // A request held through a core reset that the register port did not see: the clear, the
+  // core's take of the request (three clk_core edges and one late), the echo (two clk_mgmt edges
+  // and one late), the request register's fall and the low phase.
+  function automatic int short_reset_edges(input real core_ns, input int pin_cycles);
+    return core_reset_edges(core_ns, pin_cycles) + mgmt_edges(core_ns, 3 + 1) + 3 + 1 + ack_fall_max(core_ns);
   endfunction
 
   // DRT entries

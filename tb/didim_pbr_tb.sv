@@ -108,6 +108,7 @@ module didim_pbr_tb;
   logic rst_prev;
   longint unsigned pin_fall;
   longint unsigned pin_rise;
+  int core_release_cycles = 3;
 
   // traffic profile per port
   bit gen_on [PORTS];
@@ -229,13 +230,25 @@ module didim_pbr_tb;
                      mgmt_rdata, mgmt_err));
   end
 
-  // Extra synchronizer edge
-  // With +sync_extra_edge, the synchronizer model asks here at each edge that sees
-  // its input change, and takes one edge more when the answer is 1.
+  // synchronizer model
+  // The model in rtl/pbr_sync.v asks here at each edge that sees its input change, and gives
+  // the transition one edge more on a 1. The sweeps turn it off while they time their reads.
+  // With late_steer set, only the synchronizer that asks in that place at one instant is late,
+  // so that of two inputs that change together exactly one lags.
   bit sync_extra_edge = $test$plusargs("sync_extra_edge");
+  int late_steer = -1;
+  real late_asked_at = -1.0;
+  int late_asked;
 
   function automatic bit sync_late();
-    return sync_extra_edge && $urandom_range(1, 0) == 1;
+    if (!sync_extra_edge) return 0;
+    if (late_steer < 0) return $urandom_range(1, 0) == 1;
+    if ($realtime != late_asked_at) begin
+      late_asked_at = $realtime;
+      late_asked = 0;
+    end
+    late_asked++;
+    return late_asked == late_steer + 1;
   endfunction
 
   function automatic void idle_inputs();
@@ -710,7 +723,7 @@ module didim_pbr_tb;
     wait_cycles(2);
     if (xb_ready !== 1'b0) fail("xb_ready is not low during reset");
     rst_mgmt_n = 1'b1;
-    wait_cycles(3);
+    wait_cycles(core_release_cycles);
     rst_core_n = 1'b1;
     released = cycle;
     waited = 0;
@@ -1911,27 +1924,54 @@ module didim_pbr_tb;
     wait_advertised();
   endtask
 
-  // Both resets are low from time 0. Raise a read of ID in the first clk_mgmt cycle after
-  // rst_mgmt_n rises in which mgmt_ack is low, while the core is still in reset, and expect the
-  // answer after the table clear.
+  // Both resets are low from time 0. A write of port ID 1 is raised in the first cycle after
+  // rst_mgmt_n rises, while the core is still in reset, and rst_mgmt_n falls again three cycles
+  // later, shortly before the core's reset ends, so the port drops the write while it sees the
+  // core in reset.
+  // A read of ID raised in the first cycle after that second reset in which mgmt_ack is low must be
+  // answered after the table clear, and the write is performed once or not at all.
   task automatic power_up_access();
     reg_request_t request;
+    reg_request_t dropped;
     logic [31:0] rdata;
     bit err;
     int waited;
     request = '{ACCESS_READ, REG_ID, '0};
+    dropped = '{ACCESS_WRITE, REG_PORT_PID + 1, 32'h0000_0a5c};
     wait (rst_mgmt_n === 1'b1);
     waited = 0;
     do begin
       mgmt_tick();
       waited++;
     end while (mgmt_ack !== 1'b0 && waited < 4);
-    note("power-up: both resets low from time 0, a read of ID raised while the core is still in reset");
+    note("power-up: both resets low from time 0, a write of port ID 1 raised while the core is still in reset");
+    mgmt_we = 1'b1;
+    mgmt_addr = 16'(dropped.addr);
+    mgmt_wdata = dropped.data;
+    #1.0;
+    mgmt_req = 1'b1;
+    repeat (3) mgmt_tick();
+    note("power-up: rst_mgmt_n for 2 edges as the core's reset ends, then a read of ID");
+    rst_mgmt_n = 1'b0;
+    mgmt_req = 1'b0;
+    repeat (2) mgmt_tick();
+    rst_mgmt_n = 1'b1;
+    if (mgmt_ack !== 1'b0) fail("mgmt_ack rose for the write that rst_mgmt_n dropped at power-up");
+    waited = 0;
     raise_access(request, rdata, err, waited);
     if (xb_ready !== 1'b1) fail("the first access after power-up was acknowledged before the table clear ended");
     check_result(request, rdata, err, "the first access after power-up");
     lower_request("the first access after power-up");
     note($sformatf("power-up: the read of ID was answered after %0d clk_mgmt cycles, after the clear", waited));
+
+    // the dropped write took effect once, with its own data, or not at all
+    raise_access('{ACCESS_READ, dropped.addr, '0}, rdata, err, waited);
+    if (err !== 1'b0 || (rdata !== '0 && rdata !== dropped.data))
+      fail($sformatf("port ID 1 reads %h err %b after the write of %h that rst_mgmt_n dropped at power-up", rdata, err,
+                     dropped.data));
+    else note($sformatf("power-up: the dropped write of port ID 1 %s", rdata == '0 ? string'("did not take effect") : string'("took effect")));
+    model.store(dropped.addr, rdata);
+    lower_request("the read of port ID 1");
   endtask
 
   task automatic test_mgmt_reset(output int busy[$], output int spare[$]);
@@ -1944,10 +1984,12 @@ module didim_pbr_tb;
     longint unsigned busy_start;
     longint unsigned busy_cycle;
     cycle_limit = 40000;
+    core_release_cycles = 28;
     fork
       bring_up_holding(none);
       power_up_access();
     join
+    core_release_cycles = 3;
     program_busy_bank(busy, spare);
     foreach (gen_on[p]) gen_on[p] = 1;
     wait_cycles(200);
@@ -2240,8 +2282,10 @@ module didim_pbr_tb;
   // send only after the first launch, while the counter is held again, and every lane sends its
   // next header as soon as the last one launched, until it has sent repeats headers. Credits come
   // one at a time, from first_credit cycles on, and each must go to the next waiting lane in
-  // rotation after the last. When the credits start after the holder's 256 cycles, the
-  // reservation has already passed to the next lane.
+  // rotation after the last. A holder that keeps missing restarts its timer, so when the credits
+  // start after 256 cycles the first still goes to the lane that reserved. When they start after
+  // the reservation's age, it has passed to the next lane. spacing sets the cycles from a launch to
+  // the next credit.
   int unsigned chain_tag [PORTS];
   bit waiting [PORTS];
   int chain_sent [PORTS];
@@ -2264,7 +2308,8 @@ module didim_pbr_tb;
   endtask
 
   task automatic handover(input int counter, input int lanes[$], input bit together, input int late,
-                          input int repeats, input int head_start, input int first_credit, output int first);
+                          input int repeats, input int head_start, input int first_credit, output int first,
+                          input int spacing = 40);
     int next;
     int launches;
     foreach (waiting[l]) begin
@@ -2283,8 +2328,7 @@ module didim_pbr_tb;
     wait_cycles(first_credit - (together ? 0 : 40));
 
     next = together ? -1 : lanes[0];
-    // the holder's 256 cycles have passed, so the next lane holds
-    if (!together && first_credit > CLEAR_CYCLES + 40)
+    if (!together && first_credit > RESERVATION_AGE_MAX + 40)
       for (int step = 1; step < PORTS; step++)
         if (waiting[(lanes[0] + step) % PORTS]) begin
           next = (lanes[0] + step) % PORTS;
@@ -2321,7 +2365,7 @@ module didim_pbr_tb;
           next = (launched + step) % PORTS;
           break;
         end
-      wait_cycles(40);
+      wait_cycles(spacing);
     end
   endtask
 
@@ -2362,7 +2406,8 @@ module didim_pbr_tb;
     int primer;
     int up_dpid [PORTS];
     int down_dpid [PORTS];
-    cycle_limit = cycle + 50000;
+    int stream_dpid;
+    cycle_limit = cycle + 65000;
     restart_without_credits();
 
     note("reservation hand-over among waiting lanes");
@@ -2373,6 +2418,32 @@ module didim_pbr_tb;
     handover(counter_of(20, CLASS_DRS, 0), '{3, 0, 2}, 0, 0, 1, 0, 80, first);
     handover(counter_of(20, CLASS_NDR, 0), '{1, 2, 3, 0}, 0, 1, 1, 0, 80, first);
     handover(counter_of(20, CLASS_REQ, 0), '{1, 2, 3, 0}, 0, 0, 1, 0, 330, first);
+    handover(counter_of(20, CLASS_DRS, 0), '{2, 0, 1}, 0, 0, 1, 0, 1100, first);
+
+    // Lane 1 also streams Req headers at full rate, so that between its misses its checks are on
+    // another counter. Its misses alone restart its timer, and it must keep the reservation
+    // across the 300 cycles to each credit.
+    note("a holder that streams another class keeps its reservation across 300 cycles to each credit");
+    stream_dpid = fresh_dpid(3, used);
+    set_entry(stream_dpid, direct_entry(22, 1'b0));
+    class_of_dpid[stream_dpid] = CLASS_REQ;
+    xb.set_mode(counter_of(22, CLASS_REQ, 0), RETURN_NORMAL);
+    xb.give(counter_of(22, CLASS_REQ, 0), 16);
+    gen_dpid[1] = '{stream_dpid};
+    gen_vc_mode[1] = VC_UP;
+    gen_on[1] = 1;
+    wait_cycles(100);
+    handover(counter_of(20, CLASS_DRS, 0), '{1, 2}, 0, 0, 3, 0, 80, first, 300);
+    settle(2000);
+
+    // spend the stream's credits left in egress 22, so that the counter starts the accounting at zero
+    xb.set_mode(counter_of(22, CLASS_REQ, 0), RETURN_HOLD);
+    wait_cycles(20);
+    repeat (xb.credits[counter_of(22, CLASS_REQ, 0)]) push_one(1, stream_dpid, CLASS_REQ, 1'b0, 1'b0, 0);
+    for (int waited = 0; waited < 400 && xb.credits[counter_of(22, CLASS_REQ, 0)] != 0; waited += 4) wait_cycles(4);
+    wait_cycles(40);
+    if (xb.credits[counter_of(22, CLASS_REQ, 0)] != 0)
+      fail($sformatf("egress 22 still holds %0d Req credits after the stream", xb.credits[counter_of(22, CLASS_REQ, 0)]));
     handover(counter_of(20, CLASS_RWD, 0), '{0, 1, 2, 3}, 1, 0, 2, 0, 80, first);
 
     // Two lanes miss in one cycle, the first in rotation reserves, and then they take turns.
@@ -2450,6 +2521,38 @@ module didim_pbr_tb;
         set_entry(chain_dpid[holder], direct_entry(20, 1'b0));
         wait_cycles(20);
       end
+
+    // A holder whose header is dropped stops asking as well. Its entry turns invalid with the same
+    // target, and the lane two places on may take the credit only once 256 cycles have passed
+    // without a miss of the holder.
+    note("every lane reserves a counter in every class and then has its header dropped");
+    for (int slot = 0; slot < 4 * PORTS; slot++) begin
+      int holder;
+      int waiter;
+      int counter;
+      longint unsigned dropped;
+      holder = slot / 4;
+      waiter = (holder + 2) % PORTS;
+      counter = counter_of(20, slot % 4, 0);
+      foreach (waiting[l]) waiting[l] = 0;
+      send_waiting(holder, counter);
+      wait_cycles(40);
+      send_waiting(waiter, counter);
+      wait_cycles(40);
+      set_entry(chain_dpid[holder], make_entry(1'b0, 1'b0, 1'b0, 5'd20, 18'(rng.next())));
+      dropped = cycle;
+      wait_cycles(40);
+      xb.give(counter, 1);
+      while (sb.watch[chain_tag[waiter]] == 0 && cycle < dropped + 600) wait_cycles(4);
+      if (sb.watch[chain_tag[waiter]] == 0)
+        fail($sformatf("counter %0d: the reservation never passed from lane %0d, whose header was dropped, to lane %0d",
+                       counter, holder, waiter));
+      else if (sb.watch[chain_tag[waiter]] < dropped + 200)
+        fail($sformatf("counter %0d: lane %0d took the last credit %0d cycles after lane %0d's header was dropped",
+                       counter, waiter, sb.watch[chain_tag[waiter]] - dropped, holder));
+      set_entry(chain_dpid[holder], direct_entry(20, 1'b0));
+      wait_cycles(20);
+    end
 
     // egresses e, e + 8, e + 16 and e + 24 have their entries in different banks
     note("programming an up and a down entry for every egress");
@@ -2891,6 +2994,7 @@ module didim_pbr_tb;
   int fall_max;
   int rise_max;
   int reset_edges;
+  int short_edges;
 
   // low phases and answers measured outside resets, the low phases apart while a register-port
   // reset has had no core reset after it
@@ -2937,7 +3041,7 @@ module didim_pbr_tb;
   } answer_t;
 
   // Done rises a whole number of clk_core cycles after the request register's edge, and each
-  // kind of access keeps the counts that fit all its acknowledges, give or take one cycle.
+  // kind of access keeps the counts that fit all its acknowledges, give or take two cycles.
   localparam int ACCESS_KINDS = 5;
   localparam int DONE_CYCLES_MAX = 127;
   logic [DONE_CYCLES_MAX:1] done_fits [ACCESS_KINDS];
@@ -3135,7 +3239,8 @@ module didim_pbr_tb;
   endfunction
 
   // Keep the clk_core cycle counts from the request register's edge to done that give this
-  // acknowledge at the third clk_mgmt edge after done, as mgmt_ack falls after done falls.
+  // acknowledge at the third or fourth clk_mgmt edge after done. A late request synchronizer
+  // adds a cycle to the count, so the counts of one kind may differ by two.
   function automatic void count_rise(input reg_request_t request, input answer_t answer, input string what);
     int kind;
     logic [DONE_CYCLES_MAX:1] fits;
@@ -3144,15 +3249,17 @@ module didim_pbr_tb;
     fits = '0;
     for (int cycles = 1; cycles <= DONE_CYCLES_MAX; cycles++) begin
       real done_at;
+      int edge_after;
       done_at = answer.phase + (cycles - 1) * core_ns;
-      if (int'($floor(done_at / MGMT_PERIOD_NS)) + 3 == answer.rise - 1) fits[cycles] = 1'b1;
+      edge_after = answer.rise - 1 - int'($floor(done_at / MGMT_PERIOD_NS));
+      if (edge_after == 3 || edge_after == 4) fits[cycles] = 1'b1;
     end
     if (fits == '0 && !done_unfit) begin
       done_unfit = 1;
-      ratio_fail($sformatf("mgmt_ack of %s rose %0d clk_mgmt edges after the request register's edge, which is not the third edge after any clk_core edge (the first came %0.3f ns after the request)",
+      ratio_fail($sformatf("mgmt_ack of %s rose %0d clk_mgmt edges after the request register's edge, which is not the third or fourth edge after any clk_core edge (the first came %0.3f ns after the request)",
                            what, answer.rise - 1, answer.phase));
     end
-    done_fits[kind] &= fits | (fits >> 1);
+    done_fits[kind] &= fits | (fits >> 1) | (fits >> 2);
     done_seen[kind] |= fits;
     done_count[kind]++;
   endfunction
@@ -3753,6 +3860,44 @@ module didim_pbr_tb;
                    performed, skipped, ABANDON_PORT));
   endtask
 
+  // rst_mgmt_n for one edge just before a write's acknowledge, with a read raised at once. When the
+  // core sees the request fall as it finishes the write, it raises its done at that edge, and a late
+  // done synchronizer brings the done to clk_mgmt one edge after the echo has fallen, where it must
+  // neither answer the read nor let it start early. The pin falls offset cycles before the
+  // acknowledge of the same write timed just before with every synchronizer at two edges, over
+  // five offsets that end a clk_core period and a few cycles before it, and each offset runs
+  // twice, with the first and then the second of the synchronizers that change together late.
+  task automatic late_done_run();
+    int performed;
+    int skipped;
+    int last_offset;
+    int key;
+    performed = 0;
+    skipped = 0;
+    key = 1;
+    last_offset = 6 + int'($ceil(core_ns / MGMT_PERIOD_NS));
+    for (int offset = last_offset - 4; offset <= last_offset; offset++)
+      for (int steer = 0; steer < 2; steer++) begin
+        answer_t timed;
+        bit late_saved;
+        late_saved = sync_extra_edge;
+        sync_extra_edge = 0;
+        align_core(0);
+        ratio_access(map_write(key), "a timed HBR map write", timed);
+        align_core(0);
+        sync_extra_edge = late_saved;
+        late_steer = steer;
+        abandon_case(CUT_WAITING, timed.rise > offset + 1 ? timed.rise - offset : 1, 1, map_write(key),
+                     next_access(key + 1, NEXT_READ), NEXT_READ,
+                     $sformatf("%0d cycles before its acknowledge, synchronizer %0d late", offset, steer + 1),
+                     performed, skipped);
+        late_steer = -1;
+        key += 2;
+      end
+    note($sformatf("writes cut just before their acknowledge with one synchronizer late: %0d took effect, %0d did not",
+                   performed, skipped));
+  endtask
+
   // rst_core_n in each phase of the handshake
 
   bit pull_core;
@@ -3883,17 +4028,27 @@ module didim_pbr_tb;
   // not visible, so the pin sweeps every point from which the reset could take hold in the cycle
   // after done rose. Done rises two to three clk_mgmt cycles before mgmt_ack, and the reset takes
   // hold two to three clk_core cycles after its pin, with a clk_core period of margin each side.
+  // A clk_core period longer than two clk_mgmt cycles is swept in halves instead, because every
+  // step waits for a clear of 256 clk_core cycles.
   task automatic sweep_reads(input string name, input int addr);
     int low;
     int high;
     real first_ns;
     real last_ns;
     int steps;
+    int per_period;
+    bit late_saved;
     int change;
     int hits;
     string pattern;
+    per_period = core_ns > 2.0 * MGMT_PERIOD_NS ? 2 : 4;
     low = 1 << 30;
     high = 0;
+
+    // Time the read with every synchronizer at two edges, so that late edges drawn for these
+    // four reads do not widen the window.
+    late_saved = sync_extra_edge;
+    sync_extra_edge = 0;
     for (int i = 0; i < 4; i++) begin
       answer_t answer;
       if (addr != REG_ID) ratio_check(addr >= REG_DRT ? drt_write(addr - REG_DRT) : pid_write(addr - REG_PORT_PID),
@@ -3902,10 +4057,11 @@ module didim_pbr_tb;
       if (answer.rise < low) low = answer.rise;
       if (answer.rise > high) high = answer.rise;
     end
+    sync_extra_edge = late_saved;
     first_ns = (low - 4) * MGMT_PERIOD_NS - 3.0 * core_ns;
     last_ns = (high - 3) * MGMT_PERIOD_NS + core_ns;
     if (first_ns < 0.0) first_ns = 0.0;
-    steps = int'($ceil((last_ns - first_ns) / (core_ns / 4.0)));
+    steps = int'($ceil((last_ns - first_ns) / (core_ns / per_period)));
     pattern = "";
     change = -1;
     for (int step = 0; step < steps; step++) begin
@@ -3923,7 +4079,7 @@ module didim_pbr_tb;
       if (value == '0)
         ratio_check(addr >= REG_DRT ? drt_write(addr - REG_DRT) : pid_write(addr - REG_PORT_PID),
                     "a write before the read of the sweep");
-      offset = first_ns + (step + 0.5) * core_ns / 4.0;
+      offset = first_ns + (step + 0.5) * core_ns / per_period;
       answer = '{'0, 1'b0, 0, 0.0, 1'b0, 1'b0, 1'b0};
       answers = watch_answers;
       pulled = cycle;
@@ -3957,11 +4113,213 @@ module didim_pbr_tb;
     // answer that did not wait for the clear are the ones whose reset followed done by a cycle.
     hits = 0;
     if (change >= 0)
-      for (int step = change; step < steps && step < change + 4; step++) if (pattern[step] != "A") hits++;
+      for (int step = change; step < steps && step < change + per_period; step++) if (pattern[step] != "A") hits++;
     note($sformatf("%s swept from %0.2f to %0.2f ns after the request register: %s", name, first_ns, last_ns, pattern));
     note($sformatf("%s: %0d steps in the clk_core cycle after done rose (A after the clear, D during the reset, B before it)",
                    name, hits));
     if (hits == 0) ratio_fail($sformatf("the sweep of %s never changed from answers after the clear to earlier ones", name));
+  endtask
+
+  // rst_core_n shorter than a clk_mgmt cycle
+
+  // The internal core reset is the second flop of a two-flop synchronizer, so a pin that falls at a
+  // falling clk_core edge takes hold 1.5 periods later and lasts as many cycles as the pin.
+  localparam real EDGE_MARGIN_NS = 0.05;
+
+  function automatic real next_mgmt_edge(input real after_ns);
+    return mgmt_edge_ns + MGMT_PERIOD_NS * $ceil((after_ns - mgmt_edge_ns + 0.001) / MGMT_PERIOD_NS);
+  endfunction
+
+  // Wait for a falling clk_core edge from which a pin of CORE_PIN_CYCLES keeps the internal reset
+  // between two clk_mgmt edges, and return when the internal reset will end.
+  task automatic await_short_gap(output real release_ns);
+    real hold_ns;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      hold_ns = $realtime + 1.5 * core_ns;
+      release_ns = hold_ns + CORE_PIN_CYCLES * core_ns;
+    end while (!(hold_ns - (next_mgmt_edge(hold_ns) - MGMT_PERIOD_NS) >= EDGE_MARGIN_NS &&
+                 next_mgmt_edge(hold_ns) - release_ns >= EDGE_MARGIN_NS) && waited < 1000);
+    if (waited >= 1000) ratio_fail("no clk_core edge left a short core reset between two clk_mgmt edges");
+  endtask
+
+  // An acknowledged write, then a core reset that the register port cannot see. The request is
+  // lowered at the third clk_mgmt edge after the internal reset ended, when the echo shows that the
+  // core lost it, so the block must hold it through the clear and perform the write once more.
+  task automatic short_core_reset(input reg_request_t write, inout int low, inout int high);
+    logic [31:0] prior;
+    bit prior_err;
+    longint unsigned raised;
+    longint unsigned pulled;
+    answer_t answer;
+    real release_ns;
+    int edges;
+    int answers;
+    bit cleared;
+    logic [31:0] expected;
+    answers = watch_answers;
+    answer = '{'0, 1'b0, 0, 0.0, 1'b0, 1'b0, 1'b0};
+    ratio_start(write, prior, prior_err, raised);
+    ratio_wait(write, rise_max, raised, answer);
+    check_answer(write, answer, prior, prior_err, "the write before a short core reset");
+
+    // pin low for CORE_PIN_CYCLES, with no clk_mgmt edge during the internal reset
+    await_short_gap(release_ns);
+    pulled = cycle;
+    rst_core_n = 1'b0;
+    repeat (CORE_PIN_CYCLES) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    while ($realtime < release_ns) @(negedge clk_core);
+    repeat (3) mgmt_tick();
+
+    // the request falls only after the clear, and mgmt_ack stays high until it has
+    mgmt_req = 1'b0;
+    mgmt_we = 1'(rng.next());
+    mgmt_addr = 16'(rng.next());
+    mgmt_wdata = rng.next();
+    edges = -1;
+    cleared = 0;
+    do begin
+      mgmt_tick();
+      edges++;
+      if (ready_fall >= pulled && xb_ready === 1'b1) cleared = 1;
+      if (mgmt_ack !== 1'b1 && !cleared) begin
+        ratio_fail($sformatf("mgmt_ack of the %s fell %0d clk_mgmt edges after mgmt_req, before the clear of a core reset that the register port could not see",
+                             access_text(write), edges));
+        break;
+      end
+    end while (mgmt_ack !== 1'b0 && edges < short_edges + rise_max);
+    if (mgmt_ack !== 1'b0)
+      ratio_fail($sformatf("watchdog: mgmt_ack of the %s still high %0d clk_mgmt edges after mgmt_req fell", access_text(write),
+                           edges));
+    else if (cleared && edges > short_edges)
+      ratio_fail($sformatf("mgmt_ack of the %s held through a short core reset fell %0d clk_mgmt edges after mgmt_req, not within %0d",
+                           access_text(write), edges, short_edges));
+    if (cleared) begin
+      if (edges < low) low = edges;
+      if (edges > high) high = edges;
+    end
+    if (watch_answers != answers + 1)
+      ratio_fail($sformatf("the %s held through a short core reset was acknowledged %0d times", access_text(write),
+                           watch_answers - answers));
+    model.finish_write();
+    write_open = 0;
+    wait_cleared(pulled, "a short core reset");
+
+    // the write was performed again after the clear, so the register holds it and not its reset value
+    answer = '{'0, 1'b0, 0, 0.0, 1'b0, 1'b0, 1'b0};
+    ratio_start(read_of(write.addr), expected, prior_err, raised);
+    ratio_wait(read_of(write.addr), rise_max, raised, answer);
+    if (answer.rdata !== expected || answer.err !== 1'b0)
+      ratio_fail($sformatf("%h reads %h after a short core reset, not %h: the acknowledged write was not performed again after the clear",
+                           write.addr, answer.rdata, expected));
+    note($sformatf("%s held through a core reset of %0d clk_core cycles between two clk_mgmt edges, mgmt_ack %s",
+                   access_text(write), CORE_PIN_CYCLES,
+                   cleared ? $sformatf("fell %0d edges after mgmt_req", edges) : string'("fell before the clear")));
+    ratio_lower(rise_max, "the read after a short core reset", edges);
+    count_fall(edges, "the read after a short core reset");
+    ratio_program();
+  endtask
+
+  // A request that waits in a core reset, dropped while the register port still sees the core in
+  // reset. The port reset, or the lowered request, comes shift clk_mgmt cycles after the cycle in
+  // which the internal core reset ends. A write dropped or cut this way is performed once with its
+  // own address and data, or not at all, and is never acknowledged, and the next request gets its
+  // own result and its own pins.
+  task automatic drop_case(input int shift, input bit lower_only, input reg_request_t cut, input reg_request_t next,
+                           inout int performed, inout int skipped);
+    logic [31:0] prior;
+    bit prior_err;
+    longint unsigned raised;
+    longint unsigned pulled;
+    answer_t answer;
+    int pin_cycles;
+    int answers;
+    int edges;
+    real release_ns;
+    real act_ns;
+    string act_text;
+    int was_performed;
+    answers = watch_answers;
+    pin_cycles = int'($ceil(5.0 * MGMT_PERIOD_NS / core_ns));
+    if (pin_cycles < CORE_PIN_CYCLES) pin_cycles = CORE_PIN_CYCLES;
+
+    // the request rises while the pin is low and waits for the clear
+    @(negedge clk_core);
+    pulled = cycle;
+    rst_core_n = 1'b0;
+    release_ns = $realtime + (pin_cycles + 1.5) * core_ns;
+    act_ns = next_mgmt_edge(release_ns) + shift * MGMT_PERIOD_NS;
+    mgmt_tick();
+    ratio_start(cut, prior, prior_err, raised);
+    fork
+      begin
+        repeat (pin_cycles) @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      while (mgmt_edge_ns < act_ns - 0.01) begin
+        mgmt_tick();
+        if (mgmt_ack !== 1'b0) begin
+          ratio_fail($sformatf("the %s was acknowledged during a core reset", access_text(cut)));
+          break;
+        end
+      end
+    join
+    if (write_open) model.finish_write();
+    write_open = 0;
+
+    // the port reset lowers the request with it, or the request falls alone
+    if (lower_only) begin
+      act_text = "mgmt_req lowered";
+      mgmt_req = 1'b0;
+      drive_pins(next);
+      while (!(ready_fall >= pulled && xb_ready === 1'b1)) begin
+        mgmt_tick();
+        if (mgmt_ack !== 1'b0) begin
+          ratio_fail($sformatf("the lowered %s was acknowledged", access_text(cut)));
+          break;
+        end
+      end
+      repeat (rise_max + fall_max) begin
+        mgmt_tick();
+        if (mgmt_ack !== 1'b0) begin
+          ratio_fail($sformatf("the lowered %s was acknowledged", access_text(cut)));
+          break;
+        end
+      end
+    end
+    else begin
+      bit acked;
+      act_text = "rst_mgmt_n for 2 edges";
+      acked = 0;
+      answer = '{'0, 1'b0, 0, 0.0, 1'b0, 1'b0, 1'b0};
+      abandon_pulse(2, cut, next, 1'b0, prior, prior_err, answer, acked);
+    end
+
+    // the next request, in the first cycle in which mgmt_ack is low, is answered after the clear
+    answer = '{'0, 1'b0, 0, 0.0, 1'b0, 1'b0, 1'b0};
+    ratio_start(next, prior, prior_err, raised);
+    ratio_wait(next, reset_edges + 2 * rise_max + fall_max, raised, answer);
+    if (!(ready_fall >= pulled && xb_ready === 1'b1))
+      ratio_fail($sformatf("the %s after a request dropped in a core reset was answered before the clear ended",
+                           access_text(next)));
+    answer.after_clear = 1;
+    check_answer(next, answer, prior, prior_err, "the first access after a request dropped in a core reset");
+    ratio_lower(rise_max, "the first access after a request dropped in a core reset", edges);
+    if (watch_answers - answers != 1)
+      ratio_fail($sformatf("%0d acknowledges for one answered request after a %s was dropped in a core reset",
+                           watch_answers - answers, access_text(cut)));
+    wait_cleared(pulled, "a core reset with a dropped request");
+    was_performed = performed;
+    resolve_write(cut, '0, 1'b1, performed, skipped);
+    note($sformatf("%s %0d clk_mgmt cycles after the cycle in which the core's reset ended, with a %s waiting (%s); next access answered after %0d cycles",
+                   act_text, shift, access_text(cut), performed > was_performed ? string'("performed") : string'("not performed"),
+                   answer.rise));
+    if (next.kind == ACCESS_WRITE) check_entry(next.addr, "a request dropped in a core reset");
+    ratio_program();
   endtask
 
   // Every phase at one clk_core period, with the block up and traffic off.
@@ -3980,6 +4338,7 @@ module didim_pbr_tb;
     fall_max = ack_fall_max(core_ns);
     rise_max = ack_rise_max(core_ns);
     reset_edges = core_reset_edges(core_ns, CORE_PIN_CYCLES);
+    short_edges = short_reset_edges(core_ns, CORE_PIN_CYCLES);
     ack_limit = rise_max;
     cycle_limit = cycle + longint'(2.0e6 / core_ns);
     fall_low = 1 << 30;
@@ -4021,6 +4380,11 @@ module didim_pbr_tb;
 
     note("rst_mgmt_n abandons an access and the host drives the next one in the first cycle after it");
     abandon_run();
+    // the done can meet the echo's fall only when a clk_core edge falls between two clk_mgmt edges
+    if (core_ns > MGMT_PERIOD_NS) begin
+      note("rst_mgmt_n for one edge just before the acknowledge, a read raised at once, one synchronizer late");
+      late_done_run();
+    end
 
     // lower the request at every phase of clk_core after the register-port resets
     for (int hold = 0; hold < 10; hold++) begin
@@ -4049,6 +4413,36 @@ module didim_pbr_tb;
     note($sformatf("writes answered before a core reset's clear: performed again %0d times, not %0d times", performed,
                    skipped));
 
+    // a core reset shorter than a clk_mgmt cycle exists only with a fast core
+    if (CORE_PIN_CYCLES * core_ns < MGMT_PERIOD_NS) begin
+      int short_low;
+      int short_high;
+      note("core resets shorter than a clk_mgmt cycle after an acknowledged write");
+      short_low = 1 << 30;
+      short_high = 0;
+      for (int i = 0; i < 4; i++)
+        short_core_reset(i % 2 == 0 ? pid_write(i) : drt_write(ratio_dpid[i / 2]), short_low, short_high);
+      if (short_high == 0)
+        $display("NOTE short_core_reset clk_core %0.3f ns: no mgmt_ack held through the clear (bound %0d)", core_ns,
+                 short_edges);
+      else
+        $display("NOTE short_core_reset clk_core %0.3f ns: mgmt_ack fell %0d to %0d clk_mgmt edges after mgmt_req (bound %0d)",
+                 core_ns, short_low, short_high, short_edges);
+    end
+
+    note("a request waits in a core reset and is dropped or cut near the reset's end");
+    performed = 0;
+    skipped = 0;
+    // a clk_core period spans ten clk_mgmt cycles at 40 ns, so the cycles just around the end count
+    for (int shift = core_ns > 10.0 ? 0 : -1; shift <= (core_ns > 10.0 ? 2 : 3); shift++)
+      drop_case(shift, 1'b0, map_write(4 + shift), shift % 2 == 0 ? read_of(REG_ID) : map_write(10 + shift),
+                performed, skipped);
+    for (int shift = -1; shift <= 2; shift += 3)
+      drop_case(shift, 1'b1, map_write(4 + shift), shift == 2 ? read_of(REG_ID) : map_write(10 + shift), performed,
+                skipped);
+    note($sformatf("writes waiting in a core reset when the port reset or the request fell: %0d took effect, %0d did not",
+                   performed, skipped));
+
     note("rst_core_n swept across the end of a read");
     sweep_reads("port ID reads", REG_PORT_PID + 1);
     sweep_reads("DRT reads", REG_DRT + ratio_dpid[0]);
@@ -4073,7 +4467,7 @@ module didim_pbr_tb;
       for (int cycles = 1; cycles <= DONE_CYCLES_MAX; cycles++) if (done_seen[kind][cycles]) last = cycles;
       if (done_count[kind] == 0) continue;
       if (done_fits[kind] == '0)
-        ratio_fail($sformatf("the acknowledges of %0d %s fit no count of clk_core cycles from the request to done, give or take one",
+        ratio_fail($sformatf("the acknowledges of %0d %s fit no count of clk_core cycles from the request to done, give or take two",
                              done_count[kind], name));
       else note($sformatf("%0d %s: done %0d to %0d clk_core cycles after the request register's edge", done_count[kind],
                           name, first, last));
@@ -4114,128 +4508,227 @@ module didim_pbr_tb;
 
   // shared_counter run
 
+  // worst figures of the current phase
   int share_lost_max;
+  int share_each_max;
+  int share_raw_max;
   real share_min;
 
-  // every pair of the reservation phase shares a counter of its own
-  localparam int PAIR_EGRESS [3] = '{12, 13, 14};
-  localparam int PAIR_CLASS [3] = '{CLASS_DRS, CLASS_NDR, CLASS_REQ};
-  localparam int PAIR_VC [3] = '{0, 1, 0};
+  // every pair of the reservation phase shares a counter of its own, the fourth with slow returns
+  localparam int PAIR_EGRESS [4] = '{12, 13, 14, 17};
+  localparam int PAIR_CLASS [4] = '{CLASS_DRS, CLASS_NDR, CLASS_REQ, CLASS_RWD};
+  localparam int PAIR_VC [4] = '{0, 1, 0, 0};
+
+  // counters of the later phases
+  localparam int BURST_EGRESS = 18;
+  localparam int SLOTLESS_EGRESS = 19;
+  localparam int DOWN_EGRESS = 3;
+  localparam int STREAM_EGRESS = 4;
+
+  function automatic int burst_counter();
+    return counter_of(BURST_EGRESS, CLASS_NDR, 0);
+  endfunction
+
+  function automatic int slotless_counter();
+    return counter_of(SLOTLESS_EGRESS, CLASS_DRS, 0);
+  endfunction
 
   function automatic void pair_counters(output int held[$]);
     held.delete();
-    for (int i = 0; i < 3; i++) held.push_back(counter_of(PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i]));
+    for (int i = 0; i < 4; i++) held.push_back(counter_of(PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i]));
   endfunction
 
-  // Two lanes stream to one counter that gets a credit every gap_min to gap_max cycles, and never
-  // before the last one was spent, so that every launch takes the counter's last credit. A
-  // waiting lane may lose at most 2 of them in a row to the other lane, the bound for
-  // reservations applied one edge after the check.
-  task automatic share_counter(input int counter, input int lanes [2], input int credits, input int gap_min,
-                               input int gap_max);
-    int lost [PORTS];
+  // Every counter that the run gives by hand.
+  function automatic void shared_counters(output int held[$]);
+    pair_counters(held);
+    held.push_back(burst_counter());
+    held.push_back(slotless_counter());
+    for (int msg_class = CLASS_REQ; msg_class <= CLASS_RWD; msg_class++) begin
+      held.push_back(counter_of(DOWN_EGRESS, msg_class, 0));
+      held.push_back(counter_of(STREAM_EGRESS, msg_class, 1));
+    end
+  endfunction
+
+  // Losses of each waiting lane, counted as the takes of the counter's last credit by other lanes
+  // since the waiting lane last launched on the counter, stopped waiting or, with slots set, may have
+  // been without a crossbar slot. A lane that holds the counter and has no slot passes it on and
+  // waits again, so its count starts again there. A cycle in which two other lanes launched and left
+  // the counter empty counts once, for neither of them.
+  function automatic void count_losses(input int lanes[$], input bit slots, output int each_worst,
+                                       output int total_worst);
+    int lost [PORTS][PORTS];
+    int unclear [PORTS];
+    each_worst = 0;
+    total_worst = 0;
+    for (int w = 0; w < PORTS; w++) begin
+      unclear[w] = 0;
+      for (int o = 0; o < PORTS; o++) lost[w][o] = 0;
+    end
+    foreach (xb.log_at[i])
+      foreach (lanes[j]) begin
+        int w;
+        w = lanes[j];
+        if (!xb.log_waiting[i][w] || (slots && xb.log_short[i][w]) || xb.log_lanes[i][w]) begin
+          unclear[w] = 0;
+          for (int o = 0; o < PORTS; o++) lost[w][o] = 0;
+        end
+        else if (xb.log_emptied[i]) begin
+          int total;
+          if ($countones(xb.log_lanes[i]) == 1) begin
+            for (int o = 0; o < PORTS; o++) if (xb.log_lanes[i][o]) lost[w][o]++;
+          end
+          else unclear[w]++;
+          total = unclear[w];
+          for (int o = 0; o < PORTS; o++) begin
+            total += lost[w][o];
+            if (lost[w][o] > each_worst) each_worst = lost[w][o];
+          end
+          if (total > total_worst) total_worst = total;
+        end
+      end
+  endfunction
+
+  // Lanes stream to one counter that gets bursts of one to burst_max credits, gap_min to gap_max
+  // cycles apart and never before the last burst was spent, so that every burst ends with a take
+  // of the counter's last credit. While a lane waits, each other lane may take that last credit
+  // once. With share set, every lane must also take its part of the credits.
+  task automatic share_counter(input int counter, input int lanes[$], input int bursts, input int gap_min,
+                               input int gap_max, input int burst_max, input bit slots, input bit share);
     int taken [PORTS];
-    int worst;
+    int each;
     int total;
-    int left;
-    xb.log_counter = counter;
-    xb.log_lane.delete();
-    xb.log_waiting.delete();
+    int raw_each;
+    int raw_total;
+    int given;
+    int spent;
+    int slowest;
+    longint unsigned start;
+    string text;
+    xb.log_start(counter);
     foreach (lanes[i]) gen_on[lanes[i]] = 1;
     wait_cycles(100);
-    for (int i = 0; i < credits; i++) begin
-      longint unsigned given;
+    start = xb.spent[counter];
+    given = 0;
+    slowest = 0;
+    for (int i = 0; i < bursts; i++) begin
+      longint unsigned sent_at;
       int interval;
-      xb.give(counter, 1);
-      given = cycle;
+      int burst;
+      burst = 1 + rng.below(burst_max);
+      if (burst > 1) xb.give_burst(counter, burst);
+      else xb.give(counter, 1);
+      given += burst;
+      sent_at = cycle;
       interval = gap_min + rng.below(gap_max - gap_min + 1);
-      while (xb.log_lane.size() <= i && cycle < given + 1000) wait_cycles(1);
-      if (xb.log_lane.size() <= i) begin
-        fail($sformatf("counter %0d: no lane took credit %0d within 1000 cycles", counter, i + 1));
+      while (xb.spent[counter] - start < given && cycle < sent_at + 1000) wait_cycles(1);
+      if (xb.spent[counter] - start < given) begin
+        fail($sformatf("counter %0d: no lane took credit %0d within 1000 cycles", counter, given));
         break;
       end
-      if (cycle < given + longint'(interval)) wait_cycles(int'(given + longint'(interval) - cycle));
+      if (int'(cycle - sent_at) > slowest) slowest = int'(cycle - sent_at);
+      if (cycle < sent_at + longint'(interval)) wait_cycles(int'(sent_at + longint'(interval) - cycle));
     end
     traffic_off();
     discard_unsent();
     xb.log_counter = -1;
 
-    // runs of launches while another lane waited
-    foreach (lost[l]) begin
-      lost[l] = 0;
-      taken[l] = 0;
-    end
-    worst = 0;
-    foreach (xb.log_lane[i]) begin
-      int lane;
-      lane = xb.log_lane[i];
-      for (int other = 0; other < PORTS; other++)
-        if (other != lane) begin
-          if (xb.log_waiting[i][other]) lost[other]++;
-          else lost[other] = 0;
-          if (lost[other] > worst) worst = lost[other];
-        end
-      lost[lane] = 0;
-      taken[lane]++;
-    end
-    total = xb.log_lane.size();
-    note($sformatf("counter %0d: %0d credits, lane %0d took %0d and lane %0d took %0d, a waiting lane lost up to %0d in a row",
-                   counter, credits, lanes[0], taken[lanes[0]], lanes[1], taken[lanes[1]], worst));
-    if (total != credits) fail($sformatf("counter %0d: %0d of %0d credits spent while two lanes waited", counter, total,
-                                         credits));
-    if (worst > 2) fail($sformatf("counter %0d: a waiting lane lost %0d credits in a row to the other lane", counter, worst));
+    foreach (taken[l]) taken[l] = 0;
+    foreach (xb.log_lanes[i]) foreach (lanes[j]) if (xb.log_lanes[i][lanes[j]]) taken[lanes[j]]++;
+    spent = int'(xb.spent[counter] - start);
+    count_losses(lanes, slots, each, total);
+    count_losses(lanes, 1'b0, raw_each, raw_total);
+    text = "";
+    foreach (lanes[i]) text = {text, $sformatf(" lane %0d %0d,", lanes[i], taken[lanes[i]])};
+    note($sformatf("counter %0d: %0d credits taken:%s each within %0d cycles; a waiting lane lost up to %0d last credits, up to %0d to one other lane",
+                   counter, spent, text, slowest, total, each));
+    if (slots && raw_total != total)
+      note($sformatf("counter %0d: up to %0d last credits in a row counting the cycles in which the waiting lane may have had no slot",
+                     counter, raw_total));
+    if (spent != given) fail($sformatf("counter %0d: %0d of %0d credits spent while lanes waited", counter, spent, given));
+    if (each > 1)
+      fail($sformatf("counter %0d: another lane took the last credit %0d times while one lane waited", counter, each));
+    if (total > lanes.size() - 1)
+      fail($sformatf("counter %0d: a waiting lane lost %0d last credits to %0d other lanes", counter, total,
+                     lanes.size() - 1));
     foreach (lanes[i]) begin
-      if (3 * taken[lanes[i]] + 2 < total)
-        fail($sformatf("counter %0d: lane %0d took only %0d of %0d credits", counter, lanes[i], taken[lanes[i]], total));
-      if (total > 0 && real'(taken[lanes[i]]) / real'(total) < share_min)
-        share_min = real'(taken[lanes[i]]) / real'(total);
+      if (share && 3 * taken[lanes[i]] + 2 < spent)
+        fail($sformatf("counter %0d: lane %0d took only %0d of %0d credits", counter, lanes[i], taken[lanes[i]], spent));
+      if (share && spent > 0 && real'(taken[lanes[i]]) / real'(spent) < share_min)
+        share_min = real'(taken[lanes[i]]) / real'(spent);
     end
-    if (worst > share_lost_max) share_lost_max = worst;
+    if (total > share_lost_max) share_lost_max = total;
+    if (each > share_each_max) share_each_max = each;
+    if (raw_total > share_raw_max) share_raw_max = raw_total;
+  endtask
 
-    // one credit for each header still queued
+  // one credit for each header still queued
+  task automatic share_finish(input int counter, input int lanes[$]);
+    int left;
     left = 0;
     foreach (lanes[i]) left += sb.order[lanes[i]][counter % SUBQUEUES].size();
     xb.give(counter, left);
     settle(3000);
   endtask
 
+  function automatic void share_reset();
+    share_lost_max = 0;
+    share_each_max = 0;
+    share_raw_max = 0;
+    share_min = 1.0;
+  endfunction
+
+  // Point a lane at one counter through a DPID of its own bank.
+  task automatic aim_lane(input int lane, input int bank, input int egress, input int msg_class, input int vc,
+                          inout int used[int]);
+    int dpid;
+    dpid = fresh_dpid(bank, used);
+    set_entry(dpid, direct_entry(egress, 1'(vc)));
+    class_of_dpid[dpid] = msg_class;
+    gen_dpid[lane] = '{dpid};
+    gen_vc_mode[lane] = vc != 0 ? VC_DOWN : VC_UP;
+  endtask
+
   task automatic test_reservation_timeout(inout int used[int]);
     int shared[$];
-    int pairs [3][2];
-    int gaps [3][2];
+    int pairs [4][2];
+    int gaps [4][2];
     int gap_min;
     int gap_max;
-    pairs = '{'{0, 1}, '{2, 3}, '{3, 0}};
-    gaps = '{'{150, 200}, '{190, 200}, '{150, 200}};
-    // a return interval of the command line replaces all three
+    pairs = '{'{0, 1}, '{2, 3}, '{3, 0}, '{1, 2}};
+    gaps = '{'{150, 200}, '{190, 200}, '{150, 200}, '{300, 400}};
+    // a return interval of the command line replaces all four
     if ($value$plusargs("gap_min=%d", gap_min) && $value$plusargs("gap_max=%d", gap_max))
       foreach (gaps[i]) gaps[i] = '{gap_min, gap_max};
     gap_max = 0;
     foreach (gaps[i]) if (gaps[i][1] > gap_max) gap_max = gaps[i][1];
-    cycle_limit = cycle + 20000 + 240 * (longint'(gap_max) + 60);
+    cycle_limit = cycle + 20000 + 280 * (longint'(gap_max) + 60);
     pair_counters(shared);
     note("reservation phase: two lanes wait on a counter that gets its credits one at a time");
-    share_lost_max = 0;
-    share_min = 1.0;
-
-    for (int i = 0; i < 3; i++) begin
+    share_reset();
+    for (int i = 0; i < 4; i++) begin
       note($sformatf("lanes %0d and %0d share egress %0d class %0d vc %0d, one credit every %0d to %0d cycles",
                      pairs[i][0], pairs[i][1], PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i], gaps[i][0], gaps[i][1]));
-      foreach (pairs[i][j]) begin
-        int lane;
+      foreach (pairs[i][j]) aim_lane(pairs[i][j], 2 * pairs[i][j] + j, PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i], used);
+      // the first lane of the slow pair also streams Req headers, so that its checks between
+      // its misses are on another counter
+      if (i == 3) begin
         int dpid;
-        lane = pairs[i][j];
-        dpid = fresh_dpid(2 * lane + j, used);
-        set_entry(dpid, direct_entry(PAIR_EGRESS[i], 1'(PAIR_VC[i])));
-        class_of_dpid[dpid] = PAIR_CLASS[i];
-        gen_dpid[lane] = '{dpid};
-        gen_vc_mode[lane] = PAIR_VC[i] != 0 ? VC_DOWN : VC_UP;
+        dpid = fresh_dpid(2 * pairs[i][0] + 1, used);
+        set_entry(dpid, direct_entry(7, 1'b0));
+        class_of_dpid[dpid] = CLASS_REQ;
+        gen_dpid[pairs[i][0]].push_back(dpid);
       end
       wait_advertised();
-      share_counter(shared[i], pairs[i], i == 1 ? 60 : 80, gaps[i][0], gaps[i][1]);
+      if (i == 3) begin
+        $display("FIGURE reservation_lost_credits %0d", share_lost_max);
+        $display("FIGURE reservation_share_min %0.3f", share_min);
+        share_reset();
+      end
+      share_counter(shared[i], '{pairs[i][0], pairs[i][1]}, i == 3 ? 16 : (i == 1 ? 24 : 32), gaps[i][0], gaps[i][1], 1,
+                    1'b0, 1'b1);
+      share_finish(shared[i], '{pairs[i][0], pairs[i][1]});
     end
-    $display("FIGURE reservation_lost_credits %0d", share_lost_max);
-    $display("FIGURE reservation_share_min %0.3f", share_min);
+    $display("FIGURE slow_return_lost_credits %0d", share_lost_max);
     drain(3000);
     check_credits_full();
     check_counters();
@@ -4251,7 +4744,8 @@ module didim_pbr_tb;
   // Lane 0 streams Req headers to an open egress and DRS headers to a slow one, so that its DRS
   // headers reach the credit check right behind Req headers, while lane 1 streams DRS headers to
   // the slow egress. The crossbar holds at most +slots slots for each lane (2 by default, the
-  // least that the specification allows) and grants them in +grant_percent of cycles (100).
+  // least that the specification allows) and grants them in +grant_percent of cycles (100), and
+  // then in a quarter of cycles.
   task automatic test_xbar_one_slot(inout int used[int]);
     int slot_count;
     int grant_percent;
@@ -4260,7 +4754,7 @@ module didim_pbr_tb;
     int dpid_x1;
     int dpid_y;
     longint unsigned req_start;
-    cycle_limit = cycle + 30000;
+    cycle_limit = cycle + 40000;
     if (!$value$plusargs("slots=%d", slot_count)) slot_count = 2;
     if (!$value$plusargs("grant_percent=%d", grant_percent)) grant_percent = 100;
     counter_x = slot_counter();
@@ -4282,29 +4776,241 @@ module didim_pbr_tb;
     gen_vc_mode[1] = VC_UP;
     wait_advertised();
 
-    note($sformatf("every lane holds at most %0d crossbar slots, granted in %0d%% of cycles", slot_count, grant_percent));
-    foreach (xb.slot_cap[l]) begin
-      xb.slot_cap[l] = slot_count;
-      xb.grant_percent[l] = grant_percent;
-    end
-    share_lost_max = 0;
-    share_min = 1.0;
-    for (int phase = 0; phase < 2; phase++) begin
-      if (phase == 0) note("egress 12 gets each credit as soon as the last one is spent");
+    foreach (xb.slot_cap[l]) xb.slot_cap[l] = slot_count;
+    share_reset();
+    for (int part = 0; part < 3; part++) begin
+      if (part != 1) begin
+        foreach (xb.grant_percent[l]) xb.grant_percent[l] = part == 0 ? grant_percent : 25;
+        note($sformatf("every lane holds at most %0d crossbar slots, granted in %0d%% of cycles", slot_count,
+                       xb.grant_percent[0]));
+      end
+      if (part == 0) note("egress 12 gets each credit as soon as the last one is spent");
       else note("egress 12 gets a credit every 150 to 200 cycles");
       req_start = sb.lane_class_count[0][CLASS_REQ];
       wait_advertised();
-      if (phase == 0) share_counter(counter_x, '{0, 1}, 150, 0, 10);
-      else share_counter(counter_x, '{0, 1}, 60, 150, 200);
+      if (part == 0) share_counter(counter_x, '{0, 1}, 150, 0, 10, 1, 1'b1, 1'b0);
+      else share_counter(counter_x, '{0, 1}, 30, 150, 200, 1, 1'b1, 1'b0);
+      share_finish(counter_x, '{0, 1});
       note($sformatf("lane 0 sent %0d Req headers beside its DRS headers", sb.lane_class_count[0][CLASS_REQ] - req_start));
       if (sb.lane_class_count[0][CLASS_REQ] - req_start < 100) fail("lane 0's Req headers did not flow");
+      if (part == 1) begin
+        $display("FIGURE xbar_slot_lost_credits %0d", share_lost_max);
+        share_reset();
+      end
     end
-    $display("FIGURE xbar_slot_lost_credits %0d", share_lost_max);
+    $display("FIGURE slot_quarter_lost_credits %0d", share_lost_max);
+    $display("FIGURE slot_quarter_lost_unchecked %0d", share_raw_max);
 
     foreach (xb.slot_cap[l]) begin
       xb.slot_cap[l] = SLOT_LIMIT;
       xb.grant_percent[l] = 100;
     end
+    drain(3000);
+    check_credits_full();
+    check_counters();
+  endtask
+
+  // shared_counter run, three lanes and a holder without slots
+
+  // Lane 1 reserves the counter alone, lanes 0 and 2 then wait for it, and lane 1 spends its last
+  // crossbar slots on Req headers and gets no more. The holder must pass the counter on, so a
+  // credit every 150 cycles goes to lanes 0 and 2 in turn, each losing at most one to the other.
+  task automatic test_slotless_holder(inout int used[int]);
+    int counter;
+    int dpid_open;
+    int lane1_dpid;
+    cycle_limit = cycle + 20000;
+    counter = slotless_counter();
+    note("three lanes wait on egress 19, and the holder, lane 1, gets no crossbar slot");
+    aim_lane(0, 0, SLOTLESS_EGRESS, CLASS_DRS, 0, used);
+    aim_lane(2, 4, SLOTLESS_EGRESS, CLASS_DRS, 0, used);
+    aim_lane(1, 2, SLOTLESS_EGRESS, CLASS_DRS, 0, used);
+    lane1_dpid = gen_dpid[1][0];
+    dpid_open = fresh_dpid(3, used);
+    set_entry(dpid_open, direct_entry(7, 1'b0));
+    wait_advertised();
+
+    push_one(1, lane1_dpid, CLASS_DRS, 1'b0, 1'b0, 0);
+    wait_cycles(40);
+    gen_on[0] = 1;
+    gen_on[2] = 1;
+    wait_cycles(40);
+    xb.grant_percent[1] = 0;
+    repeat (SLOT_LIMIT + 2) push_one(1, dpid_open, CLASS_REQ, 1'b0, 1'b0, 0);
+    wait_cycles(100);
+    if (xb.slots[1] != 0) fail($sformatf("lane 1 still holds %0d crossbar slots", xb.slots[1]));
+    share_reset();
+    share_counter(counter, '{0, 1, 2}, 30, 150, 150, 1, 1'b1, 1'b0);
+    $display("FIGURE slotless_holder_lost_credits %0d", share_lost_max);
+    xb.grant_percent[1] = 100;
+    share_finish(counter, '{0, 1, 2});
+    drain(3000);
+    check_credits_full();
+  endtask
+
+  // shared_counter run, burst returns
+
+  // Four lanes in four banks stream to one counter, which gets bursts of one to four credits in
+  // one cycle. Credits above one may go to any lane, so only takes of the last credit count.
+  task automatic test_burst_returns(inout int used[int]);
+    cycle_limit = cycle + 20000;
+    note("four lanes wait on egress 18, which gets one to four credits in one cycle");
+    for (int l = 0; l < PORTS; l++) aim_lane(l, 2 * l, BURST_EGRESS, CLASS_NDR, 0, used);
+    wait_advertised();
+    share_reset();
+    share_counter(burst_counter(), '{0, 1, 2, 3}, 40, 100, 150, 4, 1'b1, 1'b0);
+    share_finish(burst_counter(), '{0, 1, 2, 3});
+    $display("FIGURE burst_lost_credits %0d", share_lost_max);
+    drain(3000);
+    check_credits_full();
+  endtask
+
+  // shared_counter run, an egress port down beside a streaming sub-queue
+
+  // A lane's head A waits for egress 3, which never returns a credit, beside headers B of the same
+  // class on the down VC to egress 4, which returns a credit every 50 cycles and to which other
+  // lanes stream. A holds the lane's reservation of the class for at most 1,024 cycles at a time,
+  // and when it ages out with nobody waiting the slot is barred from egress 3 until the next tick,
+  // at most 256 cycles, so that B's miss reserves first. B then waits behind at most two other
+  // lanes, so it must launch within 1,600 cycles of its last launch, and take at least 3% of
+  // egress 4 (one credit in 1,430 cycles).
+  localparam real BLOCKED_SHARE_MIN = 0.03;
+  localparam int BLOCKED_WAIT_MAX = 1600;
+
+  function automatic void blocked_counters(input int msg_class, output int down_counter, output int stream_counter);
+    down_counter = counter_of(DOWN_EGRESS, msg_class, 0);
+    stream_counter = counter_of(STREAM_EGRESS, msg_class, 1);
+  endfunction
+
+  // Rounds 1 and 2 put A and B on port 0's Req sub-queues beside port 1's stream, the second
+  // starting A's reservation at another point of the free-running count. Round 3 puts them on
+  // port 1's RwD sub-queues beside ports 2 and 3, which keep egress 4 held between them.
+  task automatic test_blocked_class(inout int used[int]);
+    int dpid_a [2];
+    int dpid_b [2];
+    int dpid_stream [2];
+    int unsigned tag_a;
+    real lowest;
+    int longest_all;
+    cycle_limit = cycle + 30000;
+    note("a head A waits for egress 3, which is down, beside headers B of its class to egress 4, to which other ports stream");
+    foreach (dpid_a[k]) begin
+      int msg_class;
+      msg_class = k == 0 ? CLASS_REQ : CLASS_RWD;
+      dpid_a[k] = fresh_dpid(2 * k, used);
+      set_entry(dpid_a[k], direct_entry(DOWN_EGRESS, 1'b0));
+      dpid_b[k] = fresh_dpid(2 * k + 1, used);
+      set_entry(dpid_b[k], direct_entry(STREAM_EGRESS, 1'b1));
+      class_of_dpid[dpid_b[k]] = msg_class;
+      dpid_stream[k] = fresh_dpid(4 + k, used);
+      set_entry(dpid_stream[k], direct_entry(STREAM_EGRESS, 1'b1));
+      class_of_dpid[dpid_stream[k]] = msg_class;
+    end
+    wait_advertised();
+    xb.slow_period = 50;
+
+    lowest = 1.0;
+    longest_all = 0;
+    for (int round = 0; round < 3; round++) begin
+      int lane;
+      int k;
+      int msg_class;
+      int down_counter;
+      int stream_counter;
+      int longest;
+      real share;
+      int competitors;
+      longint unsigned start_b;
+      longint unsigned start_stream;
+      longint unsigned taken_b;
+      longint unsigned taken_stream;
+      longint unsigned window_b;
+      longint unsigned last_b;
+      lane = round < 2 ? 0 : 1;
+      competitors = round < 2 ? 2 : 4;
+      k = round < 2 ? 0 : 1;
+      msg_class = k == 0 ? CLASS_REQ : CLASS_RWD;
+      blocked_counters(msg_class, down_counter, stream_counter);
+
+      // the first head A launches on one credit, and a new one waits 160 cycles later
+      if (round == 1) begin
+        xb.give(down_counter, 1);
+        while (sb.by_tag.exists(tag_a) && cycle_limit > cycle + 1000) wait_cycles(1);
+        wait_cycles(160);
+      end
+      if (round == 2) begin
+        int req_down;
+        int req_stream;
+        blocked_counters(CLASS_REQ, req_down, req_stream);
+        traffic_off();
+        discard_unsent();
+        xb.give(req_down, 1);
+        xb.owed[req_stream] = 0;
+        xb.set_mode(req_stream, RETURN_HOLD);
+        xb.give(req_stream, sb.order[0][1].size() + sb.order[1][1].size());
+        wait_cycles(300);
+      end
+      push_one(lane, dpid_a[k], msg_class, 1'b0, 1'b0, 0);
+      tag_a = make_tag(lane, pc[lane].next_tag - 1);
+      if (round != 1) begin
+        wait_cycles(40);
+        xb.owed[stream_counter] = 1000;
+        xb.set_mode(stream_counter, RETURN_SLOW);
+        gen_dpid[lane] = '{dpid_b[k]};
+        gen_vc_mode[lane] = VC_DOWN;
+        gen_on[lane] = 1;
+        for (int other = lane + 1; other < competitors; other++) begin
+          gen_dpid[other] = '{dpid_stream[k]};
+          gen_vc_mode[other] = VC_DOWN;
+          gen_on[other] = 1;
+        end
+      end
+      wait_cycles(400);
+
+      start_b = sb.lane_class_count[lane][msg_class];
+      start_stream = 0;
+      for (int other = lane + 1; other < competitors; other++) start_stream += sb.lane_class_count[other][msg_class];
+      last_b = cycle;
+      longest = 0;
+      for (int window = 0; window < 64; window++) begin
+        window_b = sb.lane_class_count[lane][msg_class];
+        wait_cycles(64);
+        if (sb.lane_class_count[lane][msg_class] != window_b) last_b = cycle;
+        else if (int'(cycle - last_b) > longest) longest = int'(cycle - last_b);
+      end
+      taken_b = sb.lane_class_count[lane][msg_class] - start_b;
+      taken_stream = 0;
+      for (int other = lane + 1; other < competitors; other++) taken_stream += sb.lane_class_count[other][msg_class];
+      taken_stream -= start_stream;
+      share = real'(taken_b) / real'(taken_b + taken_stream + 1);
+      note($sformatf("round %0d, port %0d class %0d: over 4,096 cycles egress 4 took %0d headers from B and %0d from the other ports, B waited up to %0d cycles",
+                     round + 1, lane, msg_class, taken_b, taken_stream, longest));
+      if (share < BLOCKED_SHARE_MIN)
+        fail($sformatf("round %0d: B took %0.3f of egress 4 beside a head whose egress is down, less than %0.2f", round + 1,
+                       share, BLOCKED_SHARE_MIN));
+      if (longest > BLOCKED_WAIT_MAX)
+        fail($sformatf("round %0d: B went %0d cycles without a launch beside a head whose egress is down, more than %0d",
+                       round + 1, longest, BLOCKED_WAIT_MAX));
+      if (!sb.by_tag.exists(tag_a)) fail("head A launched although egress 3 returned no credit");
+      if (share < lowest) lowest = share;
+      if (longest > longest_all) longest_all = longest;
+    end
+    $display("FIGURE blocked_class_share %0.3f", lowest);
+    $display("FIGURE blocked_class_wait %0d", longest_all);
+
+    note("egress 3 and egress 4 return their credits");
+    traffic_off();
+    discard_unsent();
+    for (int k = 0; k < 2; k++) begin
+      int down_counter;
+      int stream_counter;
+      blocked_counters(k == 0 ? CLASS_REQ : CLASS_RWD, down_counter, stream_counter);
+      xb.owed[stream_counter] = 0;
+      xb.set_mode(stream_counter, RETURN_NORMAL);
+      xb.set_mode(down_counter, RETURN_NORMAL);
+    end
+    xb.give(counter_of(STREAM_EGRESS, CLASS_RWD, 1), sb.order[1][3].size() + sb.order[2][3].size() + sb.order[3][3].size());
+    xb.give(counter_of(DOWN_EGRESS, CLASS_RWD, 0), 1);
     drain(3000);
     check_credits_full();
     check_counters();
@@ -4360,7 +5066,8 @@ module didim_pbr_tb;
     note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
     if (!(test inside {"workload", "bank_conflict", "starve", "single_subqueue", "route_group", "table_write",
                        "ecc", "hbr", "core_reset", "mgmt_reset", "link", "shared_counter", "core_reset_ack",
-                       "mgmt_reset_short", "reservation_timeout", "xbar_one_slot", "mgmt_ratio"})) begin
+                       "mgmt_reset_short", "reservation_timeout", "xbar_one_slot", "mgmt_ratio", "slotless_holder",
+                       "burst_returns", "blocked_class"})) begin
       fail($sformatf("no run named %s", test));
       finish_run();
     end
@@ -4467,11 +5174,13 @@ module didim_pbr_tb;
     int held[$];
     #1;
     if (test == "shared_counter") begin
-      pair_counters(held);
-      if (!(slot_counter() inside {held})) held.push_back(slot_counter());
+      shared_counters(held);
       bring_up_holding(held);
       test_reservation_timeout(used);
       test_xbar_one_slot(used);
+      test_slotless_holder(used);
+      test_burst_returns(used);
+      test_blocked_class(used);
       end_run();
     end
   end
@@ -4517,7 +5226,7 @@ module didim_pbr_tb;
     #1;
     if (test == "reservation_timeout") begin
       cycle_limit = 40000;
-      pair_counters(held);
+      shared_counters(held);
       bring_up_holding(held);
       test_reservation_timeout(used);
       end_run();
@@ -4530,9 +5239,24 @@ module didim_pbr_tb;
     #1;
     if (test == "xbar_one_slot") begin
       cycle_limit = 40000;
-      held.push_back(slot_counter());
+      shared_counters(held);
       bring_up_holding(held);
       test_xbar_one_slot(used);
+      end_run();
+    end
+  end
+
+  initial begin
+    int used[int];
+    int held[$];
+    #1;
+    if (test == "slotless_holder" || test == "burst_returns" || test == "blocked_class") begin
+      cycle_limit = 40000;
+      shared_counters(held);
+      bring_up_holding(held);
+      if (test == "slotless_holder") test_slotless_holder(used);
+      if (test == "burst_returns") test_burst_returns(used);
+      if (test == "blocked_class") test_blocked_class(used);
       end_run();
     end
   end

@@ -747,11 +747,24 @@ package pbr_tb_pkg;
     longint unsigned captures;
     longint unsigned spent [EGRESS_COUNTERS];
 
-    // launches on one logged counter, with the lanes that had a header waiting for it
+    // Launches on one logged counter, an entry for each cycle with a launch: the lanes that launched,
+    // whether the counter was left empty, the lanes that had a header waiting for it, and the lanes
+    // that may have been without a crossbar slot since the entry before.
     int log_counter;
     int log_age;
-    int log_lane[$];
+    longint unsigned log_at[$];
+    logic [3:0] log_lanes[$];
+    bit log_emptied[$];
     logic [3:0] log_waiting[$];
+    logic [3:0] log_short[$];
+    logic [3:0] short_since;
+
+    // Slots granted and used per lane, the grants kept for the last eight cycles. A lane surely held
+    // a slot at a cycle when the grants of three cycles before it outnumber its launches up to three
+    // cycles after it, whatever the latency of the block's slot count.
+    longint unsigned granted [PORTS];
+    longint unsigned launched [PORTS];
+    longint unsigned granted_past [PORTS][8];
 
     function new(input scoreboard board, input longint unsigned seed);
       sb = board;
@@ -762,6 +775,12 @@ package pbr_tb_pkg;
       end
       log_counter = -1;
       log_age = 40;
+      short_since = '0;
+      foreach (granted[l]) begin
+        granted[l] = 0;
+        launched[l] = 0;
+        foreach (granted_past[l][i]) granted_past[l][i] = 0;
+      end
       foreach (return_mode[c]) begin
         return_mode[c] = RETURN_NORMAL;
         slow_last[c] = 0;
@@ -778,7 +797,11 @@ package pbr_tb_pkg;
 
     function void drop_state();
       ready_seen = 0;
-      foreach (slots[l]) slots[l] = 0;
+      foreach (slots[l]) begin
+        slots[l] = 0;
+        granted[l] = launched[l];
+        foreach (granted_past[l][i]) granted_past[l][i] = launched[l];
+      end
       foreach (credits[c]) begin
         credits[c] = 0;
         owed[c] = 0;
@@ -816,6 +839,21 @@ package pbr_tb_pkg;
 
     function void give(input int counter, input int count);
       repeat (count) return_queue.push_back(counter);
+    endfunction
+
+    // Return up to four credits to one counter in the next cycle.
+    function void give_burst(input int counter, input int count);
+      repeat (count) return_queue.push_front(counter);
+    endfunction
+
+    function void log_start(input int counter);
+      log_counter = counter;
+      log_at.delete();
+      log_lanes.delete();
+      log_emptied.delete();
+      log_waiting.delete();
+      log_short.delete();
+      short_since = '0;
     endfunction
 
     function void set_mode(input int counter, input int mode);
@@ -858,13 +896,22 @@ package pbr_tb_pkg;
       // lanes waiting for the logged counter, taken before this cycle's captures retire
       if (log_counter >= 0) begin
         logic [3:0] waiting;
-        for (int l = 0; l < PORTS; l++) waiting[l] = sb.waiting(l, log_counter % SUBQUEUES, log_age);
-        for (int l = 0; l < PORTS; l++)
-          if (req_valid[l] &&
-              counter_of(int'(req_dest[5 * l +: 5]), int'(hdr_class(req_hdr[128 * l +: 128])), int'(req_vc[l])) == log_counter) begin
-            log_lane.push_back(l);
-            log_waiting.push_back(waiting);
-          end
+        logic [3:0] lanes;
+        for (int l = 0; l < PORTS; l++) begin
+          waiting[l] = sb.waiting(l, log_counter % SUBQUEUES, log_age);
+          lanes[l] = req_valid[l] &&
+                     counter_of(int'(req_dest[5 * l +: 5]), int'(hdr_class(req_hdr[128 * l +: 128])), int'(req_vc[l])) == log_counter;
+          if (longint'(granted_past[l][(now + 2) % 8]) - longint'(launched[l]) - longint'(req_valid[l]) < 1)
+            short_since[l] = 1'b1;
+        end
+        if (lanes != 0) begin
+          log_at.push_back(now);
+          log_lanes.push_back(lanes);
+          log_emptied.push_back(credits[log_counter] == $countones(lanes));
+          log_waiting.push_back(waiting);
+          log_short.push_back(short_since);
+          short_since = '0;
+        end
       end
 
       // check captures against the slots and credits given before the last cycle
@@ -887,6 +934,7 @@ package pbr_tb_pkg;
                            l, dest, hdr_class(hdr), req_vc[l]));
           credits[counter]--;
           spent[counter]++;
+          launched[l]++;
           captures++;
           egress_queue[dest].push_back(counter);
           egress_due[dest].push_back(now + return_delay);
@@ -925,7 +973,9 @@ package pbr_tb_pkg;
         if (slots[l] < slot_cap[l] && rng.chance(grant_percent[l])) begin
           gnt_out[l] = 1;
           slots[l]++;
+          granted[l]++;
         end
+        granted_past[l][now % 8] = granted[l];
       end
 
       // return up to four credits, at most 63 held per counter
