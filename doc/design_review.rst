@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 review of the plan later added cases S1 to S6, the review of the change after
 release 1.0 added E1 to E5, and the review of the hold and repair cell recovery
-(release 1.2) added F1 to F5, and the review of the register port's change after its
-own reset (release 1.3) added G1 to G4. Every finding below was checked
+(release 1.2) added F1 to F5, the review of the register port's change after its
+own reset (release 1.3) added G1 to G4, and the review of the revision that closes
+the register-port and reservation rows (release 2.0) added H1 to H6. Every finding below was checked
 against the plan and the kit's views, and the plan was changed as the Fix column
 says. No requirement was eased. The last column names the bench run, model or flow
 run that covers the case, and says where it does not pass yet.
@@ -195,3 +196,33 @@ run that covers the case, and says where it does not pass yet.
      - medium
      - The model's clear ends no earlier than two core edges after the register port has seen the core leave reset, and the done and echo synchronizers each take the old or the new value at an edge that coincides with a core edge.
      - ``make model``: release 1.2's rule fails with the mixed capture (``messages_address_1_2``), the first draft with G1's older result, and the rule without the power-up drop passes. With the drop, the shipped rule fails ``messages_register`` and ``messages_address``: the port's view of the core reset lags, so it can drop a request that the core already holds, and no bound on the reset's length removed that in the model. Open (``signoff/pending``, register-port-power-up-drop).
+   * - H1
+     - Port 0 has two Req sub-queues. Head A goes to an egress port whose link is down, head B to egress 9, which port 1 streams to with a credit every 50 cycles. A reserves the dead counter and, with a timer that restarts on every ask, keeps the lane's one Req slot for ever. B can neither reserve nor wait and takes only credits above one, which port 1 always spends first.
+     - high
+     - A reservation passes on or is released at its age (768 to 1,024 cycles) whatever its holder does, and with nobody waiting its slot is barred from that counter for up to 256 cycles, so that B reserves first. The age alone was not enough: B reserved only when its miss came first after the age and took 0 to 7 of 164 credits in the bench. One slot per sub-queue passes the lane model too but doubles the slots, so it was not built. A miss that gets no place among the waiters is bounded in time, not in credits (specification, section Credit loop).
+     - Lane model: ``lane_registered_wait`` passes with a dead sub-queue; ``lane_stalled_sub_queue``, which counts any miss as waiting, fails with two last credits lost before the age acts and stays in as a listed miss, while ``lane_sub_queue_slots`` (one slot per sub-queue) passes it; bench run ``test=shared_counter``, phase with one egress port down beside a streaming sub-queue of the same class (the figure of the release run is in the README)
+   * - H2
+     - Lanes 0, 1 and 2 compete for a counter that gets a credit every 150 cycles. Lane 1 holds it and then gets no crossbar slot. If a slot miss restarts the timer, it keeps the reservation without limit, one credit stays idle for it, and the other credits go to whichever of lanes 0 and 2 reaches the check first.
+     - high
+     - A holder that misses for want of a slot while another lane waits passes the reservation to the next waiter and waits behind it. A slot miss restarts the timer only when nobody waits.
+     - Lane model ``lane_three_lanes`` (three lanes, one losing its slots, no bound on slot returns) passes, and ``lane_slot_miss_1_3`` (a slot miss that only restarts the timer) fails with an idle credit; bench run ``test=shared_counter``, phase with three lanes of which one loses its slots
+   * - H3
+     - The plan's bound counted every credit that other lanes spend while a lane waits. The crossbar may return four credits to one counter in one cycle, and a third lane then spends three of them, each above one, while the waiting lane is in back-off.
+     - medium
+     - The bound counts takes of a counter's last credit while a lane waits, as the lane model checks it. Credits above one may go to any lane, and burst returns are allowed.
+     - Lane model with burst returns (every credit-scope run); bench run ``test=shared_counter``, phase with burst returns
+   * - H4
+     - Applying reservation changes in the check's own cycle hangs three to five gates after the grant, which cannot keep +10 ps of setup at SS. The late-rule model runs for two and three lanes took 6 and 9 minutes.
+     - medium
+     - The registered events are forwarded into the next check's holder select, beside the counter read, as spends are; the holders of each event's counter are registered from the check's own holder select. The lane model runs two and three lanes within five minutes each and four lanes cut down.
+     - Placement timing of the loop with and without the forward, and the synthesis area it costs (run r18); ``make model`` times in the protocol guide; setup at SS in the release run
+   * - H5
+     - A random extra edge on the done synchronizer makes ``mgmt_ack`` rise at the fourth ``clk_mgmt`` edge after done at a 40 ns core, and at 888 ps an extra edge on the done or echo gives a low phase of 4 edges against the page's 3. Exact-edge checks then fail the correct rule.
+     - medium
+     - The interface page's edge counts gain one edge per synchronizer on the path, and the synchronizer's simulation model takes a random extra edge per transition under ``+sync_extra_edge``, on in the register-port runs.
+     - ``make bench-late``: bench run ``test=mgmt_reset`` with the synchronizer model and ``+sync_extra_edge``, ratio phases at 0.888, 5 and 40 ns, two seeds; the sign-off's bench runs it without the model, which its coverage and design checks cannot take (``tb/README.rst``)
+   * - H6
+     - A core reset of 4 cycles at 888 ps is over before the port sees it, so after the fix a request that the host lowers then is held through the whole clear and the read is performed again. ``mgmt_ack`` falls about 64 edges after the request.
+     - low
+     - The interface page states the case. Only the synchronizer's second stage takes the new clear, so no logic sits ahead of it.
+     - Message model with the short core reset (``messages_register``, ``messages_address``); bench case of an acknowledged access followed by a core reset of 4 cycles at 0.888 ns in the ratio phases of ``test=mgmt_reset``

@@ -270,7 +270,14 @@ expected-index table used to squash.
 * A launch is applied to the counters, the slot counters and the expected-index
   table at the edge after its check, and the check in the meantime counts it as
   pending, so the outcome is the same as an update at the check's own edge.
-  Reservation changes also take effect one edge after the check that caused them.
+* ``pbr_reservations`` registers each check's misses, slot misses (a live header
+  with no crossbar slot, from the lanes' ``slot_miss``) and the holder's spends, and
+  the holders of each lane's counter as the check saw them. It applies them to the
+  16 slots at the next edge and forwards the resulting slots into the next check's
+  ``lane_holder``, so a reservation change takes effect at the next check. Each slot
+  keeps an 8-bit timer that the holder's misses restart, a 2-bit age counted in
+  ticks of a free-running 8-bit count, and a bar bit set when its age ends with no
+  lane waiting.
 * To ``pbr_core_regs``: per lane ``drop_valid``, ``drop_reason[2:0]``,
   ``drop_dpid[11:0]``, and ``fix_valid`` (a corrected entry on a header that was not
   squashed).
@@ -293,7 +300,8 @@ the core through ``pbr_sync``, and takes ``done`` back through another. Address,
 direction and write data are held by the protocol while the request is high, so the
 core captures them only after it has seen the synchronized request; ``mgmt_rdata``
 and ``mgmt_err`` load from the core's held result once the synchronized ``done`` is
-high. During ``mgmt_reset`` the request register is low.
+high. The request synchronizer into the core clears its second stage while the
+core's ``ready_q`` is low, that is through the core reset and the table clear.
 
 Since release 1.1 a third ``pbr_sync``, ``u_echo_sync``,
 brings the core's synchronized request back into ``clk_mgmt``. The request register
@@ -301,6 +309,14 @@ then rises only while the echo and the synchronized ``done`` are low, and ``mgmt
 falls only once the request, the synchronized ``done`` and the echo are all low, with
 ``mgmt_rdata`` and ``mgmt_err`` held until then. In ``pbr_core_regs`` the result
 registers ``result_rdata_q`` and ``result_err_q`` lose their reset.
+
+Since release 1.3 (part of the RTL since release 2.0) a fourth ``pbr_sync``,
+``u_core_reset_seen``, brings the core's synchronized reset into ``clk_mgmt``. A
+``mgmt_reset``, an abandoned access (``abandoned_q``) or a request that the host
+lowers holds the request register: it stays high until the echo shows that the core
+has seen it, and falls at once while the port sees the core in reset. The address,
+direction and data registers load only while the request, the echo and the
+synchronized ``done`` are all low.
 
 ``pbr_core_regs`` runs on ``clk_vc`` with ``regs_busy`` in its enable. It decodes the
 address, drives the single-cycle configuration writes and the DRT request, collects
