@@ -25,13 +25,15 @@ LAYOUT_CHECKS = clock-report clock-report-fault scan-flush scan-flush-fault xche
     utilization utilization-fault slvt-share slvt-share-fault gated-share gated-share-fault cell-breakdown cell-breakdown-fault \
     breakdown-hold-fault
 
-# what CI runs: the function checks, the flow through global placement with its checks, equivalence of the
+# what CI runs: the function checks, the register-port runs with the synchronizers' extra edge, the flow
+# through global placement with its checks, equivalence of the
 # placed netlist and the early sign-off; routing, the layout checks and the frozen pins and outline against
 # release 1.3's floorplan run in make signoff
 ci:
 	$(MAKE) check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) xcheck xcheck-fault
+	$(MAKE) bench-late
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) equivalence
@@ -41,7 +43,7 @@ ci:
 # the whole sign-off and the analyses of its figures. Every step runs even where an earlier one fails; the target fails if any did.
 # RECORD=1 records the run's figures in runs/signoff.csv.
 RELEASE_CHECKS = views xcheck xcheck-fault check-floorplan check-floorplan-fault equivalence early $(LAYOUT_CHECKS) \
-    handoff handoff-fault port-edges port-edges-fault frozen-fault
+    handoff handoff-fault port-edges port-edges-fault frozen-fault bench-late bench-late-fault
 
 # Hold cells, SRAM clocks, scan hops and the own timing against the sign-off's, and area and power by
 # cell class, from the sign-off's figures

@@ -102,3 +102,17 @@ breakdown-hold-fault: $(SYNTH_DIR)/$(DESIGN_NAME).v $(BREAKDOWN_LAYOUT)
 	BREAKDOWN_HOLD_LIMIT=$(HOLD_FAULT_LIMIT) $(BREAKDOWN) > $(CHECKS_DIR)/hold_limit_fault.log 2>&1; test $$? -eq 1
 	grep "^breakdown: FAIL [0-9]* hold cells, over the limit of $(HOLD_FAULT_LIMIT)$$" $(CHECKS_DIR)/hold_limit_fault.log
 	@echo "breakdown-hold-fault: the check failed over the hold cell limit, as it must"
+
+# The register-port runs with the synchronizer model's extra edge. The sign-off builds its bench without
+# the model, so these runs are the project's own (tb/README.rst).
+.PHONY: bench-late bench-late-fault
+bench-late:
+	scripts/bench_late.sh $(BUILD)/bench_late rtl/pbr_sync.v $(THREADS)
+
+# the same runs must fail with a model that can take more than one extra edge
+bench-late-fault:
+	@echo "bench-late-fault: the runs must fail on tests/cases/sync/pbr_sync.v"
+	scripts/bench_late.sh $(BUILD)/bench_late_fault tests/cases/sync/pbr_sync.v $(THREADS) \
+	    > $(BUILD)/bench_late_fault.log 2>&1; test $$? -eq 1
+	grep "^bench-late: .* FAILED" $(BUILD)/bench_late_fault.log
+	@echo "bench-late-fault: the runs failed on the model with two extra edges, as they must"
