@@ -289,7 +289,10 @@ until it holds the counter. While a lane waits, each other lane takes that count
 last credit at most once before the waiting lane holds it. Credits above one may go
 to any lane. The bound holds at any return interval of egress credits, at any rate
 of crossbar slots and with several credits returned to one counter in one cycle. A
-miss that gets no place, because the lane's slot for the class holds or waits for
+holder that passes the reservation on for want of a slot starts a new wait, so with
+few slots a lane can lose more last credits in a row (13 with two slots granted in
+a quarter of cycles in the bench), each wait within the bound. A miss that gets no
+place, because the lane's slot for the class holds or waits for
 another counter or is barred after its age, is bounded only in time, by the age and
 the bar.
 

@@ -165,7 +165,9 @@ other lane takes that counter's last credit at most once before the waiting lane
 holds it, so a waiting lane loses at most three last credits. Credits above one may
 go to any lane, and the crossbar may return several credits to one counter in one
 cycle. The bound holds at any egress return interval, at any slot grant rate and
-with burst returns.
+with burst returns. A holder that passes the reservation on for want of a slot
+starts a new wait, so at a low slot grant rate a lane can lose more last credits in
+a row, each wait within the bound.
 
 A miss that gets no place bounds nothing. That is a sub-queue whose class slot holds
 or waits for another counter, and a lane whose slot is barred after its age. Its

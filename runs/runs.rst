@@ -197,3 +197,23 @@ in functional mode unless the row says otherwise.
      - 0
      - 9,505
      - r17-release.rst
+   * - r18
+     - 57b34e7 to 3b4bd34
+     - release 2.0's RTL: placement with and without the reservation forward, synthesis variants of the reservations, one layout to GDS
+     - +40.4 (placement, ideal clocks); +13.2 own after recovery
+     - 0
+     - +34.3 (ideal clocks)
+     - not read
+     - not run
+     - 9,685 (layout of 3b4bd34)
+     - r18-credit-loop-forward.rst
+   * - r19
+     - d265a34 (clone)
+     - release 2.0 candidate: layout to GDS, every own check, full sign-off with release 1.3's bench (bench, gatesim, coverage and mutants fail on the old reservation checks)
+     - +17.3
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 9,685
+     - r20-release.rst (section Candidate)
