@@ -240,37 +240,43 @@ Results
 -------
 
 Measured by ``make clock-report`` on the routed layout with extracted parasitics, in
-run r14 (the release run of release 1.2, commit ``4629f49``) against run r11 (release
-1.1). The sinks include the twelve spare flops and the 24 SRAM clock pins.
+run r20 (the release run of release 2.0) against run r14 (the release run of release
+1.2, commit ``4629f49``). The sinks include the spare flops and the 24 SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - r11 SS
      - r14 SS
-     - r14 FF
+     - r20 SS
+     - r20 FF
    * - Insertion delay (ps)
      - at most 350
-     - 294.9 to 336.4
      - 278.3 to 320.4
-     - 157.6 to 187.8
+     - 299.6 to 343.7
+     - 169.1 to 199.6
    * - Skew within ``clk_core`` (ps)
      - at most 80
-     - 41.6
      - 42.1
-     - 30.2
+     - 44.1
+     - 30.4
    * - Spread of the regional gates' arrivals (ps)
      - at most 20
-     - 3.4
      - 7.4
-     - 7.4
+     - 3.9
+     - 3.8
    * - Mean arrival at the registers (ps)
      -
-     - 309.4
      - 303.1
-     - 171.7
+     - 318.0
+     - 179.6
+
+In run r20 the earliest sink at SS is the clock pin of ``u_lookup.banks[5]``, and the
+latest the read clock of ``u_queue2.u_upper``. The regional gates arrive at 80.4 to
+84.3 ps at SS, and the enable setup slack at SS is 74.4 to 115.9 ps, the least at the
+port1 gate. The insertion delay at SS came 23 ps nearer its limit than in run r14.
+The rest of this section gives run r14's figures.
 
 The earliest sink at SS is now the clock pin of ``u_lookup.banks[0]``, which the SRAM
 offset puts ahead of its registers, and the latest is the read clock of
