@@ -595,8 +595,11 @@ request before the clear ends, so a request that the register port drops at the
 same time, because you reset it or lower ``mgmt_req``, was never taken and confuses
 no later access.
 
-A core reset shorter than one ``clk_mgmt`` cycle (4 cycles at 0.888 ns) can end before
-the register port sees it. If it clears the core's view of an acknowledged request
+A core reset shorter than two ``clk_mgmt`` cycles (9 cycles or fewer at 0.888 ns) can
+end before the register port sees it, because a pulse that only one ``clk_mgmt`` edge
+samples can be lost in the port's synchronizer. Where the register port must see the
+reset, hold ``rst_core_n`` low for at least two ``clk_mgmt`` cycles (10 cycles at
+0.888 ns). If such a reset clears the core's view of an acknowledged request
 before the register port samples ``mgmt_req`` low, the block holds the request
 through the table clear,
 the core performs the access once more, and ``mgmt_ack`` falls about 60 ``clk_mgmt``

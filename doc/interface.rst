@@ -543,8 +543,9 @@ one fall, so a result never answers a later request. Lower ``mgmt_req`` after
 ``mgmt_ack`` rises. A request held through a core reset is performed again after the
 clear, and ``mgmt_ack`` stays high until the request falls.
 
-A core reset shorter than a ``clk_mgmt`` cycle can end before the register port sees
-it. If such a reset clears the core's view of an acknowledged request before the
+A core reset shorter than two ``clk_mgmt`` cycles (9 ``clk_core`` cycles or fewer at
+0.888 ns) can end before the register port sees it, because a pulse that only one
+``clk_mgmt`` edge samples can be lost in the port's synchronizer. If such a reset clears the core's view of an acknowledged request before the
 ``clk_mgmt`` edge that samples ``mgmt_req`` low, the block holds the request through
 the table clear, the core performs the access once more, and ``mgmt_ack`` falls about
 60 ``clk_mgmt`` edges after ``mgmt_req`` at 0.888 ns. If the edge comes first, the

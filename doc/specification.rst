@@ -340,8 +340,10 @@ margin of two edges. After the clear the
 core starts an access whenever it sees the request high, so a request held through
 a core reset is still performed.
 
-A core reset shorter than a ``clk_mgmt`` cycle can end before the register port sees
-it. A registered request that the host lowers then is held through the whole clear
+A core reset shorter than two ``clk_mgmt`` cycles can end before the register port
+sees it. A pulse that only one ``clk_mgmt`` edge samples is missed when the first stage
+of the port's synchronizer resolves to the old value at that edge, the extra edge that
+the clear's margin allows for. A registered request that the host lowers then is held through the whole clear
 until the core has seen it, so the access is performed again, and ``mgmt_ack`` falls
 about 60 ``clk_mgmt`` edges after the request at 0.888 ns, against 3 when no reset
 intervenes.
