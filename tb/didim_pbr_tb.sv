@@ -2701,27 +2701,113 @@ module didim_pbr_tb;
     end
   endtask
 
+  // A core reset shorter than two clk_mgmt cycles may meet a single clk_mgmt edge, and a first stage
+  // that resolves late at that edge loses it, so the register port may never see the reset.
+  localparam int SHORT_PIN_CYCLES = 6;
+
+  function automatic bit port_may_miss(input int pin_cycles);
+    return real'(pin_cycles) * period_ns < 2.0 * MGMT_PERIOD_NS;
+  endfunction
+
+  function automatic int seen_pin_cycles();
+    int cycles;
+    cycles = int'($ceil(2.0 * MGMT_PERIOD_NS / period_ns));
+    return cycles > SHORT_PIN_CYCLES ? cycles : SHORT_PIN_CYCLES;
+  endfunction
+
+  // core reset of the access phase and its outcomes
+  bit reset_pin_low;
+  longint unsigned reset_pulled;
+  realtime reset_pin_ns;
+  int usual_falls;
+  int held_falls;
+
+  // Lower the request of an acknowledged access around a core reset, and tell from mgmt_ack and
+  // ready which outcome the block chose. If mgmt_ack falls while ready is low, the request fell
+  // as usual. If it is still high once ready has risen again, the register port missed the reset
+  // and held the request through the clear, and the core performed the access once more.
+  task automatic lower_around_reset(input reg_request_t request, input logic [31:0] rdata, input bit err,
+                                    input int pin_cycles, output bit held);
+    int edges;
+    int limit;
+    bit pin_first;
+    mgmt_req = 1'b0;
+    mgmt_addr = 16'(rng.next());
+    mgmt_wdata = rng.next();
+    limit = short_reset_edges(period_ns, pin_cycles) + ack_rise_max(period_ns);
+    edges = -1;
+    pin_first = 0;
+    do begin
+      mgmt_tick();
+      edges++;
+      if (edges == 0) pin_first = reset_pin_low && reset_pin_ns < $realtime - 0.1;
+      if (mgmt_ack === 1'b1 && (mgmt_rdata !== rdata || mgmt_err !== err))
+        fail($sformatf("the access before the reset: mgmt_rdata %h mgmt_err %b changed to %h %b while mgmt_ack was high",
+                       rdata, err, mgmt_rdata, mgmt_err));
+    end while (mgmt_ack !== 1'b0 && edges < limit);
+    held = 0;
+    if (mgmt_ack !== 1'b0) begin
+      fail($sformatf("watchdog: mgmt_ack of the access before the reset still high %0d clk_mgmt edges after mgmt_req fell",
+                     edges));
+      return;
+    end
+    held = reset_pin_low && ready_fall >= reset_pulled && xb_ready === 1'b1;
+
+    // request fell as usual
+    if (!held) begin
+      usual_falls++;
+      if (edges > ack_fall_max(period_ns))
+        fail($sformatf("mgmt_ack of the access before the reset fell %0d clk_mgmt edges after the edge that sampled mgmt_req low, not within %0d",
+                       edges, ack_fall_max(period_ns)));
+      return;
+    end
+
+    // request held through the clear
+    held_falls++;
+    note($sformatf("the register port missed the core reset of %0d clk_core cycles: mgmt_ack fell after the clear, %0d clk_mgmt edges after mgmt_req",
+                   pin_cycles, edges));
+    if (!port_may_miss(pin_cycles))
+      fail($sformatf("the register port missed a core reset of %0d clk_core cycles, at least two clk_mgmt cycles, and held the request through the clear",
+                     pin_cycles));
+    else if (!pin_first)
+      fail("the request was held through the clear although the edge that sampled mgmt_req low came before rst_core_n fell");
+    else if (edges > short_reset_edges(period_ns, pin_cycles))
+      fail($sformatf("mgmt_ack of the access held through the clear fell %0d clk_mgmt edges after mgmt_req, not within %0d",
+                     edges, short_reset_edges(period_ns, pin_cycles)));
+    if (request.kind == ACCESS_WRITE) begin
+      void'(model.start_write(request.addr, request.data));
+      if (model.routing_register(request.addr)) sb.repredict();
+      model.finish_write();
+    end
+  endtask
+
   task automatic test_core_reset_ack();
     int used[int];
     cycle_limit = cycle + 40000;
+    usual_falls = 0;
+    held_falls = 0;
     note("access phase: rst_core_n right after a register access is acknowledged");
 
-    for (int round = 0; round < 2; round++)
+    // Rounds 0 and 1 pull a short core reset after and before the request falls. Round 2 pulls one
+    // of two clk_mgmt cycles before it falls, which the register port must see.
+    for (int round = 0; round < 3; round++)
       for (int offset = 0; offset <= 6; offset++) begin
         bit hold;
+        bit held;
+        int pin_cycles;
         int point;
         int old_pid;
         int spare_dpid;
         int target_dpid;
         int waited;
-        bit pin_low;
         string kind_text;
         string order_text;
         logic [31:0] rdata;
         bit err;
         reg_request_t last_access;
         reg_request_t next_access;
-        hold = round == 1;
+        hold = round >= 1;
+        pin_cycles = round == 2 ? seen_pin_cycles() : SHORT_PIN_CYCLES;
         point = 7 * round + offset;
         program_traffic(used);
         old_pid = 1 + rng.below('hfff);
@@ -2751,8 +2837,8 @@ module didim_pbr_tb;
         endcase
         kind_text = last_access.kind == ACCESS_WRITE ? "a write to" : "a read of";
         order_text = hold ? "before" : "after";
-        note($sformatf("rst_core_n %0d clk_core cycles after mgmt_ack of %s %h rises, %s the request falls", offset,
-                       kind_text, last_access.addr, order_text));
+        note($sformatf("rst_core_n for %0d cycles, %0d clk_core cycles after mgmt_ack of %s %h rises, %s the request falls",
+                       pin_cycles, offset, kind_text, last_access.addr, order_text));
 
         // access acknowledged just before the reset
         mgmt_tick();
@@ -2763,31 +2849,36 @@ module didim_pbr_tb;
           mgmt_req = 1'b0;
           mgmt_addr = 16'(rng.next());
         end
-        pin_low = 0;
+        reset_pin_low = 0;
+        held = 0;
         fork
           begin
             @(negedge clk_core);
             repeat (offset) @(negedge clk_core);
             rst_core_n = 1'b0;
-            pin_low = 1;
+            reset_pin_low = 1;
+            reset_pulled = cycle;
+            reset_pin_ns = $realtime;
             traffic_off();
             discard_unsent();
-            wait_cycles(6);
+            wait_cycles(pin_cycles);
             rst_core_n = 1'b1;
           end
           begin
             if (hold) begin
               repeat (2) mgmt_tick();
-              if (!pin_low) fail("rst_core_n did not fall before the request");
+              if (!reset_pin_low) fail("rst_core_n did not fall before the request");
             end
-            lower_request("the access before the reset");
+            lower_around_reset(last_access, rdata, err, pin_cycles, held);
           end
         join
-        if (xb_ready !== 1'b0) fail("ready did not fall after rst_core_n");
 
-        // first access in the first clk_mgmt cycle after ready rises
-        @(posedge xb_ready);
-        mgmt_tick();
+        // next access once ready is high and mgmt_ack low
+        if (!held) begin
+          if (xb_ready === 1'b0) @(posedge xb_ready);
+          else fail("ready did not fall after rst_core_n");
+          mgmt_tick();
+        end
         raise_access(next_access, rdata, err, waited);
         check_result(next_access, rdata, err, "the first access after ready rose");
         if (waited < ACK_MIN_CYCLES)
@@ -2795,12 +2886,14 @@ module didim_pbr_tb;
         if (next_access.kind == ACCESS_WRITE) model.finish_write();
         lower_request("the first access after ready rose");
 
-        // the earlier access was not performed again
+        // earlier access repeated only if held
         reg_check(last_access.addr);
         reg_check(next_access.addr);
         reg_check(REG_PORT_PID + 2);
         reg_check(REG_STATUS);
       end
+    note($sformatf("access phase: mgmt_ack fell as usual after %0d core resets and after the clear for %0d", usual_falls,
+                   held_falls));
     program_traffic(used);
     wait_cycles(200);
     drain(2000);
