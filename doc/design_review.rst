@@ -220,9 +220,9 @@ run that covers the case, and says where it does not pass yet.
      - A random extra edge on the done synchronizer makes ``mgmt_ack`` rise at the fourth ``clk_mgmt`` edge after done at a 40 ns core, and at 888 ps an extra edge on the done or echo gives a low phase of 4 edges against the page's 3. Exact-edge checks then fail the correct rule.
      - medium
      - The interface page's edge counts gain one edge per synchronizer on the path, and the synchronizer's simulation model takes a random extra edge per transition under ``+sync_extra_edge``, on in the register-port runs.
-     - ``make bench-late``: bench run ``test=mgmt_reset`` with the synchronizer model and ``+sync_extra_edge``, ratio phases at 0.888, 5 and 40 ns, two seeds; the sign-off's bench runs it without the model, which its coverage and design checks cannot take (``tb/README.rst``)
+     - ``make bench-late``: bench runs ``test=mgmt_reset`` (ratio phases at 0.888, 5 and 40 ns, four seeds) and ``test=core_reset`` (sixteen seeds) with the synchronizer model and ``+sync_extra_edge``; the sign-off's bench runs it without the model, which its coverage and design checks cannot take (``tb/README.rst``)
    * - H6
      - A core reset of 4 cycles at 888 ps is over before the port sees it, so after the fix a request that the host lowers then is held through the whole clear and the read is performed again. ``mgmt_ack`` falls about 64 edges after the request.
      - low
      - The interface page states the case. Only the synchronizer's second stage takes the new clear, so no logic sits ahead of it.
-     - Message model with the short core reset (``messages_register``, ``messages_address``); bench case of an acknowledged access followed by a core reset of 4 cycles at 0.888 ns in the ratio phases of ``test=mgmt_reset``
+     - Message model with the short core reset (``messages_register``, ``messages_address``); bench case of an acknowledged access followed by a core reset of 4 cycles at 0.888 ns in the ratio phases of ``test=mgmt_reset``; with the extra edge, the port can also miss a reset shorter than two ``clk_mgmt`` cycles, which the access phase of ``test=core_reset`` meets with a 6-cycle reset (``make bench-late``, seeds 7, 9, 11 and 14)

@@ -26,19 +26,30 @@ if ! verilator --binary --timing -DPBR_SYNC_MODEL -Wno-fatal -j "$threads" "${so
   exit 1
 fi
 
-# Run each register-port case with the extra edge on, two seeds of the ratio run
-status=0
-for run in "mgmt_reset 1" "mgmt_reset 2" "core_reset 1"; do
-  set -- $run
-  log="$out/$1_seed$2.log"
+# Run each register-port case with the extra edge on, several seeds each, in parallel
+runs=()
+for seed in 1 2 3 4; do runs+=("mgmt_reset $seed"); done
+for seed in $(seq 1 16); do runs+=("core_reset $seed"); done
+run_one() {
+  local log="$out/$1_seed$2.log"
   timeout 600 "$out/obj/didim_pbr_tb" +test=$1 +seed=$2 +sync_extra_edge +verilator+seed+$2 +period_ns=0.888 > "$log" 2>&1
   if [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS')" -eq 1 ] && ! grep -q "BENCH FAIL\|ERROR" "$log"; then
     echo "bench-late: $1 seed $2 passed"
   else
     echo "bench-late: $1 seed $2 FAILED, see $log"
     grep -m 3 "ERROR" "$log"
-    status=1
   fi
+}
+for run in "${runs[@]}"; do
+  while [ "$(jobs -r | wc -l)" -ge "$threads" ]; do wait -n; done
+  run_one $run > "$out/$(echo $run | tr ' ' _).result" &
+done
+wait
+status=0
+for run in "${runs[@]}"; do
+  result="$out/$(echo $run | tr ' ' _).result"
+  cat "$result"
+  grep -q "passed$" "$result" || status=1
 done
 if [ $status -eq 0 ]; then echo "bench-late: PASS"; else echo "bench-late: FAIL"; fi
 exit $status
