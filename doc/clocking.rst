@@ -212,21 +212,26 @@ back what the layout no longer needs, in this order:
    power and area, and the changed cells are legalized with every other cell locked
    and routed again.
 2. Hold recovery removes a hold cell only where the FF hold slack in both modes, at
-   every endpoint behind it, stays at or above the 5 ps margin, a 10 ps guard band and
+   every endpoint behind it, stays at or above the 5 ps margin, a 13 ps guard band and
    1 ps after the cell's delay and a tenth more are taken out. The cells with the most
    room go first, and each removal is charged to every endpoint behind the cell.
 3. Each chain of hold cells in a row becomes as few delay cells as give at least its
    delay at FF, where the own setup slack at SS through it is 80 ps or more.
 4. The changed nets are routed again, and the routed hold repair runs in both modes to
-   the margin and a 5 ps band, padding only the endpoints under it.
+   the margin and a 7 ps band, padding only the endpoints under it.
 
-The guard bands come from release 1.1, where the own timing was compared with the
-sign-off's endpoint by endpoint at FF (run r12). It read up to 8.6 ps more hold slack
-than sign-off, at endpoints with long paths and over 30 ps of slack, and at most 3.7 ps
-more at the endpoints with under 30 ps. A hold cell removed from a long path leaves its
-wires and their error in place, so removal keeps the wider band; the endpoints that the
-last repair pads have short paths and take the narrower one. Both leave about 1.3 ps
-for coupling, which neither timer models. Every figure is then taken from the
+The guard bands come from the comparison of the own timing with the sign-off's, endpoint
+by endpoint at FF in both modes (``make hold-causes``). On release 1.1's layout (run r12)
+the own timing read up to 8.6 ps more hold slack than sign-off, at endpoints with long
+paths and over 30 ps of slack, and at most 3.7 ps more at the endpoints with under
+30 ps, which gave bands of 10 and 5 ps. On release 2.0's first layout (run r20) it read up
+to 12.5 ps more, at one endpoint with 175 ps of slack, up to 8.2 ps more under 100 ps, and
+at most 4.8 ps (func) and 6.3 ps (shift) more under 30 ps. Under 20 ps, where the bands
+decide, it read at most 3.8 ps more. The bands are therefore 13 and 7 ps from release
+2.0 on. A hold cell removed from a long path leaves its wires and their error in place,
+so removal keeps the wider band; the endpoints that the last repair pads have short
+paths and take the narrower one. Both leave room for coupling, which neither timer
+models. Every figure is then taken from the
 sign-off.
 
 Before the tree, ``flow/pin_access.tcl`` checks the queue macros' pin access rule

@@ -10,11 +10,11 @@ export POWER_RECOVERY_FLOOR = 12
 export HOLD_DELAY_STEPS = HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 33
 export HOLD_SWAP_SETUP = 80
 # Hold recovery keeps the repair margin and this guard band of own FF hold slack (ps). The own timing
-# read up to 8.6 ps more hold slack than sign-off at an endpoint of release 1.1; the rest allows for
-# coupling, which neither timer models.
-export HOLD_RECOVERY_GUARD = 10
+# read up to 12.5 ps more hold slack than sign-off at an endpoint of release 2.0's first layout (8.6 ps
+# on release 1.1's); the rest allows for coupling, which neither timer models.
+export HOLD_RECOVERY_GUARD = 13
 # The routed hold repair after it keeps the margin and a narrower band: at the endpoints with under 30 ps
-# of own slack, whose paths are short, the own timing read at most 3.7 ps more than sign-off.
-export HOLD_REPAIR_GUARD = 5
+# of own slack, whose paths are short, the own timing read at most 6.3 ps more than sign-off there.
+export HOLD_REPAIR_GUARD = 7
 # Room (ps) that hold recovery leaves on top of each removed cell's delay, for the routing that follows
 export HOLD_RECOVERY_ROOM = 1
