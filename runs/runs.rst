@@ -216,4 +216,34 @@ in functional mode unless the row says otherwise.
      - 0
      - 0
      - 9,685
-     - r20-release.rst (section Candidate)
+     - r22-release.rst (section Candidate)
+   * - r20
+     - 59b78a8 (clean checkout)
+     - release 2.0 candidate: every own check, full sign-off passed; the four-state bench and the hold comparison led to two more commits
+     - +17.3
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 9,685
+     - r22-release.rst (section First clean run)
+   * - r21
+     - 96edb91 (clean checkout)
+     - corrected bench: layout and every own check, sign-off stopped for run r22
+     - +13.0 (own)
+     - 0
+     - +10.0 (FF, own)
+     - 0
+     - not run
+     - 9,685
+     - r22-release.rst (section Bench correction)
+   * - r22
+     - d23b2a3 (v2.0)
+     - clean checkout: release 1.3's floorplan and the layout to GDS, every own check, sign-off recorded, analyses, then ``--release``
+     - +17.3
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 9,706
+     - r22-release.rst
