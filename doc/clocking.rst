@@ -221,17 +221,20 @@ back what the layout no longer needs, in this order:
    the margin and a 7 ps band, padding only the endpoints under it.
 
 The guard bands come from the comparison of the own timing with the sign-off's, endpoint
-by endpoint at FF in both modes (``make hold-causes``). On release 1.1's layout (run r12)
-the own timing read up to 8.6 ps more hold slack than sign-off, at endpoints with long
-paths and over 30 ps of slack, and at most 3.7 ps more at the endpoints with under
-30 ps, which gave bands of 10 and 5 ps. On release 2.0's first layout (run r20) it read up
-to 12.5 ps more, at one endpoint with 175 ps of slack, up to 8.2 ps more under 100 ps, and
-at most 4.8 ps (func) and 6.3 ps (shift) more under 30 ps. Under 20 ps, where the bands
-decide, it read at most 3.8 ps more. The bands are therefore 13 and 7 ps from release
-2.0 on. A hold cell removed from a long path leaves its wires and their error in place,
-so removal keeps the wider band; the endpoints that the last repair pads have short
-paths and take the narrower one. Both leave room for coupling, which neither timer
-models. Every figure is then taken from the
+by endpoint at FF in both modes (``make hold-causes``). On release 1.1's layout (run
+r12) the own timing read up to 8.6 ps more hold slack than sign-off, at endpoints with
+long paths and over 30 ps of slack, and at most 3.7 ps more at the endpoints with under
+30 ps, which gave bands of 10 and 5 ps. On release 2.0's first layout (run r20) it read
+up to 12.5 ps more, at one endpoint with 175 ps of slack, up to 8.2 ps more under 100
+ps, and at most 4.8 ps (func) and 6.3 ps (shift) more under 30 ps. Under 20 ps, where
+the bands decide, it read at most 3.8 ps more. The bands are therefore 13 and 7 ps from
+release 2.0 on. On the release layout (run r22) the largest difference was 14.9 ps, at
+the output ``xb_req_hdr[315]`` with 66.8 ps of own slack, which is more than the 13 ps
+band. Under 20 ps it was again at most 3.8 ps, and under 30 ps at most 6.7 ps (shift),
+within the 7 ps band. The bands were not raised a second time. A hold cell removed from
+a long path leaves its wires and their error in place, so removal keeps the wider band;
+the endpoints that the last repair pads have short paths and take the narrower one. Both
+leave room for coupling, which neither timer models. Every figure is then taken from the
 sign-off.
 
 Before the tree, ``flow/pin_access.tcl`` checks the queue macros' pin access rule
@@ -245,7 +248,7 @@ Results
 -------
 
 Measured by ``make clock-report`` on the routed layout with extracted parasitics, in
-run r20 (the release run of release 2.0) against run r14 (the release run of release
+run r22 (the release run of release 2.0) against run r14 (the release run of release
 1.2, commit ``4629f49``). The sinks include the spare flops and the 24 SRAM clock pins.
 
 .. list-table::
@@ -254,8 +257,8 @@ run r20 (the release run of release 2.0) against run r14 (the release run of rel
    * - Figure
      - Target
      - r14 SS
-     - r20 SS
-     - r20 FF
+     - r22 SS
+     - r22 FF
    * - Insertion delay (ps)
      - at most 350
      - 278.3 to 320.4
@@ -277,9 +280,9 @@ run r20 (the release run of release 2.0) against run r14 (the release run of rel
      - 318.0
      - 179.6
 
-In run r20 the earliest sink at SS is the clock pin of ``u_lookup.banks[5]``, and the
+In run r22 the earliest sink at SS is the clock pin of ``u_lookup.banks[5]``, and the
 latest the read clock of ``u_queue2.u_upper``. The regional gates arrive at 80.4 to
-84.3 ps at SS, and the enable setup slack at SS is 74.4 to 115.9 ps, the least at the
+84.3 ps at SS, and the enable setup slack at SS is 74.6 to 115.9 ps, the least at the
 port1 gate. The insertion delay at SS came 23 ps nearer its limit than in run r14.
 The rest of this section gives run r14's figures.
 

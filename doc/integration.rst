@@ -9,19 +9,21 @@ towards the crossbar and its south edge towards the bank's four port controllers
 Hand-off views
 --------------
 
-Release 1.2 is a new layout of release 1.1's RTL with the same outline, pins, pin
-order, macro places, clock regions and trunk, and fewer hold and repair cells.
+Release 2.0 is a new layout of a revised RTL in release 1.3's outline, with the same
+ports, pin shapes, pin order, macro places, clock regions and trunk. The sign-off
+holds the ports, pins, pin order and outline to release 1.3's floorplan.
 ``make handoff`` writes the views from the routed layout in ``build/final`` into
 ``build/handoff``, together with ``MANIFEST.txt``, which names the layout, the
-checksum of its database and the commit, and holds a checksum of each file. Nothing
-changed at the ports, so a top that takes release 1.1's views takes release 1.2's
-with their new timing. The SRAM clock pins now run ahead of their registers
-(``doc/clocking.rst``), which the clock latency table shows. Release 1.1's views come
-from its own commit (see the README). Figures on this page that name run r09 or r10
-are release 1.0's, and release 1.2's sign-off figures are in the README.
+checksum of its database and the commit, and holds a checksum of each file. A top that
+takes release 1.3's views takes release 2.0's with their new timing. What changed at
+the register port and for the crossbar's slots and credits is given under Resets and
+start-up below. Earlier releases' views come from their own commits (see the README).
+Figures on this page that name run r09 or r10 are release 1.0's, and release 2.0's
+sign-off figures are in the README.
 
 To hand off another routed layout, you name its folder with ``HANDOFF_SOURCE``, for
-example ``make handoff HANDOFF_SOURCE=build/eco2/final`` for an ECO layout. The folder must hold
+example ``make handoff HANDOFF_SOURCE=build/<name>/final`` for the layout of the ECO
+in ``eco/<name>/``. The folder must hold
 ``didim_pbr.odb``, ``.def``, ``.gds`` and ``.v``, and every view, the clock report
 included, is then made from it. The clock report writes its own files into that
 folder. The hand-off never builds or rebuilds a layout, so you route the block first.
