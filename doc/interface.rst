@@ -266,35 +266,46 @@ withdrawn and tried again later. Its sub-queue is then left out of the dequeue f
 another. A header is never sent on a credit that was not returned.
 
 When four lanes compete for one counter in one cycle, they are served in rotating
-priority. The first lane to miss on a counter that no lane has reserved reserves it,
-with one reservation per lane for each class. A lane that misses on a counter that
-another lane has reserved waits for it, again one per lane and class. While a counter
-is reserved, other lanes may spend only the credits above one. A reservation passes
-to the next waiting lane, in rotation after the holder, or is released:
+priority. A lane that misses its credit reserves the counter or waits for it through
+a reservation slot. Each lane has eight, one for each sub-queue of its port. The
+first lane in rotation to miss on a counter that no lane has reserved reserves it,
+and a lane that misses on a counter that another lane has reserved waits for it. A
+lane that already holds or waits for the counter, through either of its two slots of
+that class, goes on through that slot, so a counter has one holder at most, and
+either of the holder's heads may spend the last credit. While a counter is reserved,
+other lanes may spend only the credits above one. A reservation passes to the next
+waiting lane, in rotation after the holder, or is released:
 
-* when the holder spends,
-* when the holder has no crossbar slot for its header while another lane waits (the
-  holder then waits behind it),
-* after 256 cycles in which the holder neither missed its credit nor, with no lane
-  waiting, missed its slot, or
-* 768 to 1,024 cycles after the holder took it, whatever the holder does. If no
-  lane waits, the holder's lane cannot reserve that counter again in the class for up
-  to 256 cycles, so that another sub-queue of the lane and class can reserve its own
-  counter first.
+* when the holder spends a credit of the counter,
+* when the holder has no crossbar slot for a header on the counter while another
+  lane waits or starts to wait at the same check (the holder then waits behind it),
+* 256 to 512 cycles (257 to 512 exactly) after the holder took or received the
+  reservation or last restarted its timer, or
+* when the head whose slot holds the counter misses on another counter.
 
-A reservation takes effect at the next check after the miss that made it.
+The timer ends at the second tick of a free-running count that ticks every 256
+cycles. A credit miss of either head of the holder on the counter restarts it, and
+so does a crossbar slot miss with no lane waiting. A slot follows its head, so a
+head that misses on a new counter also drops its slot's wait for the old one, in the
+same check. A reservation takes effect at the next check after the miss that made
+it. Each event acts on the slot that holds or waits for its counter, so a slot miss
+on one counter never passes on a reservation that the lane holds on another. A
+holder that keeps missing keeps its reservation for as long as it misses, at any
+return interval. Release 2.0 also ended every reservation 768 to 1,024 cycles after
+it was taken (its age) and then, with no lane waiting, barred the slot from the
+counter for up to 256 cycles. Release 2.1 has neither.
 
 A lane waits for a counter from the miss that gives it a place among the waiters
-until it holds the counter. While a lane waits, each other lane takes that counter's
-last credit at most once before the waiting lane holds it. Credits above one may go
-to any lane. The bound holds at any return interval of egress credits, at any rate
-of crossbar slots and with several credits returned to one counter in one cycle. A
-holder that passes the reservation on for want of a slot starts a new wait, so with
-few slots a lane can lose more last credits in a row (13 with two slots granted in
-a quarter of cycles in the bench), each wait within the bound. A miss that gets no
-place, because the lane's slot for the class holds or waits for
-another counter or is barred after its age, is bounded only in time, by the age and
-the bar.
+until it holds the counter, and every credit miss gets a place. While a lane waits,
+each other lane takes that counter's last credit at most once before the waiting
+lane holds it. Credits above one may go to any lane. The bound holds for every miss,
+at any return interval of egress credits (returns more than 1,024 cycles apart
+included), at any rate of crossbar slots, with several credits returned to one
+counter in one cycle, beside a stalled sub-queue of the same class in the same lane
+(a head whose egress port is down) and when a head's counter changes. A holder that
+passes the reservation on for want of a slot starts a new wait, so with few slots a
+lane can lose more last credits in a row (13 with two slots granted in a quarter of
+cycles in the bench), each wait within the bound.
 
 Routing
 -------
@@ -533,9 +544,9 @@ counts below allow one extra edge of its own clock for each synchronizer on the 
      - 3rd or 4th edge
      - 23rd to 54th edge
 
- A request
-raised before the echo has fallen, or after a register-port reset while the core
-still works on an earlier access, waits in the block until the core is ready for it.
+A request raised before the echo has fallen, or after a register-port reset while
+the core still works on an earlier access, waits in the block until the core is
+ready for it.
 
 Each access is answered once. The block raises ``mgmt_ack`` only while it sees the
 request high, and answers the next request only after the core has seen the previous

@@ -128,35 +128,59 @@ Queue entries are freed, and upstream credits returned, only at launch or drop, 
 withdrawal loses nothing and keeps the order of each sub-queue.
 
 Reservations keep a lane that keeps missing from being starved by one that streams.
-Each lane has one reservation slot for each class, which is free, holds a counter or
-waits for one. Other lanes may spend only the credits above one of a counter that a
-lane holds. The slots change on the events of a check:
+Each lane has eight reservation slots, one for each sub-queue (class and arrival VC),
+32 in all. A slot is free, holds a counter or waits for one. Its target is the
+counter's egress port and VC, and its class is the slot's own. The counter's VC can
+differ from the arrival VC, because a header can turn to the down VC.
 
-* The first lane in rotation to miss its credit on a counter that nobody holds
-  reserves it, if its slot for the class is free. A lane that misses on a counter
-  that another lane holds waits for it, if its slot is free.
-* When the holder spends, the reservation passes to the next waiting lane in
-  rotation after the holder, or is released.
-* A holder that misses its credit restarts its timer, so that the reservation lasts
-  while its holder keeps asking, up to its age below.
-* A holder that has no crossbar slot for its header passes the reservation to the
-  next waiting lane and waits behind it. With no lane waiting it restarts its timer.
-* A reservation passes on, or is released, after 256 cycles without a restart, so
-  that a holder that stops asking (its sub-queue drained or its header dropped)
-  gives it up. It also passes on at the fourth tick of a free-running 256-cycle
-  count after it was taken (768 to 1,024 cycles), whatever the holder does, so that
-  a holder whose egress port is down cannot keep the lane's other sub-queues of its
-  class from reserving. When nobody waits for it, the slot is then barred from that
-  counter until the next tick of the count, so that a miss of another sub-queue of
-  the lane and class reserves first.
+The lane is the holder. A lane holds a counter when any of its slots holds it, and
+other lanes may spend only the credits above one of a counter that a lane holds.
+Either head of the holder lane may spend the last credit. Two slots of one lane
+never name the same counter, so a counter never has two holders. The events of a
+check act on the slot that holds or waits for the counter, not on the lane as a
+whole:
+
+* A credit miss on a counter that a slot of the head's lane holds restarts that
+  slot's timer. The slot is the head's own or that of the lane's other sub-queue of
+  the same class. A miss on a counter that a slot of the lane waits for leaves that
+  slot waiting.
+* Any other credit miss takes a place in the sub-queue's own slot. The slot reserves
+  the counter if nobody holds it and no lane earlier in rotation takes a place on it
+  at the same check. Otherwise it waits for the counter.
+* A slot follows its head. When a miss finds the sub-queue's own slot holding or
+  waiting for another counter, the old hold is released in the same event (it
+  passes to the next waiting lane, or is freed), or the old wait is dropped. If the
+  lane acts through its other slot, the own slot is then free. A head's counter
+  changes when the routing table is rewritten, when a route-group header with
+  ``UIO`` set picks another member at its retry, or when a header is dropped and the
+  next one goes elsewhere.
+* When either head of the holder lane spends a credit of the counter, the
+  reservation passes to the next waiting lane in rotation after the holder, or is
+  released.
+* A head that has its credit but no crossbar slot, on a counter that its lane holds,
+  passes the reservation to the next waiting lane, and the holding slot waits behind
+  it. With no lane waiting, the slot restarts its timer. A lane whose credit miss at
+  the same check gives it a place on the counter counts as waiting and can receive
+  the pass.
+* A hold that sees no restart passes on, or is released, at the second tick after
+  it was taken, passed to the slot or last restarted. The tick is a free-running
+  pulse every 256 cycles that all slots share, so a hold ends after 256 to 512
+  cycles without a restart (257 to 512 exactly). This frees the slot of a holder
+  that stops asking (its sub-queue drained or its header dropped).
+
+A holder that keeps missing keeps its reservation for as long as it keeps missing,
+at any egress return interval. Release 2.0 also passed every reservation on 768 to
+1,024 cycles after it was taken (its age) and then, with nobody waiting, barred the
+slot from the counter until the next tick. Release 2.1 has neither the age nor the
+bar, and the lane model passes without them.
 
 The events of a check are registered and applied at the next edge. The next check
 already sees them, because the registered events are forwarded into its holder
 select, as spends are forwarded into the counters' values through ``lane_pending``.
 The forward starts at registers and runs beside the counter read, so nothing is
-added after the grant. Slots per class keep a stalled class from using up the
-reservation of another class, and the age and the bar limit the time for which a
-stalled sub-queue keeps the reservation of its class.
+added after the grant. A slot per sub-queue keeps a stalled sub-queue (a head whose
+egress port is down) from using up the reservation of any other sub-queue, the
+lane's other sub-queue of the same class included.
 
 The reservations bound the starvation of a waiting lane. A lane waits for a counter
 from the miss that gives it a place among the waiters (or the slot miss that sends
@@ -164,17 +188,12 @@ it back behind the next one) until it holds the counter. While a lane waits, eac
 other lane takes that counter's last credit at most once before the waiting lane
 holds it, so a waiting lane loses at most three last credits. Credits above one may
 go to any lane, and the crossbar may return several credits to one counter in one
-cycle. The bound holds at any egress return interval, at any slot grant rate and
-with burst returns. A holder that passes the reservation on for want of a slot
-starts a new wait, so at a low slot grant rate a lane can lose more last credits in
-a row, each wait within the bound.
-
-A miss that gets no place bounds nothing. That is a sub-queue whose class slot holds
-or waits for another counter, and a lane whose slot is barred after its age. Its
-losses are bounded in time, by the age (768 to 1,024 cycles) and the bar (up to 256
-cycles), but not in credits: beside a holder whose egress port is down, the lane
-model finds a sub-queue losing two last credits before the age acts. One slot per
-sub-queue would bound them as well, at twice the slots.
+cycle. Every credit miss gets a place, so the bound holds for every miss. It holds
+at any egress return interval (returns more than 1,024 cycles apart included), at
+any slot grant rate, with burst returns, beside a stalled sub-queue of the same
+class in the same lane and when a head's counter changes. A holder that passes the
+reservation on for want of a slot starts a new wait, so at a low slot grant rate a
+lane can lose more last credits in a row, each wait within the bound.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -208,6 +227,12 @@ The models fixed these rules:
   than the timer, so a holder's credit miss restarts it. A holder that misses its
   crossbar slot must pass the reservation on when another lane waits, since a
   restart alone keeps a credit idle for it without limit.
+* One reservation slot per class let a stalled sub-queue keep its lane's other
+  sub-queue of the same class from any place, and other lanes could take that
+  sub-queue's last credits until the age freed the slot. The lane model found this,
+  and a slot per sub-queue fixes it.
+* A slot follows its head. Without the age, a slot that keeps waiting for a counter
+  that its head no longer asks for would never end.
 * The crossbar must give each lane at least two slots. With one, the second of two
   back-to-back headers always misses.
 * The core's request synchronizer stays clear through the table clear. A register
