@@ -35,6 +35,7 @@ wire [255:0] port_select;
 wire [31:0] channel_select;
 wire [3:0] request;
 wire [3:0] slot_miss;
+wire [3:0] arrival;
 wire [3:0] v0_valid;
 wire [23:0] count;
 wire [15:0] pending;
@@ -70,6 +71,7 @@ generate
             .channel_select_q (channel_select[8*lane +: 8]),
             .request          (request[lane]),
             .slot_miss        (slot_miss[lane]),
+            .arrival          (arrival[lane]),
             .grant            (grant[lane]),
             .v0_valid         (v0_valid[lane]),
             .res_valid        (res_valid[lane]),
@@ -130,7 +132,9 @@ pbr_reservations u_reservations (
     .lane_request  (request),
     .lane_grant    (grant),
     .lane_slot_miss (slot_miss),
+    .lane_arrival  (arrival),
     .event_counter (checked_counter),
+    .event_arrival ({res_sq[9], res_sq[6], res_sq[3], res_sq[0]}),
     .lane_holder   (holder),
     .busy          (reservations_busy)
 );

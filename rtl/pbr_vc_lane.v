@@ -14,6 +14,7 @@ module pbr_vc_lane (
     input  wire [63:0]  lower_rdata,
     input  wire         gnt_ok,
     output wire [7:0]   counter,
+    output wire         arrival,
     output wire [7:0]   checked_counter,
     output reg  [63:0]  port_select_q,
     output reg  [7:0]   channel_select_q,
@@ -123,8 +124,9 @@ always @(posedge clk_vc) begin
     end
 end
 
-// counter index {port, class, VC}
+// counter index {port, class, VC} and the head's arrival VC
 assign counter = {v0_port, v0_sq[2:1], v0_vc};
+assign arrival = v0_sq[0];
 
 // squash, drop or request a credit
 // A launch takes its slot at the edge after its outcome, so a slot is
