@@ -71,6 +71,17 @@ $(PLACE_DIR)/$(DESIGN_NAME).def: $(PLACE_DIR)/inputs.sha
 	    grep "^timing:" $(PLACE_DIR)/timing_$$mode.log; \
 	done
 
+# Credit loop paths of the placed design, by ideal clocks: LOOP_DEF picks another placement
+LOOP_DEF ?= $(PLACE_DIR)/$(DESIGN_NAME).def
+.PHONY: loop
+loop:
+	@test -f $(LOOP_DEF) || { echo "loop: FAIL no placement at $(LOOP_DEF)"; exit 1; }
+	mkdir -p $(PLACE_DIR)
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" PLACED_DEF=$(LOOP_DEF) \
+	    LOOP_REPORT=$(PLACE_DIR)/loop.rpt $(PNR) flow/loop_paths.tcl > $(PLACE_DIR)/loop.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/loop.log; exit 1; }
+	@grep "^loop:" $(PLACE_DIR)/loop.log
+
 # Early sign-off of the placed design
 .PHONY: early
 early: $(PLACE_DIR)/$(DESIGN_NAME).def
