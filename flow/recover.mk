@@ -9,12 +9,14 @@ export POWER_RECOVERY_FLOOR = 12
 # lets hold recovery do so
 export HOLD_DELAY_STEPS = HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 33
 export HOLD_SWAP_SETUP = 80
-# Hold recovery keeps the repair margin and this guard band of own FF hold slack (ps). The own timing
-# read up to 12.5 ps more hold slack than sign-off at an endpoint of release 2.0's first layout (8.6 ps
-# on release 1.1's); the rest allows for coupling, which neither timer models.
+# Hold recovery keeps the repair margin and this guard band of own FF hold slack (ps), and it keeps every
+# hold cell whose fanout reaches an output port. On release 2.0's layout the own timing read up to
+# 12.5 ps more hold slack than sign-off at a register and up to 14.9 ps at the crossbar request outputs,
+# so the outputs are left out rather than the band raised for all 2,069 endpoints that recovery traces.
+# The rest of the band allows for coupling, which neither timer models.
 export HOLD_RECOVERY_GUARD = 13
-# The routed hold repair after it keeps the margin and a narrower band: at the endpoints with under 30 ps
-# of own slack, whose paths are short, the own timing read at most 6.3 ps more than sign-off there.
+# The routed hold repair after it keeps the margin and a narrower band. Under 30 ps of own slack the own
+# timing read at most 6.7 ps more than sign-off on release 2.0's layout, and at most 3.8 ps under 20 ps.
 export HOLD_REPAIR_GUARD = 7
 # Room (ps) that hold recovery leaves on top of each removed cell's delay, for the routing that follows
 export HOLD_RECOVERY_ROOM = 1

@@ -17,6 +17,10 @@ proc note {message} {
     flush $::log
 }
 
+# Remove the last run's record of the endpoints acted on, so that a failed run leaves none
+set acted_table [file join [file dirname $::env(RECOVER_LOG)] acted.tsv]
+file delete -force $acted_table
+
 # Worst slack through a cell's outputs, in ps
 proc cell_slack {inst property} {
     set worst ""
@@ -148,7 +152,9 @@ read_corner_constraints slow $extract func
 note [format "power: worst own setup slack at SS %.1f ps after routing" [worst_slack -max -scene slow]]
 
 # Hold recovery: a hold cell goes where the hold slack at FF in both modes at every endpoint behind it
-# stays at or above the repair margin plus the guard band after its delay is taken out.
+# stays at or above the repair margin plus the guard band after its delay is taken out. A hold cell that
+# reaches an output port stays, because the own timing read up to 14.9 ps more hold slack than sign-off
+# at the crossbar request outputs, which is more than the band.
 proc hold_endpoints {inst} {
     set ends {}
     set queue [list $inst]
@@ -162,7 +168,7 @@ proc hold_endpoints {inst} {
             }
             set net [$output getNet]
             if {[llength [$net getBTerms]]} {
-                return ""
+                return "output"
             }
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} {
@@ -218,9 +224,14 @@ read_corner_constraints fast $extract func
 set ends_of [dict create]
 set delay_of [dict create]
 set budget [dict create]
+set at_outputs 0
 foreach inst $hold_cells {
     set name [$inst getName]
     set ends [hold_endpoints $inst]
+    if {$ends eq "output"} {
+        incr at_outputs
+        continue
+    }
     if {$ends eq ""} {
         continue
     }
@@ -248,6 +259,7 @@ dict for {end slack} $budget {
 }
 note [format "hold: %d hold cells, %d traced to %d endpoints, keeping %.1f ps at FF" [llength $hold_cells] \
     [dict size $ends_of] [dict size $budget] $keep]
+note [format "hold: %d hold cells kept on paths to output ports" $at_outputs]
 
 # Take the cells with the most room first, each charged its delay, a tenth more and some room to every
 # endpoint, since routing the changed nets again moves the slack by a few ps
@@ -283,6 +295,14 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
 }
 set removed_sorted [lsort $removed]
 
+# Record each endpoint that a hold step acted on with the band that the step kept, in sign-off's names
+set acted_rows {}
+proc acted {step band cell ends} {
+    foreach end $ends {
+        lappend ::acted_rows [list [string map {\\[ [ \\] ]} $end] $band $step $cell]
+    }
+}
+
 # Take the cells out: the loads move to the cell's input net, which is routed again
 global_route -start_incremental
 set touched [dict create]
@@ -299,6 +319,7 @@ foreach name $removed {
             lappend loads $iterm
         }
     }
+    acted "hold removed" $::env(HOLD_RECOVERY_GUARD) $name [dict get $ends_of $name]
     odb::dbInst_destroy $inst
     foreach iterm $loads {
         $iterm disconnect
@@ -389,11 +410,13 @@ foreach name [lmap inst $remaining {$inst getName}] {
             break
         }
     }
+    set chain_ends [dict get $ends_of [$head getName]]
     for {set index 0} {$index < $count} {incr index} {
         set inst [lindex $chain $index]
         set master [expr {$index == $count - 1 ? $last_master : [lindex $delay_steps end 0]}]
         if {[$inst getMaster] ne $master} {
             $inst swapMaster $master
+            acted "delay cell" $::env(HOLD_RECOVERY_GUARD) [$inst getName] $chain_ends
             incr made
         }
         dict set changed_cells [$inst getName] 1
@@ -411,6 +434,7 @@ foreach name [lmap inst $remaining {$inst getName}] {
         set loads [lsearch -all -inline -not [lmap iterm [$tail getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
         foreach inst [lrange $chain $count end] {
             set net [[$inst findITerm Y] getNet]
+            acted "hold merged" $::env(HOLD_RECOVERY_GUARD) [$inst getName] $chain_ends
             odb::dbInst_destroy $inst
             if {$net ne $tail} {
                 odb::dbNet_destroy $net
@@ -430,19 +454,101 @@ note [format "hold: %d nets to route again" [dict size $touched]]
 route_changes $changed_cells $touched
 
 # Repair hold again on the extracted route, in both modes, after the last change. The ends that miss
-# here have short paths, on which the own timing read at most 3.7 ps more than sign-off, so they take
+# here have short paths, on which the own timing read at most 3.8 ps more than sign-off, so they take
 # the narrower guard band of the repair.
 set repair_keep [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_REPAIR_GUARD)}]
+
+# Timing endpoints behind a cell's outputs, or behind the pins that a removed cell drove
+proc fanout_ends {pins} {
+    if {![llength $pins]} {
+        return {}
+    }
+    return [lsort -unique [lmap end [get_fanout -from $pins -endpoints_only -flat] {get_full_name $end}]]
+}
+
+# Record the cells that the routed repair resized or removed, each with the endpoints behind it. The
+# cells that it added only give hold slack, so they are left out.
+proc repair_acted {cells nets} {
+    set band $::env(HOLD_REPAIR_GUARD)
+    set now [dict create]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        dict set now $name 1
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+        acted "repair resized" $band $name [fanout_ends $outputs]
+    }
+    set gone [dict create]
+    dict for {name state} $cells {
+        if {![dict exists $now $name]} {
+            dict set gone $name 1
+        }
+    }
+    if {![dict size $gone]} {
+        return
+    }
+
+    # A removed cell's endpoints are those behind the loads of its output net, which the repair moved
+    dict for {net pins} $nets {
+        set drivers [lmap pin $pins {
+            lassign $pin name mterm
+            if {![dict exists $gone $name]} {
+                continue
+            }
+            set master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+            if {[[$master findMTerm $mterm] getIoType] ne "OUTPUT"} {
+                continue
+            }
+            set name
+        }]
+        if {![llength $drivers]} {
+            continue
+        }
+        set loads {}
+        foreach pin $pins {
+            lassign $pin name mterm
+            if {[dict exists $now $name]} {
+                lappend loads {*}[get_pins -quiet [string map {\\[ [ \\] ]} $name]/$mterm]
+            }
+        }
+        foreach name $drivers {
+            acted "repair removed" $band $name [fanout_ends $loads]
+        }
+    }
+}
+
+# Repair in the functional mode, then in shift mode
 {*}$extract
 read_corner_constraints slow $extract func
 delay_cells 1
+lassign [netlist_state] cells_before nets_before
 routed_repair $::env(ECO_SETUP_MARGIN) $repair_keep $rules $route_args
+repair_acted $cells_before $nets_before
 uplevel #0 [list source $::env(PROJECT_DIR)/constraints/shift.sdc]
 set_propagated_clock [all_clocks]
 {*}$extract
 puts "recover: shift mode constraints"
+lassign [netlist_state] cells_before nets_before
 routed_repair 0 $repair_keep $rules $route_args
+repair_acted $cells_before $nets_before
 delay_cells 0
+
+# Write the record
+set channel [open $acted_table.part w]
+puts $channel [join {endpoint band_ps step cell} \t]
+set acted_ends [dict create]
+set acted_cells [dict create]
+foreach row $acted_rows {
+    puts $channel [join $row \t]
+    dict set acted_ends [lindex $row 0] 1
+    dict set acted_cells [lindex $row 3] 1
+}
+close $channel
+file rename -force $acted_table.part $acted_table
+note [format "acted: %d endpoints behind %d cells that hold recovery and the routed repair removed or resized, in %s" \
+    [dict size $acted_ends] [dict size $acted_cells] $acted_table]
 
 # Report and save the recovered layout for the fill cells
 set hold_left 0

@@ -49,6 +49,38 @@ foreach lib $::env(FLOW_LIBS) {
 }
 file mkdir $out
 
+# Read the endpoints that recovery acted on, each with the narrowest band of the steps that did
+if {$step eq "guard"} {
+    set acted $::env(CAUSES_ACTED)
+    need $acted "record of the endpoints that recovery acted on"
+    set channel [open $acted]
+    set header [gets $channel]
+    if {$header ne [join {endpoint band_ps step cell} \t]} {
+        fail "$acted is not a recovery record: its header is '$header'"
+    }
+    set acted_band [dict create]
+    set acted_steps [dict create]
+    set last_step [dict create]
+    set line_number 1
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        lassign [split $line \t] name band action cell
+        if {[llength [split $line \t]] != 4 || ![string is double -strict $band]} {
+            fail "line $line_number of $acted is not an endpoint, a band in ps, a step and a cell"
+        }
+        if {![dict exists $acted_band $name] || $band < [dict get $acted_band $name]} {
+            dict set acted_band $name $band
+        }
+        dict set acted_steps $name $action 1
+        dict set last_step $cell $action
+    }
+    close $channel
+    if {![dict size $acted_band]} {
+        fail "$acted lists no endpoints"
+    }
+    puts "causes: recovery record $acted, [dict size $acted_band] endpoints behind [dict size $last_step] cells"
+}
+
 # Read the layout at this corner
 suppress_message STA 1212
 foreach lib $::env(FLOW_LIBS) {
@@ -569,6 +601,7 @@ if {$step eq "guard"} {
     }
     set rows {}
     set lines {}
+    set measured [dict create]
     foreach mode {func shift} {
         if {$mode eq "func"} {
             read_corner_constraints fast $extract func
@@ -598,6 +631,7 @@ if {$step eq "guard"} {
                 dict lappend engine all [expr {$signoff_slack - $reference}]
             }
             lappend rows [list $mode $kind $name [ps $own_slack] [ps $signoff_slack] [ps $difference] [ps $reference]]
+            dict set measured $name $mode [list $own_slack $signoff_slack]
             foreach key [list all $kind] {
                 dict lappend differences $key $difference
                 dict lappend own_values $key $own_slack
@@ -616,6 +650,88 @@ if {$step eq "guard"} {
     write_table $out/guard_band.tsv {mode kind endpoint own_ps signoff_ps signoff_minus_own_ps same_parasitics_ps} $rows
     foreach line $lines {
         puts $line
+    }
+
+    # Check that the cells which recovery left in place are in this layout, so that the record is its own
+    set missing {}
+    dict for {cell action} $last_step {
+        if {$action in {"delay cell" "repair resized"} && [$block findInst $cell] eq "NULL"} {
+            lappend missing $cell
+        }
+    }
+    if {[llength $missing]} {
+        fail "the recovery record $acted is not this layout's: [llength $missing] cells that recovery left in place are missing, first [lindex $missing 0]"
+    }
+
+    # Own minus sign-off hold slack at each endpoint that recovery acted on, the worse mode, against its band
+    set acted_rows {}
+    set over {}
+    set untimed {}
+    set widest ""
+    dict for {name band} $acted_band {
+        if {![dict exists $measured $name]} {
+            lappend untimed $name
+            continue
+        }
+        set excess ""
+        set cells {}
+        foreach mode {func shift} {
+            set own_slack ""
+            set signoff_slack ""
+            if {[dict exists $measured $name $mode]} {
+                lassign [dict get $measured $name $mode] own_slack signoff_slack
+                set excess [tcl::mathfunc::max {*}[concat $excess [expr {$own_slack - $signoff_slack}]]]
+            }
+            lappend cells [ps $own_slack] [ps $signoff_slack]
+        }
+        set steps [join [dict keys [dict get $acted_steps $name]] ,]
+        set row [list $name [ps $band] $steps {*}$cells [ps $excess] [expr {$excess > $band}]]
+        lappend acted_rows $row
+        if {$excess > $band} {
+            lappend over $row
+        }
+        if {$widest eq "" || $excess - $band > [lindex $widest 7] - [lindex $widest 1]} {
+            set widest $row
+        }
+    }
+    write_table $out/acted_guard.tsv {endpoint band_ps steps func_own_ps func_signoff_ps shift_own_ps shift_signoff_ps
+        own_minus_signoff_ps over_band} $acted_rows
+    set bands [dict create]
+    dict for {name band} $acted_band {
+        dict incr bands [ps $band]
+    }
+    set parts {}
+    foreach {band count} [lsort -stride 2 -real -decreasing $bands] {
+        lappend parts "$count at $band ps"
+    }
+    puts "causes: recovery acted on [dict size $acted_band] endpoints ([join $parts {, }]), [llength $untimed] of them without hold slack in the own or the sign-off timing"
+    puts [format "causes: nearest to its band: %s, own minus sign-off %s ps against %s ps (%s)" \
+        [lindex $widest 0] [lindex $widest 7] [lindex $widest 1] [lindex $widest 2]]
+
+    # The widest difference where recovery did not act, for the band's headroom
+    set outside ""
+    dict for {name modes} $measured {
+        if {[dict exists $acted_band $name]} {
+            continue
+        }
+        dict for {mode pair} $modes {
+            set difference [expr {[lindex $pair 0] - [lindex $pair 1]}]
+            if {$outside eq "" || $difference > [lindex $outside 1]} {
+                set outside [list $name $difference [lindex $pair 0] $mode]
+            }
+        }
+    }
+    if {$outside ne ""} {
+        puts [format "causes: widest where recovery did not act: %s, own minus sign-off %.1f ps at %.1f ps of own slack (%s)" \
+            {*}$outside]
+    }
+    if {[llength $untimed]} {
+        fail "[llength $untimed] endpoints that recovery acted on lack hold slack in the own or the sign-off timing, first [lindex $untimed 0]"
+    }
+    if {[llength $over]} {
+        set worst [lindex [lsort -real -decreasing -index 7 $over] 0]
+        fail [format "%d endpoints that recovery acted on read more own hold slack than sign-off by over their band, worst %s by %s ps against %s ps (%s), see %s" \
+            [llength $over] [lindex $worst 0] [lindex $worst 7] [lindex $worst 1] [lindex $worst 2] $out/acted_guard.tsv]
     }
     puts "causes: PASS guard step in [elapsed]"
     exit 0
