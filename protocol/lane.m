@@ -12,18 +12,25 @@ const
   LANES : 2;
   NO_LANE : LANES;
 
-  -- Lane 0's sub-queue s feeds egress counter s. Lane 0 has a DRS
-  -- sub-queue on counter X, a Req sub-queue on counter Y ahead of it if
-  -- REQ_QUEUE is set, and a second DRS sub-queue on counter Z after it if
-  -- DEAD_QUEUE is set. Counter Z never returns a credit.
+  -- Lane 0 has a DRS sub-queue on counter X, a Req sub-queue on counter Y
+  -- ahead of it if REQ_QUEUE is set, and a second DRS sub-queue after it if
+  -- DEAD_QUEUE or SHARED_COUNTER is set. That one uses counter Z, which
+  -- never returns a credit, or with SHARED_COUNTER counter X as well (the
+  -- up-VC header turned down onto X). With ROUTE_GROUP the first DRS head
+  -- picks X or Z again at every retry, and Z returns credits unless
+  -- MEMBER_DOWN is set. Sub-queue q uses counter q otherwise.
   REQ_QUEUE : true;
   DEAD_QUEUE : false;
-  SUB_QUEUES : (REQ_QUEUE ? 1 : 0) + 1 + (DEAD_QUEUE ? 1 : 0);
+  SHARED_COUNTER : false;
+  ROUTE_GROUP : false;
+  MEMBER_DOWN : true;
+  SUB_QUEUES : (REQ_QUEUE ? 1 : 0) + 1 + (DEAD_QUEUE | SHARED_COUNTER ? 1 : 0);
+  COUNTERS : (REQ_QUEUE ? 1 : 0) + 1 + (DEAD_QUEUE | ROUTE_GROUP ? 1 : 0);
+  NO_COUNTER : COUNTERS;
+  MEMBERS : ROUTE_GROUP ? 2 : 1;
   Y : 0;
   X : REQ_QUEUE ? 1 : 0;
   Z : X + 1;
-  REQ : 0;
-  DRS : 1;
 
   -- Counter Y returns no credit unless REQ_RETURNS is set. With the
   -- liveness check, a second start state makes it silent as well.
@@ -43,24 +50,33 @@ const
   LOOKUP_STAGES : SCOPE = PIPELINE ? 3 : 1;
 
   -- Scaled from 16 and 256 cycles. Reservation timers step once every
-  -- STEP_CYCLES cycles, a multiple of the V0 priority's turn, to keep their
-  -- states few. The age ticks once every TIMEOUT_STEPS steps, and a
-  -- reservation passes on at the AGE_TICKS-th tick after it was taken.
+  -- STEP_CYCLES cycles of a free-running count, a multiple of the V0
+  -- priority's turn, to keep their states few. With AGE, release 2.0's age
+  -- ticks once every TIMEOUT_STEPS steps, and a reservation passes on at the
+  -- AGE_TICKS-th tick after it was taken.
   BACKOFF : SCOPE = PIPELINE ? 4 : 2;
   TIMEOUT_CYCLES : 16;
   STEP_CYCLES : LANES = 2 ? 4 : LANES;
   TIMEOUT_STEPS : (TIMEOUT_CYCLES + STEP_CYCLES - 1) / STEP_CYCLES;
   AGE_TICKS : 4;
 
-  -- A reservation that ages out with nobody waiting bars its lane from
-  -- reserving that counter until the next tick. Set to false to leave the
-  -- bar out.
-  AGE_BAR : true;
-
-  -- Reservation slots: one per class in each lane (the design), one per
-  -- sub-queue, or one for the whole lane, which the checker must reject.
-  SLOT_PER_SUB_QUEUE : false;
+  -- Reservation slots: one per sub-queue in each lane (the design), one per
+  -- class as in release 2.0, or one for the whole lane, which the checker
+  -- must reject. The lane holds a counter through whichever slot names it.
+  SLOT_PER_SUB_QUEUE : true;
   ONE_RESERVATION_PER_LANE : false;
+
+  -- A credit miss acts through the lane's slot that names the counter, and
+  -- a head's own slot drops the counter it named before. LANE_MATCH false
+  -- looks at the head's own slot only. Release 2.0 has no FOLLOW_HEAD.
+  LANE_MATCH : true;
+  FOLLOW_HEAD : true;
+
+  -- Release 2.0's age, and the bar after an age release with nobody
+  -- waiting, which keeps the lane from reserving that counter again until
+  -- the next tick
+  AGE : false;
+  AGE_BAR : true;
 
   -- Older rules, each of which the checker must reject. Late reservations
   -- apply a check's events after the next check, and without the restart a
@@ -95,13 +111,17 @@ const
   OTHER_CHOICES : OTHER_SLOT_MISS ? 3 : 2;
   SECOND_OTHER_CHOICES : LANES >= 3 ? OTHER_CHOICES : 1;
   THIRD_OTHER_CHOICES : LANES >= 4 ? OTHER_CHOICES : 1;
-  SECOND_RETURNS : SUB_QUEUES >= 2 ? EGRESS_SPACE : 0;
-  THIRD_RETURNS : SUB_QUEUES >= 3 ? EGRESS_SPACE : 0;
+  SECOND_RETURNS : COUNTERS >= 2 ? EGRESS_SPACE : 0;
+  THIRD_RETURNS : COUNTERS >= 3 ? EGRESS_SPACE : 0;
 
 type
   Lane : 0..LANES - 1;
   LaneOrNone : 0..LANES;
   SubQueue : 0..SUB_QUEUES - 1;
+  SubQueueOrNone : 0..SUB_QUEUES;
+  Counter : 0..COUNTERS - 1;
+  CounterOrNone : 0..COUNTERS;
+  Member : 0..MEMBERS - 1;
   Entry : 0..ENTRIES - 1;
   Arrival : 0..ARRIVAL_CHOICES - 1;
   OtherChoice : 0..OTHER_CHOICES - 1;
@@ -144,7 +164,8 @@ type
   EventKind : enum {NO_EVENT, SPEND, MISS, SLOT_MISS};
   Event : record
     kind : EventKind;
-    counter : SubQueue;
+    counter : Counter;
+    sub_queue : SubQueue;
   end;
 
 var
@@ -163,66 +184,76 @@ var
   crossbar_slots : 0..SLOTS;
   grant_owed : 0..SLOTS;
 
-  -- egress counters, V0 priority and the free-running age count
-  counters : array [SubQueue] of CounterState;
+  -- egress counters, lane 0's reservation slots, V0 priority and the
+  -- free-running step count
+  counters : array [Counter] of CounterState;
+  reservation : array [SubQueue] of CounterOrNone;
+  route_member : Counter;
   v0_priority : Lane;
   step_phase : 0..STEP_CYCLES - 1;
   tick_phase : 0..TIMEOUT_STEPS - 1;
   late_events : array [Lane] of Event;
 
   -- lane 0's waits and misses, and last credits that other lanes took since
-  waiting : array [SubQueue] of boolean;
-  missed_on : array [SubQueue] of boolean;
-  lost_waiting : array [SubQueue] of LossCount;
-  lost_since_launch : array [SubQueue] of LossCount;
+  waiting : array [Counter] of boolean;
+  missed_on : array [Counter] of boolean;
+  lost_waiting : array [Counter] of LossCount;
+  lost_since_launch : array [Counter] of LossCount;
 
 function Empty(header : Header) : boolean;
 begin
   return isundefined(header.sub_queue);
 end;
 
-function ClassOf(counter : SubQueue) : 0..1;
+function CounterOf(s : SubQueue) : Counter;
 begin
-  if REQ_QUEUE & counter = Y then
-    return REQ;
+  if ROUTE_GROUP & s = X then
+    return route_member;
   end;
-  return DRS;
+  if SHARED_COUNTER & s = X + 1 then
+    return X;
+  end;
+  return s;
 end;
 
-function ReservationSlot(counter : SubQueue) : 0..2;
+-- lane 0's reservation slot for a sub-queue, named by its first sub-queue
+function SlotOf(s : SubQueue) : SubQueue;
 begin
   if ONE_RESERVATION_PER_LANE then
     return 0;
   end;
-  if SLOT_PER_SUB_QUEUE then
-    return counter;
+  if SLOT_PER_SUB_QUEUE | (REQ_QUEUE & s = Y) then
+    return s;
   end;
-  return ClassOf(counter);
+  return X;
 end;
 
--- a reservation slot is taken while its lane holds or waits on a counter
-function ReservationSlotFree(lane : Lane; counter : SubQueue) : boolean;
+-- lane 0's slot that holds or waits for a counter
+function SlotNaming(counter : Counter) : SubQueueOrNone;
 begin
-  for c : SubQueue do
-    if ReservationSlot(c) = ReservationSlot(counter) & (counters[c].holder = lane | counters[c].waiters[lane]) then
-      return false;
+  for r : SubQueue do
+    if reservation[r] = counter then
+      return r;
     end;
   end;
-  return true;
+  return SUB_QUEUES;
 end;
 
-function AnyWaiter(counter : SubQueue) : boolean;
+function AnyWaiter(counter : Counter) : boolean;
 begin
   return exists l : Lane do counters[counter].waiters[l] end;
 end;
 
 -- hand the reservation to the next waiting lane after the holder
-procedure PassReservation(counter : SubQueue);
+procedure PassReservation(counter : Counter);
 var
   holder : Lane;
   candidate : Lane;
 begin
   holder := counters[counter].holder;
+  if holder = 0 then
+    reservation[SlotNaming(counter)] := NO_COUNTER;
+  end;
   counters[counter].holder := NO_LANE;
   counters[counter].timer := 0;
   counters[counter].age := 0;
@@ -235,7 +266,38 @@ begin
   end;
 end;
 
-procedure FreeEntry(header : Header);
+-- take a lane off a counter's waiters
+procedure DropWait(lane : Lane; counter : Counter);
+begin
+  counters[counter].waiters[lane] := false;
+  if lane = 0 then
+    reservation[SlotNaming(counter)] := NO_COUNTER;
+  end;
+end;
+
+-- free a slot of lane 0, passing on a hold or dropping a wait
+procedure ReleaseSlot(r : SubQueue);
+var
+  c : Counter;
+begin
+  c := reservation[r];
+  if counters[c].holder = 0 then
+    PassReservation(c);
+  else
+    DropWait(0, c);
+  end;
+end;
+
+-- forget lane 0's wait on a counter that none of its heads asks for
+procedure EndTurn(c : Counter);
+begin
+  waiting[c] := false;
+  missed_on[c] := false;
+  lost_waiting[c] := 0;
+  lost_since_launch[c] := 0;
+end;
+
+procedure FreeEntry(header : Header; c : Counter);
 var
   s : SubQueue;
 begin
@@ -257,10 +319,7 @@ begin
   queue[s].count := queue[s].count - 1;
   queue[s].read := queue[s].read - 1;
   queue[s].expected := (header.entry + 1) % ENTRIES;
-  waiting[s] := false;
-  missed_on[s] := false;
-  lost_waiting[s] := 0;
-  lost_since_launch[s] := 0;
+  EndTurn(c);
 end;
 
 procedure MarkOverwritten(var header : Header; s : SubQueue; e : Entry);
@@ -308,37 +367,41 @@ begin
 end;
 
 -- any number of the spent credits may come back in a cycle, or none
-function ReturnAllowed(counter : SubQueue; returned : Credits) : boolean;
+function ReturnAllowed(counter : Counter; returned : Credits) : boolean;
 begin
   return returned = 0
     | (!counters[counter].silent & returned <= counters[counter].outstanding);
 end;
 
 -- a reserved counter's credit that no lane spends while another lane waits
-function Idle(counter : SubQueue) : boolean;
+function Idle(counter : Counter) : boolean;
 begin
   return counters[counter].holder != NO_LANE & counters[counter].credits > 0 & AnyWaiter(counter);
 end;
 
 procedure Cycle(arrival : Arrival; returns0 : Credits; returns1 : Credits; returns2 : Credits;
                 granted : boolean; other1 : OtherChoice; other2 : OtherChoice; other3 : OtherChoice;
-                v0_launch : boolean; bank_won : boolean);
+                v0_launch : boolean; bank_won : boolean; member : Member);
 var
   registered : array [SubQueue] of SubQueueState;
-  credits : array [SubQueue] of Credits;
-  holder_before : array [SubQueue] of LaneOrNone;
+  credits : array [Counter] of Credits;
+  holder_before : array [Counter] of LaneOrNone;
   choice : array [Lane] of OtherChoice;
-  target : array [Lane] of 0..SUB_QUEUES;
+  target : array [Lane] of 0..COUNTERS;
   has_slot : array [Lane] of boolean;
   outcome : array [Lane] of Outcome;
   events : array [Lane] of Event;
-  restarted : array [SubQueue] of boolean;
-  slot_passed : array [SubQueue] of boolean;
+  restarted : array [Counter] of boolean;
+  slot_passed : array [Counter] of boolean;
   returned : Credits;
   lane : Lane;
   header : Header;
-  c : SubQueue;
+  head_counter : Counter;
+  next_counter : Counter;
+  c : Counter;
   s : SubQueue;
+  own : SubQueue;
+  acting : SubQueueOrNone;
   spendable : boolean;
   popped : boolean;
   picked : boolean;
@@ -350,7 +413,7 @@ var
   tick : boolean;
 begin
   registered := queue;
-  for k : SubQueue do
+  for k : Counter do
     credits[k] := counters[k].credits;
     holder_before[k] := counters[k].holder;
     restarted[k] := false;
@@ -373,8 +436,10 @@ begin
     outcome[l] := IDLE;
     events[l].kind := NO_EVENT;
     undefine events[l].counter;
+    undefine events[l].sub_queue;
   end;
   if !Empty(header) then
+    head_counter := CounterOf(header.sub_queue);
     if header.entry != queue[header.sub_queue].expected then
       outcome[0] := SQUASH;
     elsif header.drop then
@@ -382,7 +447,8 @@ begin
     elsif SCOPE = PIPELINE then
       outcome[0] := v0_launch ? LAUNCH : WITHDRAW;
     else
-      target[0] := header.sub_queue + 1;
+      target[0] := head_counter + 1;
+      events[0].sub_queue := header.sub_queue;
       has_slot[0] := crossbar_slots > 0;
     end;
   end;
@@ -447,19 +513,20 @@ begin
   withdrawn := 0;
   switch outcome[0]
   case LAUNCH, DROP:
-    FreeEntry(header);
+    FreeEntry(header, CounterOf(header.sub_queue));
   case WITHDRAW:
     s := header.sub_queue;
     queue[s].read := 0;
     queue[s].backoff := BACKOFF;
     withdrawn := s + 1;
+    c := head_counter;
     -- A lane barred after its own age does not wait until the bar ends.
-    if events[0].kind = MISS & (counters[s].barred != 0 | !AGE_ENDS_WAIT) then
-      missed_on[s] := true;
+    if events[0].kind = MISS & (counters[c].barred != 0 | !AGE_ENDS_WAIT) then
+      missed_on[c] := true;
     end;
-    if events[0].kind = MISS & counters[s].barred != 0 then
-      waiting[s] := holder_before[s] != 0
-        & (!REGISTERED_WAIT | counters[s].waiters[0] | ReservationSlotFree(0, s));
+    if events[0].kind = MISS & counters[c].barred != 0 then
+      waiting[c] := holder_before[c] != 0
+        & (!REGISTERED_WAIT | counters[c].waiters[0] | FOLLOW_HEAD | reservation[SlotOf(s)] = NO_COUNTER);
     end;
   else
   end;
@@ -483,7 +550,7 @@ begin
       if counters[c].holder = lane then
         PassReservation(c);
       elsif counters[c].waiters[lane] then
-        counters[c].waiters[lane] := false;
+        DropWait(lane, c);
       end;
     end;
   end;
@@ -491,10 +558,46 @@ begin
   -- take, wait on or restart on credit misses
   for step : 0..LANES - 1 do
     lane := (order + step) % LANES;
-    if events[lane].kind = MISS then
+    if events[lane].kind = MISS & lane = 0 then
+      c := events[0].counter;
+      own := SlotOf(events[0].sub_queue);
+
+      -- let the head's own slot drop the counter that it named before
+      if FOLLOW_HEAD & reservation[own] != NO_COUNTER & reservation[own] != c then
+        ReleaseSlot(own);
+      end;
+
+      -- find the slot that the miss acts through
+      acting := SUB_QUEUES;
+      if LANE_MATCH then
+        acting := SlotNaming(c);
+      elsif reservation[own] = c then
+        acting := own;
+      end;
+
+      -- restart a hold, keep a wait, or take a place in the own slot
+      if acting != SUB_QUEUES then
+        if counters[c].holder = 0 & TIMER_RESTART then
+          counters[c].timer := 0;
+          restarted[c] := true;
+        end;
+      elsif reservation[own] = NO_COUNTER then
+        if counters[c].holder = NO_LANE then
+          if counters[c].barred != 0 then
+            counters[c].holder := 0;
+            counters[c].timer := 0;
+            counters[c].age := 0;
+            reservation[own] := c;
+          end;
+        else
+          counters[c].waiters[0] := true;
+          reservation[own] := c;
+        end;
+      end;
+    elsif events[lane].kind = MISS then
       c := events[lane].counter;
       if counters[c].holder = NO_LANE then
-        if ReservationSlotFree(lane, c) & counters[c].barred != lane then
+        if counters[c].barred != lane then
           counters[c].holder := lane;
           counters[c].timer := 0;
           counters[c].age := 0;
@@ -504,10 +607,8 @@ begin
           counters[c].timer := 0;
           restarted[c] := true;
         end;
-      elsif !counters[c].waiters[lane] then
-        if ReservationSlotFree(lane, c) then
-          counters[c].waiters[lane] := true;
-        end;
+      else
+        counters[c].waiters[lane] := true;
       end;
     end;
   end;
@@ -521,10 +622,12 @@ begin
       c := events[lane].counter;
       if counters[c].holder = lane & !slot_passed[c] then
         if SLOT_MISS_PASS & AnyWaiter(c) then
+          acting := SlotNaming(c);
           PassReservation(c);
           counters[c].waiters[lane] := true;
           slot_passed[c] := true;
           if lane = 0 then
+            reservation[acting] := c;
             waiting[c] := true;
             lost_since_launch[c] := 0;
           end;
@@ -536,6 +639,17 @@ begin
     end;
   end;
 
+  -- let the route-group head pick its member for the retry or the next header
+  -- This comes after the slot miss, which may have made lane 0 wait on the
+  -- counter that the head now leaves.
+  if ROUTE_GROUP & !Empty(header) & header.sub_queue = X & outcome[0] != SQUASH & outcome[0] != IDLE then
+    next_counter := member = 0 ? X : Z;
+    if next_counter != route_member & outcome[0] = WITHDRAW then
+      EndTurn(route_member);
+    end;
+    route_member := next_counter;
+  end;
+
   -- step the timers and the age of reservations held since before this cycle
   if SCOPE = CREDIT then
     v0_priority := (v0_priority + 1) % LANES;
@@ -545,12 +659,12 @@ begin
       tick := tick_phase = TIMEOUT_STEPS - 1;
       tick_phase := (tick_phase + 1) % TIMEOUT_STEPS;
     end;
-    for k : SubQueue do
+    for k : Counter do
       if tick then
         counters[k].barred := NO_LANE;
       end;
       if step_phase = 0 & counters[k].holder != NO_LANE & counters[k].holder = holder_before[k] then
-        if tick & counters[k].age = AGE_TICKS - 1 then
+        if AGE & tick & counters[k].age = AGE_TICKS - 1 then
           -- lane 0 loses its place here and counts again from its next miss
           if counters[k].holder = 0 & AGE_ENDS_WAIT then
             missed_on[k] := false;
@@ -566,7 +680,7 @@ begin
           if !restarted[k] then
             counters[k].timer := counters[k].timer + 1;
           end;
-          if tick then
+          if AGE & tick then
             counters[k].age := counters[k].age + 1;
           end;
         end;
@@ -646,7 +760,7 @@ begin
 
   -- add credit returns and grants in the same cycle as the spends
   if SCOPE = CREDIT then
-    for k : SubQueue do
+    for k : Counter do
       if k = 0 then
         returned := returns0;
       elsif k = 1 then
@@ -664,7 +778,7 @@ begin
     end;
 
     -- count how long a reserved credit idles under one holder
-    for k : SubQueue do
+    for k : Counter do
       if !Idle(k) | counters[k].holder != holder_before[k] then
         counters[k].idle := 0;
       elsif step_phase = 0 & counters[k].idle <= TIMEOUT_STEPS then
@@ -703,10 +817,10 @@ ruleset silent_req : 0..(LIVENESS_CHECK & REQ_QUEUE ? 1 : 0) do
     crossbar_slots := 0;
     grant_owed := SLOTS;
 
-    for c : SubQueue do
+    for c : Counter do
       counters[c].credits := 0;
       counters[c].outstanding := EGRESS_SPACE;
-      counters[c].silent := SCOPE = CREDIT & DEAD_QUEUE & c = Z;
+      counters[c].silent := SCOPE = CREDIT & (DEAD_QUEUE | ROUTE_GROUP & MEMBER_DOWN) & c = Z;
       counters[c].holder := NO_LANE;
       counters[c].timer := 0;
       counters[c].age := 0;
@@ -720,6 +834,10 @@ ruleset silent_req : 0..(LIVENESS_CHECK & REQ_QUEUE ? 1 : 0) do
       lost_waiting[c] := 0;
       lost_since_launch[c] := 0;
     end;
+    for r : SubQueue do
+      reservation[r] := NO_COUNTER;
+    end;
+    route_member := X;
     if REQ_QUEUE then
       counters[Y].silent := SCOPE = CREDIT & (silent_req = 1 | !REQ_RETURNS);
     end;
@@ -729,6 +847,7 @@ ruleset silent_req : 0..(LIVENESS_CHECK & REQ_QUEUE ? 1 : 0) do
     for l : Lane do
       late_events[l].kind := NO_EVENT;
       undefine late_events[l].counter;
+      undefine late_events[l].sub_queue;
     end;
   end;
 end;
@@ -738,67 +857,69 @@ ruleset arrival : Arrival; v0_launch : boolean; bank_won : boolean do
     SCOPE = PIPELINE & ArrivalAllowed(arrival)
   ==>
   begin
-    Cycle(arrival, 0, 0, 0, false, 0, 0, 0, v0_launch, bank_won);
+    Cycle(arrival, 0, 0, 0, false, 0, 0, 0, v0_launch, bank_won, 0);
   end;
 end;
 
 ruleset arrival : Arrival; returns0 : Credits; returns1 : 0..SECOND_RETURNS; returns2 : 0..THIRD_RETURNS;
         granted : boolean; other1 : OtherChoice; other2 : 0..SECOND_OTHER_CHOICES - 1;
-        other3 : 0..THIRD_OTHER_CHOICES - 1 do
+        other3 : 0..THIRD_OTHER_CHOICES - 1; member : Member do
   rule "clock cycle"
     SCOPE = CREDIT & ArrivalAllowed(arrival)
     & ReturnAllowed(0, returns0)
-    & (SUB_QUEUES < 2 | ReturnAllowed(1, returns1))
-    & (SUB_QUEUES < 3 | ReturnAllowed(2, returns2))
+    & (COUNTERS < 2 | ReturnAllowed(1, returns1))
+    & (COUNTERS < 3 | ReturnAllowed(2, returns2))
     & (!granted | grant_owed > 0)
   ==>
   begin
-    Cycle(arrival, returns0, returns1, returns2, granted, other1, other2, other3, false, false);
+    Cycle(arrival, returns0, returns1, returns2, granted, other1, other2, other3, false, false, member);
   end;
 end;
 
 invariant "egress credits conserved"
-  forall c : SubQueue do
+  forall c : Counter do
     counters[c].credits + counters[c].outstanding = EGRESS_SPACE
   end;
 
 invariant "skid free count matches the skid"
   skid_free + skid_count + (Empty(read_out) ? 0 : 1) + (skid_pop ? 1 : 0) = SKID_PLACES;
 
-invariant "a holder is never its own waiter"
-  forall c : SubQueue do
-    counters[c].holder = NO_LANE | !counters[c].waiters[counters[c].holder]
-  end;
-
-invariant "a reservation slot serves one counter"
-  forall l : Lane do
-    forall c : SubQueue do
-      forall d : SubQueue do
-        c = d | ReservationSlot(c) != ReservationSlot(d)
-        | !((counters[c].holder = l | counters[c].waiters[l])
-            & (counters[d].holder = l | counters[d].waiters[l]))
-      end
+invariant "two slots of a lane never name one counter"
+  forall r : SubQueue do
+    forall t : SubQueue do
+      r = t | reservation[r] = NO_COUNTER | reservation[r] != reservation[t]
     end
   end;
 
+invariant "a holder is never its own waiter"
+  forall c : Counter do
+    counters[c].holder = NO_LANE | !counters[c].waiters[counters[c].holder]
+  end;
+
+invariant "lane 0's slots name what it holds or waits for"
+  forall c : Counter do
+    (counters[c].holder = 0 | counters[c].waiters[0])
+    = exists r : SubQueue do reservation[r] = c end
+  end;
+
 invariant "a lane that keeps missing is not starved"
-  forall c : SubQueue do
+  forall c : Counter do
     lost_waiting[c] <= STARVATION_BOUND
   end;
 
 invariant "a lane keeps its turn until it launches"
   FAIRNESS < 2
-  | forall c : SubQueue do
+  | forall c : Counter do
       lost_since_launch[c] <= STARVATION_BOUND
     end;
 
 invariant "a reserved credit idles at most the timeout"
-  forall c : SubQueue do
+  forall c : Counter do
     counters[c].idle <= TIMEOUT_STEPS
   end;
 
 liveness "a sub-queue with credits drains"
   !LIVENESS_CHECK
   | forall s : SubQueue do
-    counters[s].silent | queue[s].count = 0
+    counters[CounterOf(s)].silent | queue[s].count = 0
   end;

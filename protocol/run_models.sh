@@ -4,12 +4,13 @@
 set -u
 
 build=${1:-build/protocol}
-threads=${2:-4}
+jobs=${2:-4}
 pattern=${3:-}
 limit_seconds=300
 source_dir=$(dirname "$0")
 passed=0
 failed=0
+names=()
 
 if ! command -v rumur > /dev/null; then
   echo "model: rumur not found, install the Debian package rumur"
@@ -21,22 +22,29 @@ mkdir -p "$build"
 # record one result
 report() {
   local name=$1 verdict=$2 detail=$3
-  printf 'model: %-26s %-5s %s\n' "$name" "$verdict" "$detail"
-  if [ "$verdict" = pass ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
+  printf 'model: %-30s %-5s %s\n' "$name" "$verdict" "$detail"
+  echo "$verdict" > "$build/$name.verdict"
 }
 
 # run NAME MODEL EXPECT [CONSTANT=VALUE ...]
 # EXPECT is "pass", "deadlock" or the error that the checker must report.
+# Each run checks with one thread, and up to $jobs runs go at once.
 run() {
-  local name=$1 model=$2 expect=$3
-  shift 3
+  local name=$1
   if [ -n "$pattern" ] && ! [[ $name =~ $pattern ]]; then
     return
   fi
+  names+=("$name")
+  rm -f "$build/$name.verdict"
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  check "$@" &
+}
+
+check() {
+  local name=$1 model=$2 expect=$3
+  shift 3
   local source="$build/$name.m"
   local log="$build/$name.log"
 
@@ -54,12 +62,12 @@ run() {
 
   # generate and compile the verifier
   echo "model: $name: generating and compiling ($*)"
-  if ! rumur --threads "$threads" --pack-state off --colour off \
+  if ! rumur --threads 1 --pack-state off --colour off \
        --output "$build/$name.c" "$source" > "$build/$name.rumur.txt" 2>&1; then
     report "$name" FAIL "rumur rejected the model, see $build/$name.rumur.txt"
     return
   fi
-  if ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread; then
+  if ! cc -O3 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread; then
     report "$name" FAIL "verifier did not compile"
     return
   fi
@@ -127,24 +135,47 @@ run lane_pipeline            lane pass SCOPE=0
 
 # credit runs without liveness
 credit="SCOPE=1 LIVENESS_CHECK=false"
+release_2_0="SLOT_PER_SUB_QUEUE=false FOLLOW_HEAD=false AGE=true"
 starved='invariant "a lane that keeps missing is not starved" failed'
 turn='invariant "a lane keeps its turn until it launches" failed'
 idle='invariant "a reserved credit idles at most the timeout" failed'
+shared='invariant "two slots of a lane never name one counter" failed'
 
 run lane_credit              lane pass $credit REQ_RETURNS=false
-run lane_two_classes         lane pass $credit SLOTS=1 OTHER_SLOT_MISS=false AGE_BAR=false
+run lane_two_classes         lane pass $credit SLOTS=1 OTHER_SLOT_MISS=false
 run lane_three_lanes         lane pass $credit LANES=3 REQ_QUEUE=false
 run lane_four_lanes          lane pass $credit LANES=4 REQ_QUEUE=false OTHER_SLOT_MISS=false
-run lane_stalled_sub_queue   lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true
-run lane_sub_queue_slots     lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true SLOT_PER_SUB_QUEUE=true
-run lane_registered_wait     lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true REGISTERED_WAIT=true FAIRNESS=1
-run lane_broken              lane "$starved" $credit REQ_RETURNS=false ONE_RESERVATION_PER_LANE=true
-run lane_slow_egress_age     lane "$turn" $credit REQ_RETURNS=false AGE_ENDS_WAIT=false
+run lane_stalled_neighbour   lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true
+run lane_slow_egress_age     lane pass $credit REQ_QUEUE=false
+run lane_shared_counter      lane pass $credit REQ_QUEUE=false SHARED_COUNTER=true
+run lane_route_group         lane pass $credit REQ_QUEUE=false ROUTE_GROUP=true
+run lane_route_group_returns lane pass $credit REQ_QUEUE=false ROUTE_GROUP=true MEMBER_DOWN=false
+
+# wrong variants, the last one on release 2.0's rule
+run lane_own_slot_match      lane "$shared" $credit REQ_QUEUE=false SHARED_COUNTER=true LANE_MATCH=false
+run lane_slot_stays          lane "$starved" $credit REQ_QUEUE=false ROUTE_GROUP=true FOLLOW_HEAD=false
+run lane_broken              lane "$starved" $credit REQ_RETURNS=false ONE_RESERVATION_PER_LANE=true $release_2_0
+
+# release 2.0's reservation rules
+run lane_stalled_sub_queue   lane "$starved" $credit REQ_QUEUE=false DEAD_QUEUE=true $release_2_0
+run lane_slow_egress_2_0     lane "$turn" $credit REQ_QUEUE=false AGE_ENDS_WAIT=false $release_2_0
+run lane_registered_wait     lane pass $credit REQ_QUEUE=false DEAD_QUEUE=true OTHER_SLOT_MISS=false REGISTERED_WAIT=true FAIRNESS=1 $release_2_0
+run lane_shared_counter_2_0  lane pass $credit REQ_QUEUE=false SHARED_COUNTER=true $release_2_0
+run lane_route_group_2_0     lane "$starved" $credit REQ_QUEUE=false ROUTE_GROUP=true $release_2_0
 
 # release 1.3's reservation rules
-run lane_late_1_3            lane "$starved" $credit REQ_RETURNS=false LATE_RESERVATION=true FAIRNESS=1
-run lane_timer_1_3           lane "$turn" $credit REQ_RETURNS=false TIMER_RESTART=false
-run lane_slot_miss_1_3       lane "$idle" $credit REQ_RETURNS=false SLOT_MISS_PASS=false
+run lane_late_1_3            lane "$starved" $credit REQ_RETURNS=false LATE_RESERVATION=true FAIRNESS=1 $release_2_0
+run lane_timer_1_3           lane "$turn" $credit REQ_RETURNS=false TIMER_RESTART=false $release_2_0
+run lane_slot_miss_1_3       lane "$idle" $credit REQ_RETURNS=false SLOT_MISS_PASS=false $release_2_0
 
+# count the verdicts once every run has ended
+wait
+for name in "${names[@]}"; do
+  if [ "$(cat "$build/$name.verdict" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
