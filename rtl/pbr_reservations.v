@@ -52,8 +52,8 @@ endfunction
 // The events are applied at the next edge, which keeps the slot update off the
 // credit loop. The next check sees them through the forward below.
 reg [3:0] miss_q;
-reg [3:0] new_place_q;
-reg [7:0] vacate_q;
+reg [3:0] lane_unnamed_q;
+reg [7:0] own_unnamed_q;
 reg [3:0] slot_miss_q;
 reg [3:0] spend_q;
 reg [31:0] event_holder_q;
@@ -100,10 +100,11 @@ generate
                 wire [3:0] held_class;
                 wire [3:0] named_class;
                 genvar class_id;
+                wire [5:0] stored_target = target_q[6*(8*other + vc) + 12*lane_counter[8*lane + 1 +: 2] +: 6];
+                wire stored_match = stored_target == lane_target[6*lane +: 6];
 
                 for (class_id = 0; class_id < 4; class_id = class_id + 1) begin : classes
                     localparam integer SLOT = 8*other + 2*class_id + vc;
-                    wire stored_match = target_q[6*SLOT +: 6] == lane_target[6*lane +: 6];
                     wire match = taken[SLOT] ? event_match : stored_match;
 
                     assign held_class[class_id] = lane_class[4*lane + class_id] & hold_next[SLOT] & match;
@@ -123,34 +124,39 @@ generate
 endgenerate
 
 // capture the check's events
-// A miss that finds no slot of its lane naming its counter takes a place, and
-// a miss that does not find its own slot naming it moves that slot. Both are
-// taken at the check, so that the slot update starts from registers.
-wire [3:0] miss = lane_request & ~lane_grant;
-reg [7:0] vacate_now;
+// Whether a miss would find a slot of its lane naming its counter, and its
+// own slot naming it, are taken at the check, so that the slot update starts
+// from registers and the grant drives no more than the miss and the spend.
+reg [7:0] unnamed_now;
 integer missed;
 
 always @* begin
     for (missed = 0; missed < 8; missed = missed + 1)
-        vacate_now[missed] = miss[missed / 2] & (lane_arrival[missed / 2] == missed[0]) & ~own_now[missed];
+        unnamed_now[missed] = (lane_arrival[missed / 2] == missed[0]) & ~own_now[missed];
 end
 
 always @(posedge clk_vc) begin
     if (reset) begin
         miss_q <= 4'd0;
-        new_place_q <= 4'd0;
-        vacate_q <= 8'd0;
         slot_miss_q <= 4'd0;
         spend_q <= 4'd0;
     end else begin
-        miss_q <= miss;
-        new_place_q <= miss & ~{own_now[7] | own_now[6], own_now[5] | own_now[4], own_now[3] | own_now[2],
-                                own_now[1] | own_now[0]};
-        vacate_q <= vacate_now;
+        miss_q <= lane_request & ~lane_grant;
         slot_miss_q <= lane_slot_miss;
         spend_q <= lane_grant;
     end
 end
+
+always @(posedge clk_vc) begin
+    lane_unnamed_q <= ~{own_now[7] | own_now[6], own_now[5] | own_now[4], own_now[3] | own_now[2],
+                        own_now[1] | own_now[0]};
+    own_unnamed_q <= unnamed_now;
+end
+
+// A miss that finds no slot of its lane naming its counter takes a place, and
+// a miss that does not find its own slot naming it moves that slot.
+wire [3:0] new_place = miss_q & lane_unnamed_q;
+wire [7:0] own_moved = {{2{miss_q[3]}}, {2{miss_q[2]}}, {2{miss_q[1]}}, {2{miss_q[0]}}} & own_unnamed_q;
 
 always @(posedge clk_vc) begin
     event_holder_q <= held_now;
@@ -188,9 +194,9 @@ always @* begin
         contested = 1'b0;
         for (contender = 0; contender < 4; contender = contender + 1) begin
             if (contender != missing && ahead(contender[1:0], missing[1:0], event_first_q))
-                contested = contested | (new_place_q[contender] & event_share_q[4*missing + contender]);
+                contested = contested | (new_place[contender] & event_share_q[4*missing + contender]);
         end
-        new_hold[missing] = new_place_q[missing] & ~|event_holder_q[8*missing +: 8] & ~contested;
+        new_hold[missing] = new_place[missing] & ~|event_holder_q[8*missing +: 8] & ~contested;
     end
 end
 
@@ -224,8 +230,8 @@ integer pair;
 always @* begin
     for (slot = 0; slot < 32; slot = slot + 1) begin
         acts[slot] = event_class[4*(slot / 8) + (slot % 8) / 2] & event_own_q[2*(slot / 8) + slot % 2];
-        vacate[slot] = event_class[4*(slot / 8) + (slot % 8) / 2] & vacate_q[2*(slot / 8) + slot % 2];
-        taken[slot] = new_place_q[slot / 8] & event_class[4*(slot / 8) + (slot % 8) / 2]
+        vacate[slot] = event_class[4*(slot / 8) + (slot % 8) / 2] & own_moved[2*(slot / 8) + slot % 2];
+        taken[slot] = new_place[slot / 8] & event_class[4*(slot / 8) + (slot % 8) / 2]
                     & (event_arrival[slot / 8] == slot[0]);
     end
 
