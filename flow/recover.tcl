@@ -86,15 +86,26 @@ proc route_changes {cells nets} {
 # out and their threshold raised, and the changed cells are placed and routed again. The hold cells
 # stay for hold recovery.
 read_corner_constraints slow $extract func
-set floor [expr {min($::env(POWER_RECOVERY_FLOOR), [worst_slack -max -scene slow] - 0.5)}]
-note [format "power: recovering slack above %.1f ps of own setup slack at SS" $floor]
+set start_slack [worst_slack -max -scene slow]
+set floor [expr {min($::env(POWER_RECOVERY_FLOOR), $start_slack - 0.5)}]
 global_route -start_incremental
 lassign [netlist_state] cells_before nets_before
 set hold_held [get_cells -quiet hold*]
 set_dont_touch $hold_held
-repair_timing -recover_power 100 -setup_margin $floor
+
+# The repair is taken back whole when its last step leaves any endpoint below the margin, so a try
+# that changed nothing is made again with the margin 2 ps higher, while the start leaves room.
+while {1} {
+    note [format "power: recovering slack above %.1f ps of own setup slack at SS" $floor]
+    repair_timing -recover_power 100 -setup_margin $floor
+    lassign [netlist_state] cells_after nets_after
+    if {$cells_after ne $cells_before || $floor + 2.0 > $start_slack - 0.5} {
+        break
+    }
+    note "power: the repair was taken back"
+    set floor [expr {$floor + 2.0}]
+}
 unset_dont_touch $hold_held
-lassign [netlist_state] cells_after nets_after
 set changed_cells [dict create]
 set changed_nets [dict create]
 set resized 0
@@ -193,12 +204,16 @@ proc hold_endpoints {inst} {
 }
 
 proc hold_delay {name} {
-    set delay 0.0
+    set delay ""
     foreach edge {rise fall} {
         set in [get_property [get_pins $name/A] arrival_min_$edge]
         set out [get_property [get_pins $name/Y] arrival_min_$edge]
-        if {$in ne "" && $out ne "" && $out - $in > $delay} {
-            set delay [expr {$out - $in}]
+        if {$in eq "" || $out eq "" || [catch {expr {$out - $in}} step] || ![string is double -strict $step]
+            || abs($step) > 1e6} {
+            continue
+        }
+        if {$delay eq "" || $step > $delay} {
+            set delay $step
         }
     }
     return $delay
@@ -225,6 +240,7 @@ set ends_of [dict create]
 set delay_of [dict create]
 set budget [dict create]
 set at_outputs 0
+set untimed 0
 foreach inst $hold_cells {
     set name [$inst getName]
     set ends [hold_endpoints $inst]
@@ -235,8 +251,14 @@ foreach inst $hold_cells {
     if {$ends eq ""} {
         continue
     }
+    # Keep a hold cell that no timed path runs through, since its delay is unknown.
+    set delay [hold_delay $name]
+    if {$delay eq ""} {
+        incr untimed
+        continue
+    }
     dict set ends_of $name $ends
-    dict set delay_of $name [hold_delay $name]
+    dict set delay_of $name $delay
     foreach end $ends {
         if {![dict exists $budget $end]} {
             dict set budget $end [get_property [get_pins $end] slack_min]
@@ -259,7 +281,7 @@ dict for {end slack} $budget {
 }
 note [format "hold: %d hold cells, %d traced to %d endpoints, keeping %.1f ps at FF" [llength $hold_cells] \
     [dict size $ends_of] [dict size $budget] $keep]
-note [format "hold: %d hold cells kept on paths to output ports" $at_outputs]
+note [format "hold: %d hold cells kept on paths to output ports, %d kept without a timed path" $at_outputs $untimed]
 
 # Take the cells with the most room first, each charged its delay, a tenth more and some room to every
 # endpoint, since routing the changed nets again moves the slack by a few ps
