@@ -66,12 +66,13 @@ scheme = "qualified"
 from = ["u_mgmt.request_we_q", "u_mgmt.request_addr_q", "u_mgmt.request_wdata_q", "u_regs.result_rdata_q", "u_regs.result_err_q"]
 reason = "held by the four-phase protocol while the synchronized request or done is high"
 
-# Release 1.2's own targets: hold and repair cell recovery keeps the margins and brings cell area and
-# workload power below release 1.1's (10,206.3 um2 and 71.38 mW on the same bench run). The hold cell
-# count is held by the cell breakdown (make cell-breakdown, at most 4,000).
+# Own targets: cell area and workload power below release 1.1's (10,206.3 um2 and 71.38 mW on the same
+# bench run), which routed clean in the same outline. Release 2.1's reservation slots add about 200 um2 of
+# synthesized cells to release 2.0's 9,705.8 um2, so its area goal is 10,000 um2. The hold cell count is
+# held by the cell breakdown (make cell-breakdown, at most 4,000).
 [[goal]]
 figure = "cell_area_um2"
-max = 9800
+max = 10000
 
 [[goal]]
 figure = "power_mw"
