@@ -247,3 +247,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 9,706
      - r22-release.rst
+   * - r23
+     - 655c89c, 887760f and c8cdd90 (working build)
+     - release 2.1's slots: loop paths at placement against release 2.0's, synthesis by unit, two layouts, and the sign-off's size, slack, corners and power on the second
+     - +20.6 (second layout)
+     - 0
+     - +10.1 (FF)
+     - not run
+     - not run
+     - 9,782
+     - r23-slot-per-sub-queue.rst
