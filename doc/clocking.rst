@@ -210,11 +210,15 @@ back what the layout no longer needs, in this order:
 
 1. Power recovery gives setup slack above a floor of 12 ps of own slack at SS back for
    power and area, and the changed cells are legalized with every other cell locked
-   and routed again.
+   and routed again. The repair is taken back whole when its last step leaves an
+   endpoint below the floor, so a try that changed nothing is made again with the
+   floor 2 ps higher, while the slack before recovery leaves room.
 2. Hold recovery removes a hold cell only where the FF hold slack in both modes, at
    every endpoint behind it, stays at or above the 5 ps margin, a 13 ps guard band and
    1 ps after the cell's delay and a tenth more are taken out. The cells with the most
-   room go first, and each removal is charged to every endpoint behind the cell.
+   room go first, and each removal is charged to every endpoint behind the cell. A
+   hold cell whose fanout reaches an output port stays, and so does one with no timed
+   path through it.
 3. Each chain of hold cells in a row becomes as few delay cells as give at least its
    delay at FF, where the own setup slack at SS through it is 80 ps or more.
 4. The changed nets are routed again, and the routed hold repair runs in both modes to
@@ -231,7 +235,12 @@ the bands decide, it read at most 3.8 ps more. The bands are therefore 13 and 7 
 release 2.0 on. On the release layout (run r22) the largest difference was 14.9 ps, at
 the output ``xb_req_hdr[315]`` with 66.8 ps of own slack, which is more than the 13 ps
 band. Under 20 ps it was again at most 3.8 ps, and under 30 ps at most 6.7 ps (shift),
-within the 7 ps band. The bands were not raised a second time. A hold cell removed from
+within the 7 ps band. Raising both bands to 15 ps on that layout added 2,796 hold cells
+and cost 18 ps of setup, so from release 2.1 on the outputs keep their hold cells in
+place of a wider band (none of release 2.0's hold cells reached an output). Recovery writes
+each endpoint that it acted on, with the band it kept there, to
+``build/recover/acted.tsv``, and ``make hold-causes`` fails when the own timing at such an
+endpoint reads more hold slack than sign-off by more than its band. A hold cell removed from
 a long path leaves its wires and their error in place, so removal keeps the wider band;
 the endpoints that the last repair pads have short paths and take the narrower one. Both
 leave room for coupling, which neither timer models. Every figure is then taken from the
@@ -346,7 +355,7 @@ Running the steps
      - ``build/eco/didim_pbr.odb``
    * - ``make recover``
      - Power and hold recovery and the routed hold repair
-     - ``build/recover/didim_pbr.odb`` and ``build/recover/recover.log``
+     - ``build/recover/didim_pbr.odb``, ``build/recover/recover.log`` and ``build/recover/acted.tsv``
    * - ``make route``
      - All of the above, fill, final report, GDS merge
      - ``build/final``

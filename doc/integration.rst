@@ -9,17 +9,18 @@ towards the crossbar and its south edge towards the bank's four port controllers
 Hand-off views
 --------------
 
-Release 2.0 is a new layout of a revised RTL in release 1.3's outline, with the same
-ports, pin shapes, pin order, macro places, clock regions and trunk. The sign-off
-holds the ports, pins, pin order and outline to release 1.3's floorplan.
+Release 2.1 is a new layout of release 2.0's RTL with one reservation slot per
+sub-queue, in release 1.3's outline, with the same ports, pin shapes, pin order, macro
+places, clock regions and trunk. The sign-off holds the ports, pins, pin order and
+outline to release 1.3's floorplan.
 ``make handoff`` writes the views from the routed layout in ``build/final`` into
 ``build/handoff``, together with ``MANIFEST.txt``, which names the layout, the
 checksum of its database and the commit, and holds a checksum of each file. A top that
-takes release 1.3's views takes release 2.0's with their new timing. What changed at
-the register port and for the crossbar's slots and credits is given under Resets and
-start-up below. Earlier releases' views come from their own commits (see the README).
-Figures on this page that name run r09 or r10 are release 1.0's, and release 2.0's
-sign-off figures are in the README.
+takes release 1.3's or 2.0's views takes release 2.1's with their new timing. What
+changed at the register port and for the crossbar's slots and credits is given under
+Resets and start-up below. Earlier releases' views come from their own commits (see the
+README). Figures on this page that name run r09 or r10 are release 1.0's, and release
+2.1's sign-off figures are in the README.
 
 To hand off another routed layout, you name its folder with ``HANDOFF_SOURCE``, for
 example ``make handoff HANDOFF_SOURCE=build/<name>/final`` for the layout of the ECO
@@ -646,8 +647,10 @@ Order after a core reset
    a waiting lane's losses within the interface page's bound at any slot rate, any
    return interval and with several credits returned to one counter in one cycle
    (*Didim-PBR interface*, section Crossbar requests, slots and egress credits).
-   Release 1.3 bounded them only with returns within 200 cycles and a used slot back
-   within one cycle.
+   From release 2.1 the bound holds for every miss, also beside a sub-queue of the
+   same class whose egress port is down and when a head's egress changes. Release 1.3
+   bounded the losses only with returns within 200 cycles and a used slot back within
+   one cycle.
 #. For each port whose ``pcN_link_up`` is high, the block returns 16 credits for
    each sub-queue, one per cycle on each bit of ``pcN_crd_rtn``. A link that comes up
    later gets its credits from 2 cycles after the edge at which the block first sees

@@ -198,8 +198,8 @@ lane can lose more last credits in a row, each wait within the bound.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models in ``protocol/`` (``make model``, about 16 minutes) check the
-rules above at the smallest size at which requests collide. The message model
+Two Murphi models in ``protocol/`` (``make model``, about 7 minutes with four runs at a
+time) check the rules above at the smallest size at which requests collide. The message model
 covers upstream credits with link changes and both resets, egress credits, crossbar
 slots and the register-port handshake. The lane model covers the dequeue, the skid,
 bank loss, withdrawal, rewind, squash, back-off and the reservations cycle by cycle.
