@@ -15,7 +15,6 @@ package pbr_model_pkg;
   localparam int COUNTER_LIMIT = 63;
   localparam int SLOT_LIMIT = 15;
   localparam int CLEAR_CYCLES = 256;
-  localparam int RESERVATION_AGE_MAX = 1024;
   localparam int LATENCY_BOUND = 12;
 
   // message classes

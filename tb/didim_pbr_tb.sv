@@ -120,6 +120,7 @@ module didim_pbr_tb;
   int gen_uio_percent [PORTS];
   int gen_vc_mode [PORTS];
   int class_of_dpid [int];
+  int vc_of_dpid [int];
 
   localparam int VC_BY_ENTRY = 0;
   localparam int VC_ANY = 1;
@@ -347,6 +348,7 @@ module didim_pbr_tb;
       VC_UP: vc = 1'b0;
       default: vc = 1'b1;
     endcase
+    if (vc_of_dpid.exists(int'(dpid))) vc = 1'(vc_of_dpid[int'(dpid)]);
     return hdr;
   endfunction
 
@@ -398,6 +400,7 @@ module didim_pbr_tb;
       gen_vc_mode[p] = VC_BY_ENTRY;
     end
     class_of_dpid.delete();
+    vc_of_dpid.delete();
   endfunction
 
   task automatic wait_cycles(input int count);
@@ -2282,10 +2285,13 @@ module didim_pbr_tb;
   // send only after the first launch, while the counter is held again, and every lane sends its
   // next header as soon as the last one launched, until it has sent repeats headers. Credits come
   // one at a time, from first_credit cycles on, and each must go to the next waiting lane in
-  // rotation after the last. A holder that keeps missing restarts its timer, so when the credits
-  // start after 256 cycles the first still goes to the lane that reserved. When they start after
-  // the reservation's age, it has passed to the next lane. spacing sets the cycles from a launch to
-  // the next credit.
+  // rotation after the last. A holder that keeps missing restarts its timer and keeps its
+  // reservation however long it waits, so the first credit goes to the lane that reserved, also
+  // when it comes 1,100 cycles later. spacing sets the cycles from a launch to the next credit.
+  // A reservation that sees no restart passes on 257 to 512 cycles after the last one. The
+  // waiting lane then takes the credit at its next retry, about 25 cycles on.
+  localparam int TIMEOUT_TAKE_MAX = 600;
+
   int unsigned chain_tag [PORTS];
   bit waiting [PORTS];
   int chain_sent [PORTS];
@@ -2328,12 +2334,6 @@ module didim_pbr_tb;
     wait_cycles(first_credit - (together ? 0 : 40));
 
     next = together ? -1 : lanes[0];
-    if (!together && first_credit > RESERVATION_AGE_MAX + 40)
-      for (int step = 1; step < PORTS; step++)
-        if (waiting[(lanes[0] + step) % PORTS]) begin
-          next = (lanes[0] + step) % PORTS;
-          break;
-        end
     launches = 0;
     while (launches < lanes.size() * repeats) begin
       int waited;
@@ -2490,15 +2490,18 @@ module didim_pbr_tb;
     end
     note("every pair of lanes passed the reservation both ways in every class");
 
-    // A lane that holds a reservation and then sends its header elsewhere still holds it, so
-    // the next lane, waiting for the same counter, may take its last credit only after the
-    // holder's 256 cycles. Every lane holds once in every class.
+    // A lane that holds a reservation and then sends its header elsewhere, where it finds a
+    // credit, still holds it, so the next lane, waiting for the same counter, may take its last
+    // credit only once the holder's timer has run out, 257 to 512 cycles after its last miss. The
+    // last miss comes at most one lookup after the table write's acknowledge. Every lane holds
+    // once in every class.
     note("every lane reserves a counter in every class and then goes elsewhere");
     for (int holder = 0; holder < PORTS; holder++)
       for (int msg_class = 0; msg_class < 4; msg_class++) begin
         int waiter;
         int counter;
         longint unsigned reserved;
+        longint unsigned moved;
         waiter = (holder + 1) % PORTS;
         counter = counter_of(20, msg_class, 0);
         foreach (waiting[l]) waiting[l] = 0;
@@ -2509,10 +2512,11 @@ module didim_pbr_tb;
         wait_cycles(40);
         xb.give(counter_of(21, msg_class, 0), 1);
         set_entry(chain_dpid[holder], direct_entry(21, 1'b0));
+        moved = cycle;
         wait_cycles(40);
         if (sb.watch[chain_tag[holder]] == 0) fail($sformatf("lane %0d never launched after its entry moved", holder));
         xb.give(counter, 1);
-        while (sb.watch[chain_tag[waiter]] == 0 && cycle < reserved + 600) wait_cycles(4);
+        while (sb.watch[chain_tag[waiter]] == 0 && cycle < moved + TIMEOUT_TAKE_MAX) wait_cycles(4);
         if (sb.watch[chain_tag[waiter]] == 0)
           fail($sformatf("counter %0d: the reservation never passed from lane %0d to lane %0d", counter, holder, waiter));
         else if (sb.watch[chain_tag[waiter]] < reserved + 200)
@@ -2523,8 +2527,8 @@ module didim_pbr_tb;
       end
 
     // A holder whose header is dropped stops asking as well. Its entry turns invalid with the same
-    // target, and the lane two places on may take the credit only once 256 cycles have passed
-    // without a miss of the holder.
+    // target, and the lane two places on may take the credit only once the holder's timer has run
+    // out.
     note("every lane reserves a counter in every class and then has its header dropped");
     for (int slot = 0; slot < 4 * PORTS; slot++) begin
       int holder;
@@ -2543,7 +2547,7 @@ module didim_pbr_tb;
       dropped = cycle;
       wait_cycles(40);
       xb.give(counter, 1);
-      while (sb.watch[chain_tag[waiter]] == 0 && cycle < dropped + 600) wait_cycles(4);
+      while (sb.watch[chain_tag[waiter]] == 0 && cycle < dropped + TIMEOUT_TAKE_MAX) wait_cycles(4);
       if (sb.watch[chain_tag[waiter]] == 0)
         fail($sformatf("counter %0d: the reservation never passed from lane %0d, whose header was dropped, to lane %0d",
                        counter, holder, waiter));
@@ -4607,16 +4611,32 @@ module didim_pbr_tb;
   int share_raw_max;
   real share_min;
 
-  // every pair of the reservation phase shares a counter of its own, the fourth with slow returns
-  localparam int PAIR_EGRESS [4] = '{12, 13, 14, 17};
-  localparam int PAIR_CLASS [4] = '{CLASS_DRS, CLASS_NDR, CLASS_REQ, CLASS_RWD};
-  localparam int PAIR_VC [4] = '{0, 1, 0, 0};
+  // every pair of the reservation phase shares a counter of its own, the fourth with slow returns,
+  // and the last pair is the slow-egress phase
+  localparam int PAIRS = 5;
+  localparam int PAIR_EGRESS [PAIRS] = '{12, 13, 14, 17, 15};
+  localparam int PAIR_CLASS [PAIRS] = '{CLASS_DRS, CLASS_NDR, CLASS_REQ, CLASS_RWD, CLASS_NDR};
+  localparam int PAIR_VC [PAIRS] = '{0, 1, 0, 0, 0};
 
   // counters of the later phases
   localparam int BURST_EGRESS = 18;
   localparam int SLOTLESS_EGRESS = 19;
   localparam int DOWN_EGRESS = 3;
   localparam int STREAM_EGRESS = 4;
+
+  // counters of the phases on slots per sub-queue
+  localparam int TWIN_EGRESS = 24;
+  localparam int HOLD_UP_EGRESS = 25;
+  localparam int HOLD_DOWN_EGRESS = 26;
+  localparam int PARKED_EGRESS = 5;
+  localparam int MOVED_EGRESS = 6;
+  localparam int MEET_EGRESS = 27;
+
+  function automatic void slot_counters(output int held[$]);
+    held = '{counter_of(TWIN_EGRESS, CLASS_DRS, 1), counter_of(HOLD_UP_EGRESS, CLASS_NDR, 0),
+             counter_of(HOLD_DOWN_EGRESS, CLASS_NDR, 1), counter_of(PARKED_EGRESS, CLASS_RWD, 0),
+             counter_of(MOVED_EGRESS, CLASS_RWD, 0), counter_of(MEET_EGRESS, CLASS_DRS, 0)};
+  endfunction
 
   function automatic int burst_counter();
     return counter_of(BURST_EGRESS, CLASS_NDR, 0);
@@ -4628,11 +4648,12 @@ module didim_pbr_tb;
 
   function automatic void pair_counters(output int held[$]);
     held.delete();
-    for (int i = 0; i < 4; i++) held.push_back(counter_of(PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i]));
+    for (int i = 0; i < PAIRS; i++) held.push_back(counter_of(PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i]));
   endfunction
 
   // Every counter that the run gives by hand.
   function automatic void shared_counters(output int held[$]);
+    int more[$];
     pair_counters(held);
     held.push_back(burst_counter());
     held.push_back(slotless_counter());
@@ -4640,6 +4661,8 @@ module didim_pbr_tb;
       held.push_back(counter_of(DOWN_EGRESS, msg_class, 0));
       held.push_back(counter_of(STREAM_EGRESS, msg_class, 1));
     end
+    slot_counters(more);
+    held = {held, more};
   endfunction
 
   // Losses of each waiting lane, counted as the takes of the counter's last credit by other lanes
@@ -4647,7 +4670,7 @@ module didim_pbr_tb;
   // been without a crossbar slot. A lane that holds the counter and has no slot passes it on and
   // waits again, so its count starts again there. A cycle in which two other lanes launched and left
   // the counter empty counts once, for neither of them.
-  function automatic void count_losses(input int lanes[$], input bit slots, output int each_worst,
+  function automatic void count_losses(input launch_log log, input int lanes[$], input bit slots, output int each_worst,
                                        output int total_worst);
     int lost [PORTS][PORTS];
     int unclear [PORTS];
@@ -4657,18 +4680,18 @@ module didim_pbr_tb;
       unclear[w] = 0;
       for (int o = 0; o < PORTS; o++) lost[w][o] = 0;
     end
-    foreach (xb.log_at[i])
+    foreach (log.at[i])
       foreach (lanes[j]) begin
         int w;
         w = lanes[j];
-        if (!xb.log_waiting[i][w] || (slots && xb.log_short[i][w]) || xb.log_lanes[i][w]) begin
+        if (!log.waiting[i][w] || (slots && log.short[i][w]) || log.lanes[i][w]) begin
           unclear[w] = 0;
           for (int o = 0; o < PORTS; o++) lost[w][o] = 0;
         end
-        else if (xb.log_emptied[i]) begin
+        else if (log.emptied[i]) begin
           int total;
-          if ($countones(xb.log_lanes[i]) == 1) begin
-            for (int o = 0; o < PORTS; o++) if (xb.log_lanes[i][o]) lost[w][o]++;
+          if ($countones(log.lanes[i]) == 1) begin
+            for (int o = 0; o < PORTS; o++) if (log.lanes[i][o]) lost[w][o]++;
           end
           else unclear[w]++;
           total = unclear[w];
@@ -4681,25 +4704,12 @@ module didim_pbr_tb;
       end
   endfunction
 
-  // Lanes stream to one counter that gets bursts of one to burst_max credits, gap_min to gap_max
-  // cycles apart and never before the last burst was spent, so that every burst ends with a take
-  // of the counter's last credit. While a lane waits, each other lane may take that last credit
-  // once. With share set, every lane must also take its part of the credits.
-  task automatic share_counter(input int counter, input int lanes[$], input int bursts, input int gap_min,
-                               input int gap_max, input int burst_max, input bit slots, input bit share);
-    int taken [PORTS];
-    int each;
-    int total;
-    int raw_each;
-    int raw_total;
-    int given;
-    int spent;
-    int slowest;
+  // Give a counter bursts of one to burst_max credits, gap_min to gap_max cycles apart and never
+  // before the last burst was spent, so that every burst ends with a take of the counter's last
+  // credit.
+  task automatic share_feed(input int counter, input int bursts, input int gap_min, input int gap_max,
+                            input int burst_max, output int given, output int slowest);
     longint unsigned start;
-    string text;
-    xb.log_start(counter);
-    foreach (lanes[i]) gen_on[lanes[i]] = 1;
-    wait_cycles(100);
     start = xb.spent[counter];
     given = 0;
     slowest = 0;
@@ -4721,15 +4731,24 @@ module didim_pbr_tb;
       if (int'(cycle - sent_at) > slowest) slowest = int'(cycle - sent_at);
       if (cycle < sent_at + longint'(interval)) wait_cycles(int'(sent_at + longint'(interval) - cycle));
     end
-    traffic_off();
-    discard_unsent();
-    xb.log_counter = -1;
+  endtask
 
+  // While a lane waits, each other lane may take the counter's last credit once. With share set,
+  // every lane must also take its part of the credits.
+  function automatic void share_judge(input launch_log log, input int lanes[$], input int given, input int spent,
+                                      input int slowest, input bit slots, input bit share);
+    int counter;
+    int taken [PORTS];
+    int each;
+    int total;
+    int raw_each;
+    int raw_total;
+    string text;
+    counter = log.counter;
     foreach (taken[l]) taken[l] = 0;
-    foreach (xb.log_lanes[i]) foreach (lanes[j]) if (xb.log_lanes[i][lanes[j]]) taken[lanes[j]]++;
-    spent = int'(xb.spent[counter] - start);
-    count_losses(lanes, slots, each, total);
-    count_losses(lanes, 1'b0, raw_each, raw_total);
+    foreach (log.lanes[i]) foreach (lanes[j]) if (log.lanes[i][lanes[j]]) taken[lanes[j]]++;
+    count_losses(log, lanes, slots, each, total);
+    count_losses(log, lanes, 1'b0, raw_each, raw_total);
     text = "";
     foreach (lanes[i]) text = {text, $sformatf(" lane %0d %0d,", lanes[i], taken[lanes[i]])};
     note($sformatf("counter %0d: %0d credits taken:%s each within %0d cycles; a waiting lane lost up to %0d last credits, up to %0d to one other lane",
@@ -4752,13 +4771,31 @@ module didim_pbr_tb;
     if (total > share_lost_max) share_lost_max = total;
     if (each > share_each_max) share_each_max = each;
     if (raw_total > share_raw_max) share_raw_max = raw_total;
+  endfunction
+
+  // Lanes stream to one counter that is fed by share_feed, and the losses are judged at the end.
+  task automatic share_counter(input int counter, input int lanes[$], input int bursts, input int gap_min,
+                               input int gap_max, input int burst_max, input bit slots, input bit share);
+    launch_log log;
+    int given;
+    int slowest;
+    longint unsigned start;
+    log = xb.log_start(counter);
+    foreach (lanes[i]) gen_on[lanes[i]] = 1;
+    wait_cycles(100);
+    start = xb.spent[counter];
+    share_feed(counter, bursts, gap_min, gap_max, burst_max, given, slowest);
+    traffic_off();
+    discard_unsent();
+    xb.log_stop(counter);
+    share_judge(log, lanes, given, int'(xb.spent[counter] - start), slowest, slots, share);
   endtask
 
   // one credit for each header still queued
   task automatic share_finish(input int counter, input int lanes[$]);
     int left;
     left = 0;
-    foreach (lanes[i]) left += sb.order[lanes[i]][counter % SUBQUEUES].size();
+    foreach (lanes[i]) left += sb.queued_for(lanes[i], counter);
     xb.give(counter, left);
     settle(3000);
   endtask
@@ -4783,22 +4820,25 @@ module didim_pbr_tb;
 
   task automatic test_reservation_timeout(inout int used[int]);
     int shared[$];
-    int pairs [4][2];
-    int gaps [4][2];
+    int pairs [PAIRS - 1][2];
+    int gaps [PAIRS - 1][2];
+    int credits [PAIRS - 1];
     int gap_min;
     int gap_max;
+    longint unsigned budget;
     pairs = '{'{0, 1}, '{2, 3}, '{3, 0}, '{1, 2}};
     gaps = '{'{150, 200}, '{190, 200}, '{150, 200}, '{300, 400}};
+    credits = '{32, 24, 32, 16};
     // a return interval of the command line replaces all four
     if ($value$plusargs("gap_min=%d", gap_min) && $value$plusargs("gap_max=%d", gap_max))
       foreach (gaps[i]) gaps[i] = '{gap_min, gap_max};
-    gap_max = 0;
-    foreach (gaps[i]) if (gaps[i][1] > gap_max) gap_max = gaps[i][1];
-    cycle_limit = cycle + 20000 + 280 * (longint'(gap_max) + 60);
+    budget = 20000;
+    foreach (gaps[i]) budget += longint'(credits[i]) * longint'(gaps[i][1] + 60);
+    cycle_limit = cycle + budget;
     pair_counters(shared);
     note("reservation phase: two lanes wait on a counter that gets its credits one at a time");
     share_reset();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < PAIRS - 1; i++) begin
       note($sformatf("lanes %0d and %0d share egress %0d class %0d vc %0d, one credit every %0d to %0d cycles",
                      pairs[i][0], pairs[i][1], PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i], gaps[i][0], gaps[i][1]));
       foreach (pairs[i][j]) aim_lane(pairs[i][j], 2 * pairs[i][j] + j, PAIR_EGRESS[i], PAIR_CLASS[i], PAIR_VC[i], used);
@@ -4817,14 +4857,34 @@ module didim_pbr_tb;
         $display("FIGURE reservation_share_min %0.3f", share_min);
         share_reset();
       end
-      share_counter(shared[i], '{pairs[i][0], pairs[i][1]}, i == 3 ? 16 : (i == 1 ? 24 : 32), gaps[i][0], gaps[i][1], 1,
-                    1'b0, 1'b1);
+      share_counter(shared[i], '{pairs[i][0], pairs[i][1]}, credits[i], gaps[i][0], gaps[i][1], 1, 1'b0, 1'b1);
       share_finish(shared[i], '{pairs[i][0], pairs[i][1]});
     end
     $display("FIGURE slow_return_lost_credits %0d", share_lost_max);
     drain(3000);
     check_credits_full();
     check_counters();
+  endtask
+
+  // The last pair gets a credit every 1,050 to 1,150 cycles. The holder keeps missing and keeps its
+  // reservation at any return interval, so the lanes still take turns.
+  task automatic test_slow_egress(inout int used[int]);
+    int shared[$];
+    int last;
+    last = PAIRS - 1;
+    cycle_limit = cycle + 8000;
+    pair_counters(shared);
+    note($sformatf("slow egress: lanes 2 and 0 share egress %0d class %0d, one credit every 1,050 to 1,150 cycles",
+                   PAIR_EGRESS[last], PAIR_CLASS[last]));
+    aim_lane(2, 4, PAIR_EGRESS[last], PAIR_CLASS[last], PAIR_VC[last], used);
+    aim_lane(0, 1, PAIR_EGRESS[last], PAIR_CLASS[last], PAIR_VC[last], used);
+    wait_advertised();
+    share_reset();
+    share_counter(shared[last], '{2, 0}, 4, 1050, 1150, 1, 1'b0, 1'b1);
+    share_finish(shared[last], '{2, 0});
+    $display("FIGURE slow_egress_lost_credits %0d", share_lost_max);
+    drain(3000);
+    check_credits_full();
   endtask
 
   // shared_counter run, slot phase
@@ -4962,14 +5022,9 @@ module didim_pbr_tb;
 
   // A lane's head A waits for egress 3, which never returns a credit, beside headers B of the same
   // class on the down VC to egress 4, which returns a credit every 50 cycles and to which other
-  // lanes stream. A holds the lane's reservation of the class for at most 1,024 cycles at a time,
-  // and when it ages out with nobody waiting the slot is barred from egress 3 until the next tick,
-  // at most 256 cycles, so that B's miss reserves first. B then waits behind at most two other
-  // lanes, so it must launch within 1,600 cycles of its last launch, and take at least 3% of
-  // egress 4 (one credit in 1,430 cycles).
-  localparam real BLOCKED_SHARE_MIN = 0.03;
-  localparam int BLOCKED_WAIT_MAX = 1600;
-
+  // lanes stream. A keeps its own sub-queue's reservation of egress 3 for as long as it misses,
+  // and B's sub-queue has a slot of its own, so while B waits each other lane takes egress 4's last
+  // credit at most once. The share and the longest wait are reported.
   function automatic void blocked_counters(input int msg_class, output int down_counter, output int stream_counter);
     down_counter = counter_of(DOWN_EGRESS, msg_class, 0);
     stream_counter = counter_of(STREAM_EGRESS, msg_class, 1);
@@ -4985,6 +5040,7 @@ module didim_pbr_tb;
     int unsigned tag_a;
     real lowest;
     int longest_all;
+    int lost_all;
     cycle_limit = cycle + 30000;
     note("a head A waits for egress 3, which is down, beside headers B of its class to egress 4, to which other ports stream");
     foreach (dpid_a[k]) begin
@@ -5004,6 +5060,7 @@ module didim_pbr_tb;
 
     lowest = 1.0;
     longest_all = 0;
+    lost_all = 0;
     for (int round = 0; round < 3; round++) begin
       int lane;
       int k;
@@ -5019,6 +5076,10 @@ module didim_pbr_tb;
       longint unsigned taken_stream;
       longint unsigned window_b;
       longint unsigned last_b;
+      launch_log log;
+      int lanes[$];
+      int each;
+      int total;
       lane = round < 2 ? 0 : 1;
       competitors = round < 2 ? 2 : 4;
       k = round < 2 ? 0 : 1;
@@ -5060,34 +5121,43 @@ module didim_pbr_tb;
       end
       wait_cycles(400);
 
+      lanes.delete();
+      for (int other = lane; other < competitors; other++) lanes.push_back(other);
+      log = xb.log_start(stream_counter);
       start_b = sb.lane_class_count[lane][msg_class];
       start_stream = 0;
       for (int other = lane + 1; other < competitors; other++) start_stream += sb.lane_class_count[other][msg_class];
       last_b = cycle;
       longest = 0;
-      for (int window = 0; window < 64; window++) begin
+      for (int window = 0; window < 32; window++) begin
         window_b = sb.lane_class_count[lane][msg_class];
         wait_cycles(64);
         if (sb.lane_class_count[lane][msg_class] != window_b) last_b = cycle;
         else if (int'(cycle - last_b) > longest) longest = int'(cycle - last_b);
       end
+      xb.log_stop(stream_counter);
+      count_losses(log, lanes, 1'b1, each, total);
       taken_b = sb.lane_class_count[lane][msg_class] - start_b;
       taken_stream = 0;
       for (int other = lane + 1; other < competitors; other++) taken_stream += sb.lane_class_count[other][msg_class];
       taken_stream -= start_stream;
       share = real'(taken_b) / real'(taken_b + taken_stream + 1);
-      note($sformatf("round %0d, port %0d class %0d: over 4,096 cycles egress 4 took %0d headers from B and %0d from the other ports, B waited up to %0d cycles",
+      note($sformatf("round %0d, port %0d class %0d: over 2,048 cycles egress 4 took %0d headers from B and %0d from the other ports, B waited up to %0d cycles",
                      round + 1, lane, msg_class, taken_b, taken_stream, longest));
-      if (share < BLOCKED_SHARE_MIN)
-        fail($sformatf("round %0d: B took %0.3f of egress 4 beside a head whose egress is down, less than %0.2f", round + 1,
-                       share, BLOCKED_SHARE_MIN));
-      if (longest > BLOCKED_WAIT_MAX)
-        fail($sformatf("round %0d: B went %0d cycles without a launch beside a head whose egress is down, more than %0d",
-                       round + 1, longest, BLOCKED_WAIT_MAX));
+      note($sformatf("round %0d: a waiting lane lost up to %0d last credits of egress 4, up to %0d to one other lane",
+                     round + 1, total, each));
+      if (each > 1)
+        fail($sformatf("round %0d: beside a head whose egress is down, another lane took egress 4's last credit %0d times while one lane waited",
+                       round + 1, each));
+      if (total > lanes.size() - 1)
+        fail($sformatf("round %0d: beside a head whose egress is down, a waiting lane lost %0d last credits to %0d other lanes",
+                       round + 1, total, lanes.size() - 1));
       if (!sb.by_tag.exists(tag_a)) fail("head A launched although egress 3 returned no credit");
       if (share < lowest) lowest = share;
       if (longest > longest_all) longest_all = longest;
+      if (total > lost_all) lost_all = total;
     end
+    $display("FIGURE blocked_class_lost_credits %0d", lost_all);
     $display("FIGURE blocked_class_share %0.3f", lowest);
     $display("FIGURE blocked_class_wait %0d", longest_all);
 
@@ -5107,6 +5177,365 @@ module didim_pbr_tb;
     drain(3000);
     check_credits_full();
     check_counters();
+  endtask
+
+  // shared_counter run, slots per sub-queue
+
+  // Take away a lane's crossbar slots: grant no more and spend the ones it holds on Req headers
+  // to an open egress.
+  task automatic spend_slots(input int lane, input int dpid_open);
+    int waited;
+    xb.grant_percent[lane] = 0;
+    wait_cycles(2);
+    repeat (xb.slots[lane]) push_one(lane, dpid_open, CLASS_REQ, 1'b0, 1'b0, 0);
+    waited = 0;
+    while (xb.slots[lane] != 0 && waited < 300) begin
+      wait_cycles(2);
+      waited += 2;
+    end
+    if (xb.slots[lane] != 0) fail($sformatf("lane %0d still holds %0d crossbar slots", lane, xb.slots[lane]));
+    wait_cycles(20);
+  endtask
+
+  // Push one header and watch for its launch.
+  function automatic int unsigned push_watched(input int lane, input int dpid, input int msg_class, input logic vc);
+    int unsigned tag;
+    push_one(lane, dpid, msg_class, vc, 1'b0, 0);
+    tag = make_tag(lane, pc[lane].next_tag - 1);
+    sb.watch[tag] = 0;
+    return tag;
+  endfunction
+
+  // Push the first header, then the second one offset cycles later, or the second one first when
+  // offset is negative. Returns once both were accepted, with the acceptance of the first.
+  task automatic push_pair(input int offset, input int lane_a, input int dpid_a, input logic vc_a, input int lane_b,
+                           input int dpid_b, input logic vc_b, input int msg_class, output int unsigned tag_a,
+                           output int unsigned tag_b);
+    longint unsigned at_a;
+    longint unsigned at_b;
+    if (offset < 0) begin
+      tag_b = push_watched(lane_b, dpid_b, msg_class, vc_b);
+      wait_cycles(-offset);
+    end
+    tag_a = push_watched(lane_a, dpid_a, msg_class, vc_a);
+    if (offset > 0) wait_cycles(offset);
+    if (offset >= 0) tag_b = push_watched(lane_b, dpid_b, msg_class, vc_b);
+    wait_cycles(2);
+    at_a = sb.by_tag.exists(tag_a) ? sb.by_tag[tag_a].accepted : 0;
+    at_b = sb.by_tag.exists(tag_b) ? sb.by_tag[tag_b].accepted : 0;
+    if (at_a == 0 || at_b == 0 || longint'(at_b) - longint'(at_a) != longint'(offset))
+      fail($sformatf("bench: lanes %0d and %0d were to accept their headers %0d cycles apart, not at %0d and %0d",
+                     lane_a, lane_b, offset, at_a, at_b));
+  endtask
+
+  // Wait until one of two watched headers has launched, and return its number (0 or 1), or -1.
+  task automatic first_launch(input int unsigned tags [2], input int limit, output int first);
+    int waited;
+    first = -1;
+    waited = 0;
+    while (first < 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      // two in one cycle count for the first of the list
+      for (int i = 1; i >= 0; i--) if (sb.watch[tags[i]] != 0) first = i;
+    end
+  endtask
+
+  task automatic wait_launch(input int unsigned tag, input int limit);
+    int waited;
+    waited = 0;
+    while (sb.watch[tag] == 0 && waited < limit) begin
+      wait_cycles(2);
+      waited += 2;
+    end
+  endtask
+
+  // The up-VC and the down-VC sub-queue of one class on lane 0 use one counter, the up-VC one
+  // through an entry that turns it down, while lane 1 streams to the same counter. The lane holds
+  // the counter through one slot, so the counter is never overrun (the crossbar model fails any
+  // launch beyond the credits it returned) and each lane waits within the bound.
+  task automatic test_shared_subqueues(inout int used[int]);
+    int counter;
+    int dpid_lane0;
+    int dpid_lane1;
+    cycle_limit = cycle + 12000;
+    counter = counter_of(TWIN_EGRESS, CLASS_DRS, 1);
+    note($sformatf("both DRS sub-queues of lane 0 and lane 1's down-VC DRS headers share egress %0d on the down VC",
+                   TWIN_EGRESS));
+    dpid_lane0 = fresh_dpid(0, used);
+    set_entry(dpid_lane0, direct_entry(TWIN_EGRESS, 1'b1));
+    class_of_dpid[dpid_lane0] = CLASS_DRS;
+    dpid_lane1 = fresh_dpid(2, used);
+    set_entry(dpid_lane1, direct_entry(TWIN_EGRESS, 1'b1));
+    class_of_dpid[dpid_lane1] = CLASS_DRS;
+    gen_dpid[0] = '{dpid_lane0};
+    gen_vc_mode[0] = VC_ANY;
+    gen_dpid[1] = '{dpid_lane1};
+    gen_vc_mode[1] = VC_DOWN;
+    wait_advertised();
+    share_reset();
+    share_counter(counter, '{0, 1}, 12, 150, 200, 1, 1'b1, 1'b1);
+    share_finish(counter, '{0, 1});
+    $display("FIGURE shared_subqueues_lost_credits %0d", share_lost_max);
+    drain(3000);
+    check_credits_full();
+  endtask
+
+  // Lane 0 holds K1 through its up-VC NDR slot and K2 through its down-VC NDR slot, and has no
+  // crossbar slot. Its K1 head, fresh and with K1's one credit, misses its crossbar slot at the
+  // check where lane 1 first misses on K2. Nobody waits for K1, so lane 0 keeps both, and the
+  // first credit of K2 must go to lane 0's next down-VC head, the next to lane 1. The headers
+  // that reserved are dropped before, so that the lane holds both counters with nothing queued
+  // and the fresh head reaches the check a fixed time after its acceptance. Lane 1's header
+  // comes one cycle before, with and one cycle after it. Then lanes 0 and 2 stream to K1, lanes
+  // 0 and 1 to K2, and both counters are held to the bound.
+  task automatic test_two_counters(inout int used[int]);
+    int k1;
+    int k2;
+    int dpid_first;
+    int dpid_first_down;
+    int dpid_up;
+    int dpid_down;
+    int dpid_lane1;
+    int dpid_lane2;
+    int dpid_open;
+    launch_log logs [2];
+    int given [2];
+    int slowest [2];
+    longint unsigned start [2];
+    int unsigned errors;
+    cycle_limit = cycle + 16000;
+    k1 = counter_of(HOLD_UP_EGRESS, CLASS_NDR, 0);
+    k2 = counter_of(HOLD_DOWN_EGRESS, CLASS_NDR, 1);
+    note($sformatf("lane 0 holds egress %0d on the up VC and egress %0d on the down VC, class NDR, and lane 1 waits for the second",
+                   HOLD_UP_EGRESS, HOLD_DOWN_EGRESS));
+    dpid_first = fresh_dpid(0, used);
+    dpid_first_down = fresh_dpid(1, used);
+    dpid_up = fresh_dpid(0, used);
+    set_entry(dpid_up, direct_entry(HOLD_UP_EGRESS, 1'b0));
+    dpid_down = fresh_dpid(1, used);
+    set_entry(dpid_down, direct_entry(HOLD_DOWN_EGRESS, 1'b1));
+    dpid_lane1 = fresh_dpid(2, used);
+    set_entry(dpid_lane1, direct_entry(HOLD_DOWN_EGRESS, 1'b1));
+    dpid_lane2 = fresh_dpid(4, used);
+    set_entry(dpid_lane2, direct_entry(HOLD_UP_EGRESS, 1'b0));
+    dpid_open = fresh_dpid(1, used);
+    set_entry(dpid_open, direct_entry(7, 1'b0));
+    wait_advertised();
+
+    errors = error_count;
+    for (int offset = -1; offset <= 1; offset++) begin
+      int unsigned tag_first;
+      int unsigned tag_first_down;
+      int unsigned tag_down;
+      int unsigned tags [2];
+      int first;
+      set_entry(dpid_first, direct_entry(HOLD_UP_EGRESS, 1'b0));
+      set_entry(dpid_first_down, direct_entry(HOLD_DOWN_EGRESS, 1'b1));
+
+      // reserve both counters with slots in hand, drop both heads and take the slots away
+      tag_first = push_watched(0, dpid_first, CLASS_NDR, 1'b0);
+      wait_cycles(1);
+      tag_first_down = push_watched(0, dpid_first_down, CLASS_NDR, 1'b1);
+      wait_cycles(40);
+      set_entry(dpid_first, make_entry(1'b0, 1'b0, 1'b0, 5'(HOLD_UP_EGRESS), 18'(rng.next())));
+      set_entry(dpid_first_down, make_entry(1'b0, 1'b0, 1'b1, 5'(HOLD_DOWN_EGRESS), 18'(rng.next())));
+      wait_cycles(30);
+      spend_slots(0, dpid_open);
+      xb.give(k1, 1);
+      wait_cycles(10);
+
+      // the fresh K1 head meets lane 1's first miss on K2
+      push_pair(offset, 0, dpid_up, 1'b0, 1, dpid_lane1, 1'b1, CLASS_NDR, tags[0], tags[1]);
+      wait_cycles(12);
+      xb.grant_percent[0] = 100;
+      while (xb.slots[0] < 2) wait_cycles(1);
+      xb.give(k2, 1);
+      tag_down = push_watched(0, dpid_down, CLASS_NDR, 1'b1);
+
+      // lane 0 keeps K1 and K2
+      wait_launch(tags[0], 200);
+      if (sb.watch[tags[0]] == 0) fail($sformatf("offset %0d: lane 0's K1 head never took K1's credit", offset));
+      wait_launch(tag_down, 200);
+      if (sb.watch[tag_down] == 0)
+        fail($sformatf("offset %0d: lane 0's down-VC head never took the first credit of K2, which its lane held", offset));
+      if (sb.watch[tags[1]] != 0)
+        fail($sformatf("offset %0d: lane 1 took the first credit of K2, but lane 0 held K2 through its down-VC slot",
+                       offset));
+      xb.give(k2, 1);
+      wait_launch(tags[1], 200);
+      if (sb.watch[tags[1]] == 0) fail($sformatf("offset %0d: lane 1 never took the second credit of K2", offset));
+      else note($sformatf("offset %0d: lane 0 launched on K1 at %0d and on K2 at %0d, lane 1 on K2 at %0d", offset,
+                          sb.watch[tags[0]], sb.watch[tag_down], sb.watch[tags[1]]));
+      // a dropped header leaves the scoreboard when the next one of its sub-queue launches
+      if ((sb.watch[tags[0]] != 0 && sb.by_tag.exists(tag_first)) || (sb.watch[tag_down] != 0 && sb.by_tag.exists(tag_first_down)))
+        fail($sformatf("offset %0d: lane 0's first headers were not dropped", offset));
+      settle(600);
+    end
+    if (error_count == errors) note("lane 0 kept both counters at each meeting");
+
+    note("lanes 0 and 2 stream to K1, lanes 0 and 1 to K2");
+    vc_of_dpid[dpid_up] = 0;
+    vc_of_dpid[dpid_down] = 1;
+    class_of_dpid[dpid_up] = CLASS_NDR;
+    class_of_dpid[dpid_down] = CLASS_NDR;
+    class_of_dpid[dpid_lane1] = CLASS_NDR;
+    class_of_dpid[dpid_lane2] = CLASS_NDR;
+    gen_dpid[0] = '{dpid_up, dpid_down};
+    gen_dpid[1] = '{dpid_lane1};
+    gen_dpid[2] = '{dpid_lane2};
+    gen_vc_mode[1] = VC_DOWN;
+    gen_vc_mode[2] = VC_UP;
+    share_reset();
+    logs[0] = xb.log_start(k1);
+    logs[1] = xb.log_start(k2);
+    for (int l = 0; l < 3; l++) gen_on[l] = 1;
+    wait_cycles(100);
+    start[0] = xb.spent[k1];
+    start[1] = xb.spent[k2];
+    fork
+      share_feed(k1, 10, 150, 200, 1, given[0], slowest[0]);
+      share_feed(k2, 10, 150, 200, 1, given[1], slowest[1]);
+    join
+    traffic_off();
+    discard_unsent();
+    xb.log_stop(k1);
+    xb.log_stop(k2);
+    share_judge(logs[0], '{0, 2}, given[0], int'(xb.spent[k1] - start[0]), slowest[0], 1'b1, 1'b0);
+    share_judge(logs[1], '{0, 1}, given[1], int'(xb.spent[k2] - start[1]), slowest[1], 1'b1, 1'b0);
+    xb.give(k1, sb.queued_for(0, k1) + sb.queued_for(2, k1));
+    xb.give(k2, sb.queued_for(0, k2) + sb.queued_for(1, k2));
+    settle(3000);
+    $display("FIGURE two_counters_lost_credits %0d", share_lost_max);
+    vc_of_dpid.delete();
+    drain(3000);
+    check_credits_full();
+  endtask
+
+  // Lane 0's head holds K5, whose egress is down, and keeps missing, while lane 1's head waits for
+  // K5 and lanes 2 and 3 wait for K6. A table write then moves lane 1's head to K6. Its slot
+  // follows the head, so from its next miss on it waits for K6, and each other lane takes K6's last
+  // credit at most once before lane 1 holds it.
+  task automatic test_moved_head(inout int used[int]);
+    int k5;
+    int k6;
+    int dpid_parked;
+    int dpid_moved;
+    int dpid_stream [2];
+    int unsigned tag_parked;
+    cycle_limit = cycle + 10000;
+    k5 = counter_of(PARKED_EGRESS, CLASS_RWD, 0);
+    k6 = counter_of(MOVED_EGRESS, CLASS_RWD, 0);
+    note($sformatf("lane 0 holds egress %0d, which is down, lane 1 waits for it, and lanes 2 and 3 stream to egress %0d",
+                   PARKED_EGRESS, MOVED_EGRESS));
+    dpid_parked = fresh_dpid(0, used);
+    set_entry(dpid_parked, direct_entry(PARKED_EGRESS, 1'b0));
+    dpid_moved = fresh_dpid(2, used);
+    set_entry(dpid_moved, direct_entry(PARKED_EGRESS, 1'b0));
+    class_of_dpid[dpid_moved] = CLASS_RWD;
+    foreach (dpid_stream[i]) begin
+      dpid_stream[i] = fresh_dpid(4 + 2 * i, used);
+      set_entry(dpid_stream[i], direct_entry(MOVED_EGRESS, 1'b0));
+      class_of_dpid[dpid_stream[i]] = CLASS_RWD;
+      gen_dpid[2 + i] = '{dpid_stream[i]};
+      gen_vc_mode[2 + i] = VC_UP;
+    end
+    wait_advertised();
+
+    tag_parked = push_watched(0, dpid_parked, CLASS_RWD, 1'b0);
+    wait_cycles(40);
+    gen_dpid[1] = '{dpid_moved};
+    gen_vc_mode[1] = VC_UP;
+    gen_on[1] = 1;
+    gen_on[2] = 1;
+    gen_on[3] = 1;
+    wait_cycles(200);
+    note($sformatf("lane 1's entry moves from egress %0d to egress %0d", PARKED_EGRESS, MOVED_EGRESS));
+    set_entry(dpid_moved, direct_entry(MOVED_EGRESS, 1'b0));
+    share_reset();
+    share_counter(k6, '{1, 2, 3}, 12, 150, 200, 1, 1'b1, 1'b0);
+    if (sb.watch[tag_parked] != 0) fail("lane 0's head launched although its egress returned no credit");
+    xb.give(k5, 1);
+    share_finish(k6, '{1, 2, 3});
+    $display("FIGURE moved_head_lost_credits %0d", share_lost_max);
+    drain(3000);
+    check_credits_full();
+  endtask
+
+  // Lane 2 holds the counter, with the header that reserved it dropped, and has no crossbar slot.
+  // Its fresh head finds the counter's one credit, so it misses its slot, at the check where lane
+  // 3 first misses on the counter. Lane 3
+  // counts as waiting there and receives the reservation, and lane 2 gets its slots back before
+  // both retry, so lane 3 must take the credit. Lane 3's header also comes one cycle before,
+  // where it waits already, and one cycle after, where lane 2 still holds and takes the credit
+  // itself. In the last case a second credit comes before the retry, and lane 3 must then launch
+  // no later than lane 2.
+  task automatic test_slot_miss_waiter(inout int used[int]);
+    int counter;
+    int dpid_first;
+    int dpid_holder;
+    int dpid_waiter;
+    int dpid_open;
+    int offsets [4];
+    int unsigned errors;
+    cycle_limit = cycle + 8000;
+    counter = counter_of(MEET_EGRESS, CLASS_DRS, 0);
+    offsets = '{-1, 0, 1, 0};
+    errors = error_count;
+    note($sformatf("lane 2 misses its crossbar slot on egress %0d where lane 3 first misses on it", MEET_EGRESS));
+    dpid_first = fresh_dpid(4, used);
+    dpid_holder = fresh_dpid(4, used);
+    set_entry(dpid_holder, direct_entry(MEET_EGRESS, 1'b0));
+    dpid_waiter = fresh_dpid(6, used);
+    set_entry(dpid_waiter, direct_entry(MEET_EGRESS, 1'b0));
+    dpid_open = fresh_dpid(5, used);
+    set_entry(dpid_open, direct_entry(7, 1'b0));
+    wait_advertised();
+
+    foreach (offsets[t]) begin
+      int unsigned tag_first;
+      int unsigned tags [2];
+      longint unsigned accepted [2];
+      int expected;
+      int first;
+      string what;
+      set_entry(dpid_first, direct_entry(MEET_EGRESS, 1'b0));
+
+      // reserve with slots in hand, drop the first head and take the slots away
+      tag_first = push_watched(2, dpid_first, CLASS_DRS, 1'b0);
+      wait_cycles(40);
+      set_entry(dpid_first, make_entry(1'b0, 1'b0, 1'b0, 5'(MEET_EGRESS), 18'(rng.next())));
+      wait_cycles(30);
+      spend_slots(2, dpid_open);
+      xb.give(counter, 1);
+      wait_cycles(10);
+
+      push_pair(offsets[t], 2, dpid_holder, 1'b0, 3, dpid_waiter, 1'b0, CLASS_DRS, tags[0], tags[1]);
+      foreach (tags[i]) accepted[i] = sb.by_tag.exists(tags[i]) ? sb.by_tag[tags[i]].accepted : cycle;
+      wait_cycles(12);
+      xb.grant_percent[2] = 100;
+      if (t == 3) xb.give(counter, 1);
+      first_launch('{tags[1], tags[0]}, 200, first);
+      expected = offsets[t] <= 0 ? 0 : 1;
+      what = $sformatf("offset %0d", offsets[t]);
+      if (t == 3) what = {what, " with a second credit"};
+      if (first < 0) fail($sformatf("%s: neither lane took the counter's credit", what));
+      else if (first != expected)
+        fail($sformatf("%s: lane %0d took the credit first, but the reservation belonged to lane %0d", what,
+                       first == 0 ? 3 : 2, expected == 0 ? 3 : 2));
+      if (t != 3) xb.give(counter, 1);
+      wait_launch(tags[0], 200);
+      wait_launch(tags[1], 200);
+      if (sb.watch[tags[0]] == 0 || sb.watch[tags[1]] == 0) fail($sformatf("%s: the second credit was not taken", what));
+      else note($sformatf("%s: lane 2 launched %0d cycles after its acceptance, lane 3 %0d", what,
+                          sb.watch[tags[0]] - accepted[0], sb.watch[tags[1]] - accepted[1]));
+      if (sb.watch[tags[0]] != 0 && sb.by_tag.exists(tag_first))
+        fail($sformatf("offset %0d: lane 2's first header was not dropped", offsets[t]));
+      settle(600);
+    end
+    if (error_count == errors) note("every credit went to the lane that held the counter");
+    drain(3000);
+    check_credits_full();
   endtask
 
   // run selection
@@ -5160,7 +5589,8 @@ module didim_pbr_tb;
     if (!(test inside {"workload", "bank_conflict", "starve", "single_subqueue", "route_group", "table_write",
                        "ecc", "hbr", "core_reset", "mgmt_reset", "link", "shared_counter", "core_reset_ack",
                        "mgmt_reset_short", "reservation_timeout", "xbar_one_slot", "mgmt_ratio", "slotless_holder",
-                       "burst_returns", "blocked_class"})) begin
+                       "burst_returns", "blocked_class", "slow_egress", "shared_subqueues", "two_counters",
+                       "moved_head", "slot_miss_waiter"})) begin
       fail($sformatf("no run named %s", test));
       finish_run();
     end
@@ -5274,6 +5704,11 @@ module didim_pbr_tb;
       test_slotless_holder(used);
       test_burst_returns(used);
       test_blocked_class(used);
+      test_slow_egress(used);
+      test_shared_subqueues(used);
+      test_two_counters(used);
+      test_moved_head(used);
+      test_slot_miss_waiter(used);
       end_run();
     end
   end
@@ -5343,13 +5778,19 @@ module didim_pbr_tb;
     int used[int];
     int held[$];
     #1;
-    if (test == "slotless_holder" || test == "burst_returns" || test == "blocked_class") begin
+    if (test inside {"slotless_holder", "burst_returns", "blocked_class", "slow_egress", "shared_subqueues",
+                     "two_counters", "moved_head", "slot_miss_waiter"}) begin
       cycle_limit = 40000;
       shared_counters(held);
       bring_up_holding(held);
       if (test == "slotless_holder") test_slotless_holder(used);
       if (test == "burst_returns") test_burst_returns(used);
       if (test == "blocked_class") test_blocked_class(used);
+      if (test == "slow_egress") test_slow_egress(used);
+      if (test == "shared_subqueues") test_shared_subqueues(used);
+      if (test == "two_counters") test_two_counters(used);
+      if (test == "moved_head") test_moved_head(used);
+      if (test == "slot_miss_waiter") test_slot_miss_waiter(used);
       end_run();
     end
   end

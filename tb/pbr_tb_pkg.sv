@@ -450,6 +450,39 @@ package pbr_tb_pkg;
       return by_tag[order[port][sq][0]].accepted + longint'(age) <= now;
     endfunction
 
+    // Whether a head of the port, accepted at least age cycles ago, may be routed to the counter.
+    // A head on the up VC whose entry turns it down uses a counter of the down VC.
+    function bit waits_for(input int port, input int counter, input int age);
+      for (int sq = 0; sq < SUBQUEUES; sq++)
+        if (waiting(port, sq, age)) begin
+          header_record rec;
+          rec = by_tag[order[port][sq][0]];
+          foreach (rec.outcomes[i])
+            if (rec.outcomes[i].reason == 0 && rec.outcomes[i].dests[counter / 8] &&
+                counter_of(counter / 8, int'(hdr_class(rec.outcomes[i].hdr)), int'(rec.outcomes[i].vc)) == counter)
+              return 1;
+        end
+      return 0;
+    endfunction
+
+    // headers of the port still queued that may be routed to the counter
+    function int queued_for(input int port, input int counter);
+      int count;
+      count = 0;
+      for (int sq = 0; sq < SUBQUEUES; sq++)
+        foreach (order[port][sq][j]) begin
+          header_record rec;
+          rec = by_tag[order[port][sq][j]];
+          foreach (rec.outcomes[i])
+            if (rec.outcomes[i].reason == 0 && rec.outcomes[i].dests[counter / 8] &&
+                counter_of(counter / 8, int'(hdr_class(rec.outcomes[i].hdr)), int'(rec.outcomes[i].vc)) == counter) begin
+              count++;
+              break;
+            end
+        end
+      return count;
+    endfunction
+
     // After a drain, every header still held must have been dropped.
     function void drain_check();
       foreach (order[p, s]) begin
@@ -709,6 +742,24 @@ package pbr_tb_pkg;
     endfunction
   endclass
 
+  // Launches on one counter, an entry for each cycle with a launch: the lanes that launched, whether
+  // the counter was left empty, the lanes that had a header waiting for it, and the lanes that may
+  // have been without a crossbar slot since the entry before.
+  class launch_log;
+    int counter;
+    longint unsigned at[$];
+    logic [3:0] lanes[$];
+    bit emptied[$];
+    logic [3:0] waiting[$];
+    logic [3:0] short[$];
+    logic [3:0] short_since;
+
+    function new(input int logged);
+      counter = logged;
+      short_since = '0;
+    endfunction
+  endclass
+
   localparam int RETURN_NORMAL = 0;
   localparam int RETURN_HOLD = 1;
   localparam int RETURN_SLOW = 2;
@@ -747,17 +798,9 @@ package pbr_tb_pkg;
     longint unsigned captures;
     longint unsigned spent [EGRESS_COUNTERS];
 
-    // Launches on one logged counter, an entry for each cycle with a launch: the lanes that launched,
-    // whether the counter was left empty, the lanes that had a header waiting for it, and the lanes
-    // that may have been without a crossbar slot since the entry before.
-    int log_counter;
+    // launch logs of the counters under watch
+    launch_log logs [int];
     int log_age;
-    longint unsigned log_at[$];
-    logic [3:0] log_lanes[$];
-    bit log_emptied[$];
-    logic [3:0] log_waiting[$];
-    logic [3:0] log_short[$];
-    logic [3:0] short_since;
 
     // Slots granted and used per lane, the grants kept for the last eight cycles. A lane surely held
     // a slot at a cycle when the grants of three cycles before it outnumber its launches up to three
@@ -773,9 +816,7 @@ package pbr_tb_pkg;
         grant_percent[l] = 100;
         slot_cap[l] = SLOT_LIMIT;
       end
-      log_counter = -1;
       log_age = 40;
-      short_since = '0;
       foreach (granted[l]) begin
         granted[l] = 0;
         launched[l] = 0;
@@ -846,14 +887,13 @@ package pbr_tb_pkg;
       repeat (count) return_queue.push_front(counter);
     endfunction
 
-    function void log_start(input int counter);
-      log_counter = counter;
-      log_at.delete();
-      log_lanes.delete();
-      log_emptied.delete();
-      log_waiting.delete();
-      log_short.delete();
-      short_since = '0;
+    function launch_log log_start(input int counter);
+      logs[counter] = new(counter);
+      return logs[counter];
+    endfunction
+
+    function void log_stop(input int counter);
+      logs.delete(counter);
     endfunction
 
     function void set_mode(input int counter, input int mode);
@@ -893,24 +933,26 @@ package pbr_tb_pkg;
         advertise();
       end
 
-      // lanes waiting for the logged counter, taken before this cycle's captures retire
-      if (log_counter >= 0) begin
+      // lanes waiting for each logged counter, taken before this cycle's captures retire
+      foreach (logs[c]) begin
+        launch_log log;
         logic [3:0] waiting;
         logic [3:0] lanes;
+        log = logs[c];
         for (int l = 0; l < PORTS; l++) begin
-          waiting[l] = sb.waiting(l, log_counter % SUBQUEUES, log_age);
+          waiting[l] = sb.waits_for(l, c, log_age);
           lanes[l] = req_valid[l] &&
-                     counter_of(int'(req_dest[5 * l +: 5]), int'(hdr_class(req_hdr[128 * l +: 128])), int'(req_vc[l])) == log_counter;
+                     counter_of(int'(req_dest[5 * l +: 5]), int'(hdr_class(req_hdr[128 * l +: 128])), int'(req_vc[l])) == c;
           if (longint'(granted_past[l][(now + 2) % 8]) - longint'(launched[l]) - longint'(req_valid[l]) < 1)
-            short_since[l] = 1'b1;
+            log.short_since[l] = 1'b1;
         end
         if (lanes != 0) begin
-          log_at.push_back(now);
-          log_lanes.push_back(lanes);
-          log_emptied.push_back(credits[log_counter] == $countones(lanes));
-          log_waiting.push_back(waiting);
-          log_short.push_back(short_since);
-          short_since = '0;
+          log.at.push_back(now);
+          log.lanes.push_back(lanes);
+          log.emptied.push_back(credits[c] == $countones(lanes));
+          log.waiting.push_back(waiting);
+          log.short.push_back(log.short_since);
+          log.short_since = '0;
         end
       end
 
