@@ -7,7 +7,8 @@ review of the plan later added cases S1 to S6, the review of the change after
 release 1.0 added E1 to E5, and the review of the hold and repair cell recovery
 (release 1.2) added F1 to F5, the review of the register port's change after its
 own reset (release 1.3) added G1 to G4, and the review of the revision that closes
-the register-port and reservation rows (release 2.0) added H1 to H6. Every finding below was checked
+the register-port and reservation rows (release 2.0) added H1 to H6, and the review of the slot per sub-queue
+(release 2.1) added J1 to J5. Every finding below was checked
 against the plan and the kit's views, and the plan was changed as the Fix column
 says. No requirement was eased. The last column names the bench run, model or flow
 run that covers the case, and says where it does not pass yet.
@@ -226,3 +227,28 @@ run that covers the case, and says where it does not pass yet.
      - low
      - The interface page states the case. Only the synchronizer's second stage takes the new clear, so no logic sits ahead of it.
      - Message model with the short core reset (``messages_register``, ``messages_address``); bench case of an acknowledged access followed by a core reset of 4 cycles at 0.888 ns in the ratio phases of ``test=mgmt_reset``; with the extra edge, the port can also miss a reset shorter than two ``clk_mgmt`` cycles, which the access phase of ``test=core_reset`` meets with a 6-cycle reset (``make bench-late``, seeds 7, 9, 11 and 14)
+   * - J1
+     - Lane 0's up-VC DRS head turns down onto counter K (egress 9, DRS, down) and reserves it in its slot. Lane 0's down-VC DRS head then misses on K, finds no other lane holding it and reserves K too. Lane 1 waits. The up-VC head spends and passes its hold to lane 1, so lane 1 and lane 0 both hold K. One credit returns, both are granted, the count goes below zero and the egress buffer is overrun.
+     - high
+     - The lane stays the holder. A head whose counter another slot of its own lane holds or waits for takes no slot and spends or waits through that slot, so two slots of one lane never name one counter.
+     - Lane model ``lane_shared_counter`` (both of lane 0's sub-queues of one class on one counter, with the invariant that two slots of a lane never name one counter) passes, and ``lane_own_slot_match`` (a miss that looks only at its own slot) fails; bench run ``test=shared_counter``, phase ``shared_subqueues`` (no launch beyond the returned credits, the bound). Release 2.0's one slot per class passes that phase too.
+   * - J2
+     - Release 2.0 matches a check's events to the holder by lane. With two slots per class, lane 0 holds K1 (up) and K2 (down). Lane 0's K1 head misses its crossbar slot at the check where lane 1 first misses on K2. The K1 slot's waiter search finds lane 1 and passes K1's hold to a slot whose target is K2, so two lanes hold K2.
+     - high
+     - Every event is matched to the slot that holds or waits for the counter: the check registers, per slot, which slots hold each lane's counter and whether the lane's own slots name it.
+     - Bench run ``test=shared_counter``, phase ``two_counters`` (lane 1's first miss one cycle before, at and after lane 0's slot miss; lane 0 keeps both counters, and the bound on both), which fails on release 2.0's RTL
+   * - J3
+     - Egress 5 is down, lane 1's head holds D5 and keeps restarting, and lane 0's head waits for D5. The table is rewritten and lane 0's head now goes to egress 6, but its slot still waits for D5, so its misses on K6 get no place and lane 2 takes every last credit of K6 while egress 5 stays down.
+     - high
+     - A slot follows its head: a miss on a counter other than the slot's target frees the slot (a hold passes, a wait is dropped) and takes a place on the new counter in the same event.
+     - Lane model ``lane_route_group`` and ``lane_route_group_returns`` (a route-group head that picks another member at each retry) pass, and ``lane_slot_stays`` and ``lane_route_group_2_0`` fail; bench run ``test=shared_counter``, phase ``moved_head`` (a table write moves a waiting head off a counter whose egress is down to a streamed one), which fails on release 2.0's RTL
+   * - J4
+     - Three fan-ins on the holder-to-launch path double (waiter search, passes into a slot, holder select), which at about 8.7 ps per cell at SS would take about 26 ps from that path.
+     - medium
+     - The compares between the stored targets of slots in different lanes are registered a cycle ahead, the place and the move of each miss start from the check's registered slot names, and a pass starts from its cause without the waiter search. Each loop path is held to its own baseline, a placement of release 2.0's committed RTL with the same flow and threads.
+     - Run r23: at placement the loop paths keep 81.1, 73.7 and 46.1 ps against release 2.0's 68.0, 63.3 and 44.9 ps (``make loop``); setup at SS in the release run
+   * - J5
+     - Sixteen more slots with their own timers would take the cell area to about 9,950 to 10,080 um2 and the always-clocked flops up by about 200. A timeout from a shared tick ends 256 to 512 cycles after the last restart, which a bench that expects 256 would fail.
+     - medium
+     - The timeout counts a shared 256-cycle tick with one flag per slot, so the slots hold 471 registers against release 2.0's 386. The area goal is 10,000 um2, confirmed by a trial synthesis before layout. The specification and the bench state 257 to 512 cycles.
+     - Run r23 (synthesis by unit, 552.1 um2 for the reservations; trial layout 9,781.5 um2, 70.37 mW); bench run ``test=starve`` (a holder that stops asking loses its reservation 257 to 512 cycles after its last miss); the release run's area and power goals
