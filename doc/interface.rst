@@ -281,7 +281,7 @@ waiting lane, in rotation after the holder, or is released:
   lane waits or starts to wait at the same check (the holder then waits behind it),
 * 256 to 512 cycles (257 to 512 exactly) after the holder took or received the
   reservation or last restarted its timer, or
-* when the head whose slot holds the counter misses on another counter.
+* when the head whose slot holds the counter misses its credit on another counter.
 
 The timer ends at the second tick of a free-running count that ticks every 256
 cycles. A credit miss of either head of the holder on the counter restarts it, and

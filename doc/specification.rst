@@ -140,14 +140,15 @@ never name the same counter, so a counter never has two holders. The events of a
 check act on the slot that holds or waits for the counter, not on the lane as a
 whole:
 
-* A credit miss on a counter that a slot of the head's lane holds restarts that
-  slot's timer. The slot is the head's own or that of the lane's other sub-queue of
+* A credit miss is a head that has a crossbar slot and asks for a credit that it is
+  not granted. A credit miss on a counter that a slot of the head's lane holds restarts
+  that slot's timer. The slot is the head's own or that of the lane's other sub-queue of
   the same class. A miss on a counter that a slot of the lane waits for leaves that
   slot waiting.
 * Any other credit miss takes a place in the sub-queue's own slot. The slot reserves
   the counter if nobody holds it and no lane earlier in rotation takes a place on it
   at the same check. Otherwise it waits for the counter.
-* A slot follows its head. When a miss finds the sub-queue's own slot holding or
+* A slot follows its head. When a credit miss finds the sub-queue's own slot holding or
   waiting for another counter, the old hold is released in the same event (it
   passes to the next waiting lane, or is freed), or the old wait is dropped. If the
   lane acts through its other slot, the own slot is then free. A head's counter
@@ -157,11 +158,12 @@ whole:
 * When either head of the holder lane spends a credit of the counter, the
   reservation passes to the next waiting lane in rotation after the holder, or is
   released.
-* A head that has its credit but no crossbar slot, on a counter that its lane holds,
-  passes the reservation to the next waiting lane, and the holding slot waits behind
-  it. With no lane waiting, the slot restarts its timer. A lane whose credit miss at
-  the same check gives it a place on the counter counts as waiting and can receive
-  the pass.
+* A head without a crossbar slot asks for no credit. Its slot miss, on a counter that
+  its lane holds, passes the reservation to the next waiting lane, and the holding
+  slot waits behind it. With no lane waiting, the slot restarts its timer. A lane
+  whose credit miss at the same check gives it a place on the counter counts as
+  waiting and can receive the pass. A slot miss on a counter that the lane does not
+  hold changes no slot and takes no place.
 * A hold that sees no restart passes on, or is released, at the second tick after
   it was taken, passed to the slot or last restarted. The tick is a free-running
   pulse every 256 cycles that all slots share, so a hold ends after 256 to 512
