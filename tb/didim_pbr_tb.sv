@@ -2296,10 +2296,11 @@ module didim_pbr_tb;
   bit waiting [PORTS];
   int chain_sent [PORTS];
   int chain_dpid [PORTS];
+  bit chain_vc [PORTS];
 
   // Send a lane's next header to the counter's egress and class, and watch for its launch.
   function automatic void send_waiting(input int lane, input int counter);
-    push_one(lane, chain_dpid[lane], counter / 2 % 4, 1'b0, 1'(rng.next()), 0);
+    push_one(lane, chain_dpid[lane], counter / 2 % 4, chain_vc[lane], 1'(rng.next()), 0);
     chain_tag[lane] = make_tag(lane, pc[lane].next_tag - 1);
     sb.watch[chain_tag[lane]] = 0;
     waiting[lane] = 1;
@@ -2369,6 +2370,85 @@ module didim_pbr_tb;
     end
   endtask
 
+  // Two lanes take a counter's credits in turn, as in handover, and each sends its headers on the
+  // arrival VCs of the list below. Its eight hand-overs then pass the reservation between every
+  // pair of arrival VCs, both ways.
+  // The tenth launch only follows the ninth header's resend, so that a missed pass shows.
+  localparam bit TURN_VC [10] = '{0, 0, 0, 1, 1, 0, 1, 1, 0, 0};
+
+  task automatic handover_turns(input int counter, input int lanes [2]);
+    int left;
+    foreach (waiting[l]) waiting[l] = 0;
+    foreach (lanes[i]) begin
+      chain_vc[lanes[i]] = TURN_VC[i];
+      send_waiting(lanes[i], counter);
+      wait_cycles(40);
+    end
+    wait_cycles(40);
+
+    for (int turn = 0; turn < $size(TURN_VC); turn++) begin
+      int lane;
+      int other;
+      int waited;
+      lane = lanes[turn % 2];
+      other = lanes[1 - turn % 2];
+      xb.give(counter, 1);
+      waited = 0;
+      while (sb.watch[chain_tag[lane]] == 0 && !(waiting[other] && sb.watch[chain_tag[other]] != 0) && waited < 400) begin
+        wait_cycles(2);
+        waited += 2;
+      end
+      if (sb.watch[chain_tag[lane]] == 0) begin
+        if (turn == 0)
+          fail($sformatf("counter %0d: lane %0d on arrival VC %0d reserved first but did not take the first credit",
+                         counter, lane, chain_vc[lane]));
+        else if (sb.watch[chain_tag[other]] != 0)
+          fail($sformatf("counter %0d: lane %0d took the credit again, but its spend on arrival VC %0d should have passed the reservation to lane %0d on arrival VC %0d",
+                         counter, other, TURN_VC[turn - 1], lane, chain_vc[lane]));
+        else
+          fail($sformatf("counter %0d: lane %0d on arrival VC %0d took no credit within 400 cycles", counter, lane,
+                         chain_vc[lane]));
+        break;
+      end
+      waiting[lane] = 0;
+      if (turn + 2 < $size(TURN_VC)) begin
+        chain_vc[lane] = TURN_VC[turn + 2];
+        send_waiting(lane, counter);
+      end
+      wait_cycles(40);
+    end
+
+    // release whatever a failed turn left queued
+    left = 0;
+    foreach (lanes[i]) if (waiting[lanes[i]] && sb.watch[chain_tag[lanes[i]]] == 0) left++;
+    if (left > 0) begin
+      xb.give(counter, left);
+      settle(800);
+    end
+    foreach (lanes[i]) chain_vc[lanes[i]] = 1'b0;
+  endtask
+
+  // Every pair of lanes passes a down-VC counter of every class both ways, with headers from
+  // both arrival VCs. A header from the down VC needs an entry with DOWN set, and one from the up
+  // VC turns down through the same entry.
+  task automatic down_turns(inout int used[int]);
+    int up_chain [PORTS];
+    int unsigned errors;
+    note("every pair of lanes passes a down-VC counter of every class between every pair of arrival VCs");
+    errors = error_count;
+    for (int l = 0; l < PORTS; l++) begin
+      up_chain[l] = chain_dpid[l];
+      chain_dpid[l] = fresh_dpid(2 * l, used);
+      set_entry(chain_dpid[l], direct_entry(20, 1'b1));
+    end
+    for (int a = 0; a < PORTS; a++)
+      for (int b = a + 1; b < PORTS; b++)
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          handover_turns(counter_of(20, msg_class, 1), '{a, b});
+    for (int l = 0; l < PORTS; l++) chain_dpid[l] = up_chain[l];
+    if (error_count == errors) note("every hand-over between two arrival VCs went to the waiting lane");
+  endtask
+
   // Reset the core alone with nothing queued, and wait for ready.
   task automatic pulse_core_reset();
     int waited;
@@ -2407,7 +2487,7 @@ module didim_pbr_tb;
     int up_dpid [PORTS];
     int down_dpid [PORTS];
     int stream_dpid;
-    cycle_limit = cycle + 65000;
+    cycle_limit = cycle + 85000;
     restart_without_credits();
 
     note("reservation hand-over among waiting lanes");
@@ -2489,6 +2569,7 @@ module didim_pbr_tb;
       handover(counter_of(20, tries, 0), '{0, 1, 2, 3}, 1, 0, 1, 1, 80, first);
     end
     note("every pair of lanes passed the reservation both ways in every class");
+    down_turns(used);
 
     // A lane that holds a reservation and then sends its header elsewhere, where it finds a
     // credit, still holds it, so the next lane, waiting for the same counter, may take its last
@@ -4631,11 +4712,21 @@ module didim_pbr_tb;
   localparam int PARKED_EGRESS = 5;
   localparam int MOVED_EGRESS = 6;
   localparam int MEET_EGRESS = 27;
+  localparam int MEET_DOWN_EGRESS = 28;
+  localparam int DECOY_EGRESS = 29;
 
   function automatic void slot_counters(output int held[$]);
     held = '{counter_of(TWIN_EGRESS, CLASS_DRS, 1), counter_of(HOLD_UP_EGRESS, CLASS_NDR, 0),
              counter_of(HOLD_DOWN_EGRESS, CLASS_NDR, 1), counter_of(PARKED_EGRESS, CLASS_RWD, 0),
              counter_of(MOVED_EGRESS, CLASS_RWD, 0), counter_of(MEET_EGRESS, CLASS_DRS, 0)};
+    for (int msg_class = 0; msg_class < 4; msg_class++) begin
+      if (msg_class != CLASS_NDR) begin
+        held.push_back(counter_of(HOLD_UP_EGRESS, msg_class, 0));
+        held.push_back(counter_of(HOLD_DOWN_EGRESS, msg_class, 1));
+      end
+      held.push_back(counter_of(MEET_DOWN_EGRESS, msg_class, 1));
+      held.push_back(counter_of(DECOY_EGRESS, msg_class, 1));
+    end
   endfunction
 
   function automatic int burst_counter();
@@ -5281,15 +5372,20 @@ module didim_pbr_tb;
     check_credits_full();
   endtask
 
-  // Lane 0 holds K1 through its up-VC NDR slot and K2 through its down-VC NDR slot, and has no
-  // crossbar slot. Its K1 head, fresh and with K1's one credit, misses its crossbar slot at the
-  // check where lane 1 first misses on K2. Nobody waits for K1, so lane 0 keeps both, and the
-  // first credit of K2 must go to lane 0's next down-VC head, the next to lane 1. The headers
-  // that reserved are dropped before, so that the lane holds both counters with nothing queued
-  // and the fresh head reaches the check a fixed time after its acceptance. Lane 1's header
-  // comes one cycle before, with and one cycle after it. Then lanes 0 and 2 stream to K1, lanes
-  // 0 and 1 to K2, and both counters are held to the bound.
-  task automatic test_two_counters(inout int used[int]);
+  // A lane L holds K1 through its up-VC NDR slot and K2 through its down-VC NDR slot, and has no
+  // crossbar slot. Lane L + 1 waits for K2 and lane L + 2 streams to K1. The headers that
+  // reserved are dropped, so that the lane holds both counters with nothing queued. First, with
+  // both reserved in either order, the other two lanes ask for K1 and K2 and get a credit each.
+  // Neither hold may be lost, so each must wait for the holder's timeout, 257 to 512 cycles after
+  // the last miss. Then L's K1 head, fresh and with K1's one credit, misses its crossbar slot at
+  // the check where lane L + 1 first misses on K2. Nobody waits for K1, so L keeps both, and the
+  // first credit of K2 must go to L's next down-VC head, the next to lane L + 1. The fresh head
+  // reaches the check a fixed time after its acceptance, and lane L + 1's header comes one cycle
+  // before, with and one cycle after it. Then lanes L and L + 2 stream to K1, lanes L and L + 1
+  // to K2, and both counters are held to the bound.
+  task automatic test_two_counters(input int holder, input int bursts, inout int used[int]);
+    int waiter;
+    int streamer;
     int k1;
     int k2;
     int dpid_first;
@@ -5305,23 +5401,79 @@ module didim_pbr_tb;
     longint unsigned start [2];
     int unsigned errors;
     cycle_limit = cycle + 16000;
+    waiter = (holder + 1) % PORTS;
+    streamer = (holder + 2) % PORTS;
     k1 = counter_of(HOLD_UP_EGRESS, CLASS_NDR, 0);
     k2 = counter_of(HOLD_DOWN_EGRESS, CLASS_NDR, 1);
-    note($sformatf("lane 0 holds egress %0d on the up VC and egress %0d on the down VC, class NDR, and lane 1 waits for the second",
-                   HOLD_UP_EGRESS, HOLD_DOWN_EGRESS));
-    dpid_first = fresh_dpid(0, used);
-    dpid_first_down = fresh_dpid(1, used);
-    dpid_up = fresh_dpid(0, used);
+    note($sformatf("lane %0d holds egress %0d on the up VC and egress %0d on the down VC, class NDR, and lane %0d waits for the second",
+                   holder, HOLD_UP_EGRESS, HOLD_DOWN_EGRESS, waiter));
+    dpid_first = fresh_dpid(2 * holder, used);
+    dpid_first_down = fresh_dpid(2 * holder + 1, used);
+    dpid_up = fresh_dpid(2 * holder, used);
     set_entry(dpid_up, direct_entry(HOLD_UP_EGRESS, 1'b0));
-    dpid_down = fresh_dpid(1, used);
+    dpid_down = fresh_dpid(2 * holder + 1, used);
     set_entry(dpid_down, direct_entry(HOLD_DOWN_EGRESS, 1'b1));
-    dpid_lane1 = fresh_dpid(2, used);
+    dpid_lane1 = fresh_dpid(2 * waiter, used);
     set_entry(dpid_lane1, direct_entry(HOLD_DOWN_EGRESS, 1'b1));
-    dpid_lane2 = fresh_dpid(4, used);
+    dpid_lane2 = fresh_dpid(2 * streamer, used);
     set_entry(dpid_lane2, direct_entry(HOLD_UP_EGRESS, 1'b0));
-    dpid_open = fresh_dpid(1, used);
+    dpid_open = fresh_dpid(2 * holder + 1, used);
     set_entry(dpid_open, direct_entry(7, 1'b0));
     wait_advertised();
+
+    // reserve both counters of every class in either order, drop the heads and let the other lanes ask
+    errors = error_count;
+    for (int down_first = 0; down_first < 2; down_first++) begin
+      int unsigned tag_k1 [4];
+      int unsigned tag_k2 [4];
+      longint unsigned dropped_up;
+      longint unsigned dropped;
+      set_entry(dpid_first, direct_entry(HOLD_UP_EGRESS, 1'b0));
+      set_entry(dpid_first_down, direct_entry(HOLD_DOWN_EGRESS, 1'b1));
+      for (int side = 0; side < 2; side++)
+        for (int msg_class = 0; msg_class < 4; msg_class++) begin
+          if ((side == 0) != (down_first != 0)) void'(push_watched(holder, dpid_first, msg_class, 1'b0));
+          else void'(push_watched(holder, dpid_first_down, msg_class, 1'b1));
+        end
+      wait_cycles(40);
+
+      // Each write takes tens of cycles, so the K1 heads stop asking a write earlier than the K2 heads.
+      set_entry(dpid_first, make_entry(1'b0, 1'b0, 1'b0, 5'(HOLD_UP_EGRESS), 18'(rng.next())));
+      dropped_up = cycle;
+      set_entry(dpid_first_down, make_entry(1'b0, 1'b0, 1'b1, 5'(HOLD_DOWN_EGRESS), 18'(rng.next())));
+      dropped = cycle;
+      for (int msg_class = 0; msg_class < 4; msg_class++) begin
+        tag_k1[msg_class] = push_watched(streamer, dpid_lane2, msg_class, 1'b0);
+        tag_k2[msg_class] = push_watched(waiter, dpid_lane1, msg_class, 1'b1);
+      end
+      wait_cycles(30);
+      for (int msg_class = 0; msg_class < 4; msg_class++) begin
+        xb.give(counter_of(HOLD_UP_EGRESS, msg_class, 0), 1);
+        xb.give(counter_of(HOLD_DOWN_EGRESS, msg_class, 1), 1);
+      end
+      for (int msg_class = 0; msg_class < 4; msg_class++)
+        while ((sb.watch[tag_k1[msg_class]] == 0 || sb.watch[tag_k2[msg_class]] == 0) && cycle < dropped + TIMEOUT_TAKE_MAX)
+          wait_cycles(4);
+      for (int msg_class = 0; msg_class < 4; msg_class++)
+        for (int i = 0; i < 2; i++) begin
+          int unsigned tag;
+          int lane;
+          longint unsigned since;
+          tag = i == 0 ? tag_k1[msg_class] : tag_k2[msg_class];
+          lane = i == 0 ? streamer : waiter;
+          since = i == 0 ? dropped_up : dropped;
+          if (sb.watch[tag] == 0)
+            fail($sformatf("class %0d: lane %0d never took K%0d's credit after lane %0d's heads were dropped", msg_class,
+                           lane, i + 1, holder));
+          else if (sb.watch[tag] < since + 200)
+            fail($sformatf("class %0d, %s first: lane %0d took K%0d's last credit %0d cycles after lane %0d's head was dropped, so lane %0d lost its hold",
+                           msg_class, down_first ? "K2" : "K1", lane, i + 1, sb.watch[tag] - since, holder, holder));
+        end
+      settle(600);
+    end
+    if (error_count == errors)
+      note($sformatf("lane %0d kept both counters of every class with either reserved first, and the other lanes waited for its timeout",
+                     holder));
 
     errors = error_count;
     for (int offset = -1; offset <= 1; offset++) begin
@@ -5334,82 +5486,90 @@ module didim_pbr_tb;
       set_entry(dpid_first_down, direct_entry(HOLD_DOWN_EGRESS, 1'b1));
 
       // reserve both counters with slots in hand, drop both heads and take the slots away
-      tag_first = push_watched(0, dpid_first, CLASS_NDR, 1'b0);
+      tag_first = push_watched(holder, dpid_first, CLASS_NDR, 1'b0);
       wait_cycles(1);
-      tag_first_down = push_watched(0, dpid_first_down, CLASS_NDR, 1'b1);
+      tag_first_down = push_watched(holder, dpid_first_down, CLASS_NDR, 1'b1);
       wait_cycles(40);
       set_entry(dpid_first, make_entry(1'b0, 1'b0, 1'b0, 5'(HOLD_UP_EGRESS), 18'(rng.next())));
       set_entry(dpid_first_down, make_entry(1'b0, 1'b0, 1'b1, 5'(HOLD_DOWN_EGRESS), 18'(rng.next())));
       wait_cycles(30);
-      spend_slots(0, dpid_open);
+      spend_slots(holder, dpid_open);
       xb.give(k1, 1);
       wait_cycles(10);
 
-      // the fresh K1 head meets lane 1's first miss on K2
-      push_pair(offset, 0, dpid_up, 1'b0, 1, dpid_lane1, 1'b1, CLASS_NDR, tags[0], tags[1]);
+      // the fresh K1 head meets the waiter's first miss on K2
+      push_pair(offset, holder, dpid_up, 1'b0, waiter, dpid_lane1, 1'b1, CLASS_NDR, tags[0], tags[1]);
       wait_cycles(12);
-      xb.grant_percent[0] = 100;
-      while (xb.slots[0] < 2) wait_cycles(1);
+      xb.grant_percent[holder] = 100;
+      while (xb.slots[holder] < 2) wait_cycles(1);
       xb.give(k2, 1);
-      tag_down = push_watched(0, dpid_down, CLASS_NDR, 1'b1);
+      tag_down = push_watched(holder, dpid_down, CLASS_NDR, 1'b1);
 
-      // lane 0 keeps K1 and K2
+      // the holder keeps K1 and K2
       wait_launch(tags[0], 200);
-      if (sb.watch[tags[0]] == 0) fail($sformatf("offset %0d: lane 0's K1 head never took K1's credit", offset));
+      if (sb.watch[tags[0]] == 0) fail($sformatf("offset %0d: lane %0d's K1 head never took K1's credit", offset, holder));
       wait_launch(tag_down, 200);
       if (sb.watch[tag_down] == 0)
-        fail($sformatf("offset %0d: lane 0's down-VC head never took the first credit of K2, which its lane held", offset));
+        fail($sformatf("offset %0d: lane %0d's down-VC head never took the first credit of K2, which its lane held", offset,
+                       holder));
       if (sb.watch[tags[1]] != 0)
-        fail($sformatf("offset %0d: lane 1 took the first credit of K2, but lane 0 held K2 through its down-VC slot",
-                       offset));
+        fail($sformatf("offset %0d: lane %0d took the first credit of K2, but lane %0d held K2 through its down-VC slot",
+                       offset, waiter, holder));
       xb.give(k2, 1);
       wait_launch(tags[1], 200);
-      if (sb.watch[tags[1]] == 0) fail($sformatf("offset %0d: lane 1 never took the second credit of K2", offset));
-      else note($sformatf("offset %0d: lane 0 launched on K1 at %0d and on K2 at %0d, lane 1 on K2 at %0d", offset,
-                          sb.watch[tags[0]], sb.watch[tag_down], sb.watch[tags[1]]));
+      if (sb.watch[tags[1]] == 0) fail($sformatf("offset %0d: lane %0d never took the second credit of K2", offset, waiter));
+      else note($sformatf("offset %0d: lane %0d launched on K1 at %0d and on K2 at %0d, lane %0d on K2 at %0d", offset,
+                          holder, sb.watch[tags[0]], sb.watch[tag_down], waiter, sb.watch[tags[1]]));
       // a dropped header leaves the scoreboard when the next one of its sub-queue launches
       if ((sb.watch[tags[0]] != 0 && sb.by_tag.exists(tag_first)) || (sb.watch[tag_down] != 0 && sb.by_tag.exists(tag_first_down)))
-        fail($sformatf("offset %0d: lane 0's first headers were not dropped", offset));
+        fail($sformatf("offset %0d: lane %0d's first headers were not dropped", offset, holder));
       settle(600);
     end
-    if (error_count == errors) note("lane 0 kept both counters at each meeting");
+    if (error_count == errors) note($sformatf("lane %0d kept both counters at each meeting", holder));
 
-    note("lanes 0 and 2 stream to K1, lanes 0 and 1 to K2");
+    note($sformatf("lanes %0d and %0d stream to K1, lanes %0d and %0d to K2", holder, streamer, holder, waiter));
     vc_of_dpid[dpid_up] = 0;
     vc_of_dpid[dpid_down] = 1;
     class_of_dpid[dpid_up] = CLASS_NDR;
     class_of_dpid[dpid_down] = CLASS_NDR;
     class_of_dpid[dpid_lane1] = CLASS_NDR;
     class_of_dpid[dpid_lane2] = CLASS_NDR;
-    gen_dpid[0] = '{dpid_up, dpid_down};
-    gen_dpid[1] = '{dpid_lane1};
-    gen_dpid[2] = '{dpid_lane2};
-    gen_vc_mode[1] = VC_DOWN;
-    gen_vc_mode[2] = VC_UP;
-    share_reset();
+    gen_dpid[holder] = '{dpid_up, dpid_down};
+    gen_dpid[waiter] = '{dpid_lane1};
+    gen_dpid[streamer] = '{dpid_lane2};
+    gen_vc_mode[waiter] = VC_DOWN;
+    gen_vc_mode[streamer] = VC_UP;
     logs[0] = xb.log_start(k1);
     logs[1] = xb.log_start(k2);
-    for (int l = 0; l < 3; l++) gen_on[l] = 1;
+    gen_on[holder] = 1;
+    gen_on[waiter] = 1;
+    gen_on[streamer] = 1;
     wait_cycles(100);
     start[0] = xb.spent[k1];
     start[1] = xb.spent[k2];
     fork
-      share_feed(k1, 10, 150, 200, 1, given[0], slowest[0]);
-      share_feed(k2, 10, 150, 200, 1, given[1], slowest[1]);
+      share_feed(k1, bursts, 150, 200, 1, given[0], slowest[0]);
+      share_feed(k2, bursts, 150, 200, 1, given[1], slowest[1]);
     join
     traffic_off();
     discard_unsent();
     xb.log_stop(k1);
     xb.log_stop(k2);
-    share_judge(logs[0], '{0, 2}, given[0], int'(xb.spent[k1] - start[0]), slowest[0], 1'b1, 1'b0);
-    share_judge(logs[1], '{0, 1}, given[1], int'(xb.spent[k2] - start[1]), slowest[1], 1'b1, 1'b0);
-    xb.give(k1, sb.queued_for(0, k1) + sb.queued_for(2, k1));
-    xb.give(k2, sb.queued_for(0, k2) + sb.queued_for(1, k2));
+    share_judge(logs[0], '{holder, streamer}, given[0], int'(xb.spent[k1] - start[0]), slowest[0], 1'b1, 1'b0);
+    share_judge(logs[1], '{holder, waiter}, given[1], int'(xb.spent[k2] - start[1]), slowest[1], 1'b1, 1'b0);
+    xb.give(k1, sb.queued_for(holder, k1) + sb.queued_for(streamer, k1));
+    xb.give(k2, sb.queued_for(holder, k2) + sb.queued_for(waiter, k2));
     settle(3000);
-    $display("FIGURE two_counters_lost_credits %0d", share_lost_max);
     vc_of_dpid.delete();
     drain(3000);
     check_credits_full();
+  endtask
+
+  // Lane 0 streams ten credits of each counter, and the other lanes six, to keep the run short.
+  task automatic two_counters_every_lane(inout int used[int]);
+    share_reset();
+    for (int holder = 0; holder < PORTS; holder++) test_two_counters(holder, holder == 0 ? 10 : 6, used);
+    $display("FIGURE two_counters_lost_credits %0d", share_lost_max);
   endtask
 
   // Lane 0's head holds K5, whose egress is down, and keeps missing, while lane 1's head waits for
@@ -5538,6 +5698,148 @@ module didim_pbr_tb;
     check_credits_full();
   endtask
 
+  // DPIDs of the meetings, each lane's in its own bank: the holder's first header, every lane's
+  // header to the meeting counter and to the other counter of its class
+  int meet_first [PORTS];
+  int meet_dpid [PORTS];
+  int decoy_dpid [PORTS];
+
+  // One meeting on K, the down-VC counter of MEET_DOWN_EGRESS in the class. The holder reserves K
+  // on its arrival VC, with the header that reserved it dropped, and has no crossbar slot. Its
+  // fresh head, on the same VC, finds K's one credit and misses its slot at the check where each
+  // of the listed lanes first misses, on K where on_counter is set and else on the class's counter
+  // of DECOY_EGRESS. A lane that first misses on K there counts as waiting and receives the
+  // reservation, so it must take the credit first. Lanes that first miss on another counter do
+  // not wait for K, so the holder restarts its timer and keeps K. The late lane then asks for K
+  // from its other sub-queue four cycles after the others, before the holder retries, and must
+  // launch after it.
+  task automatic meet_holder(input int holder, input bit vc, input int msg_class, input int lanes[$], input bit lanes_vc,
+                             input bit on_counter, input int late, input int dpid_open, output string result);
+    int counter;
+    int decoy;
+    int unsigned tag_first;
+    int unsigned tag_holder;
+    int unsigned tag_late;
+    int unsigned tags[$];
+    int first;
+    longint unsigned accepted;
+    string what;
+    counter = counter_of(MEET_DOWN_EGRESS, msg_class, 1);
+    decoy = counter_of(DECOY_EGRESS, msg_class, 1);
+    what = $sformatf("class %0d, lane %0d holding on arrival VC %0d", msg_class, holder, vc);
+    set_entry(meet_first[holder], direct_entry(MEET_DOWN_EGRESS, 1'b1));
+
+    // reserve with slots in hand, drop the first head and take the slots away
+    tag_first = push_watched(holder, meet_first[holder], msg_class, vc);
+    wait_cycles(40);
+    set_entry(meet_first[holder], make_entry(1'b0, 1'b0, 1'b1, 5'(MEET_DOWN_EGRESS), 18'(rng.next())));
+    wait_cycles(30);
+    spend_slots(holder, dpid_open);
+    xb.give(counter, 1);
+    wait_cycles(10);
+
+    // the fresh head and the first misses in one cycle
+    tag_holder = push_watched(holder, meet_dpid[holder], msg_class, vc);
+    foreach (lanes[i]) tags.push_back(push_watched(lanes[i], on_counter ? meet_dpid[lanes[i]] : decoy_dpid[lanes[i]],
+                                                   msg_class, lanes_vc));
+    if (!on_counter) begin
+      wait_cycles(4);
+      tag_late = push_watched(late, meet_dpid[late], msg_class, !lanes_vc);
+    end
+    wait_cycles(2);
+    accepted = sb.by_tag.exists(tag_holder) ? sb.by_tag[tag_holder].accepted : 0;
+    foreach (tags[i])
+      if (accepted == 0 || !sb.by_tag.exists(tags[i]) || sb.by_tag[tags[i]].accepted != accepted)
+        fail($sformatf("bench: %s: lane %0d's header was not accepted in the holder's cycle", what, lanes[i]));
+    if (!on_counter && (!sb.by_tag.exists(tag_late) || sb.by_tag[tag_late].accepted != accepted + 4))
+      fail($sformatf("bench: %s: lane %0d's late header was not accepted four cycles after the holder's", what, late));
+    wait_cycles(on_counter ? 12 : 8);
+    xb.grant_percent[holder] = 100;
+
+    if (on_counter) begin
+      first_launch('{tags[0], tag_holder}, 200, first);
+      what = {what, $sformatf(", lane %0d first missing on arrival VC %0d", lanes[0], lanes_vc)};
+      if (first < 0) fail($sformatf("%s: neither lane took K's credit", what));
+      else if (first != 0)
+        fail($sformatf("%s: the holder took K's credit, but its slot miss should have passed K to lane %0d", what,
+                       lanes[0]));
+      xb.give(counter, 1);
+      wait_launch(tag_holder, 200);
+      wait_launch(tags[0], 200);
+      if (sb.watch[tag_holder] == 0 || sb.watch[tags[0]] == 0) fail($sformatf("%s: K's second credit was not taken", what));
+    end
+    else begin
+      first_launch('{tag_holder, tag_late}, 200, first);
+      what = {what, $sformatf(", lanes first missing elsewhere on arrival VC %0d, lane %0d late", lanes_vc, late)};
+      if (first < 0) fail($sformatf("%s: neither lane took K's credit", what));
+      else if (first != 0)
+        fail($sformatf("%s: lane %0d took K's last credit, but the holder had nobody waiting at its slot miss and kept K",
+                       what, late));
+      xb.give(counter, 1);
+      wait_launch(tag_holder, 200);
+      wait_launch(tag_late, 200);
+      if (sb.watch[tag_holder] == 0 || sb.watch[tag_late] == 0) fail($sformatf("%s: K's second credit was not taken", what));
+      xb.give(decoy, lanes.size());
+      foreach (tags[i]) wait_launch(tags[i], 200);
+      foreach (tags[i])
+        if (sb.watch[tags[i]] == 0) fail($sformatf("%s: lane %0d never took its credit of the other counter", what, lanes[i]));
+    end
+    if (sb.watch[tag_holder] != 0 && sb.by_tag.exists(tag_first))
+      fail($sformatf("%s: the holder's first header was not dropped", what));
+    result = first == 0 ? "held" : "passed";
+    settle(600);
+  endtask
+
+  // Every lane holds K on either arrival VC and misses its crossbar slot, once at the check of
+  // each other lane's first miss on K, and once in every class and for either arrival VC of the
+  // other lanes, at the check where all three first miss on another counter.
+  task automatic test_meeting_lanes(inout int used[int]);
+    int dpid_open;
+    int unsigned errors;
+    int cases;
+    cycle_limit = cycle + 40000;
+    note($sformatf("every lane holds egress %0d and misses its crossbar slot where other lanes first miss",
+                   MEET_DOWN_EGRESS));
+    foreach (meet_dpid[l]) begin
+      meet_first[l] = fresh_dpid(2 * l, used);
+      meet_dpid[l] = fresh_dpid(2 * l, used);
+      set_entry(meet_dpid[l], direct_entry(MEET_DOWN_EGRESS, 1'b1));
+      decoy_dpid[l] = fresh_dpid(2 * l + 1, used);
+      set_entry(decoy_dpid[l], direct_entry(DECOY_EGRESS, 1'b1));
+    end
+    dpid_open = fresh_dpid(1, used);
+    set_entry(dpid_open, direct_entry(7, 1'b0));
+    wait_advertised();
+    errors = error_count;
+    cases = 0;
+    for (int holder = 0; holder < PORTS; holder++)
+      for (int vc = 0; vc < 2; vc++) begin
+        int others[$];
+        string result;
+        for (int step = 1; step < PORTS; step++) others.push_back((holder + step) % PORTS);
+
+        // one lane first misses on K
+        foreach (others[i]) begin
+          meet_holder(holder, 1'(vc), (holder + i + vc) % 4, '{others[i]}, 1'((holder + i) % 2), 1'b1, 0, dpid_open,
+                      result);
+          cases++;
+        end
+
+        // three lanes first miss elsewhere
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          for (int lanes_vc = 0; lanes_vc < 2; lanes_vc++) begin
+            meet_holder(holder, 1'(vc), msg_class, others, 1'(lanes_vc), 1'b0, others[(msg_class + lanes_vc) % 3],
+                        dpid_open, result);
+            cases++;
+          end
+      end
+    if (error_count == errors)
+      note($sformatf("%0d meetings: a lane that first missed on K at the holder's slot miss took K's credit first, and a holder met by first misses on other counters kept K",
+                     cases));
+    drain(3000);
+    check_credits_full();
+  endtask
+
   // run selection
 
   initial begin
@@ -5590,7 +5892,7 @@ module didim_pbr_tb;
                        "ecc", "hbr", "core_reset", "mgmt_reset", "link", "shared_counter", "core_reset_ack",
                        "mgmt_reset_short", "reservation_timeout", "xbar_one_slot", "mgmt_ratio", "slotless_holder",
                        "burst_returns", "blocked_class", "slow_egress", "shared_subqueues", "two_counters",
-                       "moved_head", "slot_miss_waiter"})) begin
+                       "moved_head", "slot_miss_waiter", "down_turns", "meeting_lanes"})) begin
       fail($sformatf("no run named %s", test));
       finish_run();
     end
@@ -5706,9 +6008,10 @@ module didim_pbr_tb;
       test_blocked_class(used);
       test_slow_egress(used);
       test_shared_subqueues(used);
-      test_two_counters(used);
+      two_counters_every_lane(used);
       test_moved_head(used);
       test_slot_miss_waiter(used);
+      test_meeting_lanes(used);
       end_run();
     end
   end
@@ -5722,6 +6025,19 @@ module didim_pbr_tb;
   end
 
   // The names of the phases run one phase alone, from its own bring-up.
+
+  initial begin
+    int none[$];
+    int used[int];
+    #1;
+    if (test == "down_turns") begin
+      cycle_limit = 40000;
+      bring_up_holding(none);
+      restart_without_credits();
+      down_turns(used);
+      end_run();
+    end
+  end
 
   initial begin
     int none[$];
@@ -5779,7 +6095,7 @@ module didim_pbr_tb;
     int held[$];
     #1;
     if (test inside {"slotless_holder", "burst_returns", "blocked_class", "slow_egress", "shared_subqueues",
-                     "two_counters", "moved_head", "slot_miss_waiter"}) begin
+                     "two_counters", "moved_head", "slot_miss_waiter", "meeting_lanes"}) begin
       cycle_limit = 40000;
       shared_counters(held);
       bring_up_holding(held);
@@ -5788,9 +6104,10 @@ module didim_pbr_tb;
       if (test == "blocked_class") test_blocked_class(used);
       if (test == "slow_egress") test_slow_egress(used);
       if (test == "shared_subqueues") test_shared_subqueues(used);
-      if (test == "two_counters") test_two_counters(used);
+      if (test == "two_counters") two_counters_every_lane(used);
       if (test == "moved_head") test_moved_head(used);
       if (test == "slot_miss_waiter") test_slot_miss_waiter(used);
+      if (test == "meeting_lanes") test_meeting_lanes(used);
       end_run();
     end
   end
