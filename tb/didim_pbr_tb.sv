@@ -4714,6 +4714,8 @@ module didim_pbr_tb;
   localparam int MEET_EGRESS = 27;
   localparam int MEET_DOWN_EGRESS = 28;
   localparam int DECOY_EGRESS = 29;
+  localparam int DROPPED_UP_EGRESS [2] = '{30, 22};
+  localparam int DROPPED_DOWN_EGRESS [2] = '{31, 23};
 
   function automatic void slot_counters(output int held[$]);
     held = '{counter_of(TWIN_EGRESS, CLASS_DRS, 1), counter_of(HOLD_UP_EGRESS, CLASS_NDR, 0),
@@ -4726,6 +4728,10 @@ module didim_pbr_tb;
       end
       held.push_back(counter_of(MEET_DOWN_EGRESS, msg_class, 1));
       held.push_back(counter_of(DECOY_EGRESS, msg_class, 1));
+      foreach (DROPPED_UP_EGRESS[i]) begin
+        held.push_back(counter_of(DROPPED_UP_EGRESS[i], msg_class, 0));
+        held.push_back(counter_of(DROPPED_DOWN_EGRESS[i], msg_class, 1));
+      end
     end
   endfunction
 
@@ -5840,6 +5846,133 @@ module didim_pbr_tb;
     check_credits_full();
   endtask
 
+  // Whether a port holds every credit of its up-VC sub-queues, so that none of them has a head.
+  function automatic bit up_queues_empty(input int lane);
+    for (int msg_class = 0; msg_class < 4; msg_class++)
+      if (pc[lane].credits[2 * msg_class] != QUEUE_DEPTH) return 0;
+    return 1;
+  endfunction
+
+  // Two lanes at a time hold K1, the up-VC counter of their DROPPED_UP_EGRESS in every class, and
+  // their up-VC heads are then dropped, so that the holds stay with nobody asking. Each holder's
+  // down-VC heads then first miss on K2, the down-VC counter of its DROPPED_DOWN_EGRESS in the same
+  // class, and take a place in the down-VC slots. The next lane in rotation then asks for K1, which
+  // gets one credit. The holder still holds K1, so the asking lane may take the credit only when the
+  // hold times out, 257 to 512 cycles after the up-VC head's last miss. A miss matched to the wrong
+  // slot of its class would move K1's slot to K2 and hand over the credit at once.
+  task automatic test_dropped_head(inout int used[int]);
+    int dpid_up [PORTS];
+    int dpid_down [PORTS];
+    int dpid_ask [PORTS];
+    int unsigned errors;
+    cycle_limit = cycle + 6000;
+    note("holders of a counter whose up-VC heads were dropped see their down-VC heads first miss on another counter");
+    for (int holder = 0; holder < PORTS; holder++) begin
+      int pair;
+      pair = holder / 2;
+      dpid_up[holder] = fresh_dpid(2 * holder, used);
+      set_entry(dpid_up[holder], direct_entry(DROPPED_UP_EGRESS[pair], 1'b0));
+      dpid_down[holder] = fresh_dpid(2 * holder + 1, used);
+      set_entry(dpid_down[holder], direct_entry(DROPPED_DOWN_EGRESS[pair], 1'b1));
+      dpid_ask[holder] = fresh_dpid(2 * ((holder + 1) % PORTS), used);
+      set_entry(dpid_ask[holder], direct_entry(DROPPED_UP_EGRESS[pair], 1'b0));
+    end
+    wait_advertised();
+    errors = error_count;
+
+    for (int round = 0; round < 2; round++) begin
+      int holders [2];
+      int unsigned tag_down [2][4];
+      int unsigned tag_ask [2][4];
+      longint unsigned dropped [2];
+      int waited;
+      int earliest;
+      int latest;
+      holders = '{round, round + 2};
+
+      // reserve K1 in every class, then drop the up-VC heads
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          void'(push_watched(holders[h], dpid_up[holders[h]], msg_class, 1'b0));
+      wait_cycles(40);
+      foreach (holders[h]) begin
+        set_entry(dpid_up[holders[h]], make_entry(1'b0, 1'b0, 1'b0, 5'(DROPPED_UP_EGRESS[holders[h] / 2]),
+                                                  18'(rng.next())));
+        dropped[h] = cycle;
+      end
+
+      // Wait for the upstream credits of the dropped heads, so that no up-VC miss follows.
+      waited = 0;
+      while (waited < 200 && !(up_queues_empty(holders[0]) && up_queues_empty(holders[1]))) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited >= 200) fail($sformatf("lanes %0d and %0d: the up-VC heads were not dropped within 200 cycles",
+                                        holders[0], holders[1]));
+      wait_cycles(4);
+
+      // let the down-VC heads first miss on K2
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          tag_down[h][msg_class] = push_watched(holders[h], dpid_down[holders[h]], msg_class, 1'b1);
+      wait_cycles(20);
+
+      // give K1 one credit and let the next lane ask for it
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          xb.give(counter_of(DROPPED_UP_EGRESS[holders[h] / 2], msg_class, 0), 1);
+      wait_cycles(10);
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          tag_ask[h][msg_class] = push_watched((holders[h] + 1) % PORTS, dpid_ask[holders[h]], msg_class, 1'b0);
+      note($sformatf("lanes %0d and %0d ask for K1 %0d and %0d cycles after the up-VC heads of lanes %0d and %0d were dropped",
+                     (holders[0] + 1) % PORTS, (holders[1] + 1) % PORTS, cycle - dropped[0], cycle - dropped[1],
+                     holders[0], holders[1]));
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          while (sb.watch[tag_ask[h][msg_class]] == 0 && cycle < dropped[h] + TIMEOUT_TAKE_MAX) wait_cycles(4);
+
+      // check that each hold of K1 lasted until its timeout
+      earliest = TIMEOUT_TAKE_MAX;
+      latest = 0;
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++) begin
+          int unsigned tag;
+          int asking;
+          tag = tag_ask[h][msg_class];
+          asking = (holders[h] + 1) % PORTS;
+          if (sb.watch[tag] == 0)
+            fail($sformatf("class %0d: lane %0d never took K1's credit after lane %0d's up-VC head was dropped", msg_class,
+                           asking, holders[h]));
+          else begin
+            if (sb.watch[tag] < dropped[h] + 200)
+              fail($sformatf("class %0d: lane %0d took K1's last credit %0d cycles after lane %0d's up-VC head was dropped, so lane %0d lost its hold of K1 at its down-VC head's first miss on K2",
+                             msg_class, asking, sb.watch[tag] - dropped[h], holders[h], holders[h]));
+            if (int'(sb.watch[tag] - dropped[h]) < earliest) earliest = int'(sb.watch[tag] - dropped[h]);
+            if (int'(sb.watch[tag] - dropped[h]) > latest) latest = int'(sb.watch[tag] - dropped[h]);
+          end
+        end
+      note($sformatf("lanes %0d and %0d took K1's credits %0d to %0d cycles after the drops", (holders[0] + 1) % PORTS,
+                     (holders[1] + 1) % PORTS, earliest, latest));
+
+      // give K2 to the down-VC heads
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          xb.give(counter_of(DROPPED_DOWN_EGRESS[holders[h] / 2], msg_class, 1), 1);
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++) wait_launch(tag_down[h][msg_class], 200);
+      foreach (holders[h])
+        for (int msg_class = 0; msg_class < 4; msg_class++)
+          if (sb.watch[tag_down[h][msg_class]] == 0)
+            fail($sformatf("class %0d: lane %0d's down-VC head never took K2's credit", msg_class, holders[h]));
+      settle(600);
+    end
+    if (error_count == errors)
+      note("every holder kept K1 after its up-VC head was dropped and its down-VC head first missed on K2");
+    drain(3000);
+    check_credits_full();
+  endtask
+
   // run selection
 
   initial begin
@@ -5892,7 +6025,7 @@ module didim_pbr_tb;
                        "ecc", "hbr", "core_reset", "mgmt_reset", "link", "shared_counter", "core_reset_ack",
                        "mgmt_reset_short", "reservation_timeout", "xbar_one_slot", "mgmt_ratio", "slotless_holder",
                        "burst_returns", "blocked_class", "slow_egress", "shared_subqueues", "two_counters",
-                       "moved_head", "slot_miss_waiter", "down_turns", "meeting_lanes"})) begin
+                       "moved_head", "slot_miss_waiter", "down_turns", "meeting_lanes", "dropped_head"})) begin
       fail($sformatf("no run named %s", test));
       finish_run();
     end
@@ -6012,6 +6145,7 @@ module didim_pbr_tb;
       test_moved_head(used);
       test_slot_miss_waiter(used);
       test_meeting_lanes(used);
+      test_dropped_head(used);
       end_run();
     end
   end
@@ -6095,7 +6229,7 @@ module didim_pbr_tb;
     int held[$];
     #1;
     if (test inside {"slotless_holder", "burst_returns", "blocked_class", "slow_egress", "shared_subqueues",
-                     "two_counters", "moved_head", "slot_miss_waiter", "meeting_lanes"}) begin
+                     "two_counters", "moved_head", "slot_miss_waiter", "meeting_lanes", "dropped_head"}) begin
       cycle_limit = 40000;
       shared_counters(held);
       bring_up_holding(held);
@@ -6108,6 +6242,7 @@ module didim_pbr_tb;
       if (test == "moved_head") test_moved_head(used);
       if (test == "slot_miss_waiter") test_slot_miss_waiter(used);
       if (test == "meeting_lanes") test_meeting_lanes(used);
+      if (test == "dropped_head") test_dropped_head(used);
       end_run();
     end
   end
