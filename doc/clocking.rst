@@ -257,42 +257,44 @@ Results
 -------
 
 Measured by ``make clock-report`` on the routed layout with extracted parasitics, in
-run r22 (the release run of release 2.0) against run r14 (the release run of release
-1.2, commit ``4629f49``). The sinks include the spare flops and the 24 SRAM clock pins.
+run r24 (the release run of release 2.1) against run r22 (the release run of release
+2.0, commit ``d23b2a3``). The sinks include the spare flops and the 24 SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - r14 SS
      - r22 SS
-     - r22 FF
+     - r24 SS
+     - r24 FF
    * - Insertion delay (ps)
      - at most 350
-     - 278.3 to 320.4
      - 299.6 to 343.7
-     - 169.1 to 199.6
+     - 282.6 to 339.0
+     - 162.3 to 196.3
    * - Skew within ``clk_core`` (ps)
      - at most 80
-     - 42.1
      - 44.1
-     - 30.4
+     - 56.3
+     - 34.0
    * - Spread of the regional gates' arrivals (ps)
      - at most 20
-     - 7.4
      - 3.9
-     - 3.8
+     - 3.7
+     - 3.5
    * - Mean arrival at the registers (ps)
      -
-     - 303.1
      - 318.0
-     - 179.6
+     - 309.3
+     - 175.9
 
-In run r22 the earliest sink at SS is the clock pin of ``u_lookup.banks[5]``, and the
-latest the read clock of ``u_queue2.u_upper``. The regional gates arrive at 80.4 to
-84.3 ps at SS, and the enable setup slack at SS is 74.6 to 115.9 ps, the least at the
-port1 gate. The insertion delay at SS came 23 ps nearer its limit than in run r14.
+In run r24 the earliest sink at SS is the clock pin of ``u_lookup.banks[1]`` (282.6 ps),
+and the latest the read clock of ``u_queue2.u_upper``, so the skew within ``clk_core``
+rose by 12.2 ps against run r22 while the registers' own spread stayed near it (the
+sign-off's skew over all registers is 38.2 ps, against 36.7 ps). The regional gates
+arrive at 79.6 to 83.3 ps at SS, and the enable setup slack at SS is 41.9 to 96.7 ps,
+the least at the VC gate, whose enable now ORs the holds of 32 reservation slots.
 The rest of this section gives run r14's figures.
 
 The earliest sink at SS is now the clock pin of ``u_lookup.banks[0]``, which the SRAM
