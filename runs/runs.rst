@@ -257,3 +257,13 @@ in functional mode unless the row says otherwise.
      - not run
      - 9,782
      - r23-slot-per-sub-queue.rst
+   * - r24
+     - 81d7ab1 (v2.1)
+     - clean checkout: release 1.3's floorplan and the layout to GDS, every own check, sign-off recorded, analyses, then ``--release``
+     - +20.6
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 9,782
+     - r24-release.rst

@@ -1,29 +1,34 @@
 name,figure,value
-didim_pbr,bench_blocked_class_share,0.217
-didim_pbr,bench_blocked_class_wait,960
+didim_pbr,bench_blocked_class_lost_credits,2
+didim_pbr,bench_blocked_class_share,0.31
+didim_pbr,bench_blocked_class_wait,128
 didim_pbr,bench_burst_lost_credits,3
 didim_pbr,bench_headers_per_cycle,4
 didim_pbr,bench_latency_cycles,11
+didim_pbr,bench_moved_head_lost_credits,2
 didim_pbr,bench_reservation_lost_credits,1
 didim_pbr,bench_reservation_share_min,0.5
+didim_pbr,bench_shared_subqueues_lost_credits,1
 didim_pbr,bench_slot_quarter_lost_credits,1
-didim_pbr,bench_slot_quarter_lost_unchecked,13
+didim_pbr,bench_slot_quarter_lost_unchecked,15
 didim_pbr,bench_slotless_holder_lost_credits,1
+didim_pbr,bench_slow_egress_lost_credits,1
 didim_pbr,bench_slow_return_lost_credits,1
+didim_pbr,bench_two_counters_lost_credits,1
 didim_pbr,bench_xbar_slot_lost_credits,1
-didim_pbr,cell_area_um2,9705.8
+didim_pbr,cell_area_um2,9781.53
 didim_pbr,core_area_um2,29635.8
 didim_pbr,die_area_um2,31183.1
 didim_pbr,excepted_endpoints,180
 didim_pbr,exceptions,10
-didim_pbr,hold_slack_ns,0.009033
+didim_pbr,hold_slack_ns,0.010074
 didim_pbr,max_delays_ns,5.888
 didim_pbr,period_ns,0.888
-didim_pbr,power_mw,70.3921
-didim_pbr,setup_slack_ns,0.017289
-didim_pbr,synth_cells,59022
-didim_pbr,timed_endpoints,48210
-didim_pbr,wire_length_um,571866
+didim_pbr,power_mw,70.3692
+didim_pbr,setup_slack_ns,0.020641
+didim_pbr,synth_cells,58162
+didim_pbr,timed_endpoints,48590
+didim_pbr,wire_length_um,569353
 didim_pbr_eco1,bench_headers_per_cycle,4
 didim_pbr_eco1,bench_latency_cycles,11
 didim_pbr_eco1,bench_reservation_lost_credits,1
