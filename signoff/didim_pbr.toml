@@ -62,6 +62,11 @@ from = ["u_core_reset_sync.sync_q"]
 reason = "the core's synchronized reset, seen by the register port through a clk_mgmt synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ready_q"]
+reason = "the core's ready, low through the reset and the table clear, seen by the register port through a clk_mgmt synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_mgmt.request_we_q", "u_mgmt.request_addr_q", "u_mgmt.request_wdata_q", "u_regs.result_rdata_q", "u_regs.result_err_q"]
 reason = "held by the four-phase protocol while the synchronized request or done is high"
