@@ -196,12 +196,12 @@ run that covers the case, and says where it does not pass yet.
      - The message model lets the table clear end at any step. With the new power-up rule it finds a core starting on a stale ``request_sync`` after a clear shorter than two core edges, which the 256-cycle clear rules out. One core-edge rule also moves ``done`` and ``request_sync`` together, so no ``clk_mgmt`` edge can see one without the other, and G1 cannot be shown.
      - medium
      - The model's clear ends no earlier than two core edges after the register port has seen the core leave reset, and the done and echo synchronizers each take the old or the new value at an edge that coincides with a core edge.
-     - ``make model``: release 1.2's rule fails with the mixed capture (``messages_address_1_2``), the first draft with G1's older result, and the rule without the power-up drop passes. With the drop, the shipped rule fails ``messages_register`` and ``messages_address``: the port's view of the core reset lags, so it can drop a request that the core already holds, and no bound on the reset's length removed that in the model. Open (``signoff/pending``, register-port-power-up-drop).
+     - ``make model``: release 1.2's rule fails with the mixed capture (``messages_address_1_2``), the first draft with G1's older result, and the rule without the power-up drop passes. Closed in release 2.0: the second stage of the core's request synchronizer is held clear until the table clear ends, so the core never holds a request that the port drops, and the rule with the drop passes ``messages_register`` and ``messages_address``, while release 1.3's core fails them (``messages_register_1_3``, ``messages_address_1_3``).
    * - H1
      - Port 0 has two Req sub-queues. Head A goes to an egress port whose link is down, head B to egress 9, which port 1 streams to with a credit every 50 cycles. A reserves the dead counter and, with a timer that restarts on every ask, keeps the lane's one Req slot for ever. B can neither reserve nor wait and takes only credits above one, which port 1 always spends first.
      - high
-     - A reservation passes on or is released at its age (768 to 1,024 cycles) whatever its holder does, and with nobody waiting its slot is barred from that counter for up to 256 cycles, so that B reserves first. The age alone was not enough: B reserved only when its miss came first after the age and took 0 to 7 of 164 credits in the bench. One slot per sub-queue passes the lane model too but doubles the slots, so it was not built. A miss that gets no place among the waiters is bounded in time, not in credits (specification, section Credit loop).
-     - Lane model: ``lane_registered_wait`` passes with a dead sub-queue; ``lane_stalled_sub_queue``, which counts any miss as waiting, fails with two last credits lost before the age acts and stays in as a listed miss, while ``lane_sub_queue_slots`` (one slot per sub-queue) passes it; bench run ``test=shared_counter``, phase with one egress port down beside a streaming sub-queue of the same class (the figure of the release run is in the README)
+     - A reservation passes on or is released at its age (768 to 1,024 cycles) whatever its holder does, and with nobody waiting its slot is barred from that counter for up to 256 cycles, so that B reserves first. The age alone was not enough: B reserved only when its miss came first after the age and took 0 to 7 of 164 credits in the bench. Release 2.1 replaces the age and the bar with one slot per sub-queue (J1 to J5): A's slot keeps the dead counter, B reserves or waits through its own slot, and every miss gets a place, so B's losses are bounded in credits.
+     - Lane model: ``lane_stalled_neighbour`` (release 2.1's rule, a dead sub-queue beside a streaming one) passes, and ``lane_stalled_sub_queue`` (release 2.0's age and bar) fails as expected; bench run ``test=shared_counter``, phase with one egress port down beside a streaming sub-queue of the same class, which checks the full bound
    * - H2
      - Lanes 0, 1 and 2 compete for a counter that gets a credit every 150 cycles. Lane 1 holds it and then gets no crossbar slot. If a slot miss restarts the timer, it keeps the reservation without limit, one credit stays idle for it, and the other credits go to whichever of lanes 0 and 2 reaches the check first.
      - high

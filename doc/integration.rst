@@ -487,7 +487,7 @@ between the two clocks leaves the block. Declare the two clocks asynchronous at 
 top and do not balance them in functional mode. Since release 1.1 the handshake works
 at any ratio of the two clocks, so the tables can be programmed while ``clk_core``
 still runs from a reference or bypass clock. The low phase of each access then lasts
-longer: ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after the core's done, which
+longer: ``mgmt_ack`` falls at the sixth ``clk_mgmt`` edge after the core's done, which
 falls 3 to 4 ``clk_core`` edges after the request (*Didim-PBR interface*, section
 Register-port protocol). The register-port budget counts from
 the ``clk_mgmt`` register nearest the mean arrival of that tree. The block delays its
@@ -580,6 +580,13 @@ flops reset synchronously. Keep each clock running while its reset is held.
 *Didim-PBR interface*, section Reset, gives the full behaviour, and this section
 restates what the top must respect.
 
+At power-up and after scan shift, hold ``rst_core_n`` and ``rst_mgmt_n`` low together
+for at least two ``clk_mgmt`` cycles (10 ``clk_core`` cycles at 0.888 ns), with both
+clocks running. The register port's request register has no reset and clears only
+while it sees both resets, and the always-on clock gate opens only on a synchronized
+core reset, so a shorter or lone reset at power-up can leave a random access to be
+performed after the clear, or ``pcN_ready`` and ``xb_ready`` high through it.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -592,22 +599,14 @@ nothing, so headers are dropped until you write the tables again through the
 register port.
 The crossbar and the port controllers must drop their credit state for the block
 when ``ready`` falls and start again only after it rises. A register access during
-the reset or the clear is acknowledged after the clear, and one under way when the
-reset falls is performed again from the start. From release 2.0 the core takes no
-request before the clear ends, so a request that the register port drops at the
-same time, because you reset it or lower ``mgmt_req``, was never taken and confuses
-no later access.
-
-A core reset shorter than two ``clk_mgmt`` cycles (9 cycles or fewer at 0.888 ns) can
-end before the register port sees it, because a pulse that only one ``clk_mgmt`` edge
-samples can be lost in the port's synchronizer. Where the register port must see the
-reset, hold ``rst_core_n`` low for at least two ``clk_mgmt`` cycles (10 cycles at
-0.888 ns). If such a reset clears the core's view of an acknowledged request
-before the register port samples ``mgmt_req`` low, the block holds the request
-through the table clear,
-the core performs the access once more, and ``mgmt_ack`` falls about 60 ``clk_mgmt``
-cycles after ``mgmt_req`` (3 without the reset). A write then takes effect twice with
-the same data.
+the reset or the clear is acknowledged after the clear. An access whose handshake is
+still open when the core reset takes hold is performed again from the start after the
+clear, with its own address, direction and data, whether or not you have lowered
+``mgmt_req``, and is acknowledged once. If ``mgmt_ack`` has risen, it stays high until
+the repeated access has finished, about 75 ``clk_mgmt`` cycles after ``rst_core_n``
+rises at 0.888 ns, so wait for it to fall before the next access as always. A write
+can then take effect twice with the same data. The register port sees every core
+reset, however short, because the clear that follows lasts 256 cycles.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -163,7 +163,7 @@ from a register.
    * - ``mgmt_rdata``
      - out
      - 32
-     - Read data, valid while ``mgmt_ack`` is high. Zero after a write.
+     - Read data, valid while ``mgmt_ack`` is high. Zero after a write and when ``mgmt_err`` is high.
    * - ``mgmt_err``
      - out
      - 1
@@ -255,7 +255,9 @@ A lane needs a crossbar slot and an egress credit to send. The crossbar gives la
 *L* one slot for each cycle in which ``xb_gnt[L]`` is high. A lane holds at most
 15 slots. The crossbar returns one egress credit for each ``xb_crd_valid[i]`` that
 is high, to the counter named by ``xb_crd_id[8i+7:8i]``. There are 256 counters
-(32 egress ports x 4 classes x 2 VCs), and each holds at most 63 credits. Several
+(32 egress ports x 4 classes x 2 VCs), and each holds at most 63 credits. The
+crossbar never has more than 15 slots outstanding to a lane or 63 credits to a
+counter. Several
 returns to one counter in one cycle all count. Both kinds of credit are counted only
 at edges where ``xb_ready`` is high, and all counters are zero after reset. The
 crossbar advertises its slots and credits after ``xb_ready`` rises.
@@ -304,8 +306,7 @@ included), at any rate of crossbar slots, with several credits returned to one
 counter in one cycle, beside a stalled sub-queue of the same class in the same lane
 (a head whose egress port is down) and when a head's counter changes. A holder that
 passes the reservation on for want of a slot starts a new wait, so with few slots a
-lane can lose more last credits in a row (13 with two slots granted in a quarter of
-cycles in the bench), each wait within the bound.
+lane can lose more last credits in a row, each wait within the bound.
 
 Routing
 -------
@@ -355,11 +356,12 @@ A header routes as follows:
 
 #. If ``GROUP`` is 0, the egress port is ``TARGET``.
 #. If ``GROUP`` is 1 and ``UIO`` is 1, the egress port is a member at the lowest
-   congestion level among the group's members. The levels are those that
-   ``xb_cong`` showed 4 to 5 cycles before the header's V0 edge (pin register, group
-   mask and per-lane pick each take one edge). Lanes pick different members where
+   congestion level among the group's members. The levels are those that the pin
+   register samples from ``xb_cong`` at edge V0 - 3 (group mask and per-lane pick
+   each take one edge after it). Lanes pick different members where
    several share the lowest level: lane *L* takes the (``(L + F) mod n``)-th of the
-   *n* such members in index order, where *F* is a free-running 3-bit count and
+   *n* such members in index order, where *F* is a 3-bit count that advances at
+   every edge at which the table region runs, and
    ``L + F`` is taken without wrapping (0 to 10).
 #. If ``GROUP`` is 1 and ``UIO`` is 0, the egress port is member
    ``(H * COUNT) >> 6``, where ``H = SPID[5:0] ^ SPID[11:6]``. Ordered traffic from one
@@ -508,15 +510,16 @@ fall.
    * - Register
      - Rule
    * - Request (``clk_mgmt``)
-     - Falls at the edge that samples ``mgmt_req`` low, or from release 1.3 at the
-       first edge after that which sees the echo high, so that the core has seen every
-       request that was registered. Rises at an edge that samples ``mgmt_req`` high only
-       while the echo and the synchronized done are both low, and no request is
-       abandoned.
+     - Falls at the edge that samples ``mgmt_req`` low, or at the first edge after
+       that which sees the echo high, so that the core has seen every request that was
+       registered. Held high through a replay (see Reset). Rises at an edge that
+       samples ``mgmt_req`` high only while the echo, the synchronized done and
+       ``mgmt_ack`` are all low, and no request is abandoned.
    * - ``mgmt_ack``
      - Rises on a synchronized done while the request is registered high, once per
        done. Falls at the edge after the request, the synchronized done and the echo
-       are all seen low.
+       have been seen low at four edges in a row, with the core out of reset and its
+       clear and no replay under way.
    * - ``mgmt_rdata``, ``mgmt_err``
      - Loaded when ``mgmt_ack`` rises, held while it is high, cleared when it falls.
    * - Core result
@@ -524,7 +527,7 @@ fall.
 
 The core lowers its done at the third ``clk_core`` edge after the edge that samples
 the request low, or at the fourth when the clock of the core's register logic had
-stopped, and ``mgmt_ack`` falls at the third ``clk_mgmt`` edge after that. A
+stopped, and ``mgmt_ack`` falls at the sixth ``clk_mgmt`` edge after that. A
 synchronizer whose input changes close to an edge can take one edge more, and the
 counts below allow one extra edge of its own clock for each synchronizer on the path.
 
@@ -536,13 +539,13 @@ counts below allow one extra edge of its own clock for each synchronizer on the 
      - ``mgmt_ack`` falls after the edge that samples ``mgmt_req`` low
    * - 0.888 ns
      - 3rd or 4th edge
-     - 3rd to 5th edge
+     - 6th to 8th edge
    * - 5 ns
      - 3rd or 4th edge
-     - 5th to 11th edge
+     - 8th to 14th edge
    * - 40 ns
      - 3rd or 4th edge
-     - 23rd to 54th edge
+     - 26th to 57th edge
 
 A request raised before the echo has fallen, or after a register-port reset while
 the core still works on an earlier access, waits in the block until the core is
@@ -551,16 +554,8 @@ ready for it.
 Each access is answered once. The block raises ``mgmt_ack`` only while it sees the
 request high, and answers the next request only after the core has seen the previous
 one fall, so a result never answers a later request. Lower ``mgmt_req`` after
-``mgmt_ack`` rises. A request held through a core reset is performed again after the
-clear, and ``mgmt_ack`` stays high until the request falls.
-
-A core reset shorter than two ``clk_mgmt`` cycles (9 ``clk_core`` cycles or fewer at
-0.888 ns) can end before the register port sees it, because a pulse that only one
-``clk_mgmt`` edge samples can be lost in the port's synchronizer. If such a reset clears the core's view of an acknowledged request before the
-``clk_mgmt`` edge that samples ``mgmt_req`` low, the block holds the request through
-the table clear, the core performs the access once more, and ``mgmt_ack`` falls about
-60 ``clk_mgmt`` edges after ``mgmt_req`` at 0.888 ns. If the edge comes first, the
-request falls as usual.
+``mgmt_ack`` rises. An access that meets a core reset is performed again after the
+clear, as described under Reset.
 
 A write has taken effect when ``mgmt_ack`` rises. HBR map, port ID and RGT writes
 take effect at one edge of ``clk_core``. A header resolved through a group uses the
@@ -588,11 +583,28 @@ raises ``pcN_ready`` and ``xb_ready`` together and advertises upstream credits t
 port whose link is up. Both neighbours drop their credit state for this block when
 ``ready`` falls and start again only after it rises. A register access that arrives
 during the reset or the clear is acknowledged after the clear, because the core does
-not take a request until the clear has ended. An access already
-under way when ``rst_core_n`` falls is performed again from the start after the clear.
-If the core finished the access just before its reset took hold, the block may
-acknowledge it with that result and still perform it once more after the clear, so a
-write can take effect twice with the same data.
+not take a request until the clear has ended.
+
+An access whose handshake is open when the core reset takes hold, while the register
+port still shows the request registered or the echo, the done or ``mgmt_ack`` high, is
+performed again from the start after the clear with its own address, direction and
+data, whether or not ``mgmt_req`` is still high. It is acknowledged once. If
+``mgmt_ack`` has not yet risen, it rises with the result of the repeated access, or
+with that of the first one where the core finished it just before its reset took
+hold. If it has risen, it stays high until the repeated access has finished and
+``mgmt_req`` is low, about 75 ``clk_mgmt`` edges after ``rst_core_n`` rises at 0.888 ns.
+A write can therefore take effect twice with the same data. The register port sees
+every core reset that the core takes, however short, because the clear after it lasts
+256 cycles. Because ``mgmt_ack`` falls only after the port has seen the request, the
+echo and the done low at four edges in a row, a core reset that takes hold while the
+port still shows any of them reaches the port while ``mgmt_ack`` is high. A reset that
+takes hold within those four edges, after the core has finished the access and seen
+its request fall, can let ``mgmt_ack`` fall as usual, and then clears the written
+register like any later reset.
+
+At power-up and after scan shift, hold ``rst_core_n`` and ``rst_mgmt_n`` low together
+for at least two ``clk_mgmt`` cycles (10 ``clk_core`` cycles at 0.888 ns), with both
+clocks running.
 A header offered in the first cycle after ``ready`` rises is accepted normally.
 
 **Register-port reset.** ``rst_mgmt_n`` is synchronized in the same way. The
@@ -600,7 +612,9 @@ synchronized reset rises at the second ``clk_mgmt`` edge after the pin falls, an
 register port's registers clear at the edge after it. From that third edge until the
 synchronized reset falls, two edges after the pin rises, ``mgmt_ack``, ``mgmt_rdata``
 and ``mgmt_err`` are low and ``mgmt_req`` is ignored. Lower ``mgmt_req`` when you
-assert the reset. Because ``mgmt_ack`` now waits for the core to see the request fall,
+assert the reset. An acknowledge in the two edges before the reset acts answers the
+access that the reset abandons; ignore it. You may raise the next request from the
+third edge on; the block takes it once the synchronized reset has fallen. Because ``mgmt_ack`` now waits for the core to see the request fall,
 after a reset of two edges the last access's ``mgmt_ack`` can still be high in the
 first cycle after ``rst_mgmt_n`` rises (in release 1.0 it had fallen by then). Raise the
 next request, as always, once ``mgmt_ack`` is low. An access already started in the

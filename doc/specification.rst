@@ -330,27 +330,30 @@ a third as an echo, so that the handshake works at any ratio of the two clocks.
 Address, direction and write data are held by the protocol while the request is
 high, and the result is held while done is high, so they cross as qualified data.
 
-Since release 1.3 a request, once registered, completes its handshake with the core
-through a ``clk_mgmt`` reset. The host lowers ``mgmt_req`` with ``rst_mgmt_n``, two
-edges before the synchronized reset acts, so a registered request that the host
-lowers is held in the same way as one that the reset finds: it stays high until the
-echo shows that the core has seen it, then falls, and meanwhile no request is taken
-and the done is disarmed. A reset that finds the port busy (the request, the echo or
-the synchronized done high) marks the access abandoned. The address, direction and
-data registers load only while the request, the echo and the synchronized done are
-all low, so they hold until the core has seen the request fall. An abandoned access
-is performed once with its own address, direction and data, or not at all, and is
-never acknowledged. The abandoned mark clears only at an edge that sees the request,
-the echo and the synchronized done all low, and that edge takes no request. The core raises its done at the edge at which it sees the
-request fall, so the done can reach ``clk_mgmt`` one edge after the echo falls, and
-the extra edge lets it block the next request. The first request after the reset
-therefore waits in the block until the core has seen the abandoned one fall, and is
-answered with its own result.
+A request, once registered, completes its handshake with the core through a
+``clk_mgmt`` reset. The host lowers ``mgmt_req`` with ``rst_mgmt_n``, two edges before
+the synchronized reset acts, so a registered request that the host lowers is held in
+the same way as one that the reset finds: it stays high until the echo shows that the
+core has seen it, then falls, and meanwhile no request is taken and the done is
+disarmed. A reset that finds the port busy (the request, the echo or the synchronized
+done high) marks the access abandoned. The address, direction and data registers load
+only while the request, the echo, the synchronized done and ``mgmt_ack`` are all low,
+so they hold until the core has seen the request fall. An abandoned access is
+performed once with its own address, direction and data, or not at all, and is never
+acknowledged. The abandoned mark clears only at an edge that sees the request, the
+echo and the synchronized done all low, and that edge takes no request. The core
+raises its done at the edge at which it sees the request fall, so the done can reach
+``clk_mgmt`` one edge after the echo falls, and the extra edge lets it block the next
+request. The first request after the reset therefore waits in the block until the
+core has seen the abandoned one fall, and is answered with its own result.
 
-A request that waits for its echo cannot be resolved from unknown start values, so
-a third ``clk_mgmt`` synchronizer takes the core's synchronized reset, straight from
-its synchronizer's register through the reset's buffers. While the register port
-sees the core in reset, the reset drops the request and the abandoned mark.
+A request that waits for its echo cannot be resolved from unknown start values, so a
+``clk_mgmt`` synchronizer takes the core's synchronized reset, straight from its
+synchronizer's register through the reset's buffers. While the register port sees
+the core in reset, its own reset drops the request and the abandoned mark. At
+power-up both resets are held low together for at least two ``clk_mgmt`` cycles with
+both clocks running, so that at least one edge of the port's reset sees the core in
+reset.
 
 The drop is safe because the core cannot take a request until its table clear has
 ended. The second stage of the core's request synchronizer is held clear while the
@@ -358,22 +361,29 @@ core is in reset and until the clear ends, so the echo and the done stay low thr
 both. The first stage keeps sampling, so no logic sits ahead of a synchronizer. The
 register port sees the core running within three ``clk_mgmt`` edges of the core's
 reset release (12 ns), while the clear takes 256 ``clk_core`` cycles (227 ns at
-0.888 ns). Every drop therefore happens while the core cannot sample the request,
-and a request that a short core reset leaves held is taken only after the port has
-settled. This margin is the rule's condition: the clear must outlast three
-``clk_mgmt`` cycles, four with the extra edge that a synchronizer can take, which
-holds at every ``clk_core`` period above 63 ps. The message model fails with a
-margin of two edges. After the clear the
-core starts an access whenever it sees the request high, so a request held through
-a core reset is still performed.
+0.888 ns). Every drop therefore happens while the core cannot sample the request.
+This margin is the rule's condition: the clear must outlast three ``clk_mgmt``
+cycles, four with the extra edge that a synchronizer can take, which holds at every
+``clk_core`` period above 63 ps. The message model fails with a margin of two edges.
 
-A core reset shorter than two ``clk_mgmt`` cycles can end before the register port
-sees it. A pulse that only one ``clk_mgmt`` edge samples is missed when the first stage
-of the port's synchronizer resolves to the old value at that edge, the extra edge that
-the clear's margin allows for. A registered request that the host lowers then is held through the whole clear
-until the core has seen it, so the access is performed again, and ``mgmt_ack`` falls
-about 60 ``clk_mgmt`` edges after the request at 0.888 ns, against 3 when no reset
-intervenes.
+A core reset undoes whatever the core did for an access, so an access whose
+handshake is open when the reset takes hold is replayed. A further ``clk_mgmt``
+synchronizer takes the core's ready, which is low from the reset to the end of the
+clear, and the port sees the core down while either this one or the reset's shows
+it. When the port sees the core down while the request is registered or ``mgmt_ack``
+is high, it holds the request high until the core has performed the access again
+after the clear, whatever ``mgmt_req`` does. The replay ends at the first done that
+the port sees after it has seen the done low, which can only be the repeated
+access's own. ``mgmt_ack`` stays high through the replay if it had risen, and
+otherwise rises once, so the access is acknowledged once. A core reset of at least
+one ``clk_mgmt`` cycle reaches the port within three edges of taking hold, and a
+shorter one through the clear within four when ``clk_core`` is the faster clock.
+``mgmt_ack`` therefore falls only after the port has seen the request, the echo and
+the done low at four edges in a row, so that a reset that takes hold while the port
+still shows any of them is seen while ``mgmt_ack`` is high. A reset that takes hold
+within those four edges, after the core has finished the access and seen its request
+fall, may let ``mgmt_ack`` fall as usual, and then clears the written register like
+any later reset.
 
 Clock gating
 ~~~~~~~~~~~~

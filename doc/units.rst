@@ -273,11 +273,11 @@ expected-index table used to squash.
 * ``pbr_reservations`` registers each check's misses, slot misses (a live header
   with no crossbar slot, from the lanes' ``slot_miss``) and the holder's spends, and
   the holders of each lane's counter as the check saw them. It applies them to the
-  16 slots at the next edge and forwards the resulting slots into the next check's
-  ``lane_holder``, so a reservation change takes effect at the next check. Each slot
-  keeps an 8-bit timer that the holder's misses restart, a 2-bit age counted in
-  ticks of a free-running 8-bit count, and a bar bit set when its age ends with no
-  lane waiting.
+  32 slots (eight per lane, one per sub-queue) at the next edge and forwards the
+  resulting slots into the next check's ``lane_holder``, so a reservation change
+  takes effect at the next check. Each slot keeps one flag that records a tick of a
+  shared 256-cycle count since the holder's last restart, and the slot times out at
+  the second tick.
 * To ``pbr_core_regs``: per lane ``drop_valid``, ``drop_reason[2:0]``,
   ``drop_dpid[11:0]``, and ``fix_valid`` (a corrected entry on a header that was not
   squashed).
@@ -303,20 +303,27 @@ and ``mgmt_err`` load from the core's held result once the synchronized ``done``
 high. The request synchronizer into the core clears its second stage while the
 core's ``ready_q`` is low, that is through the core reset and the table clear.
 
-Since release 1.1 a third ``pbr_sync``, ``u_echo_sync``,
-brings the core's synchronized request back into ``clk_mgmt``. The request register
-then rises only while the echo and the synchronized ``done`` are low, and ``mgmt_ack``
-falls only once the request, the synchronized ``done`` and the echo are all low, with
-``mgmt_rdata`` and ``mgmt_err`` held until then. In ``pbr_core_regs`` the result
-registers ``result_rdata_q`` and ``result_err_q`` lose their reset.
+A third ``pbr_sync``, ``u_echo_sync``, brings the core's synchronized request back
+into ``clk_mgmt``, so that the port knows when the core has seen the request fall.
+``mgmt_rdata`` and ``mgmt_err`` are held until ``mgmt_ack`` falls. In
+``pbr_core_regs`` the result registers ``result_rdata_q`` and ``result_err_q`` have
+no reset.
 
-Since release 1.3 (part of the RTL since release 2.0) a fourth ``pbr_sync``,
-``u_core_reset_seen``, brings the core's synchronized reset into ``clk_mgmt``. A
-``mgmt_reset``, an abandoned access (``abandoned_q``) or a request that the host
-lowers holds the request register: it stays high until the echo shows that the core
-has seen it, and falls at once while the port sees the core in reset. The address,
-direction and data registers load only while the request, the echo and the
-synchronized ``done`` are all low.
+A fourth ``pbr_sync``, ``u_core_reset_seen``, brings the core's synchronized reset
+into ``clk_mgmt``, and a fifth, ``u_core_ready_seen``, the core's ``ready_q``. The
+port sees the core down while either shows it. A request that the host lowers stays
+registered until the echo shows that the core has seen it. A ``mgmt_reset`` or an
+abandoned access (``abandoned_q``) holds the request register in the same way, and
+drops it at once while the port sees the core in reset.
+
+When the port sees the core down while the request is registered or ``mgmt_ack`` is
+high, it sets ``replay_q`` and holds the request high, whatever ``mgmt_req`` does,
+until the core has performed the access again after the clear. ``replay_armed_q`` is
+set once the synchronized ``done`` has been seen low after the replay began, and the
+next ``done`` ends the replay. ``mgmt_ack`` falls once ``quiet_edges_q`` has counted
+four edges in a row with the request, the echo and the synchronized ``done`` low, the
+core up and no replay. The request register rises, and the address, direction and
+data registers load, only while those three and ``mgmt_ack`` are all low.
 
 ``pbr_core_regs`` runs on ``clk_vc`` with ``regs_busy`` in its enable. It decodes the
 address, drives the single-cycle configuration writes and the DRT request, collects
