@@ -586,8 +586,8 @@ during the reset or the clear is acknowledged after the clear, because the core 
 not take a request until the clear has ended.
 
 An access whose handshake is open when the core reset takes hold, while the register
-port still shows the request registered or the echo, the done or ``mgmt_ack`` high, is
-performed again from the start after the clear with its own address, direction and
+port still shows the request registered or the echo or the done high, is performed
+again from the start after the clear with its own address, direction and
 data, whether or not ``mgmt_req`` is still high. It is acknowledged once. If
 ``mgmt_ack`` has not yet risen, it rises with the result of the repeated access, or
 with that of the first one where the core finished it just before its reset took

@@ -374,7 +374,10 @@ it. When the port sees the core down while the request is registered or ``mgmt_a
 is high, it holds the request high until the core has performed the access again
 after the clear, whatever ``mgmt_req`` does. The replay ends at the first done that
 the port sees after it has seen the done low, which can only be the repeated
-access's own. ``mgmt_ack`` stays high through the replay if it had risen, and
+access's own, given the clear's margin above: a clear shorter than three ``clk_mgmt``
+cycles could let the repeated access's done reach the port at the edge at which the
+replay starts, and the replay would then never end (message model,
+``messages_replay_margin_2``). ``mgmt_ack`` stays high through the replay if it had risen, and
 otherwise rises once, so the access is acknowledged once. A core reset of at least
 one ``clk_mgmt`` cycle reaches the port within three edges of taking hold, and a
 shorter one through the clear within four when ``clk_core`` is the faster clock.

@@ -42,17 +42,44 @@ const
   ADDRESS_CHECK : false;
 
   -- Register-port reset rule. Release 1.2's reset clears the request at
-  -- once. Under the other two, a reset that finds the port busy sets the
+  -- once. Under the other three, a reset that finds the port busy sets the
   -- abandoned flag, and a held request falls once the echo shows it or the
   -- port sees the core in reset. The abandon rule counts the request, the
   -- echo and the done as busy, clears the flag at an edge that sees all three
   -- low and takes no request at that edge. The first draft looks only at the
   -- request and the echo, and can take a request at the edge that clears the
-  -- flag. Both release 1.2's rule and the first draft must fail.
-  RESET_RULE : 2;
+  -- flag. Both release 1.2's rule and the first draft must fail. Releases 1.3
+  -- to 2.1 use the abandon rule, which also lets a request that the host
+  -- lowered fall while the port sees the core in reset. The replay rule adds
+  -- the replay of an access that meets a core reset, and mgmt_ack falls only
+  -- after QUIET_EDGES quiet edges.
+  RESET_RULE : 3;
   RELEASE_1_2_RESET : 0;
   FIRST_DRAFT_RESET : 1;
   ABANDON_RESET : 2;
+  REPLAY_RESET : 3;
+
+  -- Replay rule only. mgmt_ack falls at the last of QUIET_EDGES edges in a
+  -- row that see the request, the done and the echo low and the core up.
+  -- READY_SYNC=false leaves the synchronizer of the core's ready out, so
+  -- that the port sees the core down only while it sees the core reset.
+  QUIET_EDGES : 4;
+  READY_SYNC : true;
+
+  -- Set to false to let no synchronizer take the extra edge of a first
+  -- register that resolves late. With it, the first register of each
+  -- synchronizer can keep its old level at an edge at which its input
+  -- differs, but not at two edges in a row.
+  SYNC_LATE : true;
+
+  -- Set to false to leave out the check that an acknowledged write is in
+  -- effect as mgmt_ack falls.
+  WRITE_CHECK : true;
+
+  -- Replay rule only. Set to false to leave out the check that a core reset
+  -- that takes hold while the port shows the request, the echo or the done
+  -- of the host's access high reaches the port before mgmt_ack falls.
+  REPLAY_CHECK : true;
 
   -- The register port drops a held request, and clears the abandoned flag,
   -- while its clk_mgmt synchronizer of the core reset shows the core in
@@ -115,6 +142,7 @@ type
   ResetMgmtCount : 0..RESET_MGMT_EDGES;
   ResetCoreCount : 0..RESET_CORE_EDGES;
   ReleaseCount : 0..CLEAR_MGMT_EDGES;
+  QuietCount : 0..QUIET_EDGES - 1;
   HostPhase : enum {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_RELEASE, HOST_IN_RESET};
   ResetStage : 0..5;
 
@@ -165,6 +193,18 @@ var
   abandoned : boolean;
   core_reset_meta : boolean;
   core_reset_sync : boolean;
+  core_ready_meta : boolean;
+  core_ready_sync : boolean;
+  replay : boolean;
+  replay_armed : boolean;
+  quiet_edges : QuietCount;
+
+  -- first registers that resolved late at the last edge of their clock
+  done_delayed : boolean;
+  echo_delayed : boolean;
+  core_reset_delayed : boolean;
+  core_ready_delayed : boolean;
+  request_delayed : boolean;
 
   -- register port, clk_core side
   request_meta : boolean;
@@ -174,6 +214,17 @@ var
   reg_done : boolean;
   reg_op_tag : Tag;
   reg_result : Result;
+
+  -- the core's register, which the core reset clears, whether the core has
+  -- seen the host's request fall, and whether a core reset took hold after
+  -- that
+  reg_content : Result;
+  fall_seen : boolean;
+  cleared_after_fall : boolean;
+
+  -- a core reset that took hold in the host's open handshake and that the
+  -- port has not yet answered with a replay
+  reset_in_handshake : boolean;
 
   -- levels before the last clk_core edge, for a clk_mgmt edge that coincides
   done_before : boolean;
@@ -282,10 +333,22 @@ begin
   return !RELEASE_1_0_ACK & RESET_RULE != RELEASE_1_2_RESET;
 end;
 
+function ReplayRule() : boolean;
+begin
+  return AbandonRule() & RESET_RULE = REPLAY_RESET;
+end;
+
+function ReadySeen() : boolean;
+begin
+  return ReplayRule() & READY_SYNC;
+end;
+
 -- whether the next clk_mgmt edge loads the pins into the address registers
 function AddressLoads() : boolean;
 begin
-  if AbandonRule() then
+  if ReplayRule() then
+    return !request_q & !echo_sync & !done_sync & !mgmt_ack;
+  elsif AbandonRule() then
     return !request_q & !echo_sync & !done_sync;
   else
     return !request_q;
@@ -309,8 +372,11 @@ end;
 -- reset, so power-up starts with both resets asserted and the request, the
 -- flag and the handshake synchronizers at either value. The core reset has
 -- been asserted since power-on, and the register port's own reset
--- synchronizer has taken two clk_mgmt edges, so the port's synchronizer of
--- the core reset already shows it.
+-- synchronizer has taken two clk_mgmt edges, so the port's synchronizers of
+-- the core reset and of ready already show it. The replay flags and the
+-- quiet count start at zero. The first edge, at which the port's reset acts,
+-- clears the replay before any register reads it, and the count is cleared
+-- at the edge at which mgmt_ack rises.
 ruleset request_x : boolean; abandoned_x : boolean; sync_x : boolean do
 startstate "power-up"
 begin
@@ -357,6 +423,16 @@ begin
   abandoned := false;
   core_reset_meta := false;
   core_reset_sync := false;
+  core_ready_meta := false;
+  core_ready_sync := false;
+  replay := false;
+  replay_armed := false;
+  quiet_edges := 0;
+  done_delayed := false;
+  echo_delayed := false;
+  core_reset_delayed := false;
+  core_ready_delayed := false;
+  request_delayed := false;
 
   request_meta := false;
   request_sync := false;
@@ -365,6 +441,10 @@ begin
   reg_done := false;
   undefine reg_op_tag;
   reg_result := NO_RESULT;
+  reg_content := NO_RESULT;
+  fall_seen := false;
+  cleared_after_fall := false;
+  reset_in_handshake := false;
   done_before := false;
   echo_before := false;
 
@@ -651,6 +731,14 @@ begin
   if RESET_CLEARS_RESULT then
     reg_result := NO_RESULT;
   end;
+  reg_content := NO_RESULT;
+  if fall_seen then
+    cleared_after_fall := true;
+  end;
+  if (host_phase = HOST_WAIT_ACK & request_q & !abandoned)
+     | (host_phase = HOST_WAIT_RELEASE & (request_q | echo_sync | done_sync)) then
+    reset_in_handshake := true;
+  end;
   if SCOPE = PORT then
     Send(block_to_pc, READY_DOWN);
   end;
@@ -801,6 +889,9 @@ begin
   host_tag := (host_tag + 1) % 3;
   mgmt_req := true;
   host_phase := HOST_WAIT_ACK;
+  fall_seen := false;
+  cleared_after_fall := false;
+  reset_in_handshake := false;
 end;
 
 rule "host sees mgmt_ack and lowers the request"
@@ -845,18 +936,35 @@ end;
 -- two clock domains interleave freely, so any ratio and phase of clk_core
 -- to clk_mgmt is covered. An edge that coincides with the last clk_core edge
 -- lets the done and echo synchronizers each take the level from before or
--- after that edge.
-ruleset done_old : boolean; echo_old : boolean do
+-- after that edge. With SYNC_LATE, the first register of any synchronizer
+-- can also keep its old level for one edge. A level taken from before a
+-- coinciding edge is already that synchronizer's extra edge, so the next
+-- edge cannot be late as well.
+ruleset done_old : boolean; echo_old : boolean;
+        done_late : boolean; echo_late : boolean;
+        reset_late : boolean; ready_late : boolean do
 rule "clk_mgmt edge"
   SCOPE = REGISTER
   & (!done_old | done_before != reg_done)
   & (!echo_old | echo_before != request_sync)
+  & (!done_late | (SYNC_LATE & !done_old & !done_delayed & done_meta != reg_done))
+  & (!echo_late | (SYNC_LATE & !echo_old & !echo_delayed & echo_meta != request_sync))
+  & (!reset_late | (SYNC_LATE & AbandonRule() & !core_reset_delayed
+                    & core_reset_meta != (core_phase = CORE_RESET)))
+  & (!ready_late | (SYNC_LATE & ReadySeen() & !core_ready_delayed
+                    & core_ready_meta != Ready()))
 ==>
 var
   in_reset : boolean;
   port_idle : boolean;
   flag_idle : boolean;
   core_running : boolean;
+  core_down : boolean;
+  port_reset : boolean;
+  port_quiet : boolean;
+  replay_start : boolean;
+  replay_done : boolean;
+  replay_hold : boolean;
   still_abandoned : boolean;
   hold : boolean;
   ack_next : boolean;
@@ -894,6 +1002,14 @@ begin
     hold := in_reset;
   end;
 
+  -- decide the replay
+  core_down := core_reset_sync | (ReadySeen() & !core_ready_sync);
+  port_reset := in_reset | abandoned;
+  port_quiet := !request_q & !done_sync & !echo_sync & !core_down;
+  replay_start := core_down & (request_q | mgmt_ack);
+  replay_done := replay_armed & done_sync;
+  replay_hold := replay_start | (replay & !replay_done);
+
   -- decide the acknowledge
   if in_reset then
     ack_next := false;
@@ -901,6 +1017,8 @@ begin
     ack_next := done_sync & done_armed & request_q;
   elsif RELEASE_1_0_ACK then
     ack_next := request_q;
+  elsif ReplayRule() then
+    ack_next := !(port_quiet & quiet_edges = QUIET_EDGES - 1 & !replay);
   else
     ack_next := request_q | done_sync | echo_sync;
   end;
@@ -921,6 +1039,16 @@ begin
     end;
   end;
 
+  -- check the write as the acknowledge falls
+  if WRITE_CHECK & mgmt_ack & !ack_next & host_phase = HOST_WAIT_RELEASE
+     & !cleared_after_fall & reg_content != host_tag then
+    error "acknowledged write not in effect as mgmt_ack falls";
+  end;
+  if REPLAY_CHECK & ReplayRule() & mgmt_ack & !ack_next & host_phase = HOST_WAIT_RELEASE
+     & reset_in_handshake then
+    error "mgmt_ack falls before the port sees a core reset in its handshake";
+  end;
+
   -- arm on done low
   if hold then
     done_armed := false;
@@ -936,7 +1064,17 @@ begin
   end;
 
   -- register the request
-  if AbandonRule() then
+  if ReplayRule() then
+    if port_reset then
+      request_q := request_q & !echo_sync & core_running;
+    elsif replay_hold then
+      request_q := true;
+    elsif request_q & !mgmt_req then
+      request_q := !echo_sync;
+    else
+      request_q := mgmt_req & (request_q | (port_idle & !mgmt_ack));
+    end;
+  elsif AbandonRule() then
     if hold then
       request_q := request_q & !echo_sync & core_running;
     else
@@ -950,29 +1088,67 @@ begin
     request_q := mgmt_req & (request_q | (!echo_sync & !done_sync));
   end;
 
+  -- step the replay and the quiet count
+  if ReplayRule() then
+    if !replay then
+      replay_armed := false;
+    elsif !done_sync then
+      replay_armed := true;
+    end;
+    if port_reset then
+      replay := false;
+    elsif replay_start then
+      replay := true;
+      reset_in_handshake := false;
+    elsif replay_done then
+      replay := false;
+    end;
+    if !port_quiet then
+      quiet_edges := 0;
+    elsif quiet_edges < QUIET_EDGES - 1 then
+      quiet_edges := quiet_edges + 1;
+    end;
+  end;
+
   abandoned := still_abandoned;
   mgmt_ack := ack_next;
 
   -- step the synchronizers
   done_sync := done_meta;
-  if done_old then
-    done_meta := done_before;
-  else
-    done_meta := reg_done;
+  if !done_late then
+    if done_old then
+      done_meta := done_before;
+    else
+      done_meta := reg_done;
+    end;
   end;
+  done_delayed := done_late | done_old;
   echo_sync := echo_meta;
-  if echo_old then
-    echo_meta := echo_before;
-  else
-    echo_meta := request_sync;
+  if !echo_late then
+    if echo_old then
+      echo_meta := echo_before;
+    else
+      echo_meta := request_sync;
+    end;
   end;
+  echo_delayed := echo_late | echo_old;
   done_before := reg_done;
   echo_before := request_sync;
   if AbandonRule() then
     core_reset_sync := core_reset_meta;
-    core_reset_meta := core_phase = CORE_RESET;
+    if !reset_late then
+      core_reset_meta := core_phase = CORE_RESET;
+    end;
+    core_reset_delayed := reset_late;
   end;
-  if core_phase = CORE_RESET then
+  if ReadySeen() then
+    core_ready_sync := core_ready_meta;
+    if !ready_late then
+      core_ready_meta := Ready();
+    end;
+    core_ready_delayed := ready_late;
+  end;
+  if core_phase = CORE_RESET & !reset_late then
     reset_unseen := false;
   end;
 
@@ -987,10 +1163,12 @@ end;
 -- register port, clk_core side
 
 -- An access lasts from one edge to any later one, which stands for a busy
--- bank. The core sees the request only as the level at its own edges.
-ruleset finish : boolean do
+-- bank. The core sees the request only as the level at its own edges. Every
+-- access is a write to one register, which takes effect as the access ends.
+ruleset finish : boolean; request_late : boolean do
   rule "clk_core edge"
     SCOPE = REGISTER & (!finish | reg_active)
+    & (!request_late | (SYNC_LATE & !request_delayed & request_meta != request_q))
   ==>
   begin
     done_before := reg_done;
@@ -1022,6 +1200,7 @@ ruleset finish : boolean do
       reg_active := false;
       reg_done := request_sync & (BROKEN_DONE | !reg_fell);
       reg_result := reg_op_tag;
+      reg_content := reg_op_tag;
       reg_fell := false;
       undefine reg_op_tag;
     elsif reg_active then
@@ -1030,11 +1209,17 @@ ruleset finish : boolean do
       end;
     elsif reg_done & !request_sync then
       reg_done := false;
+      if host_phase = HOST_WAIT_RELEASE & reg_result = host_tag then
+        fall_seen := true;
+      end;
     end;
 
     -- step the request synchronizer
     request_sync := request_meta & (!REQUEST_SYNC_CLEAR | Ready());
-    request_meta := request_q;
+    if !request_late then
+      request_meta := request_q;
+    end;
+    request_delayed := request_late;
   end;
 end;
 
@@ -1114,3 +1299,12 @@ cover "a lowered request is held through the clear of a short core reset"
 cover "the core performs a held request again after a short core reset"
   SCOPE != REGISTER | !CORE_RESETS | !AbandonRule()
   | (short_reset & reg_active & host_phase = HOST_WAIT_RELEASE);
+
+-- the replay of an acknowledged write
+cover "the core performs an acknowledged access again in a replay"
+  SCOPE != REGISTER | !CORE_RESETS | !ReplayRule()
+  | (replay & mgmt_ack & reg_active & host_phase = HOST_WAIT_RELEASE);
+
+cover "a core reset after the core has seen the request fall is replayed"
+  SCOPE != REGISTER | !CORE_RESETS | !ReplayRule()
+  | (replay & mgmt_ack & cleared_after_fall & host_phase = HOST_WAIT_RELEASE);

@@ -104,19 +104,33 @@ check() {
 
 older="request answered with an older operation's result"
 address="core captures the address while it changes"
+lost="acknowledged write not in effect as mgmt_ack falls"
+unseen="mgmt_ack falls before the port sees a core reset in its handshake"
 
 run messages_port            messages pass SCOPE=0
 run messages_crossbar        messages pass SCOPE=1
 run messages_register        messages pass SCOPE=2
 run messages_address         messages pass SCOPE=2 ADDRESS_CHECK=true
 run messages_no_drop         messages pass SCOPE=2 ADDRESS_CHECK=true POWER_UP_DROP=false
+run messages_quiet_3         messages pass SCOPE=2 QUIET_EDGES=3
 
-# broken variants of release 2.0's rule
+# replay rule cut down
+run messages_quiet_1         messages "$lost" SCOPE=2 QUIET_EDGES=1
+run messages_quiet_2         messages "$unseen" SCOPE=2 QUIET_EDGES=2
+run messages_no_ready        messages "$lost" SCOPE=2 READY_SYNC=false
+run messages_replay_margin_2 messages deadlock SCOPE=2 CLEAR_MGMT_EDGES=2
+
+# broken variants of the core
 run messages_broken          messages "$older" SCOPE=2 BROKEN_DONE=true
 run messages_result_reset    messages "request answered with a cleared result" \
     SCOPE=2 RESET_CLEARS_RESULT=true
-run messages_first_draft     messages "$older" SCOPE=2 ADDRESS_CHECK=true RESET_RULE=1
-run messages_clear_margin_2  messages "$older" SCOPE=2 CLEAR_MGMT_EDGES=2
+
+# release 2.1's rule and the first draft of the abandon rule
+release_2_1="SCOPE=2 RESET_RULE=2"
+run messages_register_2_1    messages pass $release_2_1 WRITE_CHECK=false
+run messages_write_2_1       messages "$lost" $release_2_1
+run messages_first_draft     messages "$older" SCOPE=2 ADDRESS_CHECK=true RESET_RULE=1 WRITE_CHECK=false
+run messages_clear_margin_2  messages "$older" $release_2_1 WRITE_CHECK=false CLEAR_MGMT_EDGES=2
 
 # older releases, whose core does not hold its request synchronizer clear
 run messages_1_0_stall       messages deadlock \
@@ -124,12 +138,15 @@ run messages_1_0_stall       messages deadlock \
 run messages_1_0_mgmt_reset  messages "$older" \
     SCOPE=2 REQUEST_SYNC_CLEAR=false RELEASE_1_0_ACK=true CORE_RESETS=false RESETS_STOP=false
 run messages_1_0_core_reset  messages "$older" \
-    SCOPE=2 REQUEST_SYNC_CLEAR=false RELEASE_1_0_ACK=true MGMT_RESETS=false RESETS_STOP=false
+    SCOPE=2 REQUEST_SYNC_CLEAR=false RELEASE_1_0_ACK=true MGMT_RESETS=false RESETS_STOP=false \
+    WRITE_CHECK=false
 run messages_address_1_2     messages "$address" \
     SCOPE=2 REQUEST_SYNC_CLEAR=false ADDRESS_CHECK=true RESET_RULE=0
 run messages_register_1_2    messages "$older" SCOPE=2 REQUEST_SYNC_CLEAR=false RESET_RULE=0
-run messages_register_1_3    messages "$older" SCOPE=2 REQUEST_SYNC_CLEAR=false
-run messages_address_1_3     messages "$address" SCOPE=2 REQUEST_SYNC_CLEAR=false ADDRESS_CHECK=true
+run messages_register_1_3    messages "$older" \
+    SCOPE=2 REQUEST_SYNC_CLEAR=false RESET_RULE=2 WRITE_CHECK=false
+run messages_address_1_3     messages "$address" \
+    SCOPE=2 REQUEST_SYNC_CLEAR=false ADDRESS_CHECK=true RESET_RULE=2
 
 run lane_pipeline            lane pass SCOPE=0
 
