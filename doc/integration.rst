@@ -603,7 +603,7 @@ the reset or the clear is acknowledged after the clear. An access whose handshak
 still open when the core reset takes hold is performed again from the start after the
 clear, with its own address, direction and data, whether or not you have lowered
 ``mgmt_req``, and is acknowledged once. If ``mgmt_ack`` has risen, it stays high until
-the repeated access has finished, about 75 ``clk_mgmt`` cycles after ``rst_core_n``
+the repeated access has finished, about 70 ``clk_mgmt`` cycles after ``rst_core_n``
 rises at 0.888 ns, so wait for it to fall before the next access as always. A write
 can then take effect twice with the same data. The register port sees every core
 reset, however short, because the clear that follows lasts 256 cycles.

@@ -592,7 +592,7 @@ data, whether or not ``mgmt_req`` is still high. It is acknowledged once. If
 ``mgmt_ack`` has not yet risen, it rises with the result of the repeated access, or
 with that of the first one where the core finished it just before its reset took
 hold. If it has risen, it stays high until the repeated access has finished and
-``mgmt_req`` is low, about 75 ``clk_mgmt`` edges after ``rst_core_n`` rises at 0.888 ns.
+``mgmt_req`` is low, about 70 ``clk_mgmt`` edges after ``rst_core_n`` rises at 0.888 ns (67 to 71 in the testbench).
 A write can therefore take effect twice with the same data. The register port sees
 every core reset that the core takes, however short, because the clear after it lasts
 256 cycles. Because ``mgmt_ack`` falls only after the port has seen the request, the

@@ -118,20 +118,6 @@ package pbr_model_pkg;
     return int'($ceil(core_cycles * core_ns / MGMT_PERIOD_NS));
   endfunction
 
-  // The core lowers its done at the third clk_core edge after the clk_mgmt edge that samples
-  // mgmt_req low, or at the fourth when its register clock had stopped, so 2P to 4P later.
-  // mgmt_ack falls at the third clk_mgmt edge after that.
-  function automatic int ack_fall_min(input real core_ns);
-    return int'($floor(2.0 * core_ns / MGMT_PERIOD_NS)) + 3;
-  endfunction
-
-  // A late synchronizer adds a clk_core cycle on the way in and a clk_mgmt edge on the way back.
-  // At 5 ns that gives 10 edges, and the interface page's table allows 11.
-  function automatic int ack_fall_max(input real core_ns);
-    if (core_ns == 5.0) return 11;
-    return int'($floor(5.0 * core_ns / MGMT_PERIOD_NS)) + 4;
-  endfunction
-
   // Request register, three clk_core edges into the core and one late, the access (a
   // read-modify-write whose two bank cycles each wait at most 8 cycles), then the done
   // synchronizer, one late edge and mgmt_ack.
@@ -142,13 +128,6 @@ package pbr_model_pkg;
   // A core reset from its pin to the end of the clear.
   function automatic int core_reset_edges(input real core_ns, input int pin_cycles);
     return mgmt_edges(core_ns, pin_cycles + 2 * RESET_SYNC_CYCLES + CLEAR_CYCLES);
-  endfunction
-
-  // A request held through a core reset that the register port did not see: the clear, the
-  // core's take of the request (three clk_core edges and one late), the echo (two clk_mgmt edges
-  // and one late), the request register's fall and the low phase.
-  function automatic int short_reset_edges(input real core_ns, input int pin_cycles);
-    return core_reset_edges(core_ns, pin_cycles) + mgmt_edges(core_ns, 3 + 1) + 3 + 1 + ack_fall_max(core_ns);
   endfunction
 
   // DRT entries

@@ -110,6 +110,13 @@ module didim_pbr_tb;
   longint unsigned pin_rise;
   int core_release_cycles = 3;
 
+  // clk_mgmt edges so far, and the count when ready last rose
+  longint unsigned mgmt_edge_count;
+  longint unsigned ready_rise_edge;
+
+  always @(posedge clk_mgmt) mgmt_edge_count++;
+  always @(posedge xb_ready) ready_rise_edge = mgmt_edge_count;
+
   // traffic profile per port
   bit gen_on [PORTS];
   int gen_dpid [PORTS][$];
@@ -469,6 +476,39 @@ module didim_pbr_tb;
     #0.1;
   endtask
 
+  // register-port timing in clk_mgmt edges
+
+  // The low phase counts from the edge that samples mgmt_req low. The core lowers its done at the
+  // third clk_core edge after that edge, 2P later at the least, and mgmt_ack falls at the sixth
+  // clk_mgmt edge after the done.
+  localparam int ACK_AFTER_DONE_EDGES = 6;
+
+  function automatic int low_phase_min(input real core_ns);
+    return int'($floor(2.0 * core_ns / MGMT_PERIOD_NS)) + ACK_AFTER_DONE_EDGES;
+  endfunction
+
+  // The fourth clk_core edge for a stopped register clock and a late request synchronizer put the
+  // done up to 5P after that edge, and a late done synchronizer adds an edge. At 5 ns that gives 13
+  // edges, and the interface page's table allows 14.
+  function automatic int low_phase_max(input real core_ns);
+    if (core_ns == 5.0) return 14;
+    return int'($floor(5.0 * core_ns / MGMT_PERIOD_NS)) + ACK_AFTER_DONE_EDGES + 1;
+  endfunction
+
+  // An access performed again after a core reset, counted from the first clk_mgmt edge after the
+  // pin rises: the release, the clear, the core's take of the held request (three clk_core edges
+  // and one late) and the access. The done then comes back through its synchronizer with one late
+  // edge, and mgmt_ack rises at the next edge.
+  function automatic int replay_rise_max(input real core_ns);
+    return mgmt_edges(core_ns, RESET_SYNC_CYCLES + CLEAR_CYCLES + 3 + 1 + MGMT_ACCESS_CYCLES) + 4;
+  endfunction
+
+  // Where mgmt_ack stays high through the clear, the request register falls at the edge after the
+  // done of the repeated access arrives, and the low phase follows: 76 edges at 0.888 ns.
+  function automatic int replay_fall_max(input real core_ns);
+    return replay_rise_max(core_ns) + low_phase_max(core_ns);
+  endfunction
+
   // After a write to a status counter the bench's own count restarts.
   function automatic void counter_written(input int addr);
     if (addr >= REG_DROP_HBR && addr <= REG_DROP_GROUP) sb.drop_possible[addr - REG_DROP_HBR + 1] = 0;
@@ -718,12 +758,17 @@ module didim_pbr_tb;
   // Assert both resets, release them and wait for the table clear.
   task automatic bring_up();
     int waited;
+    int together;
     longint unsigned released;
     rst_core_n = 1'b0;
     rst_mgmt_n = 1'b0;
+
+    // hold both low together for two clk_mgmt cycles
+    together = int'($ceil(2.0 * MGMT_PERIOD_NS / period_ns));
+    if (together < 8) together = 8;
     wait_cycles(6);
     monitor_on = 1;
-    wait_cycles(2);
+    wait_cycles(together - 6);
     if (xb_ready !== 1'b0) fail("xb_ready is not low during reset");
     rst_mgmt_n = 1'b1;
     wait_cycles(core_release_cycles);
@@ -2786,13 +2831,8 @@ module didim_pbr_tb;
     end
   endtask
 
-  // A core reset shorter than two clk_mgmt cycles may meet a single clk_mgmt edge, and a first stage
-  // that resolves late at that edge loses it, so the register port may never see the reset.
+  // Two rounds pull the pin for 6 clk_core cycles and one for two clk_mgmt cycles.
   localparam int SHORT_PIN_CYCLES = 6;
-
-  function automatic bit port_may_miss(input int pin_cycles);
-    return real'(pin_cycles) * period_ns < 2.0 * MGMT_PERIOD_NS;
-  endfunction
 
   function automatic int seen_pin_cycles();
     int cycles;
@@ -2804,31 +2844,40 @@ module didim_pbr_tb;
   bit reset_pin_low;
   longint unsigned reset_pulled;
   realtime reset_pin_ns;
+  longint unsigned reset_rise_edge;
   int usual_falls;
   int held_falls;
 
-  // Lower the request of an acknowledged access around a core reset, and tell from mgmt_ack and
-  // ready which outcome the block chose. If mgmt_ack falls while ready is low, the request fell
-  // as usual. If it is still high once ready has risen again, the register port missed the reset
-  // and held the request through the clear, and the core performed the access once more.
+  // Lower the request of an acknowledged access around a core reset and follow mgmt_ack. Where the
+  // reset takes hold while the handshake is open, mgmt_ack must stay high through the clear and
+  // fall only after the block has performed the access once more. Only a reset that takes hold
+  // after the port has seen the echo fall may let mgmt_ack fall as usual.
   task automatic lower_around_reset(input reg_request_t request, input logic [31:0] rdata, input bit err,
                                     input int pin_cycles, output bit held);
     int edges;
     int limit;
-    bit pin_first;
+    bit open;
+    realtime sampled_ns;
+    longint unsigned sampled_edge;
+    longint unsigned fall_edge;
+    longint unsigned last_edge;
     mgmt_req = 1'b0;
     mgmt_addr = 16'(rng.next());
     mgmt_wdata = rng.next();
-    limit = short_reset_edges(period_ns, pin_cycles) + ack_rise_max(period_ns);
+    limit = mgmt_edges(period_ns, pin_cycles) + replay_fall_max(period_ns) + ack_rise_max(period_ns);
     edges = -1;
-    pin_first = 0;
+    sampled_ns = 0.0;
+    sampled_edge = 0;
     do begin
       mgmt_tick();
       edges++;
-      if (edges == 0) pin_first = reset_pin_low && reset_pin_ns < $realtime - 0.1;
+      if (edges == 0) begin
+        sampled_ns = $realtime - 0.1;
+        sampled_edge = mgmt_edge_count;
+      end
       if (mgmt_ack === 1'b1 && (mgmt_rdata !== rdata || mgmt_err !== err))
-        fail($sformatf("the access before the reset: mgmt_rdata %h mgmt_err %b changed to %h %b while mgmt_ack was high",
-                       rdata, err, mgmt_rdata, mgmt_err));
+        fail($sformatf("the access before the reset: mgmt_rdata %h mgmt_err %b changed to %h %b while mgmt_ack was high (at %0.1f ns)",
+                       rdata, err, mgmt_rdata, mgmt_err, $realtime));
     end while (mgmt_ack !== 1'b0 && edges < limit);
     held = 0;
     if (mgmt_ack !== 1'b0) begin
@@ -2836,29 +2885,38 @@ module didim_pbr_tb;
                      edges));
       return;
     end
-    held = reset_pin_low && ready_fall >= reset_pulled && xb_ready === 1'b1;
+    fall_edge = mgmt_edge_count;
+    held = reset_pin_low && ready_fall >= reset_pulled && ready_rise >= ready_fall && xb_ready === 1'b1;
 
-    // request fell as usual
+    // The reset takes hold at most three clk_core cycles after its pin. The port shows the echo
+    // high until at least the second edge after the one that samples mgmt_req low, because the core
+    // sees the request fall only after that edge.
+    open = reset_pin_low && reset_pin_ns + RESET_SYNC_CYCLES * period_ns < sampled_ns + 2.0 * MGMT_PERIOD_NS;
+
+    // fell as usual
     if (!held) begin
       usual_falls++;
-      if (edges > ack_fall_max(period_ns))
+      if (open)
+        fail($sformatf("mgmt_ack of the %s before the reset fell %0d clk_mgmt edges after the edge that sampled mgmt_req low, before the clear ended: the handshake was open when the reset took hold, so the access must be performed again first (at %0.1f ns)",
+                       access_text(request), edges, $realtime));
+      else if (edges > low_phase_max(period_ns))
         fail($sformatf("mgmt_ack of the access before the reset fell %0d clk_mgmt edges after the edge that sampled mgmt_req low, not within %0d",
-                       edges, ack_fall_max(period_ns)));
+                       edges, low_phase_max(period_ns)));
       return;
     end
 
-    // request held through the clear
+    // held through the clear and performed again
     held_falls++;
-    note($sformatf("the register port missed the core reset of %0d clk_core cycles: mgmt_ack fell after the clear, %0d clk_mgmt edges after mgmt_req",
-                   pin_cycles, edges));
-    if (!port_may_miss(pin_cycles))
-      fail($sformatf("the register port missed a core reset of %0d clk_core cycles, at least two clk_mgmt cycles, and held the request through the clear",
-                     pin_cycles));
-    else if (!pin_first)
-      fail("the request was held through the clear although the edge that sampled mgmt_req low came before rst_core_n fell");
-    else if (edges > short_reset_edges(period_ns, pin_cycles))
-      fail($sformatf("mgmt_ack of the access held through the clear fell %0d clk_mgmt edges after mgmt_req, not within %0d",
-                     edges, short_reset_edges(period_ns, pin_cycles)));
+    last_edge = reset_rise_edge + replay_fall_max(period_ns);
+    if (sampled_edge + low_phase_max(period_ns) > last_edge) last_edge = sampled_edge + low_phase_max(period_ns);
+    if (fall_edge < ready_rise_edge + ACK_AFTER_DONE_EDGES)
+      fail($sformatf("mgmt_ack of the %s held through the clear fell %0d clk_mgmt edges after ready rose, before the access could be performed again (at %0.1f ns)",
+                     access_text(request), fall_edge - ready_rise_edge, $realtime));
+    if (fall_edge > last_edge)
+      fail($sformatf("mgmt_ack of the %s held through the clear fell %0d clk_mgmt edges after rst_core_n rose, not within %0d (at %0.1f ns)",
+                     access_text(request), fall_edge - reset_rise_edge, last_edge - reset_rise_edge, $realtime));
+    note($sformatf("mgmt_ack held through the clear, fell %0d clk_mgmt edges after rst_core_n rose and %0d after ready rose",
+                   fall_edge - reset_rise_edge, fall_edge - ready_rise_edge));
     if (request.kind == ACCESS_WRITE) begin
       void'(model.start_write(request.addr, request.data));
       if (model.routing_register(request.addr)) sb.repredict();
@@ -2873,8 +2931,8 @@ module didim_pbr_tb;
     held_falls = 0;
     note("access phase: rst_core_n right after a register access is acknowledged");
 
-    // Rounds 0 and 1 pull a short core reset after and before the request falls. Round 2 pulls one
-    // of two clk_mgmt cycles before it falls, which the register port must see.
+    // Round 0 lowers the request at the acknowledge, and rounds 1 and 2 two cycles later, after the
+    // pin fell. The pin lasts 6 clk_core cycles in rounds 0 and 1 and two clk_mgmt cycles in round 2.
     for (int round = 0; round < 3; round++)
       for (int offset = 0; offset <= 6; offset++) begin
         bit hold;
@@ -2948,6 +3006,7 @@ module didim_pbr_tb;
             discard_unsent();
             wait_cycles(pin_cycles);
             rst_core_n = 1'b1;
+            reset_rise_edge = mgmt_edge_count;
           end
           begin
             if (hold) begin
@@ -2958,11 +3017,15 @@ module didim_pbr_tb;
           end
         join
 
-        // next access once ready is high and mgmt_ack low
+        // next access once ready is high again and mgmt_ack low
         if (!held) begin
-          if (xb_ready === 1'b0) @(posedge xb_ready);
-          else fail("ready did not fall after rst_core_n");
-          mgmt_tick();
+          waited = 0;
+          while (!(ready_fall >= reset_pulled && ready_rise >= ready_fall && xb_ready === 1'b1) &&
+                 waited < ack_rise_max(period_ns) + replay_fall_max(period_ns)) begin
+            mgmt_tick();
+            waited++;
+          end
+          if (xb_ready !== 1'b1 || ready_fall < reset_pulled) fail("ready did not fall and rise again after rst_core_n");
         end
         raise_access(next_access, rdata, err, waited);
         check_result(next_access, rdata, err, "the first access after ready rose");
@@ -2971,7 +3034,7 @@ module didim_pbr_tb;
         if (next_access.kind == ACCESS_WRITE) model.finish_write();
         lower_request("the first access after ready rose");
 
-        // earlier access repeated only if held
+        // the access before the reset performed again where mgmt_ack was held
         reg_check(last_access.addr);
         reg_check(next_access.addr);
         reg_check(REG_PORT_PID + 2);
@@ -2984,6 +3047,255 @@ module didim_pbr_tb;
     drain(2000);
     check_credits_full();
     check_counters();
+  endtask
+
+  // core_reset run, replay phases
+
+  // Each case writes PORT_PID[1] with a value of its own and meets a core reset around its
+  // handshake. Where the handshake is open when the reset takes hold, the block must perform the
+  // write again after the clear and acknowledge it once.
+  localparam int REPLAY_ADDR = REG_PORT_PID + 1;
+
+  int replay_serial;
+  int replay_held;
+  int replay_after;
+  int replay_usual;
+  int replay_wrong;
+
+  function automatic void replay_fail(input string label, input string message);
+    fail($sformatf("%s: %s (at %0.1f ns)", label, message, $realtime));
+  endfunction
+
+  function automatic bit ready_back(input longint unsigned pulled);
+    return ready_fall >= pulled && ready_rise >= ready_fall && xb_ready === 1'b1;
+  endfunction
+
+  // Write REPLAY_ADDR across a core reset whose pin is low for pin_cycles clk_core cycles. With hold
+  // clear, the pin falls delay clk_core cycles after mgmt_req rises, and the host lowers mgmt_req at
+  // the first edge at which it sees mgmt_ack high. With hold set, the write is acknowledged first,
+  // the pin falls at the ninth clk_mgmt edge after the request, and the host keeps mgmt_req high
+  // until delay clk_core cycles after the pin rises.
+  task automatic replay_write(input bit hold, input int delay, input int pin_cycles);
+    string label;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    bit err;
+    int waited;
+    int rises;
+    int limit;
+    bit ack_last;
+    bit pin_low;
+    bit held;
+    bit open;
+    bit result_bad;
+    bit early;
+    realtime pin_ns;
+    realtime lowered_edge_ns;
+    longint unsigned pulled;
+    longint unsigned raised_edge;
+    longint unsigned rise_edge;
+    longint unsigned sampled_edge;
+    longint unsigned fall_edge;
+    longint unsigned pin_rise_edge;
+    longint unsigned last_edge;
+    string outcome;
+    replay_serial++;
+    data = 32'h0000_0c12 + 32'(replay_serial);
+    if (hold)
+      label = $sformatf("write of %h, request held, pin %0d cycles, mgmt_req lowered %0d clk_core cycles after the pin rose",
+                        data, pin_cycles, delay);
+    else
+      label = $sformatf("write of %h, pin %0d cycles, %0d clk_core cycles after mgmt_req rose", data, pin_cycles, delay);
+    limit = mgmt_edges(period_ns, delay + pin_cycles) + 9 + replay_fall_max(period_ns) + ack_rise_max(period_ns);
+
+    // raise the write just after a clk_mgmt edge
+    mgmt_tick();
+    if (mgmt_ack !== 1'b0 || xb_ready !== 1'b1) replay_fail(label, "mgmt_ack high or ready low before the write");
+    mgmt_we = 1'b1;
+    mgmt_addr = 16'(REPLAY_ADDR);
+    mgmt_wdata = data;
+    void'(model.start_write(REPLAY_ADDR, data));
+    write_open = 1;
+    write_addr = REPLAY_ADDR;
+    write_data = data;
+    mgmt_req = 1'b1;
+    raised_edge = mgmt_edge_count;
+    pulled = cycle;
+    pin_low = 0;
+    pin_ns = 0.0;
+    lowered_edge_ns = 0.0;
+    pin_rise_edge = 0;
+    sampled_edge = 0;
+    rise_edge = 0;
+    fork
+      // the pin, and the held request's fall after it
+      begin
+        if (hold) while (mgmt_edge_count < raised_edge + 9) mgmt_tick();
+        else #(delay * period_ns);
+        rst_core_n = 1'b0;
+        pin_low = 1;
+        pin_ns = $realtime;
+        #(pin_cycles * period_ns);
+        rst_core_n = 1'b1;
+        pin_rise_edge = mgmt_edge_count;
+        if (hold) begin
+          #(delay * period_ns);
+          mgmt_req = 1'b0;
+          sampled_edge = mgmt_edge_count + 1;
+        end
+      end
+
+      // the host
+      begin
+        rises = 0;
+        ack_last = 0;
+        held = 0;
+        result_bad = 0;
+        do begin
+          mgmt_tick();
+          if (mgmt_ack === 1'b1 && !ack_last) begin
+            rises++;
+            rise_edge = mgmt_edge_count;
+          end
+          if (!result_bad && (mgmt_rdata !== '0 || mgmt_err !== 1'b0)) begin
+            result_bad = 1;
+            replay_fail(label, $sformatf("mgmt_rdata %h mgmt_err %b with mgmt_ack %b, not the write's result of zero",
+                                         mgmt_rdata, mgmt_err, mgmt_ack));
+          end
+          if (mgmt_ack === 1'b1 && pin_low && !ready_back(pulled)) held = 1;
+          if (hold && mgmt_edge_count == raised_edge + 9 && rises == 0)
+            replay_fail(label, "the write was not acknowledged before the ninth clk_mgmt edge, where the pin falls");
+          if (!hold && mgmt_ack === 1'b1 && mgmt_req === 1'b1) begin
+            mgmt_req = 1'b0;
+            sampled_edge = mgmt_edge_count + 1;
+            lowered_edge_ns = $realtime - 0.1;
+          end
+          if (mgmt_req === 1'b0) begin
+            mgmt_addr = 16'(rng.next());
+            mgmt_wdata = rng.next();
+          end
+          ack_last = mgmt_ack === 1'b1;
+        end while (!(rises > 0 && mgmt_ack === 1'b0) && mgmt_edge_count < raised_edge + limit);
+        fall_edge = mgmt_edge_count;
+        early = !ready_back(pulled);
+      end
+    join
+    model.finish_write();
+    write_open = 0;
+
+    // The reset takes hold at most three clk_core cycles after its pin. Until the second edge after
+    // the one that samples mgmt_req low the port shows the echo high, and a request lowered after
+    // the pin was registered when the reset took hold.
+    open = hold || pin_ns + RESET_SYNC_CYCLES * period_ns < lowered_edge_ns + 3.0 * MGMT_PERIOD_NS;
+    expected = {20'b0, data[11:0]};
+
+    // acknowledged after the clear, or held through it, or as usual after the handshake closed
+    if (rises > 0 && !held && !early && rise_edge > pin_rise_edge + replay_rise_max(period_ns))
+      replay_fail(label, $sformatf("mgmt_ack rose %0d clk_mgmt edges after rst_core_n rose, not within %0d",
+                                   rise_edge - pin_rise_edge, replay_rise_max(period_ns)));
+    if (rises == 0 || mgmt_ack !== 1'b0)
+      replay_fail(label, $sformatf("watchdog: mgmt_ack %s %0d clk_mgmt edges after the request",
+                                   rises == 0 ? "never rose" : "still high", limit));
+    else if (early && sampled_edge == 0)
+      replay_fail(label, "mgmt_ack fell before mgmt_req and before the clear of the core reset ended");
+    else if (early && open)
+      replay_fail(label, $sformatf("mgmt_ack fell %0d clk_mgmt edges after the edge that sampled mgmt_req low, before the clear of the core reset ended, so the write was not performed again first",
+                                   fall_edge - sampled_edge));
+    else if (early) begin
+      expected = '0;
+      if (fall_edge < sampled_edge + low_phase_min(period_ns) || fall_edge > sampled_edge + low_phase_max(period_ns))
+        replay_fail(label, $sformatf("mgmt_ack fell %0d clk_mgmt edges after the edge that sampled mgmt_req low, not %0d to %0d",
+                                     fall_edge - sampled_edge, low_phase_min(period_ns), low_phase_max(period_ns)));
+    end
+    else if (held) begin
+      last_edge = pin_rise_edge + replay_fall_max(period_ns);
+      if (sampled_edge + low_phase_max(period_ns) > last_edge) last_edge = sampled_edge + low_phase_max(period_ns);
+      if (fall_edge < ready_rise_edge + ACK_AFTER_DONE_EDGES)
+        replay_fail(label, $sformatf("mgmt_ack held through the clear fell %0d clk_mgmt edges after ready rose, before the write could be performed again",
+                                     fall_edge - ready_rise_edge));
+      else if (fall_edge > last_edge)
+        replay_fail(label, $sformatf("mgmt_ack held through the clear fell %0d clk_mgmt edges after rst_core_n rose, not within %0d",
+                                     fall_edge - pin_rise_edge, last_edge - pin_rise_edge));
+    end
+    else if (fall_edge < sampled_edge + low_phase_min(period_ns) || fall_edge > sampled_edge + low_phase_max(period_ns))
+      replay_fail(label, $sformatf("mgmt_ack fell %0d clk_mgmt edges after the edge that sampled mgmt_req low, not %0d to %0d",
+                                   fall_edge - sampled_edge, low_phase_min(period_ns), low_phase_max(period_ns)));
+
+    // the next access, a read of the register, once ready is back
+    waited = 0;
+    while (!ready_back(pulled) && waited < limit) begin
+      mgmt_tick();
+      waited++;
+    end
+    if (!ready_back(pulled)) replay_fail(label, "ready did not fall and rise again after rst_core_n");
+    if (expected == '0) model.store(REPLAY_ADDR, '0);
+    raise_access('{ACCESS_READ, REPLAY_ADDR, '0}, rdata, err, waited);
+    if (waited < ACK_MIN_CYCLES)
+      replay_fail(label, $sformatf("the read after the write was acknowledged after %0d clk_mgmt cycles, too soon to be its own",
+                                   waited));
+    if (rdata !== expected || err !== 1'b0) begin
+      if (expected == '0)
+        replay_fail(label, $sformatf("%h reads %h err %b after mgmt_ack fell as usual and the core reset cleared it, not %h",
+                                     REPLAY_ADDR, rdata, err, expected));
+      else
+        replay_fail(label, $sformatf("%h reads %h err %b after the clear, not the written %h: the write was lost",
+                                     REPLAY_ADDR, rdata, err, expected));
+      model.store(REPLAY_ADDR, rdata);
+      replay_wrong++;
+    end
+    lower_request("the read after the write");
+
+    if (early && !open) begin
+      replay_usual++;
+      outcome = $sformatf("the reset may have taken hold after the port saw the echo fall, mgmt_ack fell %0d edges after mgmt_req, as usual",
+                          fall_edge - sampled_edge);
+    end
+    else if (early) outcome = "mgmt_ack fell before the clear ended";
+    else if (held) begin
+      replay_held++;
+      outcome = $sformatf("mgmt_ack rose %0d edges after the request, held through the clear, fell %0d edges after rst_core_n rose",
+                          rise_edge - raised_edge, fall_edge - pin_rise_edge);
+    end
+    else begin
+      replay_after++;
+      outcome = $sformatf("mgmt_ack rose %0d edges after rst_core_n rose, fell %0d edges after mgmt_req",
+                          rise_edge - pin_rise_edge, fall_edge - sampled_edge);
+    end
+    note($sformatf("%s: %s", label, outcome));
+  endtask
+
+  task automatic test_core_reset_replay();
+    int lengths [3];
+    cycle_limit = cycle + 60000;
+    replay_serial = 0;
+    replay_held = 0;
+    replay_after = 0;
+    replay_usual = 0;
+    replay_wrong = 0;
+    traffic_off();
+    discard_unsent();
+
+    note("replay phase: rst_core_n 0 to 35 clk_core cycles after the request of a PORT_PID[1] write");
+    for (int delay = 0; delay <= 35; delay++) replay_write(0, delay, 20);
+
+    note("replay phase: the write acknowledged, its request held across rst_core_n and lowered 0 to 11 cycles after it");
+    for (int delay = 0; delay <= 11; delay++) replay_write(1, delay, 20);
+
+    note("replay phase: pins of 10, 30 and 40 clk_core cycles");
+    lengths = '{10, 30, 40};
+    foreach (lengths[i]) begin
+      replay_write(0, 4 + 9 * i, lengths[i]);
+      replay_write(0, 22 + 6 * i, lengths[i]);
+      if (lengths[i] != 30) begin
+        replay_write(1, 0, lengths[i]);
+        replay_write(1, 11, lengths[i]);
+      end
+    end
+    note($sformatf("replay phase: %0d writes held through the clear, %0d acknowledged after it, %0d closed as usual, %0d read back wrong",
+                   replay_held, replay_after, replay_usual, replay_wrong));
+    wait_cycles(100);
+    check_credits_full();
   endtask
 
   // mgmt_reset run, short-reset phase
@@ -3172,7 +3484,6 @@ module didim_pbr_tb;
   int fall_max;
   int rise_max;
   int reset_edges;
-  int short_edges;
 
   // low phases and answers measured outside resets, the low phases apart while a register-port
   // reset has had no core reset after it
@@ -4169,7 +4480,7 @@ module didim_pbr_tb;
             pulled = cycle;
             pull_core = 1;
           end
-          ratio_lower(rise_max + reset_edges, what, edges);
+          ratio_lower(reset_edges + replay_fall_max(core_ns), what, edges);
           if (answers + 1 != watch_answers)
             ratio_fail($sformatf("%s was acknowledged %0d times", what, watch_answers - answers));
         end
@@ -4275,7 +4586,7 @@ module didim_pbr_tb;
           ratio_wait(read_of(addr), rise_max + reset_edges + int'($ceil(offset / MGMT_PERIOD_NS)), raised, answer);
           check_answer(read_of(addr), answer, prior, prior_err,
                        $sformatf("the read with rst_core_n %0.2f ns after its request register", offset));
-          ratio_lower(rise_max + reset_edges, "the read of the sweep", edges);
+          ratio_lower(reset_edges + replay_fall_max(core_ns), "the read of the sweep", edges);
         end
       join
       if (answers + 1 != watch_answers)
@@ -4324,18 +4635,22 @@ module didim_pbr_tb;
     if (waited >= 1000) ratio_fail("no clk_core edge left a short core reset between two clk_mgmt edges");
   endtask
 
-  // An acknowledged write, then a core reset that the register port cannot see. The request is
-  // lowered at the third clk_mgmt edge after the internal reset ended, when the echo shows that the
-  // core lost it, so the block must hold it through the clear and perform the write once more.
+  // An acknowledged write, then a core reset that no clk_mgmt edge samples, so the register port can
+  // see it only through the clear. The request is lowered at the third clk_mgmt edge after the
+  // internal reset ended. The block must keep mgmt_ack high through the clear and perform the write
+  // once more.
   task automatic short_core_reset(input reg_request_t write, inout int low, inout int high);
     logic [31:0] prior;
     bit prior_err;
     longint unsigned raised;
     longint unsigned pulled;
+    longint unsigned rise_edge;
+    longint unsigned last_edge;
     answer_t answer;
     real release_ns;
     int edges;
     int answers;
+    int after_rise;
     bit cleared;
     logic [31:0] expected;
     answers = watch_answers;
@@ -4350,6 +4665,7 @@ module didim_pbr_tb;
     rst_core_n = 1'b0;
     repeat (CORE_PIN_CYCLES) @(negedge clk_core);
     rst_core_n = 1'b1;
+    rise_edge = mgmt_edge_count;
     while ($realtime < release_ns) @(negedge clk_core);
     repeat (3) mgmt_tick();
 
@@ -4365,20 +4681,26 @@ module didim_pbr_tb;
       edges++;
       if (ready_fall >= pulled && xb_ready === 1'b1) cleared = 1;
       if (mgmt_ack !== 1'b1 && !cleared) begin
-        ratio_fail($sformatf("mgmt_ack of the %s fell %0d clk_mgmt edges after mgmt_req, before the clear of a core reset that the register port could not see",
+        ratio_fail($sformatf("mgmt_ack of the %s fell %0d clk_mgmt edges after mgmt_req, before the clear of a short core reset",
                              access_text(write), edges));
         break;
       end
-    end while (mgmt_ack !== 1'b0 && edges < short_edges + rise_max);
+    end while (mgmt_ack !== 1'b0 && edges < replay_fall_max(core_ns) + rise_max);
+    after_rise = int'(mgmt_edge_count - rise_edge);
+    last_edge = rise_edge + replay_fall_max(core_ns);
+    if (mgmt_edge_count - edges + fall_max > last_edge) last_edge = mgmt_edge_count - edges + fall_max;
     if (mgmt_ack !== 1'b0)
       ratio_fail($sformatf("watchdog: mgmt_ack of the %s still high %0d clk_mgmt edges after mgmt_req fell", access_text(write),
                            edges));
-    else if (cleared && edges > short_edges)
-      ratio_fail($sformatf("mgmt_ack of the %s held through a short core reset fell %0d clk_mgmt edges after mgmt_req, not within %0d",
-                           access_text(write), edges, short_edges));
+    else if (cleared && mgmt_edge_count < ready_rise_edge + ACK_AFTER_DONE_EDGES)
+      ratio_fail($sformatf("mgmt_ack of the %s held through a short core reset fell %0d clk_mgmt edges after ready rose, before the write could be performed again",
+                           access_text(write), mgmt_edge_count - ready_rise_edge));
+    else if (cleared && mgmt_edge_count > last_edge)
+      ratio_fail($sformatf("mgmt_ack of the %s held through a short core reset fell %0d clk_mgmt edges after rst_core_n rose, not within %0d",
+                           access_text(write), after_rise, last_edge - rise_edge));
     if (cleared) begin
-      if (edges < low) low = edges;
-      if (edges > high) high = edges;
+      if (after_rise < low) low = after_rise;
+      if (after_rise > high) high = after_rise;
     end
     if (watch_answers != answers + 1)
       ratio_fail($sformatf("the %s held through a short core reset was acknowledged %0d times", access_text(write),
@@ -4396,7 +4718,8 @@ module didim_pbr_tb;
                            write.addr, answer.rdata, expected));
     note($sformatf("%s held through a core reset of %0d clk_core cycles between two clk_mgmt edges, mgmt_ack %s",
                    access_text(write), CORE_PIN_CYCLES,
-                   cleared ? $sformatf("fell %0d edges after mgmt_req", edges) : string'("fell before the clear")));
+                   cleared ? $sformatf("fell %0d edges after mgmt_req and %0d after rst_core_n rose", edges, after_rise) :
+                             string'("fell before the clear")));
     ratio_lower(rise_max, "the read after a short core reset", edges);
     count_fall(edges, "the read after a short core reset");
     ratio_program();
@@ -4512,11 +4835,10 @@ module didim_pbr_tb;
     period_ns = core_ns;
     repeat (3) @(posedge clk_core);
     mgmt_tick();
-    fall_min = ack_fall_min(core_ns);
-    fall_max = ack_fall_max(core_ns);
+    fall_min = low_phase_min(core_ns);
+    fall_max = low_phase_max(core_ns);
     rise_max = ack_rise_max(core_ns);
     reset_edges = core_reset_edges(core_ns, CORE_PIN_CYCLES);
-    short_edges = short_reset_edges(core_ns, CORE_PIN_CYCLES);
     ack_limit = rise_max;
     cycle_limit = cycle + longint'(2.0e6 / core_ns);
     fall_low = 1 << 30;
@@ -4602,10 +4924,10 @@ module didim_pbr_tb;
         short_core_reset(i % 2 == 0 ? pid_write(i) : drt_write(ratio_dpid[i / 2]), short_low, short_high);
       if (short_high == 0)
         $display("NOTE short_core_reset clk_core %0.3f ns: no mgmt_ack held through the clear (bound %0d)", core_ns,
-                 short_edges);
+                 replay_fall_max(core_ns));
       else
-        $display("NOTE short_core_reset clk_core %0.3f ns: mgmt_ack fell %0d to %0d clk_mgmt edges after mgmt_req (bound %0d)",
-                 core_ns, short_low, short_high, short_edges);
+        $display("NOTE short_core_reset clk_core %0.3f ns: mgmt_ack fell %0d to %0d clk_mgmt edges after rst_core_n rose (bound %0d)",
+                 core_ns, short_low, short_high, replay_fall_max(core_ns));
     end
 
     note("a request waits in a core reset and is dropped or cut near the reset's end");
@@ -6023,9 +6345,9 @@ module didim_pbr_tb;
     note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
     if (!(test inside {"workload", "bank_conflict", "starve", "single_subqueue", "route_group", "table_write",
                        "ecc", "hbr", "core_reset", "mgmt_reset", "link", "shared_counter", "core_reset_ack",
-                       "mgmt_reset_short", "reservation_timeout", "xbar_one_slot", "mgmt_ratio", "slotless_holder",
-                       "burst_returns", "blocked_class", "slow_egress", "shared_subqueues", "two_counters",
-                       "moved_head", "slot_miss_waiter", "down_turns", "meeting_lanes", "dropped_head"})) begin
+                       "core_reset_replay", "mgmt_reset_short", "reservation_timeout", "xbar_one_slot", "mgmt_ratio",
+                       "slotless_holder", "burst_returns", "blocked_class", "slow_egress", "shared_subqueues",
+                       "two_counters", "moved_head", "slot_miss_waiter", "down_turns", "meeting_lanes", "dropped_head"})) begin
       fail($sformatf("no run named %s", test));
       finish_run();
     end
@@ -6103,6 +6425,7 @@ module didim_pbr_tb;
     if (test == "core_reset") begin
       test_core_reset();
       test_core_reset_ack();
+      test_core_reset_replay();
       end_run();
     end
   end
@@ -6180,6 +6503,16 @@ module didim_pbr_tb;
       cycle_limit = 40000;
       bring_up_holding(none);
       test_core_reset_ack();
+      end_run();
+    end
+  end
+
+  initial begin
+    int none[$];
+    #1;
+    if (test == "core_reset_replay") begin
+      bring_up_holding(none);
+      test_core_reset_replay();
       end_run();
     end
   end
