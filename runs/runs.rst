@@ -267,3 +267,13 @@ in functional mode unless the row says otherwise.
      - 0
      - 9,782
      - r24-release.rst
+   * - r25
+     - 5c94a7d (v2.2)
+     - clean checkout: release 1.3's floorplan and the layout to GDS, every own check, sign-off recorded, analyses, then ``--release`` and CI
+     - +25.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 9,797
+     - r25-release.rst

@@ -10,25 +10,25 @@ didim_pbr,bench_reservation_lost_credits,1
 didim_pbr,bench_reservation_share_min,0.5
 didim_pbr,bench_shared_subqueues_lost_credits,1
 didim_pbr,bench_slot_quarter_lost_credits,1
-didim_pbr,bench_slot_quarter_lost_unchecked,15
+didim_pbr,bench_slot_quarter_lost_unchecked,18
 didim_pbr,bench_slotless_holder_lost_credits,1
 didim_pbr,bench_slow_egress_lost_credits,1
 didim_pbr,bench_slow_return_lost_credits,1
 didim_pbr,bench_two_counters_lost_credits,1
 didim_pbr,bench_xbar_slot_lost_credits,1
-didim_pbr,cell_area_um2,9781.53
+didim_pbr,cell_area_um2,9797.28
 didim_pbr,core_area_um2,29635.8
 didim_pbr,die_area_um2,31183.1
-didim_pbr,excepted_endpoints,180
+didim_pbr,excepted_endpoints,182
 didim_pbr,exceptions,10
-didim_pbr,hold_slack_ns,0.010074
+didim_pbr,hold_slack_ns,0.009972
 didim_pbr,max_delays_ns,5.888
 didim_pbr,period_ns,0.888
-didim_pbr,power_mw,70.3692
-didim_pbr,setup_slack_ns,0.020641
-didim_pbr,synth_cells,58162
-didim_pbr,timed_endpoints,48590
-didim_pbr,wire_length_um,569353
+didim_pbr,power_mw,64.9427
+didim_pbr,setup_slack_ns,0.025829
+didim_pbr,synth_cells,58191
+didim_pbr,timed_endpoints,48610
+didim_pbr,wire_length_um,569628
 didim_pbr_eco1,bench_headers_per_cycle,4
 didim_pbr_eco1,bench_latency_cycles,11
 didim_pbr_eco1,bench_reservation_lost_credits,1

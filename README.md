@@ -6,15 +6,14 @@ destination in a 4,096-entry routing table, picks an egress port (directly or
 through a route group by congestion or source hash), assigns an up/down virtual
 channel, spends one egress credit per header in a single-cycle credit loop, and
 sends up to four headers per cycle to the central crossbar. It is one flat level,
-`didim_pbr`, in ASAP7 at 1.125 GHz, with 16 SRAM macros and 58,177 cells at
-synthesis.
+`didim_pbr`, in ASAP7 at 1.125 GHz, with 16 SRAM macros and 58,191 cells at
+synthesis by the sign-off's count (run r25).
 
-This is **release 2.1**: commit `81d7ab1`, tagged `v2.1`. It is release 2.0's
-RTL with one reservation slot per sub-queue in place of one per class, laid out anew in
-release 1.3's outline, ports, pin shapes and pin order. It closes the last open row of
-release 2.0: every credit miss now gets a place among the waiters, so the reservations
-bound a waiting lane's losses for every miss, also beside a stalled sub-queue of the
-same class and when a head's counter changes. The floorplan picture shows the layout:
+This is **release 2.2**: commit `5c94a7d`, tagged `v2.2` where the repository takes tags.
+It is release 2.1 with the register port's replay at a core reset: a register access whose
+handshake is open when the core reset takes hold is performed again after the clear and
+acknowledged once, so an acknowledged write is no longer lost. It is laid out anew in
+release 1.3's outline, ports, pin shapes and pin order. The floorplan picture shows the layout:
 the macros, the six clock regions in their own colours and the clock trunk in yellow
 (`make floorplan-picture`, `doc/floorplan.rst`).
 
@@ -31,86 +30,88 @@ The routed layout with its wires is in [doc/layout.png](doc/layout.png) (`make p
 | 1.2 | `4629f49` (`v1.2`) | A new layout of release 1.1's RTL with the hold and repair cells recovered | `git checkout 4629f49 && make signoff` |
 | 1.3 | `3cf6900` (`v1.3`) | Release 1.2's layout with ECO 2 in metal: the register port after its own reset | `git checkout 3cf6900 && make signoff` (builds release 1.2, then the ECO) |
 | 2.0 | `d23b2a3` (`v2.0`) | A new revision of the RTL with ECO 2 folded in, the register port's power-up drop and the reservations fixed, laid out in release 1.3's outline and pins | `git checkout d23b2a3 && make signoff` |
-| 2.1 | `81d7ab1` (`v2.1`) | Release 2.0 with one reservation slot per sub-queue, laid out anew in release 1.3's outline and pins | `make signoff` on this line |
+| 2.1 | `81d7ab1` (`v2.1`) | Release 2.0 with one reservation slot per sub-queue, laid out anew in release 1.3's outline and pins | `git checkout 81d7ab1 && make signoff` |
+| 2.2 | `5c94a7d` (`v2.2`) | Release 2.1 with the register port's replay at a core reset, laid out anew in release 1.3's outline and pins | `make signoff` on this line |
 
 Each release builds from its own commit in an empty `build/`. The tags exist where
 the repository takes tags; the commits are named in any case.
 
-## What changed since release 2.0
+## What changed since release 2.1
 
-- Reservations: each lane has one slot per sub-queue, eight per lane, in place of
-  one per class. The lane holds a counter when any of its slots holds it, and a head
-  whose counter another slot of its lane holds or waits for acts through that slot,
-  so a counter never has two holders. Every event of a check acts on the slot that
-  holds or waits for its counter. A slot follows its head: a credit miss on another
-  counter releases its old hold or drops its old wait in the same check. The age and
-  the bar are gone, and the timeout ends 257 to 512 cycles after the last restart, at
-  the second tick of a shared 256-cycle count. Every credit miss now gets a place, so
-  the loss bound holds for every miss, beside a stalled sub-queue of the same class,
-  when a head's counter changes and at any egress return interval
-  (`doc/specification.rst`, section Credit loop).
-- Credit loop: the compares between slots of different lanes are registered a cycle
-  ahead and each miss's place starts from registers, so every loop path keeps more
-  slack at placement than release 2.0's (run r23, `make loop`).
-- The lane model's design rule is release 2.1's, with two sub-queues of one lane on
-  one counter and a head that changes its counter at a retry; release 2.0's rule stays
-  as failing variants. `make model` runs four runs at a time and passes every run,
-  the older rules failing as expected (`protocol/README.rst`).
-- The bench checks the full bound beside a blocked sub-queue and at returns over
-  1,024 cycles apart, and has new phases for the review's cases J1 to J3 and for a
-  slot miss that meets another lane's first miss (`tb/README.rst`).
-- Layout: the same floorplan, grid, trunk, scan plan, SRAM clock offset, hop reorder,
-  spares, repair and recovery. Hold recovery keeps the hold cells on paths to output
-  ports and records the endpoints it acted on, which `make hold-causes` checks against
-  their bands; a power recovery that the repair took back is tried again with a
-  margin 2 ps higher (`doc/clocking.rst`).
-- The cell area goal is 10,000 um2 (`signoff/didim_pbr.toml`).
+- Register port: a write whose handshake was open when `rst_core_n` fell could be
+  acknowledged and then lost, because the core's reset undid it and the port let the
+  request fall. The port now sees the core down through its reset synchronizer or a
+  new synchronizer of the core's ready, which stays low through the 256-cycle clear
+  after any reset. An access whose handshake is open when the core reset takes hold is
+  performed again after the clear with its own address, direction and data, whether or
+  not `mgmt_req` is still high, and is acknowledged once: `mgmt_ack` stays high through
+  the replay if it had risen (*Didim-PBR interface*, section Reset).
+- `mgmt_ack` falls after the port has seen the request, the done and the echo low at
+  four edges in a row, so the low phase is 6 to 8 `clk_mgmt` edges at 0.888 ns (3 to 5
+  before), and a request is registered only while `mgmt_ack` is low.
+- Power-up: hold `rst_core_n` and `rst_mgmt_n` low together for at least two
+  `clk_mgmt` cycles with both clocks running (interface page and integration guide).
+- The message model follows the replay rule and checks that an acknowledged write is in
+  effect when its handshake closes; release 2.1's rule fails that check
+  (`messages_write_2_1`). `make model`: 44 passed, 0 failed in 5 min 7 s.
+- The bench's `core_reset` run writes a register with the core reset 0 to 35 cycles
+  after the request and with the request held across the reset and lowered 0 to 11
+  cycles after it, and expects every write back after the clear; release 2.1's port
+  fails it with 34 lost writes. Every run now powers up with both resets low together
+  for 10 cycles (`tb/README.rst`).
+- Document corrections: the routing rule's rotating count and congestion sample, the
+  crossbar's slot and credit maxima, `mgmt_rdata` under `mgmt_err`, the register-port
+  reset's early acknowledge and next request, the units page's slots, and review rows
+  G4 and H1.
 
 ## Status
 
-Release 2.1 is **signed off**: `make signoff RECORD=1` on a clean checkout of commit
-`81d7ab1` (run r24, 80 minutes) built release 1.3's floorplan DEF for the frozen table
-and the layout to GDS, passed every own check and failing case, and ended in SIGNOFF
-PASS for `didim_pbr` (29 passed). `signoff run signoff/didim_pbr.toml --release` then
-passed (SIGNOFF PASS, 30 passed, the record check on all 32 items, 2,803 s). Every figure below comes from run r24's sign-off, and the clock, gated
-share and port rows from its own checks. `signoff/pending` is empty. Since the release,
-commit `373e5d5` adds one bench phase (`dropped_head`) for the one new mutant that the
-release's bench left alive; the mutant check on that commit caught 30 of 30 mutants over
-all modules and 19 of 20 in control logic (run r24's record). Other later commits change
-only documents, run records, pictures and `runs/signoff.csv`.
+Release 2.2 is **signed off**: `make signoff RECORD=1 THREADS=8` on a clean checkout of
+commit `5c94a7d` with an empty `HOME` (run r25, 38 minutes) built release 1.3's floorplan
+DEF for the frozen table and the layout to GDS, passed every own check and failing case,
+and ended in SIGNOFF PASS for `didim_pbr` (29 passed). `signoff run
+signoff/didim_pbr.toml --release` then passed (SIGNOFF PASS, 30 passed, the record check
+on all 32 items, 17 minutes). `.ci/run` on a clean clone of the same commit with an
+empty `HOME` passed in 695 s. Every figure below comes from run r25's sign-off, and the
+clock, gated share and port rows from its own checks. `signoff/pending` is empty. Later
+commits change only documents, run records, pictures and `runs/signoff.csv`.
 
-| Target (specification) | Limit | Release 2.1 (run r24) | Release 2.0 (run r22) |
+| Target (specification) | Limit | Release 2.2 (run r25) | Release 2.1 (run r24) |
 |---|---|---|---|
 | Throughput, four ports in different banks | 4.0 headers/cycle | 4.00 | 4.00 |
 | Latency, acceptance to crossbar capture | at most 12 cycles | 11 | 11 |
-| Setup, both modes, with 5% OCV | met | func +20.6 ps at SS, +119.1 at TT, +157.6 at FF; shift +2,594.3 ps at SS | func +17.3 ps at SS, +121.8 at TT, +163.8 at FF; shift +2,586.7 ps at SS |
-| Hold, SS, TT and FF | met | func +24.9 ps at SS, +16.6 at TT, +10.1 at FF; shift +24.9 at SS, +10.1 at FF | func +22.6 ps at SS, +16.6 at TT, +9.0 at FF; shift +14.8 at SS, +9.0 at FF |
-| Insertion delay to every `clk_core` sink | at most 350 ps | 282.6 to 339.0 ps at SS, 162.3 to 196.3 ps at FF | 299.6 to 343.7 ps at SS, 169.1 to 199.6 ps at FF |
-| Skew within `clk_core` | at most 80 ps | 56.3 ps at SS, 34.0 ps at FF | 44.1 ps at SS, 30.4 ps at FF |
-| Skew over all registers (sign-off) | about release 2.0's 36.7 ps | 38.2 ps | 36.7 ps |
-| Arrivals at the regional gates | within 20 ps | 3.7 ps at SS, 3.5 ps at FF | 3.9 ps at SS, 3.8 ps at FF |
-| Regional-gate enable setup against own gate | met | +41.9 ps worst at SS (vc) | +74.6 ps worst at SS (port1) |
-| Flops behind a gate whose enable can fall | at least 85% | 98.3% (10,821 of 11,004) | 98.3% (10,736 of 10,919) |
+| Setup, both modes, with 5% OCV | met | func +25.8 ps at SS, +117.1 at TT, +158.2 at FF; shift +2,582.9 ps at SS | func +20.6 ps at SS, +119.1 at TT, +157.6 at FF; shift +2,594.3 ps at SS |
+| Hold, SS, TT and FF | met | func +25.7 ps at SS, +17.0 at TT, +10.0 at FF; shift +13.9 at SS, +10.0 at FF | func +24.9 ps at SS, +16.6 at TT, +10.1 at FF; shift +24.9 at SS, +10.1 at FF |
+| Insertion delay to every `clk_core` sink | at most 350 ps | 286.9 to 343.3 ps at SS, 164.9 to 200.9 ps at FF | 282.6 to 339.0 ps at SS, 162.3 to 196.3 ps at FF |
+| Skew within `clk_core` | at most 80 ps | 56.4 ps at SS, 36.0 ps at FF | 56.3 ps at SS, 34.0 ps at FF |
+| Skew over all registers (sign-off) | about release 2.0's 36.7 ps | 37.4 ps | 38.2 ps |
+| Arrivals at the regional gates | within 20 ps | 4.1 ps at SS, 3.9 ps at FF | 3.7 ps at SS, 3.5 ps at FF |
+| Regional-gate enable setup against own gate | met | +58.6 ps worst at SS (vc) | +41.9 ps worst at SS (vc) |
+| Flops behind a gate whose enable can fall | at least 85% | 98.3% (10,821 of 11,010) | 98.3% (10,821 of 11,004) |
 | SLVT share of cells | at most 32% | 0% (LVT and RVT only) | 0% |
-| Static IR drop per rail | at most 3% | 1.22% | 1.22% |
+| Static IR drop per rail | at most 3% | 1.11% | 1.22% |
 | Die area (frozen outline) | at most 31,200 um2 | 31,183.1 um2, ports, pins, pin order and outline unchanged from release 1.3 | 31,183.1 um2 |
-| Coverage of lines and branches | 90% | 99.77% and 99.40% | 99.76% and 99.39% |
-| Mutants caught, overall and control | 85% and 70% | 100% and 90% (95% on `373e5d5`) | 100% and 95% |
+| Coverage of lines and branches | 90% | 99.77% and 99.42% | 99.77% and 99.40% |
+| Mutants caught, overall and control | 85% and 70% | 100% and 95% | 100% and 90% |
 | DRC and LVS | clean | no marker, no open or short | no marker, no open or short |
 
-| Goal of release 2.1 | Limit | Release 2.1 (run r24) | Release 2.0 (run r22) |
+| Goal | Limit | Release 2.2 (run r25) | Release 2.1 (run r24) |
 |---|---|---|---|
-| Hold cells (`make cell-breakdown`) | at most 4,000 | 3,620 | 3,432 |
-| Cell area without taps | at most 10,000 um2 | 9,781.5 um2 | 9,705.8 um2 |
-| Workload power at TT, same bench run | at most 70.68 mW | 70.37 mW | 70.39 mW |
-| Setup at SS, both modes | at least +10 ps | func +20.6 ps, shift +2,594.3 ps | +17.3 and +2,586.7 ps |
-| Hold at FF, both modes | at least +5 ps | func +10.1 ps, shift +10.1 ps | +9.0 and +9.0 ps |
-| Register-port inputs with ideal edges, hold at FF (`make port-edges`) | met | +18.4 ps (`mgmt_addr[5]`) | +15.2 ps (`mgmt_wdata[30]`) |
-| Own hold against sign-off where recovery acted (`make hold-causes`) | within each endpoint's band | 59 endpoints, at most 3.9 ps against 13 ps and 0.7 ps against 7 ps | not checked |
+| Hold cells (`make cell-breakdown`) | at most 4,000 | 3,625 | 3,620 |
+| Cell area without taps | at most 10,000 um2 | 9,797.3 um2 | 9,781.5 um2 |
+| Workload power at TT, whole `workload` run | at most 70.68 mW | 64.94 mW (535.6 nJ over 8,247 ns) | 70.37 mW |
+| Setup at SS, both modes | at least +10 ps | func +25.8 ps, shift +2,582.9 ps | +20.6 and +2,594.3 ps |
+| Hold at FF, both modes | at least +5 ps | func +10.0 ps, shift +10.0 ps | +10.1 and +10.1 ps |
+| Register-port inputs with ideal edges, hold at FF (`make port-edges`) | met | +12.8 ps (`mgmt_wdata[21]`) | +18.4 ps (`mgmt_addr[5]`) |
+| Own hold against sign-off where recovery acted (`make hold-causes`) | within each endpoint's band | 78 endpoints, nearest 0.5 ps against 7 ps | 59 endpoints, at most 3.9 ps against 13 ps |
 
-`runs/signoff.csv` holds the recorded figures of run r24, `runs/r24-release.rst` the
-release run with its excerpts, and `runs/r23-slot-per-sub-queue.rst` the credit loop at
-placement and the trial layouts before it.
+The workload's power fell because the run is longer, not because the design draws less:
+the same 9,844 headers now take 9,288 cycles against 7,963 (checked by running release
+2.1's bench on its own RTL), since every register access of the programming and
+read-back phases has a low phase three edges longer. The added cycles are mostly idle.
+
+`runs/signoff.csv` holds the recorded figures of run r25 and `runs/r25-release.rst` the
+release run with its excerpts.
 
 ## What is closed and what is open
 
@@ -120,9 +121,9 @@ Closed:
   `doc/integration.rst`), and the design review table (`doc/design_review.rst`, R1 to
   R14, S1 to S7, E1 to E5, F1 to F5, G1 to G4, H1 to H6 and J1 to J5).
 - Protocol models of the messages, with the register port sampled as a level, and of
-  the lane pipeline with the reservations (`protocol/`, `make model`: 37 passed, 0
-  failed in 6 min 55 s on this machine, the older rules' variants failing as expected).
-- Release 2.1's RTL (`rtl/`), the reference model (`model/`) and the self-checking
+  the lane pipeline with the reservations (`protocol/`, `make model`: 44 passed, 0
+  failed in 5 min 7 s on this machine, the older rules' variants failing as expected).
+- Release 2.2's RTL (`rtl/`), the reference model (`model/`) and the self-checking
   testbench (`tb/`), twelve runs, and the register-port runs with the synchronizers'
   extra edge (`make bench-late`).
 - The reservation row of release 2.0 (`reservation-blocked-sub-queue`): with a slot per
@@ -149,19 +150,18 @@ Closed:
   register-port runs with the extra edge, the cause analysis and the own-against-
   sign-off hold check at every endpoint that recovery acted on.
 
-Open (see `tb/README.rst` and `runs/r24-release.rst`):
-- The release's own sign-off record shows one control mutant of the new logic alive:
-  `rtl/pbr_reservations.v:235`, bit 3 of `event_arrival` stuck at 0, by which lane 3's
-  down-VC misses take their place in its up-VC slot. Its control figure is 18 of 20
-  (90%), below release 2.0's 19 of 20; all 30 drawn over all modules are caught. Commit
-  `373e5d5`, after the release, adds the bench phase `dropped_head`, which catches it,
-  and a mutant-only sign-off run on that commit caught 19 of 20 (95%). A full release
-  run with that bench has not been made, so the release record keeps 90%.
+Open: nothing. `signoff/pending` is empty, and no locked limit was found to misstate
+the requirements.
 
 Weaknesses seen:
-- The bench's runs grew with the new cases: `shared_counter` from 64,707 to 114,862
-  cycles in the release (116,579 with `dropped_head`) and `starve` from 62,720 to 87,788. The sign-off notes that its twelve runs
-  took more than the 40 s that keep its gate-level and mutant checks quick.
+- The bench's twelve runs take about 37 to 47 s together (seed 1, four at a time), above
+  the 40 s that keep the sign-off's gate-level and mutant checks quick. `core_reset`
+  grew from 37,698 to 61,504 cycles with the replay phases, and every run that programs
+  registers grew with the longer low phase.
+- For a core reset 33 to 35 cycles after the request, the replay phases also accept an
+  acknowledge that falls as usual with the register at its reset value, which the
+  interface page allows for a reset in the four quiet edges; in run r25 every one of
+  those writes was performed again.
 - Two of the new bench phases pass on release 2.0's RTL too (two sub-queues of one lane
   on one counter, and a slot miss that meets a first miss), since release 2.0's one slot
   per class already behaves as required there; the protocol models show release 2.0's
@@ -170,18 +170,20 @@ Weaknesses seen:
   at the first try leaves its old hold in place until the timeout, up to 512 cycles,
   during which other lanes take only the credits above one of the old counter.
 - The frozen outline was sized for the RTL at freeze (8,093 um2 of cells at 54%).
-  Release 2.1's netlist starts higher in it, because the reservations grew by about
+  Release 2.2's netlist starts higher in it, because the reservations grew by about
   200 um2 at synthesis. The utilization check holds the outline to the RTL-freeze
   figures and reports the current start without judging it.
 - The sign-off's bench runs without the synchronizer model, which its coverage and
   design checks cannot take. The extra edge is run by `make bench-late` in
   `mgmt_reset` (4 seeds) and `core_reset` (16 seeds). Gate-level runs have no model.
-  Release 2.1's bench was not run in the four-state simulator.
-- The bench cannot tell a core reset that the register port missed from one it saw
-  where `mgmt_ack` falls as usual, and a read performed once more after a missed reset
-  leaves nothing at the ports (`tb/README.rst`, section Limits of the checks).
-- With two slots granted in a quarter of cycles a lane lost up to 15 last credits in a
-  row in the bench, each wait within the bound, because a holder that passes the
+  Release 2.1's and 2.2's benches were not run in the four-state simulator.
+- The bench cannot see when a core reset takes hold or when a repeated access ends,
+  and a read performed once more leaves nothing at the ports (`tb/README.rst`, section
+  Limits of the checks). A request raised while `mgmt_ack` is still high is not tested.
+- The replay relies on the clear outlasting three `clk_mgmt` cycles; the message model
+  deadlocks with two (`messages_replay_margin_2`).
+- With two slots granted in a quarter of cycles a lane lost up to 18 last credits in a
+  row in run r25's bench (`bench_slot_quarter_lost_unchecked`), each wait within the bound, because a holder that passes the
   reservation on for want of a slot waits anew.
 - The lane model runs four lanes only cut down, checks safety and not liveness, scales
   the timeout down to 13 to 16 cycles, changes a head's counter only through a
